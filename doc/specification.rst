@@ -1,0 +1,196 @@
+==============================
+Kuchipudi-L15 specification
+==============================
+
+Kuchipudi-L15 is the L1.5 texture cache of one GPU shader array, in ASAP7 at 900 MHz. It sits between
+eight texture units on its south edge and the L2, which it reaches over one link on its north edge.
+It holds 128 KB in eight address-hashed banks of 16 KB. The cache is inclusive and tracks, for every
+line, which texture units hold it, so an invalidate from the L2 or an eviction reaches exactly the
+units that may have the line.
+
+Each bank is a hardened partition, ``l15_bank``, placed eight times. The top level, ``l15_top``, holds
+the texture ports, the request and return crossbars, the invalidate fan-out, the L2 interface, the
+command decoder and the clock generator interface, beside the clock generator ``clkgen``. What the
+block does at its ports is specified in the Kuchipudi-L15 interface. The bank and the top are described
+in the sections "Bank partition" and "Top level" of this specification (separate documents of the
+same title), and their floorplans in "Bank floorplan" and "Top floorplan".
+
+Normal operation
+================
+
+A texture unit sends a line request with a line address, a first word and a tag. The configured hash
+picks the bank. The top registers the request at the port, arbitrates among the units that want the
+same bank, and registers it again below the bank's column. The bank looks up its tag SRAM, and on a hit
+it asks the unit's return arbiter for a four-word slot. The arbiter grants when the unit has four
+credits. The bank then reads the four words from the hit way's data SRAM, one a cycle, and sends them
+over the return crossbar to the unit's column and port registers.
+
+On a miss the bank allocates a fill-buffer entry and a victim way and sends a miss request to the L2.
+The L2 answers with two 256-bit beats. When both are in and the victim's sharers have acknowledged
+their back-invalidates, the line is written into the data SRAM, its tag is written valid and the
+waiting requests are answered. Later requests to the same line join the open entry, and hits to other
+lines go ahead (hit under miss).
+
+An L2 invalidate comes over the command channel. The top sends it to the bank that holds the address,
+which looks it up, invalidates the way, and sends an invalidate to every unit whose sharer or
+fill-pending bit is set. An open fill for the line is marked stale. The L2 is acknowledged once every
+named unit has acknowledged.
+
+Pipeline and hit latency
+------------------------
+
+=====  ==============  ============================================================================
+edge   where           what happens
+=====  ==============  ============================================================================
+0      top             request accepted into the port register
+1      top             bank hash and per-bank round-robin arbitration, registered below the column
+2      bank boundary   request registered into the bank
+3      bank            queue bypass, tag and sharer SRAMs read
+4      bank            ECC check, tag compare and hit way registered, return slot request registered
+                       at the bank's output
+5      top, bank       the unit's return arbiter grants across the top in one cycle, and the grant
+                       is registered at the bank boundary
+6      bank            data SRAM read of the first word from the hit way
+7      bank boundary   word registered at the bank's return port
+8      top             word registered at the unit's column
+9      top             word presented on ``tuN_ret``
+=====  ==============  ============================================================================
+
+An uncontended hit takes 9 cycles from the accepting edge to the first word, against the units'
+limit of 10. The plan's first estimate was 8 cycles with a slot request sent speculatively at edge 3
+and released by a miss. We request the slot only once the hit is known, because a speculative slot
+blocks the unit's port for four cycles on every miss, and because a grant that is registered at the
+bank boundary cannot also address the SRAM in the same edge. One cycle is left for a wire stage if
+placement calls for one.
+
+Throughput
+----------
+
+Each bank returns one 128-bit word per cycle, so a line takes four cycles of its return port, and a
+lookup can start every cycle that its set is free. When every unit's open requests go to a different
+bank, the eight banks and eight return ports all run at one word per cycle, eight words per cycle in
+all. Hashed traffic collides on banks and is reported without a limit.
+
+A hit whose unit has no credits waits in the bank's return queue while later hits for other units go
+ahead, because slots are granted per unit. Two arbiters can grant one bank in the same cycle. The bank
+serves its grants one at a time and marks each word with its unit, and an arbiter holds its unit until
+it has taken that slot's four words. The cost is at most one line time for the second unit, and the
+spread workload never meets it.
+
+Memories
+========
+
+===========  ======================  ========  ============================================================
+memory       macro                   per bank  organization
+===========  ======================  ========  ============================================================
+data         ``fakeram_256x128``     4         one SRAM a way, address {set, word}, 16.72 x 84 um
+tag          ``fakeram7_64x256``     1         64 sets of four 64-bit ways: tag, valid, SECDED check bits,
+                                               and the set's replacement pointer, 33.25 x 46.8 um
+sharer       ``fakeregfile_64x64``   1         per set four ways of 8 sharer bits and 8 fill-pending bits,
+                                               written by way under mask, 8.36 x 28 um
+===========  ======================  ========  ============================================================
+
+That gives 48 SRAMs in the block. The tag is ``{a[41:9], a[2:0]}``, 36 bits, so that a bank can rebuild
+the full line address for a back-invalidate whatever the hash. With the valid bit and seven check bits
+a way uses 44 of its 64 bits. The kit ships no usable model of the tag and sharer macros, so the project
+has its own. The kit's views of all three macros are typical only, so they are derated 10% in timing,
+and every figure that rests on them is an estimate.
+
+Sizes
+=====
+
+=====================  =============  ==============  ==========================================
+level                  planned cells  locked ceiling  set by
+=====================  =============  ==============  ==========================================
+``l15_bank``           24,000         48,000          ``FILL_ENTRIES``, counted as placed
+``l15_top`` own logic  18,000         36,000          the ports and crossbars
+=====================  =============  ==============  ==========================================
+
+The locked ceiling is twice each estimate because synthesis settings alone move the count by half.
+``FILL_ENTRIES`` sets the bank's size most: each entry holds a 512-bit line and its waiters. It is
+chosen within 2 to 8 from the first synthesis so that a placed bank comes nearest 24,000 cells, hold and
+repair buffers included, and the count and the choice are recorded in the runs. Outstanding misses per
+bank equal ``FILL_ENTRIES``.
+
+Clocks
+======
+
+=============  ======================  ==========  ===========================================
+clock          source                  period      modes
+=============  ======================  ==========  ===========================================
+``core_clk``   ``u_clkgen/clk_out``    1.111 ns    func, and the top's registers in shift
+``ref_clk``    port                    10 ns       func and shift, generator reference
+``test_clk``   port                    10 ns       shift, selected by ``test_mode`` at the mux
+=============  ======================  ==========  ===========================================
+
+Insertion is at most 595 ps from ``u_clkgen/clk_out`` to every flop and SRAM clock pin at SS, and
+skew at most 100 ps. The shortest route from the generator to bank 7's clock pin is about 790 um. The
+budget is 330 ps for the mux and the top trunk to each bank's clock pin, 220 ps inside a bank, and 45 ps
+of margin. At about 300 ps a millimetre for SLVT clock buffers on double-width M6 and M7, 790 um takes
+240 ps of wire, which leaves 90 ps of the trunk's share for the mux and the final buffers. Skew is split
+as 40 ps inside a bank, 20 ps between the trunk's arrivals at the eight bank pins, and the top's own
+registers balanced to the banks' mean sink arrival. Port registers stay within 30 ps of their mean
+arrival (5% of the period on ASAP7), because the port budgets count from that mean.
+
+``link_clk`` leaves the block from a leaf of the balanced tree beside the south-west port registers,
+so the texture units and the L2 link run on ``core_clk`` with the phase that their port budgets assume.
+
+The crossings are the generator settings into ``u_clkgen/cfg`` (static while the generator leaves
+reset), ``lock`` into a two-stage synchronizer, and the two reset inputs. Everything else runs on
+``core_clk``.
+
+Droop warning
+-------------
+
+The warning is valid 150 ps after a ``clk_out`` edge and may change at any time from the edge to then.
+The first droop register is therefore clocked from the balanced tree, about 450 ps after the edge, where
+the warning of that edge is settled, and it is timed as a capture on the same edge: setup from the
+150 ps, and hold against the change that can begin at the next ``clk_out`` edge. A register on an
+early tap would sample inside the changing window. From there one relay register per bank carries the
+warning to the bank's boundary register, which the lookup issue stage reads directly, so no lookup
+starts at the second edge after the warning, one edge inside the generator's three-cycle stretch.
+
+Resets
+======
+
+Core registers are reset synchronously, because ASAP7's scan flops have no asynchronous reset.
+``rst_n`` is synchronized in the top by two stages and relayed by one register near each bank, whose
+boundary registers it again. A bank then clears its tag and sharer rows in 64 cycles before it gives
+its first request credits, and the top holds every port closed until all eight banks have done so.
+``cg_rst_n`` resets the generator alone. The minimum lengths and the behaviour of each reset at the
+ports are in the Kuchipudi-L15 interface, section Resets.
+
+Test
+====
+
+Every flop is a scan flop. Each bank has four chains of about 1,000 flops and the top has eight
+chains of its own, 40 chains in all, each from a top port to a top port. No chain ends on a
+synchronizer's first stage. Shift runs at 100 MHz on ``test_clk`` with ``test_mode`` and ``scan_en``
+high. Clock gates are instantiated in the RTL through one wrapper that maps to ``ICGx1_ASAP7_75t_R``,
+with its test enable on ``scan_en``.
+
+Power
+=====
+
+The static IR limit is 2% on each rail, shared as 0.5% inside a partition and 1.5% at the top, because
+the two drops add. The grid is loaded with 1.5 mW for each data SRAM, 1 mW for each tag or sharer SRAM
+and 2.1 mW (3 mA) for the generator, which has its own supply pair from two bumps above it.
+
+Decisions taken from the review
+===============================
+
+The plan's review and a second review of the plan found faults that changed this specification. The
+review table is in the document "Kuchipudi-L15 design review". The decisions that change what is seen
+at the ports are these.
+
+* The block exports ``link_clk``, because the units and the L2 must run on the clock that their port
+  delays are counted from, and ``core_clk`` is generated inside the block.
+* An L2 invalidate of a line that is being evicted is acknowledged only after the evicted copy's
+  sharers have acknowledged. The bank compares every L2 invalidate with its open evictions.
+* No miss request or refetch is sent for a line while an L2 invalidate of it, or a flush-all, is open.
+  The L2 is only required to change a line after acknowledging its invalidate, so a request sent in
+  that window could be answered with old data.
+* Return words carry their unit at the bank boundary, and a bank serves simultaneous grants one at a
+  time.
+* ``rst_n`` also invalidates every line held in the texture units, since the L1.5 forgets its sharers.
+* The first droop register is on the balanced tree, as described above.
