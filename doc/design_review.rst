@@ -185,8 +185,8 @@ Second review
      - Bank 3 has hits queued for units 0 and 1, both arbiters grant it in one cycle, and its single
        return port cannot serve both.
      - high
-     - Words carry their unit, the bank serves grants one at a time, and each arbiter holds its unit
-       until it has taken its four words.
+     - Words carry their unit, the bank serves grants one at a time, and each arbiter takes words only
+       from its granted bank with its own unit number, with at most two slots open.
      - bench ``test=conflicts``
      - not run yet
    * - S5

@@ -315,11 +315,17 @@ Return slots
 
 A bank raises ``ret_slot[u]`` while it has a hit for unit ``u`` that has no slot yet, and lowers it only in
 the cycle after a grant that leaves none. The return arbiter of unit ``u`` grants one bank for one
-four-word slot when the unit holds at least four credits, then grants nothing more for that unit until it
-has taken the slot's four words from the bank's return bus. A bank can be granted by several arbiters in
+four-word slot when the unit holds at least four credits. A bank can be granted by several arbiters in
 one cycle. It serves its grants one at a time, in the order they came, and marks each word with
 ``ret_unit``, so the column of unit ``u`` takes from the granted bank only words whose ``ret_unit`` is
-``u``. The four words of a slot leave the bank on consecutive cycles.
+``u``. The four words of a slot leave the bank on consecutive cycles, and the first leaves at the
+earliest at the second edge after the grant is registered at the bank boundary.
+
+At most two slots of one unit are open. The arbiter grants the second once it has taken the first word
+of the open one. The open slot then has at most three words to send, and the second slot's first word
+comes at least three cycles after that first word, so the two never meet on the unit's column and the
+unit is fed one word per cycle. An arbiter that waited for all four words before the next grant would
+leave the port idle for two or three cycles in every line.
 
 Invalidates from a bank
 -----------------------

@@ -73,9 +73,9 @@ all. Hashed traffic collides on banks and is reported without a limit.
 
 A hit whose unit has no credits waits in the bank's return queue while later hits for other units go
 ahead, because slots are granted per unit. Two arbiters can grant one bank in the same cycle. The bank
-serves its grants one at a time and marks each word with its unit, and an arbiter holds its unit until
-it has taken that slot's four words. The cost is at most one line time for the second unit, and the
-spread workload never meets it.
+serves its grants one at a time and marks each word with its unit, and an arbiter keeps at most two
+slots of its unit open, granting the second only once the first slot's first word has arrived. The cost
+is at most one line time for the second unit, and the spread workload never meets it.
 
 Memories
 ========

@@ -1,0 +1,237 @@
+=========
+Top level
+=========
+
+``l15_top`` joins the eight banks to the eight texture units on the south edge and to the L2 link on
+the north edge. It holds the texture-port registers, the request and return crossbars, the invalidate
+fan-out, the L2 interface, the command decoder and the clock generator ``u_clkgen`` with its
+interface. Every register in the top runs on ``core_clk``, the generator output after the test clock
+mux, and is reset synchronously by the top's own copy of the synchronized ``rst_n``.
+
+Wires across the top are long (about 950 um from bank 7 to unit 0's column), so every path that
+crosses the die starts at a register and passes only a select or a shallow arbiter before the next
+one. The bank's side of every partition port is registered in the bank.
+
+=========================  ==========================  =========================================
+unit                       module                      placed in
+=========================  ==========================  =========================================
+texture ports              ``l15_texture_port`` x 8    south strip, west to east in unit order
+request crossbar           ``l15_request_column`` x 8  south strip, below each bank column
+return arbiters            ``l15_return_arbiter`` x 8  together in the middle of the south strip
+return columns             ``l15_return_column`` x 8   south strip, at each unit's column
+invalidate fan-out         ``l15_invalidate_fanout``   middle of the south strip
+L2 interface               ``l15_l2_interface``        north strip
+command decoder            ``l15_command_decoder``     north strip
+clock generator interface  ``l15_clock_interface``     beside ``u_clkgen``, south-west corner
+=========================  ==========================  =========================================
+
+Pipeline
+========
+
+A hit that meets no contention takes 9 cycles from the edge that accepts it to the edge that
+presents its first word.
+
+====  ====================  =========================================================
+edge  register              what happens before it
+====  ====================  =========================================================
+0     port register (head)  request taken from ``tuN_req_*``, bank hashed
+1     crossbar register     per-bank round-robin arbitration and 8:1 select
+2     bank boundary         wire to the bank
+3, 4  bank                  lookup, hit known, ``ret_slot`` registered at edge 4
+5     bank boundary         the unit's return arbiter grants across the top
+6     bank                  data SRAM read
+7     bank return register  way select
+8     column register       wire from the bank and 8:1 select by the arbiter's source
+9     port register         word presented on ``tuN_ret_*``
+====  ====================  =========================================================
+
+Texture ports
+=============
+
+Each port has a two-entry request buffer. Its head is the port register of edge 0 and the second
+entry is a skid register, because ``tuN_req_ready`` is a register and is decided a cycle ahead. The
+bank is hashed as the request enters, so the head presents a one-hot bank request to the eight
+request arbiters straight from registers. ``tuN_req_ready`` is high only while there is room, every
+bank has given its first request credit, the synchronized lock is high and no hash change holds
+intake.
+
+Return credit pulses are registered at the port and counted from the cycle after
+``tuN_req_ready`` is first high after reset, so earlier pulses are dropped. The count itself is
+kept in the unit's return arbiter.
+
+The invalidate side has one valid register per unit and the shared address bus from the fan-out.
+Each accepted invalidate pushes its bank number into a 16-entry FIFO, and each ``tuN_inv_ack`` pops
+the oldest entry and is routed to that bank's ``inv_ack`` bit. An acknowledge with the FIFO empty
+is dropped.
+
+Request crossbar
+================
+
+Each bank column has a round-robin arbiter over the eight units, a credit counter and the crossbar
+register that drives the bank's ``req_*`` ports. The counter starts at 0 after reset and counts the
+bank's ``req_credit`` pulses (eight once its tag clear is done), less one for every grant. The first
+pulse from each bank sets a flag, and the eight flags together are the top's "clear done".
+
+The grant is registered in the column and reaches the unit one cycle later, when the unit pops its
+head. The arbiter therefore ignores a unit in the cycle right after granting it, because that unit
+still shows the request that was just taken. A unit can thus issue a request every second cycle,
+which is twice what its return port can serve (a line takes four cycles). The request path itself
+is a register, the wire to the column, the arbiter and the select.
+
+Return crossbar
+===============
+
+Each unit has a slot arbiter. It grants one bank a four-word slot when the unit holds at least four
+credits, spending four of them, and it keeps the bank that the unit's column takes words from in
+its source register. It counts the words that carry its unit on the source bank's return bus, and
+the fourth word closes the slot. The arbiter logic is combinational between the banks' ``ret_slot``
+registers and their ``ret_grant`` boundary registers, so a slot request and its grant cross the top
+in one cycle.
+
+A next slot may be granted once the first word of the open slot has been taken, and at most two
+slots are open. This is safe because a bank's first word leaves its return register two edges after
+its ``ret_grant`` register (edges 5 and 7 above), while the open slot has then at most three words
+left. For example, with the open slot's words in a bank's return register at edges 20 to 23, the
+count shows the first word from edge 21, the next grant is registered in a bank at edge 22, and its
+first word comes at edge 24 at the earliest. A unit whose lines come from one bank is then served at
+one word per cycle. Waiting for all four words instead would leave three idle cycles per line and
+cap the block near 4.6 words per cycle. The bank serves grants one at a time in the order they came,
+so a second grant for a unit that is still receiving from the same bank simply follows the first.
+
+The column register takes the 8:1 select of the eight bank return buses by the source, and marks
+its word valid only if that bus carries ``ret_valid`` with this unit in ``ret_unit``. There are no
+landing buffers. The port register of edge 9 follows the column register.
+
+Invalidate fan-out
+==================
+
+Each bank has one entry, which it fills with ``inv_valid``. The entry is given back with an
+``inv_credit`` pulse when it moves to the bus, and the bank holds that one credit after reset. The
+bus takes one entry at a time, round-robin over the banks, and presents it to every unit in
+``inv_units`` through the units' valid registers. It is free again once each named unit has taken
+the invalidate, and a new one can start every third cycle. An entry that names a unit with 16 open
+invalidates is not taken onto the bus until that unit acknowledges.
+
+An invalidate passes three top registers (entry, bus, port valid) and a return word two (column,
+port), so a word that a bank sent before an invalidate always reaches the unit's port first.
+
+L2 interface
+============
+
+Each bank has a two-entry miss buffer here, returned with ``miss_credit`` pulses, and the bank holds
+both credits after reset. The miss arbiter loads the ``l2_req_*`` register, round-robin over the
+banks, only while that register is empty. ``l2_req_ready`` then only clears the valid bit, and a
+request can leave every second cycle, which matches two-beat fills at one beat per cycle.
+
+A fill beat is registered once at the port, with ``fill_valid`` already decoded per bank from
+``l2_fill_id[5:3]``, and broadcast on the north strip to every bank. The banks accept a beat in
+every cycle, so the top has no fill buffer. Once clear done is set, the top gives the L2 eight fill
+credits, one per cycle, and one more for every beat that it takes after that.
+
+Command decoder
+===============
+
+The decoder takes one packet at a time into a clock-gated command register. ``l2_cmd_ready`` is low
+from the accepting edge until the acknowledge, and high again in the acknowledge cycle. The bank
+commands are one-cycle ``cmd_valid`` pulses with a shared ``cmd_op`` and ``cmd_addr``. The top
+collects each addressed bank's ``cmd_done`` pulse and then raises ``l2_cmd_ack`` and ``cmd_release``
+in the same cycle.
+
+=============  =================================================================  ============
+opcode         sequence in the top                                                release
+=============  =================================================================  ============
+1 invalidate   ``cmd_op`` 0 to the bank of the line under the current hash        yes
+2 flush-all    ``cmd_op`` 1 to all banks                                          yes
+3 bank hash    stop intake, wait for the ports and crossbar registers to empty,   yes
+               ``cmd_op`` 2 to all banks, then change the hash and reopen intake
+               in the acknowledge cycle
+4 way disable  write ``cfg_way_disable``, then ``cmd_op`` 3 to all banks a cycle  yes, none
+               later. A mask of all ones is acknowledged at once, without effect  for all ones
+5 settings     write the settings register, acknowledge in the same edge          no
+other          acknowledge at once                                                no
+=============  =================================================================  ============
+
+The idle test for a hash change also requires every ``tuN_req_ready`` to be low, so a request taken
+at the edge after intake stops is still drained under the old hash.
+
+Clock generator interface
+=========================
+
+==============  ==========================================================================
+item            design
+==============  ==========================================================================
+test clock mux  ``u_clock/u_clock_mux``, one ``AO22x2`` with an ``INVx2`` on ``test_mode``
+``link_clk``    the mux output, connected by the flow at a leaf of the balanced tree
+reset           ``rst_n`` through ``u_clock/u_reset_sync`` (two plain flops), then one
+                register for the top's own logic and one relay per bank
+lock            ``u_clock/u_lock_sync``, two plain flops
+droop           ``u_clock/droop_sample`` on the balanced tree, then one relay per bank
+                driving ``droop_warn``
+settings        16-bit clock-gated register driving ``u_clkgen/cfg``
+==============  ==========================================================================
+
+The kit has no mux cell, and ``test_mode`` is static in each mode, so the test clock mux needs no
+glitch-free switch. Fixed kit cells keep it out of synthesis and leave case analysis one arc to
+select. ``cg_rst_n`` goes straight to ``u_clkgen/rst_n``. A low synchronized lock clears every
+``tuN_req_ready`` at the third edge at most.
+
+The first stage of each synchronizer is named ``sync_first``, for the constraints and so that no
+scan chain ends on it. The reset and droop relays (``u_clock/relay[b].u_reset_relay`` and
+``u_droop_relay``) are built from a kit flop (``DFFHQNx1``) and an inverter, because synthesis
+merges equal flops of its own kind, and the eight copies must stay apart to be placed near their
+banks.
+
+The droop warning settles 150 ps after a generator edge. It is sampled at that same edge's arrival
+at the droop register, about 450 ps later on the tree, so the constraints time it as a same-edge
+capture. The relay takes it at the next edge and the bank's boundary at the one after.
+
+Registers
+=========
+
+===================  =====  ===========  ===========================================
+register             width  after reset  meaning
+===================  =====  ===========  ===========================================
+hash                 2      0            bank hash, changed only by a hash command
+``cfg_way_disable``  4      0            disabled ways, written before the way sweep
+generator settings   16     0            drives ``u_clkgen/cfg``
+request credits      4      0            per bank, free request queue entries
+return credits       5      0            per unit, credits not yet spent on a slot
+open slots           2      0            per unit, 0 to 2
+open invalidates     5      0            per unit, 0 to 16
+fill credits owed    4      0            credits still to send to the L2
+===================  =====  ===========  ===========================================
+
+Clock gates (``l15_clock_gate``, test enable on ``scan_en``) are on the command and settings
+registers and on the wide registers that load only on a transfer: each port's head and skid
+entries, each bank's invalidate entry, the invalidate bus, the miss buffers and the ``l2_req``
+register. They replace the hold multiplexers of about 2,000 flops.
+
+Resets
+======
+
+After ``rst_n`` every port is closed. ``tuN_req_ready`` and ``l2_cmd_ready`` stay low until every
+bank has given its first request credit, return credits are counted only from the first ready, and
+fill credits start at the same point. The relay adds one edge before the bank's own boundary
+register, which the interface's minimum reset length allows for. After ``cg_rst_n`` the top keeps
+running on the bypass clock, every port except ``tuN_req_ready`` stays open, and transfers already
+accepted complete.
+
+Size
+====
+
+A generic synthesis of the top with the banks and the generator as black boxes, mapped by ABC to
+the RVT SS library without placement or buffering, gives 20,047 cells when flattened, 6,166 of them
+flops. The units below are from the same run kept hierarchical (20,650 cells). Repeaters on the
+crossbar wires will add to this as placed.
+
+=========================  =====  =====
+unit                       cells  flops
+=========================  =====  =====
+texture ports              6,020  2,480
+request crossbar           3,380  610
+return crossbar            7,550  1,340
+invalidate fan-out         1,030  550
+L2 interface               2,300  1,080
+command decoder            250    90
+clock generator interface  100    40
+=========================  =====  =====

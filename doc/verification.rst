@@ -1,0 +1,182 @@
+==============================
+Kuchipudi-L15 verification
+==============================
+
+The block is verified at the ports of ``l15_top`` by one self-checking testbench, ``l15_tb``. It was
+written from the Kuchipudi-L15 interface alone. Eight texture-unit models and one L2 model drive the
+ports, and a reference model watches every port and checks the block against the interface. The
+partner models run on the block's own ``link_clk`` and are reset by ``rst_n``, as the units' port logic
+and the L2's link end are in the chip. The bench drives ``ref_clk`` and ``test_clk`` at the period given
+by ``+period_ns`` (10 ns), and holds ``test_mode``, ``scan_en`` and ``scan_in`` at 0.
+
+Files
+=====
+
+=============================  ================================================================
+file                           contents
+=============================  ================================================================
+``tb/l15_tb.sv``               top module, clocks and resets, the runs, watchdogs
+``tb/l15_tb_pkg.sv``           request and command queues, partner-model settings
+``tb/l15_tu_model.sv``         texture unit: requests, return FIFO with credits, invalidates
+``tb/l15_l2_model.sv``         L2 link end: miss requests, fill beats, command packets
+``model/l15_model_pkg.sv``     L2 memory with a version per line, lines held by each unit
+``model/l15_model.sv``         reference model and scoreboard at the ports
+``tests/xcheck/``              four-state reset check in Icarus
+=============================  ================================================================
+
+Reference model
+===============
+
+The L2 memory holds a version for every line, starting at 0. The data of line X at version v is a
+fixed function of X, v and the word number, and each 128-bit word carries X, v and the word number in
+its upper 76 bits with a check field below them. A word that arrives on a return port therefore names
+its line and version by itself, and a word that is misrouted, stale or corrupted is recognised without
+any record of what the L2 sent.
+
+The L2 changes a line only right after it acknowledges an invalidate of that line, which the model
+does at the ``l2_cmd_ack`` of an invalidate (the line's version is incremented) or of a flush-all
+(every line's version is incremented). The L2 model reads the version when it sends each beat, so a
+beat sent while an invalidate is still open carries the old data. That makes a stale fill a real
+possibility in every run that has invalidates.
+
+A unit holds a line from its fourth word until it accepts an invalidate of that line. The unit models
+never drop a line on their own, and ``rst_n`` clears every unit's lines.
+
+These checks run at every edge of ``link_clk``:
+
+==========================================  =============================================================
+check                                       rule
+==========================================  =============================================================
+current data                                every return word has the version that the L2 holds now
+answered once                               every first word matches an open request of that unit by line,
+                                            tag and first word, and closes it
+wrap order                                  the four words follow the first word in wrap order, on
+                                            consecutive edges, with one tag, line and version
+credits                                     words never exceed the credits counted since the unit first saw
+                                            ``tuN_req_ready`` after ``rst_n``
+invalidate acknowledge                      at the ``l2_cmd_ack`` of an invalidate no unit holds the line
+                                            or has an unacknowledged invalidate of it
+flush and hash change                       at their acknowledge no unit holds any line or has any
+                                            unacknowledged invalidate
+hash change drain                           no request accepted before the acknowledge is still open
+sharer capacity                             no unit holds more lines of one set than its enabled ways
+unit acknowledges                           an acknowledge always has an accepted invalidate to close
+miss ids                                    an id is not reused before both beats of it were sent, and its
+                                            bank is the one that the current hash selects
+misses held                                 no miss request for line X starts while an L2 invalidate of X
+                                            or a flush-all is open
+one command                                 ``l2_cmd_ready`` is low while a command is open, and every
+                                            ``l2_cmd_ack`` has an open command
+core reset                                  from 5 edges after ``rst_n`` falls to 64 edges after it rises,
+                                            no ready, credit, valid or acknowledge output is high
+generator reset                             from the fourth edge after ``cg_rst_n`` falls every
+                                            ``tuN_req_ready`` is low, and from two reference cycles after it
+                                            ``link_clk`` has the 10 ns period
+==========================================  =============================================================
+
+The reset window allows 5 edges for the synchronizer and the reset relay, because ``rst_n`` is
+asynchronous and every core register is reset synchronously. The sharer capacity rule follows from the
+first invariant of the specification: a line that a unit holds must be present in the L1.5, so a unit
+cannot hold five lines of a four-way set. It catches a way that is allocated twice or a disabled way
+whose lines were not invalidated, even when no invalidate of the lost line follows.
+
+Partner models
+==============
+
+A unit model takes its requests from a queue that the run fills, holds ``tuN_req_valid`` and the fields
+steady until the transfer, and can leave a random gap between requests. Its return FIFO has 4 to 31
+entries, each a credit, and words leave it after a random delay. The unit starts to send credits at the
+first ``tuN_req_ready`` after ``rst_n``. It takes invalidates with a random ``tuN_inv_ready`` and
+acknowledges them in order after a random delay. A run can stop a unit's credits or its acknowledges to
+build a race.
+
+The L2 model takes miss requests with a random ``l2_req_ready`` and answers each with two beats in a
+random order, after a random delay and only against ``l2_fill_credit``. Beats of different ids
+interleave. A run can hold the fill of one line until it chooses to release it. Commands are sent one at
+a time, each after the previous one's acknowledge.
+
+Runs
+====
+
+Each run is one entry of the bench's plusargs, with a watchdog on simulated time and a second one that
+fails the run after 20,000 cycles without a return word, an invalidate or an acknowledge while work is
+open. Every run ends with a flush-all, at whose acknowledge no unit may hold a line, and prints
+``BENCH PASS`` only when no check has failed.
+
+The findings R1 to R16 are those of the plan's review, and S1 to S6 those of its second review, in the
+Kuchipudi-L15 design review. Review cases 1 to 6 are the cases that the review asked the bench to cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 16 20
+
+   * - run
+     - what it does
+     - covers
+     - state
+   * - ``+test=workload``
+     - Every unit warms eight lines in its own bank, then streams 600 hits to them with 31 credits.
+       Words are counted over 2,000 cycles of the stream and printed as ``words_per_cycle``. This run's
+       activity is the one for power.
+     - R6
+     - see Results
+   * - ``+test=latency``
+     - Uncontended hits, first one unit at a time and then all eight units on their own banks at once,
+       for every first word. The largest latency is printed as ``hit_latency_cycles`` and must be at most
+       10.
+     - R10
+     - see Results
+   * - ``+test=droop``
+     - A stream of uncontended hits, one accepted each cycle over eight banks, while the clock
+       generator model raises its warning for 1, 3 and 6 cycles at 150 ps and 0 ps after the edge. A
+       hit whose lookup edge (edge 3 after acceptance) the stall reaches comes back late, so the first
+       late hit gives the edge at which lookups stop. The largest count is printed as
+       ``droop_stall_cycles`` and must be at most 3, and every lookup from the third edge while the
+       warning is high must be stalled.
+     - R15, S6, case 6
+     - see Results
+   * - ``+test=resets``
+     - Random traffic with invalidates. ``rst_n`` alone for 100 ns and ``cg_rst_n`` alone for 40 ns in
+       mid-traffic, both together at those lengths from a random state, and both released together.
+       After each reset every unit and the L2 have a transfer waiting, which must be taken at the first
+       edge its ready is high. An invalidate sent during ``cg_rst_n`` must be acknowledged. Then
+       ``rst_n`` is released in each core cycle around lock and the port opening, ``cg_rst_n`` in each
+       core cycle of a reference period after a settings write, and ``rst_n`` in each core cycle of a
+       reference period. Lines fetched after the resets are invalidated one by one.
+     - R7, S5, case 5
+     - see Results
+   * - ``+test=races``
+     - R1: unit 5 has no credit when its hit on X meets an L2 invalidate of X, which must not be
+       acknowledged or reach unit 5 before the old words. R2: unit 3 hits the victim while its
+       back-invalidate waits for unit 1. R4: an L2 invalidate of Y arrives after Y's fill and before
+       its victim is clear. Case 1: an L2 invalidate of a line being evicted must wait for the evicted
+       copy's sharer. Case 2: a new miss to X while the invalidate of X is open, old beats of Z sent
+       while the invalidate of Z is open, and new misses to Z while its invalidate waits.
+     - R1, R2, R4, S1, S2, cases 1 and 2
+     - see Results
+   * - ``+test=conflicts``
+     - R3: seven misses into one full set with long fills while hits steer its replacement state, in
+       two rounds. R5: hits and fills to one set back to back. Case 4: hits for a unit without credits
+       queued in bank 0 while another unit's hits in bank 0 must go ahead, and two units whose arbiters
+       grant bank 5 in the same cycle. Every line is then invalidated by address.
+     - R3, R5, S4, case 4
+     - see Results
+   * - ``+test=config``
+     - With misses in flight: a bank hash change to 1 and back, a way disable of way 2 (a set must then
+       hold only three lines, and a set held in full by unit 5 must lose one), an all-ways mask that
+       must have no effect, a flush-all, a generator settings write and three unknown opcodes.
+     - R8
+     - see Results
+   * - ``+test=ecc``
+     - Six sets in bank 3, each with four lines held by units 4 and 5. One stored tag bit of every way is
+       flipped through the tag SRAM model's fault hook, at a different bit for each set, and each line
+       is then invalidated.
+     - R9
+     - see Results
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random traffic under hash 2 at full speed with line reuse, printed as
+       ``random_words_per_cycle``, then 8,000 cycles of traffic over sets that overflow, with
+       invalidates, flushes, way disables and hash changes, random credits, readies, acknowledges and
+       fill delays, and one ``rst_n``. Every line still held at the end is invalidated alone.
+     - R6, R7, R8
+     - see Results
