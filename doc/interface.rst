@@ -117,9 +117,9 @@ The block sends a return word only against a credit. It counts the pulses on ``t
 spends one for each word. A unit starts to send its credits when it first sees ``tuN_req_ready`` high
 after ``rst_n``; earlier pulses are ignored. A unit may have at most 31 credits outstanding.
 
-Hit latency is counted from the edge that accepts the request to the edge that presents its first word.
-A hit is served in 9 cycles when its bank and return port are idle, the unit holds four credits and no
-droop warning is active. The texture units' latency FIFOs allow 10.
+Hit latency is counted from the edge at which the request is transferred to the edge at which the
+unit takes the first word. A hit is served in 9 cycles when its bank and return port are idle, the unit
+holds four credits and no droop warning is active. The texture units' latency FIFOs allow 10.
 
 Invalidate
 ----------
@@ -155,8 +155,12 @@ beat only against a credit from ``l2_fill_credit``. The block gives its first cr
 after ``rst_n`` is finished, so no beat is taken while the logic behind the port is in reset.
 
 The L2 must answer a request with the line's value at the time that it sends each beat, and it must
-change a line only after the block has acknowledged an invalidate of that line. The block in turn sends
-no miss request for a line while an invalidate of that line (or a flush-all) from the L2 is open.
+change a line only after the block has acknowledged an invalidate of that line. The block in turn
+presents no new miss request for a line from the edge that accepts an invalidate of that line, or a
+flush-all, to the edge of its ``l2_cmd_ack``. A request that was already presented on ``l2_req_valid``
+when the command was accepted stays valid until ``l2_req_ready``, and its fill is discarded and the line
+requested again after the acknowledge. During a bank hash change misses go on, since the drain needs
+them.
 
 Commands
 --------
@@ -251,7 +255,8 @@ Clock generator droop
 The generator raises ``droop`` 150 ps after a ``clk_out`` edge at the latest when the supply sags, and
 stretches the clock for three cycles. No bank starts a tag lookup at the third edge after the warning or
 later while it stays high. Lookups already issued complete. In this design the stall begins at the
-second edge, so a hit accepted while the warning is high is served late by the length of the warning.
+second edge (at the third in a zero-delay simulation of the RTL), so a hit accepted while the warning is
+high is served late by about the length of the warning.
 
 Bank partition ports
 ====================

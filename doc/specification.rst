@@ -52,16 +52,19 @@ edge   where           what happens
                        is registered at the bank boundary
 6      bank            data SRAM read of the first word from the hit way
 7      bank boundary   word registered at the bank's return port
-8      top             word registered at the unit's column
-9      top             word presented on ``tuN_ret``
+8      top             word registered at the unit's column, which drives ``tuN_ret``
+9      unit            the unit takes the first word
 =====  ==============  ============================================================================
 
-An uncontended hit takes 9 cycles from the accepting edge to the first word, against the units'
-limit of 10. The plan's first estimate was 8 cycles with a slot request sent speculatively at edge 3
-and released by a miss. We request the slot only once the hit is known, because a speculative slot
-blocks the unit's port for four cycles on every miss, and because a grant that is registered at the
-bank boundary cannot also address the SRAM in the same edge. One cycle is left for a wire stage if
-placement calls for one.
+Latency is counted as the texture unit's latency FIFO sees it, from the edge at which the request is
+transferred to the edge at which the first word is transferred. An uncontended hit takes 9 cycles,
+against the units' limit of 10. The column register sits beside the unit's pins in the south strip
+and is the port's output register, so the return path has no second register in the top.
+
+The plan's first estimate sent the slot request speculatively at edge 3, to be released by a miss. We
+request the slot only once the hit is known, because a speculative slot blocks the unit's port for four
+cycles on every miss, and because a grant that is registered at the bank boundary cannot also address
+the SRAM in the same edge. One cycle is left for a wire stage if placement calls for one.
 
 Throughput
 ----------
@@ -146,9 +149,11 @@ The warning is valid 150 ps after a ``clk_out`` edge and may change at any time 
 The first droop register is therefore clocked from the balanced tree, about 450 ps after the edge, where
 the warning of that edge is settled, and it is timed as a capture on the same edge: setup from the
 150 ps, and hold against the change that can begin at the next ``clk_out`` edge. A register on an
-early tap would sample inside the changing window. From there one relay register per bank carries the
-warning to the bank's boundary register, which the lookup issue stage reads directly, so no lookup
-starts at the second edge after the warning, one edge inside the generator's three-cycle stretch.
+early tap would sample inside the changing window. That register drives the eight banks' boundary
+registers over one buffered net, and the lookup issue stage reads the boundary register directly. So
+no lookup starts at the second edge after the warning, one edge inside the generator's three-cycle
+stretch. In a zero-delay simulation the first register takes the warning one edge later than in
+silicon, so the bench sees the stall from the third edge.
 
 Resets
 ======

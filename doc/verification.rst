@@ -103,8 +103,8 @@ fails the run after 20,000 cycles without a return word, an invalidate or an ack
 open. Every run ends with a flush-all, at whose acknowledge no unit may hold a line, and prints
 ``BENCH PASS`` only when no check has failed.
 
-The findings R1 to R16 are those of the plan's review, and S1 to S6 those of its second review, in the
-Kuchipudi-L15 design review. Review cases 1 to 6 are the cases that the review asked the bench to cover.
+The findings R1 to R16 are those of the plan's review and S1 to S6 those of its second review, as listed
+in the Kuchipudi-L15 design review.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +119,13 @@ Kuchipudi-L15 design review. Review cases 1 to 6 are the cases that the review a
        Words are counted over 2,000 cycles of the stream and printed as ``words_per_cycle``. This run's
        activity is the one for power.
      - R6
-     - see Results
+     - passes
    * - ``+test=latency``
      - Uncontended hits, first one unit at a time and then all eight units on their own banks at once,
        for every first word. The largest latency is printed as ``hit_latency_cycles`` and must be at most
        10.
      - R10
-     - see Results
+     - passes
    * - ``+test=droop``
      - A stream of uncontended hits, one accepted each cycle over eight banks, while the clock
        generator model raises its warning for 1, 3 and 6 cycles at 150 ps and 0 ps after the edge. A
@@ -133,8 +133,8 @@ Kuchipudi-L15 design review. Review cases 1 to 6 are the cases that the review a
        late hit gives the edge at which lookups stop. The largest count is printed as
        ``droop_stall_cycles`` and must be at most 3, and every lookup from the third edge while the
        warning is high must be stalled.
-     - R15, S6, case 6
-     - see Results
+     - R15, S6
+     - fails, see Results
    * - ``+test=resets``
      - Random traffic with invalidates. ``rst_n`` alone for 100 ns and ``cg_rst_n`` alone for 40 ns in
        mid-traffic, both together at those lengths from a random state, and both released together.
@@ -143,40 +143,119 @@ Kuchipudi-L15 design review. Review cases 1 to 6 are the cases that the review a
        ``rst_n`` is released in each core cycle around lock and the port opening, ``cg_rst_n`` in each
        core cycle of a reference period after a settings write, and ``rst_n`` in each core cycle of a
        reference period. Lines fetched after the resets are invalidated one by one.
-     - R7, S5, case 5
-     - see Results
+     - R7, S5
+     - fails, see Results
    * - ``+test=races``
      - R1: unit 5 has no credit when its hit on X meets an L2 invalidate of X, which must not be
        acknowledged or reach unit 5 before the old words. R2: unit 3 hits the victim while its
        back-invalidate waits for unit 1. R4: an L2 invalidate of Y arrives after Y's fill and before
-       its victim is clear. Case 1: an L2 invalidate of a line being evicted must wait for the evicted
-       copy's sharer. Case 2: a new miss to X while the invalidate of X is open, old beats of Z sent
+       its victim is clear. S1: an L2 invalidate of a line being evicted must wait for the evicted
+       copy's sharer. S2: a new miss to X while the invalidate of X is open, old beats of Z sent
        while the invalidate of Z is open, and new misses to Z while its invalidate waits.
-     - R1, R2, R4, S1, S2, cases 1 and 2
-     - see Results
+     - R1, R2, R4, S1, S2
+     - passes
    * - ``+test=conflicts``
      - R3: seven misses into one full set with long fills while hits steer its replacement state, in
-       two rounds. R5: hits and fills to one set back to back. Case 4: hits for a unit without credits
+       two rounds. R5: hits and fills to one set back to back. S4: hits for a unit without credits
        queued in bank 0 while another unit's hits in bank 0 must go ahead, and two units whose arbiters
        grant bank 5 in the same cycle. Every line is then invalidated by address.
-     - R3, R5, S4, case 4
-     - see Results
+     - R3, R5, S4
+     - passes
    * - ``+test=config``
      - With misses in flight: a bank hash change to 1 and back, a way disable of way 2 (a set must then
        hold only three lines, and a set held in full by unit 5 must lose one), an all-ways mask that
        must have no effect, a flush-all, a generator settings write and three unknown opcodes.
      - R8
-     - see Results
+     - fails, see Results
    * - ``+test=ecc``
      - Six sets in bank 3, each with four lines held by units 4 and 5. One stored tag bit of every way is
        flipped through the tag SRAM model's fault hook, at a different bit for each set, and each line
        is then invalidated.
      - R9
-     - see Results
+     - passes
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic under hash 2 at full speed with line reuse, printed as
        ``random_words_per_cycle``, then 8,000 cycles of traffic over sets that overflow, with
        invalidates, flushes, way disables and hash changes, random credits, readies, acknowledges and
        fill delays, and one ``rst_n``. Every line still held at the end is invalidated alone.
      - R6, R7, R8
-     - see Results
+     - fail, see Results
+
+Results
+=======
+
+All ten runs were simulated against the RTL as it stood at the time of writing, with Verilator 5.046
+(``--binary --timing``, one thread), with the tag and sharer SRAM models and the clock generator model
+under ``macros/``, and with the kit's data SRAM model corrected so that a write replaces the word
+instead of ORing into it. Together they take about 7 s.
+
+=====================  ======  =========================================================================
+run                    result  failing check
+=====================  ======  =========================================================================
+workload               pass
+latency                pass
+droop                  fail    the stall begins 4 edges after the warning, over the limit of 3
+resets                 fail    misses held: a miss for a line starts while its L2 invalidate is open
+races                  pass
+conflicts              pass
+config                 fail    misses held: misses start while a flush-all is open
+ecc                    pass
+random, seed 1         fail    misses held, during flush-all
+random, seed 2         fail    misses held, during invalidates and flush-all
+=====================  ======  =========================================================================
+
+With the misses-held check switched off in a scratch copy of the model, the resets, config and both
+random runs pass every other check, so that rule is the only one they break.
+
+==========================  ===========  ==========================================
+figure                      measured     limit or goal
+==========================  ===========  ==========================================
+``words_per_cycle``         8.000        at least 7.8
+``hit_latency_cycles``      10           at most 10 (the interface states 9)
+``droop_stall_cycles``      4            at most 3
+``random_words_per_cycle``  4.77, 4.61   none
+==========================  ===========  ==========================================
+
+Every uncontended hit takes 10 cycles, one more than the interface states. In the droop run the hit
+accepted at the edge of the warning comes back on time, and the hits accepted at the three following
+edges all come back together, late by 3, 2 and 1 cycles for a warning of three cycles:
+
+.. code-block:: text
+
+   NOTE droop 1 latencies by accepting edge from the warning: -6:10 -5:10 -4:10 -3:10 -2:10 -1:10
+        0:10 2:12 3:11 4:10 1:13 5:10
+
+With the lookup at edge 3 after acceptance, as in the specification's pipeline table, the first
+stalled lookup is at the fourth edge after the warning. Note that in a zero-delay simulation a register
+cannot capture the warning of the edge that clocks it, so a first droop register that is timed as a
+same-edge capture on a late clock sees the warning one edge later at RTL than in silicon.
+
+The misses-held failures are misses that start within a few to about 30 cycles after the command was
+accepted, at one every two cycles, which fits misses that the banks issued before the command reached
+them and that wait in the top's miss buffers. A later stale mark still keeps old data from the units,
+and no run saw old data, but the interface promises the L2 that no such miss is sent.
+
+Four-state reset check
+======================
+
+``tests/xcheck/run.sh`` simulates ``l15_top`` in Icarus with every input idle. It holds ``cg_rst_n``
+low for 100 ns and ``rst_n`` for 200 ns, then runs to 1.4 us and fails if any ready, valid, credit or
+acknowledge output, ``link_clk`` or ``scan_out`` is X or Z at any edge of ``link_clk`` after ``rst_n``
+rises. The RTL files are read through copies that declare Verilog-2005 keywords, and the kit's data SRAM
+model through a copy without its placeholder specify block, which Icarus cannot parse.
+
+On the current RTL it passes over 1,024 cycles in about 12 s. With ``+skip_reset``, which leaves
+``rst_n`` high from the start, the same script fails at the first checked edge with the ready and valid
+outputs unknown and exits with status 1, so the check does see an unreset design.
+
+Not covered
+===========
+
+* Scan shift and ``test_mode`` are not exercised here, since the RTL holds ``scan_out`` at 0.
+* A double tag error, which the specification lists as a limitation, is not injected.
+* The generator settings written by a packet cannot be read at the ports. The settings sweep only shows
+  that the clock generator model reports no setup or hold error on ``cfg`` and that the ports open.
+* Which lines a way disable invalidates is checked only through the sharer capacity rule, since the
+  way of a line is not visible at the ports.
+* A unit that drops a line on its own, and acknowledge delays beyond the top's limit of 16 open
+  invalidates per unit, are not generated.
