@@ -130,8 +130,9 @@ edge (bypassed hit)    what happens
 =====================  ==============================================================================
 
 From ``req_valid`` sampled at the bank boundary (edge 2) to the first ``ret_valid`` (edge 7) is five
-cycles when the grant comes in the cycle after the slot request. With the top's two edges before and
-after, a hit takes 9 cycles port to port.
+cycles when the grant comes in the cycle after the slot request. The top adds two cycles before the
+boundary (its port and crossbar registers) and two after the return register (its column register,
+which drives ``tuN_ret_*``, and the unit's capture), so a hit takes 9 cycles port to port.
 
 Operations
 ----------
@@ -242,7 +243,7 @@ install        entry's way: entry's tag, valid 1, retired 0       sharers = fill
                                                                   fill-pending 0
 invalidate     matching way: valid 0                              matching way's sharers 0
 sweep          swept way, if valid and not retired: valid 0       sharers 0
-correction     corrected row, retired set for double errors      none
+correction     corrected row, retired set for double errors       none
 =============  =================================================  ======================================
 
 Replacement
@@ -346,7 +347,9 @@ The miss requester sends, on ``miss_valid``, the lowest entry in REQ that is not
 credit. It has two credits after reset and gets one back for each ``miss_credit`` pulse. An entry is
 held while an L2 invalidate of its line is open, and every entry is held while a flush (op 1) is open
 or the sweep of a drain and flush (op 2) has started. The hold lasts until ``cmd_release_q``. Refetches
-are ordinary requests of entries in REQ, so they are held the same way.
+are ordinary requests of entries in REQ, so they are held the same way. Misses that the bank sent
+before its hold began wait in the top's miss buffers, where the top holds them for an L2 invalidate
+of their line or a flush-all.
 
 Return queue and sequencer
 ==========================
@@ -501,7 +504,9 @@ Droop, reset and test
 
 ``droop_warn_q`` stops the issue stage directly, so with the warning at the bank pin sampled at edge
 ``k``, no tag or sharer read is captured at edge ``k+1`` or later while it stays high. Operations
-already in S1 or S2 complete, and returns, line writes and invalidates go on.
+already in S1 or S2 complete, and returns, line writes and invalidates go on. The pin is driven
+straight from the top's first droop register, which takes the generator's warning at the edge it
+belongs to, so ``k`` is the first edge after the warning and the stall begins at the second.
 
 ``rst_n`` is synchronous and active low. The registered reset clears every register of the bank. The
 tag clear then writes row 0 to 63 of the tag SRAM and the sharer SRAM with zeros, one row a cycle, and

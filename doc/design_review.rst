@@ -27,7 +27,7 @@ First review
      - A bank sends a unit invalidate only after every word it committed to that unit before the
        invalidate's lookup has left its return register, and the top's invalidate path is at least as
        long as its return path.
-     - bench ``test=races``; message model property ``no_old_data``
+     - bench ``test=races``; message model invariant "no unit receives data older than an acknowledged invalidate"
      - not run yet
    * - R2
      - Way 2 holds V with sharer unit 1 and is chosen as victim. Unit 3 hits V during the
@@ -132,7 +132,7 @@ First review
      - medium
      - Superseded by S6 below: the first register stays on the balanced tree and is timed as a
        same-edge capture.
-     - bench figure ``droop_stall_cycles`` at most 3; flat hold at FF on the droop relay
+     - bench figure ``droop_stall_cycles`` at most 3; flat hold at FF on the droop path
      - not run yet
    * - R16
      - The locked cell count of 48,000 lets synthesis reach twice the estimate.

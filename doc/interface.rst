@@ -158,8 +158,9 @@ The L2 must answer a request with the line's value at the time that it sends eac
 change a line only after the block has acknowledged an invalidate of that line. The block in turn
 presents no new miss request for a line from the edge that accepts an invalidate of that line, or a
 flush-all, to the edge of its ``l2_cmd_ack``. A request that was already presented on ``l2_req_valid``
-when the command was accepted stays valid until ``l2_req_ready``, and its fill is discarded and the line
-requested again after the acknowledge. During a bank hash change misses go on, since the drain needs
+when the command was accepted stays valid until ``l2_req_ready``. Its fill is either discarded, if the
+command's lookup finds the fill-buffer entry still open, or installed before the lookup, which then
+invalidates the line like any other. During a bank hash change misses go on, since the drain needs
 them.
 
 Commands

@@ -28,8 +28,8 @@ clock generator interface  ``l15_clock_interface``     beside ``u_clkgen``, sout
 Pipeline
 ========
 
-A hit that meets no contention takes 9 cycles from the edge that accepts it to the edge that
-presents its first word.
+A hit that meets no contention takes 9 cycles from the edge that accepts the request to the edge
+at which the unit takes the first word.
 
 ====  ====================  =========================================================
 edge  register              what happens before it
@@ -41,8 +41,9 @@ edge  register              what happens before it
 5     bank boundary         the unit's return arbiter grants across the top
 6     bank                  data SRAM read
 7     bank return register  way select
-8     column register       wire from the bank and 8:1 select by the arbiter's source
-9     port register         word presented on ``tuN_ret_*``
+8     column register       wire from the bank and 8:1 select by the arbiter's source,
+                            then the word is presented on ``tuN_ret_*``
+9     texture unit          the unit takes the first word
 ====  ====================  =========================================================
 
 Texture ports
@@ -100,7 +101,9 @@ so a second grant for a unit that is still receiving from the same bank simply f
 
 The column register takes the 8:1 select of the eight bank return buses by the source, and marks
 its word valid only if that bus carries ``ret_valid`` with this unit in ``ret_unit``. There are no
-landing buffers. The port register of edge 9 follows the column register.
+landing buffers. The column register is placed beside the unit's pins in the south strip and drives
+``tuN_ret_*`` directly, so it is the port's output register and the return path has no other
+register in the top.
 
 Invalidate fan-out
 ==================
@@ -112,8 +115,10 @@ bus takes one entry at a time, round-robin over the banks, and presents it to ev
 the invalidate, and a new one can start every third cycle. An entry that names a unit with 16 open
 invalidates is not taken onto the bus until that unit acknowledges.
 
-An invalidate passes three top registers (entry, bus, port valid) and a return word two (column,
-port), so a word that a bank sent before an invalidate always reaches the unit's port first.
+An invalidate passes three top registers from a bank's ``inv_valid`` to ``tuN_inv_valid`` (entry,
+bus, port valid), and a return word one from a bank's ``ret_valid`` to ``tuN_ret_valid`` (the column
+register). A word that a bank sent before an invalidate therefore always reaches the unit's port
+first. Any change to either path must keep the invalidate's count at least that of the return.
 
 L2 interface
 ============
@@ -122,6 +127,37 @@ Each bank has a two-entry miss buffer here, returned with ``miss_credit`` pulses
 both credits after reset. The miss arbiter loads the ``l2_req_*`` register, round-robin over the
 banks, only while that register is empty. ``l2_req_ready`` then only clears the valid bit, and a
 request can leave every second cycle, which matches two-beat fills at one beat per cycle.
+
+While an L2 invalidate or a flush-all is open, the miss arbiter passes over the buffered misses
+that the command covers, so they stay in their buffers. The banks hold the misses that they have
+not sent yet, but those already in the top's buffers would otherwise still go out. The hold acts
+only on the arbiter, before a request is loaded into the ``l2_req`` register.
+
+=============  ===========================  ==============================================
+command        held at the accepting edge   held at later edges, until the cycle after
+               and the next one             ``l2_cmd_ack``
+=============  ===========================  ==============================================
+1 invalidate   every miss                   misses for the line of the argument
+2 flush-all    every miss                   every miss
+other          none                         none
+=============  ===========================  ==============================================
+
+A bank hash change (opcode 3) holds nothing, because its drain waits for every open miss to be
+answered, and the entries that its sweep meets are marked stale anyway. The release comes in the
+cycle after ``l2_cmd_ack``, so a miss held by a command is loaded into the ``l2_req`` register at
+the edge after the one at which the L2 takes the acknowledge, at the earliest.
+
+A command that is accepted at an edge must stop the miss that would be loaded at that same edge,
+so the decoder takes the opcode straight from ``l2_cmd_valid`` and ``l2_cmd_data[63:60]``, and the
+result gates only the buffer pops and the load, a few gates after the port. The line compare is kept off
+the arbiter path. Each miss buffer registers whether its head's line equals the command register,
+computed from the head's next value, so the arbiter sees one registered bit per bank. That bit
+is one cycle behind a new command, which is why an invalidate holds every miss for the cycle after
+its accepting edge.
+
+A request that is already presented on ``l2_req_valid`` when the command is accepted stays valid
+until ``l2_req_ready``, since a valid/ready source must not withdraw it. Its fill is handled in
+the bank like any fill that is open when the command arrives.
 
 A fill beat is registered once at the port, with ``fill_valid`` already decoded per bank from
 ``l2_fill_id[5:3]``, and broadcast on the north strip to every bank. The banks accept a beat in
@@ -165,8 +201,8 @@ test clock mux  ``u_clock/u_clock_mux``, one ``AO22x2`` with an ``INVx2`` on ``t
 reset           ``rst_n`` through ``u_clock/u_reset_sync`` (two plain flops), then one
                 register for the top's own logic and one relay per bank
 lock            ``u_clock/u_lock_sync``, two plain flops
-droop           ``u_clock/droop_sample`` on the balanced tree, then one relay per bank
-                driving ``droop_warn``
+droop           ``u_clock/droop_sample`` on the balanced tree, driving the eight banks'
+                ``droop_warn`` directly
 settings        16-bit clock-gated register driving ``u_clkgen/cfg``
 ==============  ==========================================================================
 
@@ -176,14 +212,17 @@ select. ``cg_rst_n`` goes straight to ``u_clkgen/rst_n``. A low synchronized loc
 ``tuN_req_ready`` at the third edge at most.
 
 The first stage of each synchronizer is named ``sync_first``, for the constraints and so that no
-scan chain ends on it. The reset and droop relays (``u_clock/relay[b].u_reset_relay`` and
-``u_droop_relay``) are built from a kit flop (``DFFHQNx1``) and an inverter, because synthesis
-merges equal flops of its own kind, and the eight copies must stay apart to be placed near their
-banks.
+scan chain ends on it. The reset relays (``u_clock/relay[b].u_reset_relay``) are built from a kit
+flop (``DFFHQNx1``) and an inverter, because synthesis merges equal flops of its own kind, and the
+eight copies must stay apart to be placed near their banks.
 
 The droop warning settles 150 ps after a generator edge. It is sampled at that same edge's arrival
 at the droop register, about 450 ps later on the tree, so the constraints time it as a same-edge
-capture. The relay takes it at the next edge and the bank's boundary at the one after.
+capture. The register drives one single-bit net to the eight banks, about 950 um to the farthest,
+which the flow buffers and which has the whole cycle. Each bank's boundary register takes the
+warning at the next edge, so no lookup starts at the second edge after the warning. In a
+zero-delay simulation the droop register takes the warning one edge late, and the first stalled
+lookup is at the third edge.
 
 Registers
 =========
@@ -222,7 +261,9 @@ Size
 A generic synthesis of the top with the banks and the generator as black boxes, mapped by ABC to
 the RVT SS library without placement or buffering, gives 20,047 cells when flattened, 6,166 of them
 flops. The units below are from the same run kept hierarchical (20,650 cells). Repeaters on the
-crossbar wires will add to this as placed.
+crossbar wires will add to this as placed. That run had a return port register behind each column
+register (1,080 flops) and eight droop relays, and no miss hold compare, and it has not been
+repeated since.
 
 =========================  =====  =====
 unit                       cells  flops

@@ -1,5 +1,5 @@
 // Clock generator interface: test clock mux, reset and lock synchronizers, reset relay, droop
-// register and relay, and the generator settings register.
+// register and the generator settings register.
 module l15_clock_interface (
     input         generator_clk,
     input         test_clk,
@@ -16,7 +16,7 @@ module l15_clock_interface (
     input         lock,
     output        locked,
     input         droop,
-    output [7:0]  droop_warn,
+    output        droop_warn,
 
     // settings
     input         settings_write,
@@ -56,13 +56,18 @@ module l15_clock_interface (
 
     // The first droop register is on the balanced tree and captures the warning of the same
     // generator edge, which settles 150 ps after that edge and well before this register's clock.
+    // It drives the eight banks' boundary registers directly over one net that the flow buffers.
+    // The farthest bank is about 950 um away, well within a cycle, and a relay would cost the stall
+    // a cycle.
     reg droop_sample;
 
     always @(posedge core_clk) begin
         droop_sample <= droop;
     end
 
-    // relays, one near each bank
+    assign droop_warn = droop_sample;
+
+    // reset relays, one near each bank
     genvar bank;
 
     generate
@@ -71,12 +76,6 @@ module l15_clock_interface (
                 .clk(core_clk),
                 .data_in(reset_sync_n),
                 .data_out(bank_reset_n[bank])
-            );
-
-            l15_relay_register u_droop_relay (
-                .clk(core_clk),
-                .data_in(droop_sample),
-                .data_out(droop_warn[bank])
             );
         end
     endgenerate

@@ -4,7 +4,8 @@
 // acknowledge. Invalidates go to the bank of the current hash, the other bank commands to all
 // eight, and the acknowledge waits for cmd_done from every bank addressed. A hash change first
 // stops intake and waits for the request path to empty, then drains and flushes the banks, and
-// only then changes the hash and reopens the ports.
+// only then changes the hash and reopens the ports. The L2 interface is told which misses to hold
+// while an invalidate or a flush-all is open.
 module l15_command_decoder (
     input         clk,
     input         rst_n,
@@ -25,6 +26,11 @@ module l15_command_decoder (
     output [41:0] cmd_addr,
     input  [7:0]  cmd_done,
     output        cmd_release,
+
+    // miss hold in the L2 interface
+    output        miss_hold_accept,
+    output        miss_hold_all,
+    output        miss_hold_line,
 
     // configuration
     output [1:0]  hash,
@@ -213,5 +219,32 @@ module l15_command_decoder (
     assign settings_write = (state == DECODE) & (opcode == OP_SETTINGS);
     assign settings = argument[15:0];
     assign intake_stop = intake_stop_q;
+
+    // Miss hold. The invalidate or flush-all that is accepted at an edge must already stop the miss
+    // loaded at that edge, so miss_hold_accept is decoded from the port. After the accepting edge an
+    // invalidate holds every miss for one more cycle, while the L2 interface compares its buffer
+    // heads with the new argument, and then only the matching ones. The hold ends in the cycle
+    // after l2_cmd_ack.
+    reg  miss_hold_all_q;
+    reg  miss_hold_line_q;
+    wire hold_opcode = (l2_cmd_opcode == OP_INVALIDATE) || (l2_cmd_opcode == OP_FLUSH);
+
+    assign miss_hold_accept = accept && hold_opcode;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            miss_hold_all_q <= 1'b0;
+            miss_hold_line_q <= 1'b0;
+        end else if (accept) begin
+            miss_hold_all_q <= hold_opcode;
+            miss_hold_line_q <= l2_cmd_opcode == OP_INVALIDATE;
+        end else begin
+            miss_hold_all_q <= miss_hold_all_q && (opcode == OP_FLUSH) && !ack_q;
+            miss_hold_line_q <= miss_hold_line_q && !ack_q;
+        end
+    end
+
+    assign miss_hold_all = miss_hold_all_q;
+    assign miss_hold_line = miss_hold_line_q;
 
 endmodule

@@ -4,8 +4,8 @@
 // bus. The bus holds one invalidate until every unit it names has accepted it, and a unit with 16
 // open invalidates keeps any entry that names it off the bus. The acknowledges that the ports
 // route by their FIFOs are registered here next to the banks. An invalidate passes three top
-// registers (entry, bus, port valid) and a return word two (column, port), so every word that a
-// bank sent before an invalidate reaches the port first.
+// registers (entry, bus, port valid) and a return word one (column), so every word that a bank
+// sent before an invalidate reaches the port first.
 module l15_invalidate_fanout (
     input          clk,
     input          rst_n,

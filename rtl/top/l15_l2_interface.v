@@ -4,12 +4,19 @@
 // buffers in the same cycle and a request goes out every second cycle at most, which is the rate
 // at which two-beat fills return. Fill beats are registered once at the port and broadcast to
 // the banks, which always accept them. Eight fill credits are given after the tag clear and one
-// more for every beat taken.
+// more for every beat taken. While an L2 invalidate or flush-all is open, the misses that it
+// covers stay in their buffers, but a request already in the l2_req register is never withdrawn.
 module l15_l2_interface (
     input           clk,
     input           rst_n,
     input           scan_en,
     input           clear_done,
+
+    // miss hold from the command decoder
+    input           hold_accept,
+    input           hold_all,
+    input           hold_line,
+    input  [41:0]   hold_address,
 
     // banks
     input  [7:0]    miss_valid,
@@ -40,6 +47,8 @@ module l15_l2_interface (
     // miss buffers
     wire [7:0]   head_valid;
     wire [359:0] head_data;
+    wire [7:0]   head_match;
+    wire [7:0]   grant;
     wire [7:0]   pick;
     reg          request_valid_q;
 
@@ -54,24 +63,30 @@ module l15_l2_interface (
                 .push(miss_valid[bank]),
                 .push_data({miss_entry[3*bank +: 3], miss_address[42*bank +: 42]}),
                 .pop(pick[bank]),
+                .hold_address(hold_address),
                 .head_valid(head_valid[bank]),
-                .head_data(head_data[45*bank +: 45])
+                .head_data(head_data[45*bank +: 45]),
+                .head_match(head_match[bank])
             );
         end
     endgenerate
 
     // miss arbiter
-    wire load = |pick;
+    wire [7:0] held = {8{hold_all}} | ({8{hold_line}} & head_match);
+    wire       load = |pick;
 
     l15_round_robin #(
         .WIDTH(8)
     ) u_arbiter (
         .clk(clk),
         .rst_n(rst_n),
-        .request(head_valid & {8{~request_valid_q}}),
+        .request(head_valid & ~held & {8{~request_valid_q}}),
         .advance(load),
-        .grant(pick)
+        .grant(grant)
     );
+
+    // hold_accept comes from the command port, so it gates only the pop and the load
+    assign pick = grant & {8{~hold_accept}};
 
     reg [44:0] picked_data;
     reg [2:0]  picked_bank;
@@ -81,8 +96,8 @@ module l15_l2_interface (
         picked_data = 45'd0;
         picked_bank = 3'd0;
         for (index = 0; index < 8; index = index + 1) begin
-            picked_data = picked_data | ({45{pick[index]}} & head_data[45*index +: 45]);
-            picked_bank = picked_bank | ({3{pick[index]}} & index[2:0]);
+            picked_data = picked_data | ({45{grant[index]}} & head_data[45*index +: 45]);
+            picked_bank = picked_bank | ({3{grant[index]}} & index[2:0]);
         end
     end
 

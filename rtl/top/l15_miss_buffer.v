@@ -1,4 +1,5 @@
-// Two-entry miss buffer of one bank, returned to the bank with miss_credit.
+// Two-entry miss buffer of one bank, returned to the bank with miss_credit. It also registers
+// whether the head's line is the one that the command register names, for the miss hold.
 module l15_miss_buffer (
     input         clk,
     input         rst_n,
@@ -6,8 +7,10 @@ module l15_miss_buffer (
     input         push,
     input  [44:0] push_data,
     input         pop,
+    input  [41:0] hold_address,
     output        head_valid,
-    output [44:0] head_data
+    output [44:0] head_data,
+    output        head_match
 );
 
     reg [1:0]  count;
@@ -54,7 +57,26 @@ module l15_miss_buffer (
         end
     end
 
+    // The match is taken from the head's next value, so it is valid as soon as the head is.
+    reg  [41:0] head_address_next;
+    reg         head_match_q;
+
+    always @(*) begin
+        if (head_from_second) begin
+            head_address_next = second_q[41:0];
+        end else if (head_from_push) begin
+            head_address_next = push_data[41:0];
+        end else begin
+            head_address_next = head_q[41:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        head_match_q <= head_address_next == hold_address;
+    end
+
     assign head_valid = count != 2'd0;
     assign head_data = head_q;
+    assign head_match = head_match_q;
 
 endmodule

@@ -1,5 +1,6 @@
 // Column register of one texture unit: an 8:1 select of the bank return buses by the arbiter's
-// source, taking only words marked for this unit.
+// source, taking only words marked for this unit. It is placed beside the unit's pins and is the
+// output register of tuN_ret_*.
 module l15_return_column #(
     parameter [2:0] UNIT = 3'd0
 ) (

@@ -3,7 +3,8 @@
 // Requests enter a two-entry buffer whose head is the port register. The bank is hashed on entry,
 // and the head asks that bank's request arbiter until a grant comes back a cycle later. Credits
 // count from the first cycle that ready is high. The unit's open invalidates are kept as a FIFO
-// of bank numbers, so that each acknowledge goes back to the bank that sent the oldest one.
+// of bank numbers, so that each acknowledge goes back to the bank that sent the oldest one. Return
+// words do not pass through here, because the unit's column register drives tuN_ret_* itself.
 module l15_texture_port (
     input          clk,
     input          rst_n,
@@ -16,10 +17,7 @@ module l15_texture_port (
     input  [5:0]   request_tag,
     output         request_ready,
 
-    // return
-    output         return_valid,
-    output [127:0] return_data,
-    output [5:0]   return_tag,
+    // return credits
     input          return_credit,
 
     // invalidate
@@ -41,9 +39,6 @@ module l15_texture_port (
 
     // return crossbar
     output         credit_pulse,
-    input          column_valid,
-    input  [5:0]   column_tag,
-    input  [127:0] column_data,
 
     // invalidate fan-out
     input          invalidate_start,
@@ -150,28 +145,6 @@ module l15_texture_port (
     end
 
     assign credit_pulse = credit_sample & credit_open;
-
-    // return port register
-    reg         return_valid_q;
-    reg [5:0]   return_tag_q;
-    reg [127:0] return_data_q;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            return_valid_q <= 1'b0;
-        end else begin
-            return_valid_q <= column_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        return_tag_q <= column_tag;
-        return_data_q <= column_data;
-    end
-
-    assign return_valid = return_valid_q;
-    assign return_tag = return_tag_q;
-    assign return_data = return_data_q;
 
     // invalidate port
     reg  invalidate_valid_q;

@@ -157,7 +157,7 @@ module l15_top (
     wire        core_reset_n;
     wire [7:0]  bank_reset_n;
     wire        locked;
-    wire [7:0]  droop_warn;
+    wire        droop_warn;
     wire        settings_write;
     wire [15:0] settings_data;
 
@@ -196,10 +196,10 @@ module l15_top (
     wire [15:0]   unit_request_word;
     wire [47:0]   unit_request_tag;
     wire [7:0]    unit_request_ready;
-    wire [7:0]    unit_return_valid;
-    wire [1023:0] unit_return_data;
-    wire [47:0]   unit_return_tag;
     wire [7:0]    unit_return_credit;
+    wire [7:0]    column_valid;
+    wire [47:0]   column_tag;
+    wire [1023:0] column_data;
     wire [7:0]    unit_invalidate_valid;
     wire [7:0]    unit_invalidate_ready;
     wire [7:0]    unit_invalidate_ack;
@@ -214,58 +214,58 @@ module l15_top (
     assign unit_invalidate_ack = {tu7_inv_ack, tu6_inv_ack, tu5_inv_ack, tu4_inv_ack, tu3_inv_ack, tu2_inv_ack, tu1_inv_ack, tu0_inv_ack};
 
     assign tu0_req_ready = unit_request_ready[0];
-    assign tu0_ret_valid = unit_return_valid[0];
-    assign tu0_ret_data = unit_return_data[127:0];
-    assign tu0_ret_tag = unit_return_tag[5:0];
+    assign tu0_ret_valid = column_valid[0];
+    assign tu0_ret_data = column_data[127:0];
+    assign tu0_ret_tag = column_tag[5:0];
     assign tu0_inv_valid = unit_invalidate_valid[0];
     assign tu0_inv_addr = invalidate_address;
 
     assign tu1_req_ready = unit_request_ready[1];
-    assign tu1_ret_valid = unit_return_valid[1];
-    assign tu1_ret_data = unit_return_data[255:128];
-    assign tu1_ret_tag = unit_return_tag[11:6];
+    assign tu1_ret_valid = column_valid[1];
+    assign tu1_ret_data = column_data[255:128];
+    assign tu1_ret_tag = column_tag[11:6];
     assign tu1_inv_valid = unit_invalidate_valid[1];
     assign tu1_inv_addr = invalidate_address;
 
     assign tu2_req_ready = unit_request_ready[2];
-    assign tu2_ret_valid = unit_return_valid[2];
-    assign tu2_ret_data = unit_return_data[383:256];
-    assign tu2_ret_tag = unit_return_tag[17:12];
+    assign tu2_ret_valid = column_valid[2];
+    assign tu2_ret_data = column_data[383:256];
+    assign tu2_ret_tag = column_tag[17:12];
     assign tu2_inv_valid = unit_invalidate_valid[2];
     assign tu2_inv_addr = invalidate_address;
 
     assign tu3_req_ready = unit_request_ready[3];
-    assign tu3_ret_valid = unit_return_valid[3];
-    assign tu3_ret_data = unit_return_data[511:384];
-    assign tu3_ret_tag = unit_return_tag[23:18];
+    assign tu3_ret_valid = column_valid[3];
+    assign tu3_ret_data = column_data[511:384];
+    assign tu3_ret_tag = column_tag[23:18];
     assign tu3_inv_valid = unit_invalidate_valid[3];
     assign tu3_inv_addr = invalidate_address;
 
     assign tu4_req_ready = unit_request_ready[4];
-    assign tu4_ret_valid = unit_return_valid[4];
-    assign tu4_ret_data = unit_return_data[639:512];
-    assign tu4_ret_tag = unit_return_tag[29:24];
+    assign tu4_ret_valid = column_valid[4];
+    assign tu4_ret_data = column_data[639:512];
+    assign tu4_ret_tag = column_tag[29:24];
     assign tu4_inv_valid = unit_invalidate_valid[4];
     assign tu4_inv_addr = invalidate_address;
 
     assign tu5_req_ready = unit_request_ready[5];
-    assign tu5_ret_valid = unit_return_valid[5];
-    assign tu5_ret_data = unit_return_data[767:640];
-    assign tu5_ret_tag = unit_return_tag[35:30];
+    assign tu5_ret_valid = column_valid[5];
+    assign tu5_ret_data = column_data[767:640];
+    assign tu5_ret_tag = column_tag[35:30];
     assign tu5_inv_valid = unit_invalidate_valid[5];
     assign tu5_inv_addr = invalidate_address;
 
     assign tu6_req_ready = unit_request_ready[6];
-    assign tu6_ret_valid = unit_return_valid[6];
-    assign tu6_ret_data = unit_return_data[895:768];
-    assign tu6_ret_tag = unit_return_tag[41:36];
+    assign tu6_ret_valid = column_valid[6];
+    assign tu6_ret_data = column_data[895:768];
+    assign tu6_ret_tag = column_tag[41:36];
     assign tu6_inv_valid = unit_invalidate_valid[6];
     assign tu6_inv_addr = invalidate_address;
 
     assign tu7_req_ready = unit_request_ready[7];
-    assign tu7_ret_valid = unit_return_valid[7];
-    assign tu7_ret_data = unit_return_data[1023:896];
-    assign tu7_ret_tag = unit_return_tag[47:42];
+    assign tu7_ret_valid = column_valid[7];
+    assign tu7_ret_data = column_data[1023:896];
+    assign tu7_ret_tag = column_tag[47:42];
     assign tu7_inv_valid = unit_invalidate_valid[7];
     assign tu7_inv_addr = invalidate_address;
 
@@ -280,9 +280,6 @@ module l15_top (
     wire [47:0]   head_tag;
     wire [7:0]    head_taken;
     wire [7:0]    credit_pulse;
-    wire [7:0]    column_valid;
-    wire [47:0]   column_tag;
-    wire [1023:0] column_data;
     wire [7:0]    invalidate_start;
     wire [2:0]    invalidate_bank;
     wire [7:0]    invalidate_accept;
@@ -302,9 +299,6 @@ module l15_top (
                 .request_word(unit_request_word[2*unit +: 2]),
                 .request_tag(unit_request_tag[6*unit +: 6]),
                 .request_ready(unit_request_ready[unit]),
-                .return_valid(unit_return_valid[unit]),
-                .return_data(unit_return_data[128*unit +: 128]),
-                .return_tag(unit_return_tag[6*unit +: 6]),
                 .return_credit(unit_return_credit[unit]),
                 .invalidate_valid(unit_invalidate_valid[unit]),
                 .invalidate_ready(unit_invalidate_ready[unit]),
@@ -318,9 +312,6 @@ module l15_top (
                 .head_tag(head_tag[6*unit +: 6]),
                 .head_taken(head_taken[unit]),
                 .credit_pulse(credit_pulse[unit]),
-                .column_valid(column_valid[unit]),
-                .column_tag(column_tag[6*unit +: 6]),
-                .column_data(column_data[128*unit +: 128]),
                 .invalidate_start(invalidate_start[unit]),
                 .invalidate_bank(invalidate_bank),
                 .invalidate_accept(invalidate_accept[unit]),
@@ -361,6 +352,9 @@ module l15_top (
     wire [41:0]   cmd_addr;
     wire [7:0]    bank_cmd_done;
     wire          cmd_release;
+    wire          miss_hold_accept;
+    wire          miss_hold_all;
+    wire          miss_hold_line;
     wire [3:0]    way_disable;
 
     // request crossbar
@@ -421,6 +415,10 @@ module l15_top (
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .clear_done(clear_done),
+        .hold_accept(miss_hold_accept),
+        .hold_all(miss_hold_all),
+        .hold_line(miss_hold_line),
+        .hold_address(cmd_addr),
         .miss_valid(bank_miss_valid),
         .miss_address(bank_miss_addr),
         .miss_entry(bank_miss_entry),
@@ -457,6 +455,9 @@ module l15_top (
         .cmd_addr(cmd_addr),
         .cmd_done(bank_cmd_done),
         .cmd_release(cmd_release),
+        .miss_hold_accept(miss_hold_accept),
+        .miss_hold_all(miss_hold_all),
+        .miss_hold_line(miss_hold_line),
         .hash(hash),
         .way_disable(way_disable),
         .settings_write(settings_write),
@@ -505,7 +506,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[0]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[0])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank1 (
@@ -546,7 +547,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[1]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[1])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank2 (
@@ -587,7 +588,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[2]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[2])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank3 (
@@ -628,7 +629,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[3]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[3])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank4 (
@@ -669,7 +670,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[4]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[4])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank5 (
@@ -710,7 +711,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[5]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[5])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank6 (
@@ -751,7 +752,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[6]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[6])
+        .droop_warn(droop_warn)
     );
 
     l15_bank u_bank7 (
@@ -792,7 +793,7 @@ module l15_top (
         .cmd_done(bank_cmd_done[7]),
         .cmd_release(cmd_release),
         .cfg_way_disable(way_disable),
-        .droop_warn(droop_warn[7])
+        .droop_warn(droop_warn)
     );
 
 endmodule
