@@ -1,0 +1,80 @@
+# l15_bank flow targets, included by the top-level Makefile
+#
+# Each stage is keyed on the content of its inputs. A stage's key file holds the hashes of its inputs and is
+# rewritten only when one of them changes, so a stage runs again only when an input has really changed.
+
+BANK_BUILD    ?= build/l15_bank
+BANK_THREADS  ?= 6
+BANK_OPENROAD  = BANK_BUILD=$(BANK_BUILD) openroad -no_splash -exit -threads $(BANK_THREADS)
+BANK_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk \
+                 WORK_HOME=$(BANK_BUILD)/orfs NUM_CORES=$(BANK_THREADS)
+BANK_RTL      ?= $(sort $(wildcard rtl/bank/*.v)) $(sort $(wildcard rtl/common/*.v))
+BANK_KEYS      = $(BANK_BUILD)/keys
+BANK_STAGE     = flow/bank/settings.tcl flow/bank/libs.tcl
+BANK_SDC       = constraints/l15_bank_func.sdc flow/bank/flow_constraints.tcl
+
+BANK_INPUTS_synth        = $(BANK_RTL) flow/bank/config.mk constraints/l15_bank_func.sdc
+BANK_INPUTS_floorplan    = $(BANK_BUILD)/synth.v flow/bank/floorplan.tcl constraints/l15_bank_func.sdc $(BANK_STAGE)
+BANK_INPUTS_pdn          = $(BANK_BUILD)/floorplan.odb flow/bank/pdn.tcl $(BANK_STAGE)
+BANK_INPUTS_global_place = $(BANK_BUILD)/pdn.odb flow/bank/global_place.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_place        = $(BANK_BUILD)/global_place.odb flow/bank/place.tcl $(BANK_SDC) $(BANK_STAGE)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-ci bank-abstract bank-check bank-image FORCE
+
+bank-synth: $(BANK_BUILD)/synth.v
+bank-floorplan: $(BANK_BUILD)/pdn.odb
+bank-place: $(BANK_BUILD)/place.odb
+
+$(BANK_KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(BANK_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each key is made after the stage before it, and changes only with that stage's content.
+$(BANK_KEYS)/floorplan.key: $(BANK_BUILD)/synth.v
+$(BANK_KEYS)/pdn.key: $(BANK_BUILD)/floorplan.odb
+$(BANK_KEYS)/global_place.key: $(BANK_BUILD)/pdn.odb
+$(BANK_KEYS)/place.key: $(BANK_BUILD)/global_place.odb
+
+# Synthesis
+$(BANK_BUILD)/synth.v: $(BANK_KEYS)/synth.key
+	$(BANK_ORFS) VERILOG_FILES="$(BANK_RTL)" clean_synth
+	$(BANK_ORFS) VERILOG_FILES="$(BANK_RTL)" synth
+	cp $(BANK_BUILD)/orfs/results/asap7/l15_bank/base/1_2_yosys.v $@
+	cp $(BANK_BUILD)/orfs/reports/asap7/l15_bank/base/synth_stat.txt $(BANK_BUILD)/synth_stat.txt
+
+# Floorplan, power grid and placement
+$(BANK_BUILD)/floorplan.odb: $(BANK_KEYS)/floorplan.key
+	$(BANK_OPENROAD) flow/bank/floorplan.tcl > $(BANK_BUILD)/floorplan.log 2>&1 || { tail -30 $(BANK_BUILD)/floorplan.log; exit 1; }
+
+$(BANK_BUILD)/pdn.odb: $(BANK_KEYS)/pdn.key
+	$(BANK_OPENROAD) flow/bank/pdn.tcl > $(BANK_BUILD)/pdn.log 2>&1 || { tail -30 $(BANK_BUILD)/pdn.log; exit 1; }
+
+$(BANK_BUILD)/global_place.odb: $(BANK_KEYS)/global_place.key
+	$(BANK_OPENROAD) flow/bank/global_place.tcl > $(BANK_BUILD)/global_place.log 2>&1 || { tail -30 $(BANK_BUILD)/global_place.log; exit 1; }
+
+$(BANK_BUILD)/place.odb: $(BANK_KEYS)/place.key
+	$(BANK_OPENROAD) flow/bank/place.tcl > $(BANK_BUILD)/place.log 2>&1 || { tail -30 $(BANK_BUILD)/place.log; exit 1; }
+
+# CI: the flow through global placement, then constraints, macros and supplies in both modes
+bank-ci: $(BANK_BUILD)/global_place.odb
+	BANK_MODE=func $(BANK_OPENROAD) flow/bank/ci_checks.tcl > $(BANK_BUILD)/ci_func.log 2>&1 || { tail -30 $(BANK_BUILD)/ci_func.log; exit 1; }
+	BANK_MODE=shift $(BANK_OPENROAD) flow/bank/ci_checks.tcl > $(BANK_BUILD)/ci_shift.log 2>&1 || { tail -30 $(BANK_BUILD)/ci_shift.log; exit 1; }
+
+# Floorplan and scan targets on the placed bank
+bank-check: $(BANK_BUILD)/place.odb
+	$(BANK_OPENROAD) scripts/check_bank_floorplan.tcl > $(BANK_BUILD)/check.log 2>&1 || { tail -30 $(BANK_BUILD)/check.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(BANK_BUILD)/check.log
+
+# Abstract for the top: LEF once, then Liberty one corner a session, from the SDC without a driving cell
+bank-abstract: $(BANK_BUILD)/place.odb
+	BANK_VIEW=lef $(BANK_OPENROAD) flow/bank/abstract.tcl > $(BANK_BUILD)/abstract_lef.log 2>&1 || { tail -30 $(BANK_BUILD)/abstract_lef.log; exit 1; }
+	for corner in SS TT FF; do \
+	  BANK_VIEW=lib BANK_CORNER=$$corner BANK_ABSTRACT=1 $(BANK_OPENROAD) flow/bank/abstract.tcl \
+	    > $(BANK_BUILD)/abstract_$$corner.log 2>&1 || { tail -30 $(BANK_BUILD)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Picture of the placed bank
+bank-image: $(BANK_BUILD)/place.odb
+	$(BANK_OPENROAD) flow/bank/image.tcl > $(BANK_BUILD)/image.log 2>&1 || { tail -30 $(BANK_BUILD)/image.log; exit 1; }
+	klayout -zz -r flow/bank/image.py -rd boxes=$(BANK_BUILD)/place_boxes.txt -rd png=$(BANK_BUILD)/place.png

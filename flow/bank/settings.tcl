@@ -1,0 +1,47 @@
+# l15_bank floorplan, scan and routing settings, read by the flow and by scripts/check_bank_floorplan.tcl
+
+# Build folder
+set build [expr {[info exists ::env(BANK_BUILD)] ? $::env(BANK_BUILD) : "build/l15_bank"}]
+
+# Cell flavours, as in ASAP7_USE_VT of config.mk
+set vt_flavours [expr {[info exists ::env(BANK_VT)] ? $::env(BANK_VT) : "LVT RVT SLVT"}]
+
+# Floorplan
+set core_utilization 0.52
+# Taps, repair, hold buffers and the clock tree are allowed 10% over the synthesized and scan-swapped cell area.
+set cell_growth 1.10
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.270
+set tap_distance 25
+
+# Macros
+set data_sram fakeram_256x128
+set tag_sram fakeram7_64x256
+set sharer_sram fakeregfile_64x64
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+# Room for the SRAM inputs' hold buffers beside each pin edge, kept free of logic in global placement.
+set hold_strip 4.32
+
+# Pins
+set south_pins {req_* ret_* inv_* rst_n test_mode scan_* cfg_* droop_*}
+set north_pins {fill_* miss_* cmd_*}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# Scan
+set scan_chains 4
+set scan_band 1.62
+set synchronizer_pattern {*sync_first*}
+
+# Placement
+set place_density 0.62
+# The same list as in config.mk
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+

@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+bank_synth_1,l15_bank,synth,,,,,,10287.5,21188,"first synthesis, FILL_ENTRIES 4; area includes the six SRAMs (7250 um2)"
+bank_place_1,l15_bank,place,-0.276,-128.738,,0,,11055.9,22902,"stock synthesis script; tag ECC and fill-buffer CAM paths 275 ps short; scan_en unbuffered"
+bank_place_2,l15_bank,place,-0.004,-0.006,,0,,11008.4,22028,"synthesis without adder map and Yosys ABC, LVT first; scan_en free in the flow"
+bank_fill_entries_3,l15_bank,place,0.050,0.000,,0,,10563.5,19205,"FILL_ENTRIES 3 in a scratch build; 25397 cells with a trial tree and hold repair"
+bank_hold_trial_4,l15_bank,cts trial,,,0.000,,,11454.4,26798,"FILL_ENTRIES 4, stock tree (184 ps skew) and hold repair at FF, scratch script: 1160 clock and 3422 hold buffers"
+top_synth_1,l15_top,synth,,,,,,188787.8,27278,"first synthesis on the stand-in bank abstract; area includes eight banks (184320 um2) and the generator"
+top_fp_1,l15_top,floorplan,,,,,,,,"outline 762.240 x 346.680 um (2.199:1) from a 180 x 128 um stand-in bank; grid with the generator's own domain"
+top_early_1,l15_top,early,,,,,,,,"signoff --early on the synthesized netlist: PARTIAL, lock/exceptions/constrained/sdc passed"
+top_place_1,l15_top,place,-0.1727,-3.5113,,0,,190803,39378,"stand-in bank; ICG clock pins left at 0 ps latency by the estimate; global route without overflow"
+top_place_2,l15_top,place,-0.2224,-27.536,,0,,191138,38622,"new RTL; l2_cmd_data into the miss buffers' head compare unregistered (-222 ps); early PARTIAL with taps passed"
