@@ -33,5 +33,9 @@ tree and hold repair add 4,770 cells at 4 entries. If the planned tree brings th
 about 3,400 (the point where both counts lie equally far from 24,000), 4 becomes the nearer value, so
 the choice is to be checked again once the bank's own clock tree is in.
 
-Recommendation: ``FILL_ENTRIES = 3``, with the counts above. Not checked: the effect of three
+Choice: ``FILL_ENTRIES`` stays at 4. As placed, which is where this pass stops, 4 entries give 22,028
+cells and 3 give 19,205, so 4 is the nearer. The counts with the trial tree point the other way, but
+that tree has four to five times the planned skew and so overstates the hold buffers, and the plan
+expects about 2,500 of them, which would bring 4 entries to about 24,500. The choice is checked again
+on the bank's own tree and hold repair in the first routed pass. Not checked: the effect of three
 outstanding misses a bank on the testbench's throughput and latency figures.
