@@ -121,8 +121,8 @@ edge (bypassed hit)    what happens
 3 (end of I)           issue mux picks an operation, tag and sharer SRAMs capture its set, S1 loaded,
                        fill-buffer CAM result registered in S1
 4 (end of C)           ECC check, tag compare, victim choice and outcome registered in S2; a hit is
-                       written into the return queue and ``ret_slot`` is set; the request's queue
-                       entry is freed and ``req_credit`` is set
+                       written into the return queue and ``ret_slot`` is set; a miss takes its fill
+                       entry; the request's queue entry is freed and ``req_credit`` is set
 5 (end of W)           the tag row (read-modify-write) and the masked sharer write are captured by
                        the SRAMs; an invalidate table entry is created; ``ret_grant_q`` loaded
 6                      data SRAM captures the first word's address
@@ -224,6 +224,18 @@ C. A cancelled lookup stays in its entry and can issue again. A blocked entry do
 fill entry closes, an invalidate entry frees or ``cfg_way_disable_q`` changes, which clears the blocked
 mark of every entry.
 
+The blocked mark is set at the end of C. When a fill entry closes or an invalidate entry frees at that
+same edge, the wake-up wins and the entry is not marked, because its outcome was decided from the
+state before that edge. A wake-up at an earlier edge cannot be lost either. The number of free fill
+entries, the number of free invalidate entries and ``cfg_way_disable_q`` are read at compare, so they
+already include every entry that closed or freed before the edge that ends C. The rest of the decision
+(the CAM's waiter count and open ways, and the tag and sharer rows) was read at issue, but it concerns
+only the lookup's own set. An entry of that set closes only at the end of C of an install of that set.
+A lookup issued before the install is marked before that edge and woken by it, and a lookup issued
+after it is held by the set-conflict stall and the tag-port stall until the install has left S2, so it
+reads the closed entry. A new ``cfg_way_disable_q`` counts as a wake-up at the edge after the one that
+loads it, which covers a lookup that compared with the old value in the cycle before.
+
 Write
 -----
 
@@ -273,14 +285,19 @@ Misses and the fill buffer
 Allocation
 ----------
 
-An allocation takes the lowest free fill entry and records the line address, the victim way, the
-request as waiter 0 and state REQ. The same operation marks the victim invalid in the tag row,
-clears its sharer bits and sets the requesting unit's fill-pending bit. If the victim was valid and
-had sharers, an eviction entry with the victim's line address and its sharer bits is created in the
-invalidate table at the end of W, and the fill entry is marked victim-busy until that entry frees.
-Because of the set-conflict stall, the sharer bits read by the allocation are the final ones for the
-victim, and no later lookup can hit the victim, so no unit can become a sharer of the evicted line
-after its sharers were read.
+An allocation takes the lowest free fill entry at the end of C, from the compare result, and records
+the line address, the victim way, the request as waiter 0 and state REQ. If the victim is valid and
+has sharers, the entry is marked victim-busy at that same edge. At the end of W the same operation
+marks the victim invalid in the tag row, clears its sharer bits and sets the requesting unit's
+fill-pending bit, and a victim with sharers gets an eviction entry with its line address and sharer
+bits in the invalidate table. The victim-busy mark stays until that eviction entry frees. The miss
+requester can send the new entry from the cycle after the end of C. Because of the set-conflict stall,
+the sharer bits read by the allocation are the final ones for the victim, and no later lookup can hit
+the victim, so no unit can become a sharer of the evicted line after its sharers were read.
+
+The entry is taken at the end of C rather than of W because two misses to different sets can compare
+in consecutive cycles, and the set-conflict stall does not keep them apart. The second one then sees
+the first one's entry as taken. Taken at the end of W, both would pick the same lowest free entry.
 
 A later lookup of the same line finds the entry through the CAM and joins it as long as it has fewer
 than four waiters. Joining sets the unit's fill-pending bit in the entry's way.
@@ -416,9 +433,9 @@ the invalidate credit (one after reset, back with each ``inv_credit`` pulse). Si
 frees at the edge that loads its last word into ``ret_data``, ``inv_valid`` comes at least one cycle
 after that word. Sending sets pending to units and pushes the entry's number into the acknowledge FIFO
 of every unit named. ``inv_ack_q[u]`` pops unit ``u``'s FIFO and clears bit ``u`` of pending in the
-entry at its head. An entry frees when it is sent and pending is zero, and an eviction entry then
-clears its owner's victim-busy flag. Each FIFO is four deep, since an entry is in a unit's FIFO at most
-once.
+entry at its head. An entry that is sent and whose pending is zero frees at the next edge, and an
+eviction entry clears its owner's victim-busy flag at that edge. Each FIFO is four deep, since an
+entry is in a unit's FIFO at most once.
 
 Units of an invalidate
 ----------------------
@@ -458,10 +475,23 @@ op     command               sequence
 
 The sweep issues one operation at a time for every set and way, way by way (set 0 to 63 of way 0,
 then of way 1, and so on), so consecutive operations meet no set conflict. Each operation is issued
-again until it commits. Marking every valid invalidate entry when the last operation has committed
-makes the command wait for every eviction open at that time, which includes every eviction of the
-invalidated line, as well as for its own entries. Entries that the command creates are marked when
-they are created.
+again until it commits. A cancelled operation creates no invalidate entry and can issue again from the
+cycle after its C stage.
+
+Every invalidate entry that a command operation creates is marked as the command's when it is
+created, at the end of that operation's W stage. After the last operation commits at the end of its
+C stage, the command control spends one cycle in its mark state and then, at the edge that ends the
+last operation's W stage, marks every valid invalidate entry. The entry that the last operation
+creates at that edge is marked too, so the command cannot find its table empty before its own
+invalidate exists. An entry that frees at the mark edge is freed. For example, an L2 invalidate that
+issues at edge 3 commits at edge 4, and its invalidate entry is written and the table is marked at
+edge 5. ``cmd_done_d`` can then be high in the next cycle, so ``cmd_done`` is registered at edge 6 at
+the earliest, and only when no marked entry is left.
+
+The mark makes the command wait for every eviction open at that edge, which includes every eviction
+of the invalidated line, as well as for its own entries. A way sweep spends one cycle on each enabled
+way that it skips, so when it ends on enabled ways the mark comes one edge later for each of them and
+still covers every entry that is valid then.
 
 A flush clears the lines of the cache. Lines allocated after the sweep has passed their way cannot
 bring back old data, because their requests are held until ``cmd_release``. An open entry met by the

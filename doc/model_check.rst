@@ -62,6 +62,13 @@ The stalls are those of the specification: the set-conflict stall against S1 and
 S2, the tag-port stall while S2 writes the tag, the return-queue room check, and blocked request
 entries that wait for a fill entry to close or an invalidate entry to free.
 
+The allocation, the command mark and the blocked marks follow the bank's edges. An allocation takes
+its fill entry and sets victim-busy at the end of compare, and the miss requester sees the entry from
+the next edge. The command marks every valid invalidate entry at the edge after its last commit, which
+also writes that operation's own entry. A blocked mark is set at the end of compare and loses against
+a wake-up at the same edge, and an invalidate entry frees, with its wake-up and victim release, at the
+edge after its last acknowledge was taken.
+
 =========================  ======================================================================
 item                       size in the model
 =========================  ======================================================================
@@ -79,7 +86,7 @@ Rumur's liveness check was far too slow on this state space, so the pipeline mod
 another way. At any time the environment may start to drain. It then sends no new request or command
 and answers every grant, acknowledge and beat at once, so the clock edge is the only rule left. An
 edge that changes nothing before the bank is idle is then reported as a deadlock by rumur. We checked
-that this works by removing the wake-up of blocked request entries, which gave a deadlock after 16
+that this works by removing the wake-up of blocked request entries, which gave a deadlock after 17
 rules.
 
 What the models leave out
@@ -133,28 +140,35 @@ way. Every cover was reached in the runs below.
 Runs
 ====
 
-The figures are from ``make model`` with four threads. The message model spends 13 s exploring and
-the rest proving liveness.
+The figures are from ``make model`` with four threads. The message model spends about 15 s exploring
+and the rest proving liveness.
 
 ==========  ============  ============  =======  ===============
 model       states        rules fired   seconds  result
 ==========  ============  ============  =======  ===============
-messages    1,287,850     6,259,996     77       no error found
-pipeline    11,254,878    24,367,812    65       no error found
+messages    1,287,850     6,259,996     83       no error found
+pipeline    12,811,054    27,361,976    82       no error found
 ==========  ============  ============  =======  ===============
+
+Before its miss requester and its invalidate table were given the bank's timing (a new fill entry
+seen one edge after its allocation, an invalidate entry freed one edge after its last acknowledge),
+the pipeline model had 11,254,878 states.
 
 Counterexamples
 ===============
 
 The pipeline model found one fault in the bank specification as first written. The others below come
-from runs of the message model with one rule of the specification removed. Each shows the failure
-that the rule prevents, and each is a testbench test. A single way is easiest to reach by first
-sending a way-disable command with mask ``4'b1110``, so that any two lines of one set collide.
+from runs of the message model with one rule of the specification removed. Each shows the failure that
+the rule prevents, and each is a testbench test. The pipeline row was run on the present model with
+one thread, because with four threads the number of states before the first error changes from run to
+run. A single way is easiest to reach by first sending a way-disable command with mask ``4'b1110``, so
+that any two lines of one set collide.
 
 =========================================  ========  =====================================================
 run                                        states    first error
 =========================================  ========  =====================================================
-pipeline, marking at the end of compare    1,292     L2 acknowledged while a unit holds the line
+pipeline, marking at the end of compare    436,241   L2 acknowledged while a return of the line is
+                                                     committed
 messages, no return wait                   7,088     L2 acknowledged while a return of the line is
                                                      committed
 messages, command ignores evictions        5,651     L2 acknowledged while a return of the line is
@@ -173,8 +187,12 @@ Command done before its invalidate is written
 The specification marked every valid invalidate entry as the command's when the invalidate operation
 commits at the end of compare, and called the command done when no marked entry is left. The entry
 that the operation itself creates is written one edge later, at the end of write, so in the cycle
-between the two the command control found nothing left and pulsed ``cmd_done``. The L2 was then
-acknowledged while unit 0 still held the line, and no invalidate ever reached unit 0.
+between the two the command control found nothing left and pulsed ``cmd_done``. In the trace unit 0
+misses line X, and the L2 sends an invalidate of X while the install is in the pipeline. The install
+commits unit 0's return, and the invalidate then hits X with unit 0 as its sharer and commits. At the
+next edge, before its entry is written, the L2 is acknowledged while unit 0's return of X is still
+committed. The bank RTL marks at the end of write, at the edge that also writes the entry, and the
+specification now says so.
 
 Test: unit 0 requests line X and receives its four words. The L2 sends an invalidate of X. The
 testbench checks that ``tu0_inv_valid`` with X comes, that ``l2_cmd_ack`` comes only after
@@ -259,19 +277,23 @@ What had to be decided
 ======================
 
 These points are not settled by the interface or the bank section as first written, so the models
-decide them as below. The first two change the bank's behaviour and must go into the specification.
+decide them as below. The first three are what the bank RTL does, and the bank section now states
+them.
 
 * The command becomes done only after the write stage of its last operation has created its own
-  invalidate entry. The model moves the marking of every valid invalidate entry from the end of
-  compare to the end of write.
+  invalidate entry. The marking of every valid invalidate entry is at the end of write, not of
+  compare.
 * An allocation takes its fill entry and sets the victim-busy flag at the end of compare, from the
   compare result. If the entry were taken at the end of write, two misses to different sets in
   consecutive cycles would both see the same lowest free entry, since the second compares before the
   first writes. We did not run that variant.
 * When a cancelled lookup is marked blocked at the same edge at which a fill entry closes or an
-  invalidate entry frees, the wake-up wins and the entry is not blocked. With the other order the
-  pipeline model still found no deadlock at this size, because another wake-up always followed, but
-  a lost wake-up is possible in the bank.
+  invalidate entry frees, the wake-up wins and the entry is not blocked. A run in which the mark wins
+  instead still found no error at this size (12,830,262 states), because another wake-up always
+  followed, but a lost wake-up is possible in the bank. A wake-up at an earlier edge is never lost,
+  because the free fill and invalidate entries are counted at compare and the rest of the decision
+  concerns the lookup's own set, whose entries the set-conflict stall keeps from closing between
+  issue and compare.
 * Sharer bits are cleared by the operation that invalidates or evicts, and the open invalidate entry
   stands for them until the unit acknowledges. The first invariant is read that way.
 * A unit may use a line until it acknowledges its invalidate.

@@ -567,6 +567,8 @@ var
   write_start: boolean;
   write_pick: Entry;
   miss_done: boolean;
+  miss_pick: Entry;
+  freeing: array[Slot] of boolean;
 begin
   if drain then
     for u: Unit do
@@ -595,6 +597,25 @@ begin
   -- command done from the registers before this edge
   done_now := cmd.state = CmdWait & (forall s: Slot do !inv[s].valid | !inv[s].command end);
   mark_now := cmd.state = CmdLast;
+
+  -- an invalidate entry frees at the edge after its last acknowledge was taken
+  for s: Slot do
+    freeing[s] := false;
+    if inv[s].valid then
+      freeing[s] := inv[s].sent & !any_unit(inv[s].units);
+    end;
+  end;
+
+  -- the miss requester sees entries from the cycle after their allocation
+  miss_done := false;
+  for e: Entry do
+    if !miss_done & entry[e].state = Req then
+      if !held_back(entry[e].line) then
+        miss_done := true;
+        miss_pick := e;
+      end;
+    end;
+  end;
 
   -- issue: install, then the command's operation, then the oldest request or the bypass
   if !(s2.valid & s2.writes_tag) then
@@ -1063,20 +1084,17 @@ begin
   end;
 
   -- miss requester, held while a command covers the line
-  miss_done := false;
-  for e: Entry do
-    if !miss_done & entry[e].state = Req then
-      if !held_back(entry[e].line) then
-        miss_done := true;
-        entry[e].state := Wait;
-        entry[e].stale := false;
-        entry[e].beat[0] := false;
-        entry[e].beat[1] := false;
-        entry[e].fresh := true;
-        assert !l2_due[e][0] & !l2_due[e][1] "miss request reuses an open fill id";
-        l2_due[e][0] := true;
-        l2_due[e][1] := true;
-      end;
+  if miss_done then
+    alias e: miss_pick do
+      assert entry[e].state = Req "miss request for an entry that left REQ";
+      entry[e].state := Wait;
+      entry[e].stale := false;
+      entry[e].beat[0] := false;
+      entry[e].beat[1] := false;
+      entry[e].fresh := true;
+      assert !l2_due[e][0] & !l2_due[e][1] "miss request reuses an open fill id";
+      l2_due[e][0] := true;
+      l2_due[e][1] := true;
     end;
   end;
 
@@ -1169,13 +1187,17 @@ begin
         error "acknowledge does not match the invalidate";
       end;
       inv[slot].units[u] := false;
-      if !any_unit(inv[slot].units) then
-        if inv[slot].eviction then
-          entry[inv[slot].owner].victim_busy := false;
-        end;
-        clear_slot(slot);
-        wake := true;
+    end;
+  end;
+
+  -- entries whose last acknowledge was taken at an earlier edge free and release their fill entry
+  for s: Slot do
+    if freeing[s] then
+      if inv[s].eviction then
+        entry[inv[s].owner].victim_busy := false;
       end;
+      clear_slot(s);
+      wake := true;
     end;
   end;
 

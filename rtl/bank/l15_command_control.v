@@ -1,7 +1,8 @@
 // Command control. Runs one bank command at a time: an L2 invalidate as one pipeline operation, a
 // flush or way sweep as one sweep operation for each set and way, way by way. Each operation is issued
-// again until it commits. The command is done once every invalidate entry that was open when its last
-// operation committed has freed, and its miss hold lasts until cmd_release.
+// again until it commits. At the edge that writes the last operation's own invalidate entry, or later,
+// every valid entry is marked, and the command is done once every marked entry has freed. Its miss hold
+// lasts until cmd_release.
 module l15_command_control #(
     parameter FILL_ENTRIES = 4
 ) (

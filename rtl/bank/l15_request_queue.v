@@ -115,6 +115,7 @@ module l15_request_queue (
             end
             if (lookup_cancel) begin
                 in_pipeline[lookup_index] <= 1'b0;
+                // a wake-up at this edge wins, because the outcome was read before it
                 if (lookup_blocked && !unblock) begin
                     blocked[lookup_index] <= 1'b1;
                 end
