@@ -50,21 +50,34 @@ check                                       rule
 current data                                every return word has the version that the L2 holds now
 answered once                               every first word matches an open request of that unit by line,
                                             tag and first word, and closes it
+hit latency                                 in the latency run every hit takes exactly 9 cycles, from the
+                                            edge that transfers the request to the edge at which the unit
+                                            takes the first word
 wrap order                                  the four words follow the first word in wrap order, on
                                             consecutive edges, with one tag, line and version
 credits                                     words never exceed the credits counted since the unit first saw
                                             ``tuN_req_ready`` after ``rst_n``
 invalidate acknowledge                      at the ``l2_cmd_ack`` of an invalidate no unit holds the line
-                                            or has an unacknowledged invalidate of it
+                                            or has an unacknowledged invalidate of it, counting a unit
+                                            acknowledge at that same edge as too late
 flush and hash change                       at their acknowledge no unit holds any line or has any
                                             unacknowledged invalidate
 hash change drain                           no request accepted before the acknowledge is still open
 sharer capacity                             no unit holds more lines of one set than its enabled ways
 unit acknowledges                           an acknowledge always has an accepted invalidate to close
-miss ids                                    an id is not reused before both beats of it were sent, and its
-                                            bank is the one that the current hash selects
-misses held                                 no miss request for line X starts while an L2 invalidate of X
-                                            or a flush-all is open
+miss ids                                    no request is presented with an id before both beats of that
+                                            id's previous request were sent, and its bank is the one that
+                                            the current hash selects
+miss held steady                            from the first edge that shows a request to its transfer,
+                                            ``l2_req_valid``, ``l2_req_addr`` and ``l2_req_id`` do not
+                                            change
+misses held                                 no miss request for line X is first shown after the edge that
+                                            accepts an L2 invalidate of X or a flush-all and before the
+                                            edge of its ``l2_cmd_ack``. A request already shown at the
+                                            accepting edge may stay until ``l2_req_ready``.
+fill beats                                  the L2 model never sends a beat for an id with no open request
+                                            or a beat that it already sent, checked both inside the L2
+                                            model and at the port
 one command                                 ``l2_cmd_ready`` is low while a command is open, and every
                                             ``l2_cmd_ack`` has an open command
 core reset                                  from 5 edges after ``rst_n`` falls to 64 edges after it rises,
@@ -92,7 +105,8 @@ build a race.
 
 The L2 model takes miss requests with a random ``l2_req_ready`` and answers each with two beats in a
 random order, after a random delay and only against ``l2_fill_credit``. Beats of different ids
-interleave. A run can hold the fill of one line until it chooses to release it. Commands are sent one at
+interleave. A run can hold the fill of one line, or only one beat of it, until it chooses to release
+it, and can hold ``l2_req_ready`` low. Commands are sent one at
 a time, each after the previous one's acknowledge.
 
 Runs
@@ -101,31 +115,33 @@ Runs
 Each run is one entry of the bench's plusargs, with a watchdog on simulated time and a second one that
 fails the run after 20,000 cycles without a return word, an invalidate or an acknowledge while work is
 open. Every run ends with a flush-all, at whose acknowledge no unit may hold a line, and prints
-``BENCH PASS`` only when no check has failed.
+``BENCH PASS`` only when no check has failed. The directed runs print a ``PHASE`` line as each phase
+starts.
 
 The findings R1 to R16 are those of the plan's review and S1 to S6 those of its second review, as listed
-in the Kuchipudi-L15 design review.
+in the Kuchipudi-L15 design review. The protocol model counterexamples are those of the Kuchipudi-L15
+protocol model checks, section Counterexamples.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 48 16 20
+   :widths: 16 56 14 14
 
    * - run
      - what it does
      - covers
-     - state
+     - result
    * - ``+test=workload``
      - Every unit warms eight lines in its own bank, then streams 600 hits to them with 31 credits.
        Words are counted over 2,000 cycles of the stream and printed as ``words_per_cycle``. This run's
        activity is the one for power.
      - R6
-     - passes
+     - pass
    * - ``+test=latency``
      - Uncontended hits, first one unit at a time and then all eight units on their own banks at once,
-       for every first word. The largest latency is printed as ``hit_latency_cycles`` and must be at most
-       10.
+       for every first word. Every hit must take exactly 9 cycles, and the largest is printed as
+       ``hit_latency_cycles``, which must be at most 10.
      - R10
-     - passes
+     - pass
    * - ``+test=droop``
      - A stream of uncontended hits, one accepted each cycle over eight banks, while the clock
        generator model raises its warning for 1, 3 and 6 cycles at 150 ps and 0 ps after the edge. A
@@ -134,7 +150,7 @@ in the Kuchipudi-L15 design review.
        ``droop_stall_cycles`` and must be at most 3, and every lookup from the third edge while the
        warning is high must be stalled.
      - R15, S6
-     - fails, see Results
+     - pass
    * - ``+test=resets``
      - Random traffic with invalidates. ``rst_n`` alone for 100 ns and ``cg_rst_n`` alone for 40 ns in
        mid-traffic, both together at those lengths from a random state, and both released together.
@@ -144,7 +160,7 @@ in the Kuchipudi-L15 design review.
        core cycle of a reference period after a settings write, and ``rst_n`` in each core cycle of a
        reference period. Lines fetched after the resets are invalidated one by one.
      - R7, S5
-     - fails, see Results
+     - pass
    * - ``+test=races``
      - R1: unit 5 has no credit when its hit on X meets an L2 invalidate of X, which must not be
        acknowledged or reach unit 5 before the old words. R2: unit 3 hits the victim while its
@@ -153,87 +169,107 @@ in the Kuchipudi-L15 design review.
        copy's sharer. S2: a new miss to X while the invalidate of X is open, old beats of Z sent
        while the invalidate of Z is open, and new misses to Z while its invalidate waits.
      - R1, R2, R4, S1, S2
-     - passes
+     - pass
    * - ``+test=conflicts``
      - R3: seven misses into one full set with long fills while hits steer its replacement state, in
        two rounds. R5: hits and fills to one set back to back. S4: hits for a unit without credits
        queued in bank 0 while another unit's hits in bank 0 must go ahead, and two units whose arbiters
        grant bank 5 in the same cycle. Every line is then invalidated by address.
      - R3, R5, S4
-     - passes
+     - pass
    * - ``+test=config``
      - With misses in flight: a bank hash change to 1 and back, a way disable of way 2 (a set must then
        hold only three lines, and a set held in full by unit 5 must lose one), an all-ways mask that
        must have no effect, a flush-all, a generator settings write and three unknown opcodes.
      - R8
-     - fails, see Results
+     - pass
    * - ``+test=ecc``
      - Six sets in bank 3, each with four lines held by units 4 and 5. One stored tag bit of every way is
        flipped through the tag SRAM model's fault hook, at a different bit for each set, and each line
        is then invalidated.
      - R9
-     - passes
+     - pass
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic under hash 2 at full speed with line reuse, printed as
        ``random_words_per_cycle``, then 8,000 cycles of traffic over sets that overflow, with
        invalidates, flushes, way disables and hash changes, random credits, readies, acknowledges and
        fill delays, and one ``rst_n``. Every line still held at the end is invalidated alone.
      - R6, R7, R8
-     - fail, see Results
+     - pass, pass
+   * - ``+test=counterexamples``
+     - The seven protocol model counterexamples, one phase each as described there, and one phase for
+       a miss request that is already shown when its invalidate is accepted. The phases are listed
+       below.
+     - R1, R4, S1, S2, model counterexamples
+     - pass
+
+The phases of ``+test=counterexamples`` run in this order. All but the first two run with the way
+mask ``4'b1110``, so that any two lines of one set collide.
+
+=============================================  ===========================================================
+phase                                          what must happen
+=============================================  ===========================================================
+command done before its invalidate is written  unit 0 is invalidated, ``l2_cmd_ack`` comes after
+                                               ``tu0_inv_ack`` (once with the acknowledge held for 100
+                                               cycles, once at once), and a new request of X returns the
+                                               value written after the acknowledge. A third round sends
+                                               the invalidate 0 to 7 cycles after the miss is taken, so
+                                               that it meets the install as in the model's trace.
+invalidate overtakes committed words           unit 1 has no credits when its miss on X is installed and
+                                               the L2 invalidates X. Neither the unit invalidate nor
+                                               ``l2_cmd_ack`` comes in 150 cycles, and after the credits
+                                               the four words of X come before the invalidate.
+L2 invalidate during an eviction of the line   units 0 and 1 hold back the acknowledges of the eviction
+                                               of X, and the L2 invalidate of X is acknowledged only after
+                                               both of them
+line write over a way with a return still      unit 1 receives the words of X, not of Y, before the
+queued                                         invalidate of X, and unit 0 receives Y
+stale mark after both beats (invalidate, and   X is requested again with the same id after ``l2_cmd_ack``
+flush-all)                                     and unit 1 receives only the value written after it
+refetch before the first request's beats are   with beat 1 of X held, X is not requested again until
+in                                             beat 1 has been sent, and unit 0 receives the new value
+miss during an open invalidate of its line     no request for X until ``l2_cmd_ack``, and unit 0 receives
+                                               the new value
+miss presented when its invalidate is accepted with ``l2_req_ready`` held low, the request shown at the
+                                               accepting edge stays until it is taken, its fill is
+                                               discarded, and X is requested again after ``l2_cmd_ack``
+=============================================  ===========================================================
 
 Results
 =======
 
-All ten runs were simulated against the RTL as it stood at the time of writing, with Verilator 5.046
-(``--binary --timing``, one thread), with the tag and sharer SRAM models and the clock generator model
-under ``macros/``, and with the kit's data SRAM model corrected so that a write replaces the word
-instead of ORing into it. Together they take about 7 s.
+The eleven runs were judged with ``signoff run signoff/l15_top.toml --only lock,design,bench --out
+build/so/tb2 -j 4`` on the RTL of the working tree. Every run printed ``BENCH PASS``, the
+bench check passed with 15 of 15 items, and the runs took 7.1 s of simulation together. The same bench
+was also built with Verilator 5.046 (``--binary --timing``) against a copy of the RTL, with the tag and
+sharer SRAM models and the clock generator model under ``macros/``, and with the kit's data SRAM model
+corrected so that a write replaces the word instead of ORing into it. Every run passed there too.
+The figures below are those of the sign-off run.
 
-=====================  ======  =========================================================================
-run                    result  failing check
-=====================  ======  =========================================================================
-workload               pass
-latency                pass
-droop                  fail    the stall begins 4 edges after the warning, over the limit of 3
-resets                 fail    misses held: a miss for a line starts while its L2 invalidate is open
-races                  pass
-conflicts              pass
-config                 fail    misses held: misses start while a flush-all is open
-ecc                    pass
-random, seed 1         fail    misses held, during flush-all
-random, seed 2         fail    misses held, during invalidates and flush-all
-=====================  ======  =========================================================================
+==========================  ================  =========================
+figure                      measured          limit or goal
+==========================  ================  =========================
+``words_per_cycle``         8.000             at least 7.8
+``hit_latency_cycles``      9 on 192 hits     9, at most 10
+``droop_stall_cycles``      3                 at most 3
+``random_words_per_cycle``  4.924, 4.799      none
+==========================  ================  =========================
 
-With the misses-held check switched off in a scratch copy of the model, the resets, config and both
-random runs pass every other check, so that rule is the only one they break.
-
-==========================  ===========  ==========================================
-figure                      measured     limit or goal
-==========================  ===========  ==========================================
-``words_per_cycle``         8.000        at least 7.8
-``hit_latency_cycles``      10           at most 10 (the interface states 9)
-``droop_stall_cycles``      4            at most 3
-``random_words_per_cycle``  4.77, 4.61   none
-==========================  ===========  ==========================================
-
-Every uncontended hit takes 10 cycles, one more than the interface states. In the droop run the hit
-accepted at the edge of the warning comes back on time, and the hits accepted at the three following
-edges all come back together, late by 3, 2 and 1 cycles for a warning of three cycles:
+In the droop run the first stalled lookup is at the third edge after the warning for all three
+warnings, as the interface states for a zero-delay simulation. The refetch phases show the order that
+the checks expect, for example in the phase "miss presented when its invalidate is accepted":
 
 .. code-block:: text
 
-   NOTE droop 1 latencies by accepting edge from the warning: -6:10 -5:10 -4:10 -3:10 -2:10 -1:10
-        0:10 2:12 3:11 4:10 1:13 5:10
+   NOTE presented miss: misses for 0000020028f at cycle:id 2796:id56 2839:id56, l2_cmd_ack at 2834
 
-With the lookup at edge 3 after acceptance, as in the specification's pipeline table, the first
-stalled lookup is at the fourth edge after the warning. Note that in a zero-delay simulation a register
-cannot capture the warning of the edge that clocks it, so a first droop register that is timed as a
-same-edge capture on a late clock sees the warning one edge later at RTL than in silicon.
-
-The misses-held failures are misses that start within a few to about 30 cycles after the command was
-accepted, at one every two cycles, which fits misses that the banks issued before the command reached
-them and that wait in the top's miss buffers. A later stale mark still keeps old data from the units,
-and no run saw old data, but the interface promises the L2 that no such miss is sent.
+To see that the new checks fail on a design that breaks them, we built the same bench against the RTL
+as it stood when the testbench was first committed, before the change that takes the return port from
+the column register, drives the droop warning straight to the banks and holds misses in the top.
+The latency run then fails with every hit at 10 cycles, the droop run with the stall at the fourth
+edge, and the resets, config and both random runs on the misses-held check, with misses first shown 1
+to about 30 cycles after a flush-all or an invalidate of their line was accepted. The counterexample
+run passed on that RTL as well, so none of its phases has yet been seen to fail on a faulty design.
 
 Four-state reset check
 ======================
@@ -259,3 +295,8 @@ Not covered
   way of a line is not visible at the ports.
 * A unit that drops a line on its own, and acknowledge delays beyond the top's limit of 16 open
   invalidates per unit, are not generated.
+* The order of returns and invalidates is checked in general only through the data and acknowledge
+  checks. The direct check that an invalidate never comes before the words of its line runs only in
+  the counterexample phases that watch one line.
+* The droop run takes the lookup edge (3 after acceptance) from the specification's pipeline table,
+  since the lookup itself is not visible at the ports.

@@ -73,6 +73,8 @@ module l15_model (
 
   bit miss_pending = 0;
   longint miss_since = 0;
+  line_t miss_addr;
+  logic [5:0] miss_id;
 
   bit in_reset = 0;
   bit was_reset = 0;
@@ -99,6 +101,7 @@ module l15_model (
       watch_first[u] = 1;
       first_access[u] = 0;
       first_access_ok[u] = 0;
+      order_watch[u] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       fill_open[i] = 0;
@@ -111,6 +114,7 @@ module l15_model (
     first_command = 0;
     first_command_ok = 0;
     miss_pending = 0;
+    miss_log.delete();
     hash = 0;
     way_mask = 0;
   endfunction
@@ -195,8 +199,24 @@ module l15_model (
     if (partial[u].count == 4) begin
       partial[u].active = 0;
       held[u][addr] = 1;
+      if (order_watch[u] && addr == order_line[u])
+        order_done[u] = 1;
       answered[u]++;
       check_set_limit(u);
+    end
+  endfunction
+
+  // An acknowledge that a unit gives at the edge of l2_cmd_ack cannot have been seen by the block
+  function automatic void check_ack_edge();
+    logic [3:0] op;
+    op = cmd[63:60];
+    for (int u = 0; u < 8; u++) begin
+      if (!inv_ack[u] || unacked[u].size() == 0)
+        continue;
+      if (op == 4'd1 && unacked[u][0] == line_t'(cmd[41:0]))
+        fail($sformatf("invalidate of %s acknowledged at the edge of unit %0d's own acknowledge", hex(cmd[41:0]), u));
+      if ((op == 4'd2 || op == 4'd3) && unacked[u].size() == 1)
+        fail($sformatf("flush (opcode %0d) acknowledged at the edge of unit %0d's last acknowledge", op, u));
     end
   endfunction
 
@@ -300,6 +320,8 @@ module l15_model (
     end
 
     if (!in_reset) begin
+      if (l2_cmd_ack && cmd_open)
+        check_ack_edge();
       for (int u = 0; u < 8; u++) begin
 
         // Returns
@@ -327,10 +349,15 @@ module l15_model (
 
         // Invalidates
         if (inv_ack[u]) begin
+          unit_ack_cycle[u] = cycle;
           if (unacked[u].size() == 0)
             fail($sformatf("unit %0d acknowledge with no open invalidate", u));
           else
             void'(unacked[u].pop_front());
+        end
+        if (inv_valid[u] && order_watch[u] && inv_addr[u] == order_line[u] && !order_done[u]) begin
+          fail($sformatf("unit %0d offered the invalidate of %s before the four words of that line", u, hex(inv_addr[u])));
+          order_watch[u] = 0;
         end
         if (inv_valid[u] && inv_ready[u]) begin
           held[u].delete(inv_addr[u]);
@@ -342,25 +369,36 @@ module l15_model (
         inv_open[u] = unacked[u].size();
       end
 
-      // L2 miss requests
+      // L2 miss requests, held steady from the edge that first shows them to the transfer
+      if (miss_pending && (!l2_req_valid || l2_req_addr != miss_addr || l2_req_id != miss_id)) begin
+        fail($sformatf("miss for %s id %0d presented from cycle %0d changed before l2_req_ready (valid %0b, %s id %0d)",
+                       hex(miss_addr), miss_id, miss_since, l2_req_valid, hex(l2_req_addr), l2_req_id));
+        miss_pending = 0;
+      end
+
+      // A request already shown at the edge that accepts a command may stay, a new one may not
       if (l2_req_valid && !miss_pending) begin
         miss_pending = 1;
         miss_since = cycle;
+        miss_addr = l2_req_addr;
+        miss_id = l2_req_id;
+        if (fill_open[l2_req_id])
+          fail($sformatf("miss for %s presented with id %0d, whose fill of %s is still open", hex(l2_req_addr),
+                         l2_req_id, hex(fill_addr[l2_req_id])));
+        if (cmd_open && !l2_cmd_ack && ((cmd[63:60] == 4'd1 && cmd[41:0] == l2_req_addr) || cmd[63:60] == 4'd2))
+          fail($sformatf("miss for %s id %0d presented while L2 command %016h is open since cycle %0d",
+                         hex(l2_req_addr), l2_req_id, cmd, cmd_cycle));
       end
+
       if (l2_req_valid && l2_req_ready) begin
         miss_pending = 0;
         misses++;
         last_miss_addr = l2_req_addr;
+        miss_log.push_back('{cycle, l2_req_addr, l2_req_id});
         if (l2_req_id[5:3] != bank_of(l2_req_addr, hash)
             && !(cmd_open && cmd[63:60] == 4'd3 && l2_req_id[5:3] == bank_of(l2_req_addr, int'(cmd[1:0]))))
           fail($sformatf("miss for %s from bank %0d, hash %0d selects bank %0d", hex(l2_req_addr), l2_req_id[5:3],
                          hash, bank_of(l2_req_addr, hash)));
-        if (fill_open[l2_req_id])
-          fail($sformatf("miss id %0d reused before both beats of line %s came", l2_req_id, hex(fill_addr[l2_req_id])));
-        if (cmd_open && !l2_cmd_ack && miss_since > cmd_cycle
-            && ((cmd[63:60] == 4'd1 && cmd[41:0] == l2_req_addr) || cmd[63:60] == 4'd2))
-          fail($sformatf("miss for %s id %0d presented from cycle %0d while L2 command %016h is open since cycle %0d",
-                         hex(l2_req_addr), l2_req_id, miss_since, cmd, cmd_cycle));
         fill_open[l2_req_id] = 1;
         fill_addr[l2_req_id] = l2_req_addr;
         fill_seen[l2_req_id][0] = 0;

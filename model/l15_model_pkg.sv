@@ -32,6 +32,20 @@ package l15_model_pkg;
   int way_mask = 0;
   bit first_access [8] = '{default: 0};
   bit first_access_ok [8] = '{default: 0};
+  longint unit_ack_cycle [8] = '{default: 0};
+
+  // Miss requests taken by the L2
+  typedef struct {
+    longint cycle;
+    line_t addr;
+    logic [5:0] id;
+  } miss_t;
+  miss_t miss_log [$];
+
+  // Directed order check: no invalidate of order_line to a unit before its four words
+  bit order_watch [8] = '{default: 0};
+  line_t order_line [8];
+  bit order_done [8] = '{default: 0};
 
   // Hit latency, collected while latency_enable is set
   bit latency_enable = 0;
@@ -91,6 +105,16 @@ package l15_model_pkg;
 
   function automatic int held_count(int unit);
     return held[unit].size();
+  endfunction
+
+  // Miss requests for a line taken after a given cycle
+  function automatic int misses_for(line_t addr, longint after);
+    int n;
+    n = 0;
+    foreach (miss_log[i])
+      if (miss_log[i].addr == addr && miss_log[i].cycle > after)
+        n++;
+    return n;
   endfunction
 
 endpackage

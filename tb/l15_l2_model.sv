@@ -18,6 +18,7 @@ module l15_l2_model (
   input logic cmd_ack
 );
   import l15_tb_pkg::*;
+  import l15_model_pkg::fail;
   import l15_model_pkg::get_version;
   import l15_model_pkg::line_word;
   import l15_model_pkg::version;
@@ -31,6 +32,7 @@ module l15_l2_model (
 
   // A beat whose due time is negative waits for fill_hold to drop
   beat_t beats [$];
+  bit beat_due [64][2];
   int credits = 0;
   bit cmd_open = 0;
   longint now = 0;
@@ -51,10 +53,13 @@ module l15_l2_model (
     longint due;
     int unsigned v;
     bit first;
+    bit hold;
 
     now++;
     if (!rst_n) begin
       beats.delete();
+      foreach (beat_due[i])
+        beat_due[i] = '{0, 0};
       credits = 0;
       cmd_open = 0;
       req_ready <= 0;
@@ -68,13 +73,13 @@ module l15_l2_model (
       if (req_valid && req_ready) begin
         version[req_addr] = get_version(req_addr);
         due = now + pick(fill_delay_min, fill_delay_max);
-        if (fill_hold && req_addr == fill_hold_addr) begin
-          due = -1;
+        hold = fill_hold && req_addr == fill_hold_addr;
+        if (hold)
           fill_held++;
-        end
         first = pick(0, 1) == 1;
-        beats.push_back('{req_addr, req_id, first, due});
-        beats.push_back('{req_addr, req_id, !first, (due < 0) ? due : due + pick(0, 2)});
+        beats.push_back('{req_addr, req_id, first, (hold && fill_hold_beat != int'(!first)) ? -1 : due});
+        beats.push_back('{req_addr, req_id, !first, (hold && fill_hold_beat != int'(first)) ? -1 : due + pick(0, 2)});
+        beat_due[req_id] = '{1, 1};
       end
       if (!fill_hold)
         foreach (beats[i])
@@ -94,6 +99,10 @@ module l15_l2_model (
           foreach (beats[i])
             if (beats[i].due >= 0 && beats[i].due <= now) begin
               if (choice == 0) begin
+                if (!beat_due[beats[i].id][beats[i].beat])
+                  fail($sformatf("L2 model would send beat %0d of id %0d, which has no request open", beats[i].beat,
+                                 beats[i].id));
+                beat_due[beats[i].id][beats[i].beat] = 0;
                 v = get_version(beats[i].addr);
                 fill_valid <= 1;
                 fill_id <= beats[i].id;

@@ -7,6 +7,7 @@ module l15_tb;
   // A request accepted at edge 0 starts its tag lookup at edge 3, so a droop
   // warning stalls the first request whose lookup edge it reaches.
   localparam int LOOKUP_EDGE = 3;
+  localparam int HIT_LATENCY = 9;
   localparam int HIT_LATENCY_LIMIT = 10;
   localparam int DROOP_STALL_LIMIT = 3;
 
@@ -411,6 +412,10 @@ module l15_tb;
       fail(text);
   endfunction
 
+  function automatic void phase(string name);
+    $display("PHASE %s at cycle %0d", name, cycle);
+  endfunction
+
   task automatic start_up();
     rst_n = 0;
     cg_rst_n = 0;
@@ -541,6 +546,9 @@ module l15_tb;
              latency_max);
     expect_true(latency_max <= HIT_LATENCY_LIMIT,
                 $sformatf("hit latency %0d cycles over the limit of %0d", latency_max, HIT_LATENCY_LIMIT));
+    expect_true(latency_min == HIT_LATENCY && latency_max == HIT_LATENCY,
+                $sformatf("uncontended hits took %0d to %0d cycles, the interface states %0d", latency_min, latency_max,
+                          HIT_LATENCY));
   endtask
 
   bit stream_on = 0;
@@ -827,6 +835,7 @@ module l15_tb;
     start_up();
 
     // R1: unit 5 holds no return credit when its hit on X meets an L2 invalidate of X
+    phase("R1 invalidate against a hit without credits");
     x = line(3, 9, 1);
     fetch(5, x);
     fetch(2, x);
@@ -848,6 +857,7 @@ module l15_tb;
     expect_true(inv_accepted[5] > count, "R1: unit 5 was not invalidated");
 
     // R2: unit 3 hits the victim while its back-invalidate waits for unit 1
+    phase("R2 hit on the victim during its back-invalidate");
     for (int k = 0; k < 4; k++) begin
       v[k] = line(1, 20, 16 + k);
       fetch(1, v[k]);
@@ -871,6 +881,7 @@ module l15_tb;
     run_command(invalidate_cmd(line(1, 20, 20)));
 
     // R4: an L2 invalidate of Y lands after Y's fill arrived and before its victim is clear
+    phase("R4 invalidate between fill and victim clear");
     for (int k = 0; k < 4; k++) begin
       v[k] = line(2, 30, 32 + k);
       fetch(1, v[k]);
@@ -890,6 +901,7 @@ module l15_tb;
     expect_true(answered[2] > 0, "R4: unit 2 not answered");
 
     // S1: an L2 invalidate of a line being evicted waits for the evicted copy's sharers
+    phase("S1 invalidate of a line being evicted");
     for (int k = 0; k < 4; k++) begin
       v[k] = line(4, 40, 48 + k);
       fetch(1, v[k]);
@@ -908,6 +920,7 @@ module l15_tb;
     wait_quiet("S1");
 
     // S2: a new miss to X while the L2 invalidate of X is open
+    phase("S2 new miss during an invalidate");
     x = line(5, 50, 1);
     fetch(1, x);
     ack_hold[1] = 1;
@@ -921,6 +934,7 @@ module l15_tb;
     wait_quiet("S2 new miss");
 
     // S2: the L2 sends old beats of Z while the invalidate of Z is open
+    phase("S2 old beats during an invalidate");
     z = line(6, 51, 1);
     fill_hold = 1;
     fill_hold_addr = z;
@@ -942,6 +956,7 @@ module l15_tb;
     expect_true(held[3].exists(z) && held[4].exists(z), "S2: units 3 and 4 were not answered with Z");
 
     // S2: an open invalidate of Z meets a fill that has not yet been requested
+    phase("S2 held fill during an invalidate");
     fill_hold = 1;
     fill_hold_addr = z;
     ack_hold[3] = 1;
@@ -966,6 +981,7 @@ module l15_tb;
     start_up();
 
     // R3: misses fill one set while fills are open, hits steer its replacement state
+    phase("R3 misses into a full set");
     fill_delay_min = 60;
     fill_delay_max = 90;
     for (int k = 0; k < 4; k++) begin
@@ -991,6 +1007,7 @@ module l15_tb;
     end
 
     // R5: hits and fills to one set back to back
+    phase("R5 hits and fills to one set");
     fill_delay_min = 1;
     fill_delay_max = 3;
     a[0] = line(7, 11, 0);
@@ -1009,6 +1026,7 @@ module l15_tb;
       fetch(k, line(7, 11, k));
 
     // S4: hits queued for a busy unit while another unit is served from the same bank
+    phase("S4 busy unit in bank 0");
     fill_delay_min = 4;
     fill_delay_max = 4;
     a[0] = line(0, 33, 0);
@@ -1030,6 +1048,7 @@ module l15_tb;
     wait_quiet("S4 queue");
 
     // S4: two return arbiters grant bank 5 in one cycle
+    phase("S4 two grants to bank 5");
     a[2] = line(5, 35, 0);
     for (int u = 0; u < 8; u++)
       fetch(u, a[2]);
@@ -1052,6 +1071,7 @@ module l15_tb;
     fill_delay_max = 70;
 
     // Bank hash change
+    phase("bank hash change");
     for (int u = 0; u < 8; u++)
       for (int k = 0; k < 2; k++)
         request(u, line(u, 40 + k, 1));
@@ -1070,6 +1090,7 @@ module l15_tb;
     wait_quiet("hash back");
 
     // Way disable
+    phase("way disable");
     for (int k = 0; k < 4; k++)
       fetch(5, line(2, 45, k));
     for (int k = 0; k < 4; k++)
@@ -1097,6 +1118,7 @@ module l15_tb;
     expect_true(misses == count, "way disable: an all-ways mask took effect");
 
     // Flush-all with misses in flight
+    phase("flush-all with misses");
     fill_delay_min = 30;
     fill_delay_max = 60;
     for (int u = 0; u < 8; u++)
@@ -1109,6 +1131,7 @@ module l15_tb;
     wait_quiet("flush with misses");
 
     // Generator settings and unknown opcodes with misses in flight
+    phase("settings and unknown opcodes");
     for (int u = 0; u < 8; u++)
       request(u, line(u, 53, 3));
     cycles(10);
@@ -1155,6 +1178,296 @@ module l15_tb;
                       $sformatf("R9: unit %0d kept line %011h after its invalidate", u, line(3, 17 + i, k)));
       end
     end
+  endtask
+
+  // Takes unit u's return credits below one slot, so that its hits wait at the bank
+  task automatic starve_credits(int u, line_t hit_line);
+    credit_hold[u] = 1;
+    while (credit_balance[u] >= 4)
+      fetch(u, hit_line);
+  endtask
+
+  task automatic wait_ack(int target, string what, int limit = 2000);
+    int n;
+    n = 0;
+    while (commands_acked < target) begin
+      @(posedge link_clk);
+      n++;
+      if (n > limit)
+        finish_fail($sformatf("%s: command not acknowledged in %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic void note_misses(string what, line_t a, longint after, longint ack);
+    string text;
+    text = "";
+    foreach (miss_log[i])
+      if (miss_log[i].addr == a && miss_log[i].cycle > after)
+        text = {text, $sformatf(" %0d:id%0d", miss_log[i].cycle, miss_log[i].id)};
+    $display("NOTE %s: misses for %011h at cycle:id%s, l2_cmd_ack at %0d", what, a, text, ack);
+  endfunction
+
+  function automatic int first_miss_id(line_t a, longint after);
+    foreach (miss_log[i])
+      if (miss_log[i].addr == a && miss_log[i].cycle > after)
+        return int'(miss_log[i].id);
+    return -1;
+  endfunction
+
+  // Counterexamples of the protocol models, each as a directed phase. All but the first two
+  // run with one way enabled, so that two lines of one set collide.
+  task automatic test_counterexamples();
+    line_t x;
+    line_t y;
+    line_t v;
+    int acked;
+    int count [8];
+    int id;
+    longint since;
+    longint start;
+    longint ack_at;
+    int unsigned old_version;
+    string how;
+    start_up();
+
+    // Command done one edge before its invalidate entry is written
+    for (int round = 0; round < 2; round++) begin
+      how = "at once";
+      if (round == 0)
+        how = "held";
+      phase({"command done before its invalidate is written, acknowledge ", how});
+      x = line(0, 3, round);
+      fetch(0, x);
+      old_version = get_version(x);
+      ack_hold[0] = round == 0;
+      count[0] = inv_accepted[0];
+      acked = commands_acked;
+      command(invalidate_cmd(x));
+      wait_inv(0, count[0] + 1, "command done early");
+      expect_true(last_inv_addr[0] == x, "command done early: unit 0 was sent another line");
+      if (round == 0) begin
+        cycles(100);
+        expect_true(commands_acked == acked, "command done early: L2 acknowledged before unit 0");
+        ack_hold[0] = 0;
+      end
+      wait_ack(acked + 1, "command done early");
+      expect_true(unit_ack_cycle[0] < last_ack_cycle, "command done early: l2_cmd_ack not after tu0_inv_ack");
+      fetch(0, x);
+      expect_true(held[0].exists(x) && get_version(x) == old_version + 1,
+                  "command done early: unit 0 did not get the value written after the acknowledge");
+    end
+
+    // The same race as the model's trace, with the invalidate arriving while the fill installs
+    phase("command done before its invalidate is written, invalidate during the install");
+    for (int offset = 0; offset < 8; offset++) begin
+      x = line(0, 4, offset);
+      since = cycle;
+      acked = commands_acked;
+      request(0, x);
+      while (misses_for(x, since) == 0)
+        @(posedge link_clk);
+      cycles(offset);
+      command(invalidate_cmd(x));
+      wait_ack(acked + 1, "invalidate during the install");
+      wait_quiet("invalidate during the install");
+      fetch(0, x);
+      expect_true(held[0].exists(x), "invalidate during the install: unit 0 did not get X again");
+    end
+
+    // Invalidate overtakes words committed to a unit without credits
+    phase("invalidate overtakes committed words");
+    x = line(1, 6, 1);
+    starve_credits(1, line(1, 30, 0));
+    order_line[1] = x;
+    order_done[1] = 0;
+    order_watch[1] = 1;
+    count[1] = inv_accepted[1];
+    acked = commands_acked;
+    request(1, x, 0);
+    cycles(40);
+    expect_true(misses_for(x, 0) == 1, "overtake: the miss for X was not sent");
+    command(invalidate_cmd(x));
+    cycles(150);
+    expect_true(inv_accepted[1] == count[1], "overtake: unit 1 took the invalidate of X before its words");
+    expect_true(commands_acked == acked, "overtake: L2 acknowledged while unit 1's words wait for credits");
+    credit_hold[1] = 0;
+    wait_ack(acked + 1, "overtake");
+    wait_quiet("overtake");
+    $display("NOTE overtake: unit 1 took the invalidate at cycle %0d, l2_cmd_ack at %0d", last_inv_cycle[1],
+             last_ack_cycle);
+    expect_true(order_done[1] && inv_accepted[1] > count[1], "overtake: unit 1 missed its words or its invalidate");
+    expect_true(unit_ack_cycle[1] < last_ack_cycle, "overtake: l2_cmd_ack not after tu1_inv_ack");
+    order_watch[1] = 0;
+
+    run_command(way_cmd(4'b1110));
+
+    // L2 invalidate of a line whose eviction waits for its sharers
+    phase("L2 invalidate during an eviction of the line");
+    x = line(2, 7, 1);
+    y = line(2, 7, 2);
+    fetch(0, x);
+    fetch(1, x);
+    ack_hold[0] = 1;
+    ack_hold[1] = 1;
+    count[0] = inv_accepted[0];
+    count[1] = inv_accepted[1];
+    request(2, y);
+    wait_inv(0, count[0] + 1, "eviction");
+    wait_inv(1, count[1] + 1, "eviction");
+    expect_true(last_inv_addr[0] == x && last_inv_addr[1] == x, "eviction: back-invalidates not of X");
+    acked = commands_acked;
+    command(invalidate_cmd(x));
+    cycles(150);
+    expect_true(commands_acked == acked, "eviction: L2 invalidate of X acknowledged before either sharer");
+    ack_hold[0] = 0;
+    cycles(80);
+    expect_true(commands_acked == acked, "eviction: L2 invalidate of X acknowledged before unit 1");
+    ack_hold[1] = 0;
+    wait_ack(acked + 1, "eviction");
+    wait_quiet("eviction");
+    expect_true(held[2].exists(y), "eviction: unit 2 not answered with Y");
+
+    // Line write over a way whose return is still queued
+    phase("line write over a way with a return still queued");
+    x = line(3, 9, 1);
+    y = line(3, 9, 2);
+    starve_credits(1, line(1, 30, 0));
+    order_line[1] = x;
+    order_done[1] = 0;
+    order_watch[1] = 1;
+    request(1, x, 1);
+    cycles(40);
+    acked = commands_acked;
+    command(invalidate_cmd(x));
+    cycles(20);
+    request(0, y);
+    cycles(80);
+    expect_true(commands_acked == acked, "queued return: L2 acknowledged while unit 1's words of X wait");
+    credit_hold[1] = 0;
+    wait_ack(acked + 1, "queued return");
+    wait_quiet("queued return");
+    expect_true(order_done[1], "queued return: unit 1 did not get the words of X");
+    expect_true(held[0].exists(y), "queued return: unit 0 not answered with Y");
+    order_watch[1] = 0;
+
+    // Stale mark set after both beats are in, while the victim waits
+    for (int round = 0; round < 2; round++) begin
+      how = "flush-all";
+      if (round == 0)
+        how = "invalidate";
+      phase({"stale mark after both beats, by ", how});
+      v = line(4, 11, 2 * round);
+      x = line(4, 11, 2 * round + 1);
+      fetch(0, v);
+      fill_delay_min = 1;
+      fill_delay_max = 1;
+      ack_hold[0] = 1;
+      count[0] = inv_accepted[0];
+      since = cycle;
+      request(1, x);
+      wait_inv(0, count[0] + 1, "stale after beats");
+      cycles(30);
+      id = first_miss_id(x, since);
+      expect_true(id >= 0, "stale after beats: no miss for X");
+      acked = commands_acked;
+      command(round == 0 ? invalidate_cmd(x) : flush_cmd());
+      cycles(60);
+      ack_hold[0] = 0;
+      wait_ack(acked + 1, "stale after beats");
+      ack_at = last_ack_cycle - 1;
+      wait_quiet("stale after beats");
+      note_misses("stale after beats", x, since, ack_at + 1);
+      expect_true(misses_for(x, ack_at) >= 1, "stale after beats: X was not requested again after the acknowledge");
+      expect_true(first_miss_id(x, ack_at) == id,
+                  $sformatf("stale after beats: X requested again with id %0d, first with %0d",
+                            first_miss_id(x, ack_at), id));
+      expect_true(held[1].exists(x), "stale after beats: unit 1 not answered with X");
+      fill_delay_min = 4;
+      fill_delay_max = 4;
+    end
+
+    // Refetch while beat 1 of the first request is still due
+    phase("refetch before the first request's beats are in");
+    x = line(5, 13, 1);
+    fill_hold = 1;
+    fill_hold_addr = x;
+    fill_hold_beat = 1;
+    start = cycle;
+    since = cycle;
+    request(0, x);
+    cycles(30);
+    id = first_miss_id(x, since);
+    expect_true(id >= 0, "early refetch: no miss for X");
+    count[0] = inv_accepted[0];
+    acked = commands_acked;
+    command(invalidate_cmd(x));
+    for (int n = 0; n < 300 && commands_acked == acked; n++)
+      @(posedge link_clk);
+    cycles(100);
+    expect_true(inv_accepted[0] > count[0], "early refetch: unit 0, with a request in flight, was not invalidated");
+    expect_true(misses_for(x, since) == 1, "early refetch: X requested again while beat 1 was due");
+    since = cycle;
+    fill_hold = 0;
+    fill_hold_beat = -1;
+    wait_ack(acked + 1, "early refetch");
+    wait_quiet("early refetch");
+    note_misses("early refetch", x, start, last_ack_cycle);
+    expect_true(misses_for(x, since) == 1, "early refetch: X was not requested again after beat 1");
+    expect_true(held[0].exists(x), "early refetch: unit 0 not answered with X");
+
+    // Miss looked up while the invalidate of its line is open
+    phase("miss during an open invalidate of its line");
+    x = line(6, 15, 1);
+    fetch(1, x);
+    ack_hold[1] = 1;
+    count[1] = inv_accepted[1];
+    acked = commands_acked;
+    command(invalidate_cmd(x));
+    wait_inv(1, count[1] + 1, "held miss");
+    since = cycle;
+    request(0, x);
+    cycles(100);
+    expect_true(misses_for(x, since) == 0, "held miss: X requested while its invalidate is open");
+    ack_hold[1] = 0;
+    wait_ack(acked + 1, "held miss");
+    ack_at = last_ack_cycle - 1;
+    wait_quiet("held miss");
+    note_misses("held miss", x, since, ack_at + 1);
+    expect_true(misses_for(x, since) == misses_for(x, ack_at), "held miss: X requested before l2_cmd_ack");
+    expect_true(held[0].exists(x), "held miss: unit 0 not answered with X");
+
+    // A request already on l2_req_valid when the command is accepted stays and is asked again
+    phase("miss presented when its invalidate is accepted");
+    x = line(7, 17, 1);
+    l2_ready_percent = 0;
+    since = cycle;
+    request(2, x);
+    for (int n = 0; !(l2_req_valid && l2_req_addr == x); n++) begin
+      @(posedge link_clk);
+      if (n > 200)
+        finish_fail("presented miss: X never shown on l2_req_valid");
+    end
+    ack_hold[2] = 1;
+    count[2] = inv_accepted[2];
+    acked = commands_acked;
+    command(invalidate_cmd(x));
+    while (!command_open && commands_acked == acked)
+      @(posedge link_clk);
+    cycles(30);
+    expect_true(inv_accepted[2] > count[2], "presented miss: unit 2, with a request in flight, was not invalidated");
+    l2_ready_percent = 100;
+    cycles(30);
+    expect_true(misses_for(x, since) == 1, "presented miss: the waiting request for X was not taken");
+    ack_hold[2] = 0;
+    wait_ack(acked + 1, "presented miss");
+    ack_at = last_ack_cycle - 1;
+    wait_quiet("presented miss");
+    note_misses("presented miss", x, since, ack_at + 1);
+    expect_true(misses_for(x, since) == 2 && misses_for(x, ack_at) >= 1,
+                "presented miss: X was not requested again after the acknowledge");
+    expect_true(held[2].exists(x), "presented miss: unit 2 not answered with X");
+
+    run_command(way_cmd(4'b0000));
   endtask
 
   // Random hashed traffic with reuse, at full speed
@@ -1240,6 +1553,7 @@ module l15_tb;
       "conflicts": test_conflicts();
       "config": test_config();
       "ecc": test_ecc();
+      "counterexamples": test_counterexamples();
       "random": test_random();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase

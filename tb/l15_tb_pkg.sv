@@ -24,6 +24,7 @@ package l15_tb_pkg;
   int fill_delay_max;
   bit fill_hold;
   logic [41:0] fill_hold_addr;
+  int fill_hold_beat;
   int fill_held = 0;
 
   // Command opcodes
@@ -48,6 +49,7 @@ package l15_tb_pkg;
     fill_delay_max = 4;
     fill_hold = 0;
     fill_hold_addr = '0;
+    fill_hold_beat = -1;
   endfunction
 
   function automatic int pick(int low, int high);
