@@ -1,0 +1,165 @@
+=================
+Top floorplan
+=================
+
+The top is a 2.2:1 rectangle holding the eight bank partitions in two rows of four, with the top's own
+logic in a wide strip along the south edge, a narrow strip along the north edge and the channels
+between the banks. Banks 0 to 3 form the south row and banks 4 to 7 the north row, both west to east,
+every bank placed R0 from the same abstract. The clock generator ``u_clkgen`` sits in the south-west
+corner of the south strip with its pins facing north. The floorplan is built by
+``flow/top/floorplan.tcl`` and checked by ``scripts/check_top_floorplan.tcl``.
+
+Until the bank flow delivers its placed abstract, the top is built on a stand-in abstract of the
+bank's planned size (180 x 128 um) with the bank's port list, made under ``build/top-flow`` and never
+committed. Every figure below that depends on the bank marks the run that made it.
+
+Outline
+=======
+
+A partition is routed on M1 to M6, so the top can cross a bank only on M7, which is vertical. Every
+east-west wire of the top therefore runs in a strip or in the centre channel, on M2, M4 or M6. The
+strips are sized from the wires that cross their middle, not from their cells.
+
+=============  ==============================================================  ========
+strip          wires across the middle                                         count
+=============  ==============================================================  ========
+south          return crossbar 8 x 136, request crossbar 8 x 52, invalidates   1,770
+north          fill broadcast 264, four banks' miss requests, command fan-out  500
+=============  ==============================================================  ========
+
+M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks a micron (pitches of 36, 48 and 64 nm). We count half
+of them as usable, because cell pins, rails, straps and vias take the rest, which leaves 32 tracks a
+micron. The south strip then needs 1,770 / 32 = 56 um and the north strip 500 / 32 = 16 um.
+
+The outline follows from the bank's size ``W x H``, 12 um channels and 3 um edge margins::
+
+    width  = 2 x 3 + 4 W + 3 x 12
+    height = 2 x 3 + 56 + 16 + 2 H + 12
+
+With the planned 180 x 128 um bank this is 762 x 346 um, or 2.20:1. The script derives the outline
+again from whatever abstract it reads. If the result is wider than 2.2:1, the extra height goes to the
+south strip, and if it is narrower, the extra width is shared between the east and west margins.
+Bank origins sit on a 0.192 um grid (common to the M5 and M7 tracks), and the bank pitch is rounded
+down, so that no channel grows past 12 um.
+
+=====================  ============================  ==========================
+item                   target                        stand-in abstract (top_fp_1)
+=====================  ============================  ==========================
+die                    2.2:1                         762.240 x 346.680 um, 2.199:1
+south strip            56 um                         56.52 um
+north strip            16 um                         16.19 um
+column channels        at most 12 um                 12.000 um
+centre channel         at most 12 um                 11.968 um
+edge margins           3 um                          3 um
+=====================  ============================  ==========================
+
+Clock generator and keep-out
+============================
+
+``u_clkgen`` (28 x 22 um) is placed 5 um inside the core's south-west corner, so that its 5 um keep-out
+lies wholly in the core. The keep-out holds a hard placement blockage, and the rows under it are cut
+(the generator carries a 5 um instance halo for the tap inserter). Routing obstructions on M1 to M7
+cover the ring around the generator, except for an opening on M5 in the north band above the span of
+its pins. The generator's signal pins are M5 stubs on its north edge, so their nets enter from the
+north on M5 and no other wire can pass through the opening, which leads only into the generator's own
+obstruction.
+
+The test clock mux sits just outside the keep-out, above ``clk_out``, which is the eastmost pin.
+
+Pins
+====
+
+=====================================  ============  =================================================
+ports                                  edge, layer   placement
+=====================================  ============  =================================================
+``tu0_*`` to ``tu7_*``                 south, M5     one span per unit, west to east in unit order,
+                                                     from the keep-out to the east margin
+``link_clk``                           south, M5     between the spans of units 3 and 4
+``l2_*``                               north, M5     middle half of the edge
+``ref_clk``, ``test_clk``,             west, M4      just north of the keep-out, 0.96 um apart
+``cg_rst_n``, ``rst_n``, ``test_mode``,
+``scan_en``
+``scan_in``                            west, M4      spread over the rest of the west edge
+``scan_out``                           east, M4      spread over the east edge
+=====================================  ============  =================================================
+
+Inside a unit's span the ports follow the interface order (request, return, invalidate) at a whole
+number of M5 tracks apart, 0.384 um on the stand-in run. All pins are placed by query from the port
+names, so a changed port list moves them without an edit.
+
+Clock plan
+==========
+
+``core_clk`` starts at ``u_clkgen/clk_out`` and passes the test clock mux, which picks ``test_clk``
+when ``test_mode`` is high. Insertion from the generator pin to any flop or SRAM clock pin is at most
+595 ps at SS. The shortest route to bank 7's clock pin is about 790 um, so the budget is split as:
+
+================================================  ========
+part                                              budget
+================================================  ========
+mux and top trunk to every bank clock pin         330 ps
+inside a bank                                     220 ps
+margin                                            45 ps
+================================================  ========
+
+The trunk is our own, built from SLVT clock buffers on double-width M6 and M7 (about 300 ps a
+millimetre at SS). It has two balanced spines fed from a common point near column channel 1: one
+along the south strip for the south row and one along the centre channel for the north row. Skew is
+at most 100 ps flat, of which 40 ps is inside a bank and 20 ps between the trunk's arrivals at the
+eight bank pins. The top's own registers are balanced to the banks' mean sink arrival, and port
+registers stay within 55 ps of their mean.
+
+Before the tree exists, placement uses ideal clocks with the arrivals the tree will give
+(``flow/top/clock_estimate.tcl``): 450 ps at every flop of the top and at the ports, and 230 ps at the
+bank clock pins, which the bank's own 220 ps brings to the same 450 ps. The generator pin itself stays
+at 0, since the droop warning is launched there and captured by the first droop register on the
+balanced tree. That register must take the warning of the same edge, so the SDC checks its setup from
+the launching edge (multicycle 0), from 150 ps after the edge to the register's arrival. On the
+estimate this leaves 450 - 150 - 30 ps for the route and the register's setup.
+
+Power plan
+==========
+
+The core grid has M1 and M2 rails under the rows, M5 straps (0.12 um, every 10.8 um) in the strips
+and channels, and an M8 and M9 mesh over the whole die but the generator's corner. M8 and M9 straps
+are 1.6 um wide, with a strap of each net every 10 um. Over every bank, M7 straps (0.544 um, every
+4.32 um) join the partition's M6 supply pins to the M8 mesh. M7 carries nothing else of the grid
+but the landing pads of the M5 to M8 via stacks in the strips.
+
+The mesh is fed from bumps, each rail's bumps 50 um apart with 16 um pads, so that every pad covers at
+least one M9 strap of its own net. The generator has its own supply pair, ``VDDCG`` and ``VSSCG``, as a
+voltage domain over its keep-out: one M9 strap for each net over the generator's supply pin, ending in
+a top pin where that net's bump lands above the generator, and a short M8 strap down to the pin. The
+core mesh stops at the edge of that domain, so the two grids never touch.
+
+Static IR drop is at most 2% on each rail. The partition keeps 0.5% and the top 1.5%, because the
+drops add along the path from bump to cell. Power for the analysis is 1.5 mW per data SRAM, 1 mW per
+tag or sharer SRAM and 2.1 mW for the generator (3 mA at 0.7 V).
+
+Results
+=======
+
+The figures below rest on the stand-in bank abstract and on the kit's typical-only SRAM views inside
+the bank, so they are estimates. They come from top_place_4, after placement at SS with 5% derates
+and 30 ps of setup uncertainty, and the records in ``runs/`` give the tool's own lines.
+
+===============================  ===============================  ==========================
+item                             target                           top_place_4
+===============================  ===============================  ==========================
+WNS                              -55 ps at placement              -233.6 ps
+top cells as placed, no taps     18,000 estimate                  38,648
+SLVT share of cells              at most 35%                      3.9%
+global route overflow            none                             none
+south strip, M2 and M4 mean use                                   33% and 29%
+north strip, M2 and M4 mean use                                   26% and 30%
+===============================  ===============================  ==========================
+
+The worst paths start at an input port or a bank output and end after a comparator or a counter in
+the same cycle (``l2_cmd_data`` into the miss buffers' head compare, ``tuN_inv_ready`` into the acknowledge
+count), so they are closed in the RTL and not by placement.
+
+.. image:: ../runs/top_place_4.png
+   :width: 100%
+
+The picture is of top_place_4: banks in grey, the generator in brown inside its keep-out, cells in
+blue, flops in green and pins in red.

@@ -1,0 +1,177 @@
+# l15_top floorplan
+
+source flow/top/views.tcl
+read_verilog $::env(TOP_NETLIST)
+link_design l15_top
+read_sdc constraints/l15_top.sdc
+
+set block [ord::get_db_block]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {um} { ord::microns_to_dbu $um }
+
+# Bank size from its abstract
+set bank_master [[ord::get_db] findMaster l15_bank]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+# Strips and channels
+# East-west top wires can only use the strips and the centre channel, since a partition takes M1 to
+# M6. The south strip carries about 1,770 wires and the north strip about 500, at 32 usable tracks
+# a micron (half of M2, M4 and M6 together).
+set tracks_per_um 32.0
+set south_strip [expr {ceil(1770 / $tracks_per_um)}]
+set north_strip [expr {ceil(500 / $tracks_per_um)}]
+set channel 12.0
+set margin 3.0
+
+# Outline at 2.2:1
+# Height beyond the strips' need goes to the south strip, and width beyond the banks' need is split
+# between the east and west margins.
+set die_width [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
+set die_height [expr {2 * $margin + $south_strip + $north_strip + 2 * $bank_height + $channel}]
+set side_margin $margin
+if {$die_width / $die_height > 2.2} {
+    set south_strip [expr {$south_strip + $die_width / 2.2 - $die_height}]
+} else {
+    set side_margin [expr {$margin + (2.2 * $die_height - $die_width) / 2}]
+}
+
+# Banks in two rows of four, 0 to 3 in the south row, west to east
+# Origins sit on a 0.192 um grid, common to the M5 and M7 tracks, and the pitch is rounded down so
+# that no channel grows past its width.
+set grid 0.192
+set bank_x0 [expr {ceil($side_margin / $grid) * $grid}]
+set bank_y0 [expr {ceil(($margin + $south_strip) / $grid) * $grid}]
+set bank_pitch_x [expr {floor(($bank_width + $channel) / $grid) * $grid}]
+set bank_pitch_y [expr {floor(($bank_height + $channel) / $grid) * $grid}]
+set die_width [expr {ceil(($bank_x0 + 3 * $bank_pitch_x + $bank_width + $side_margin) / $grid) * $grid}]
+set die_height [expr {ceil(($bank_y0 + $bank_pitch_y + $bank_height + $north_strip + $margin) / 0.27) * 0.27}]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), bank %.3f x %.3f um, south strip %.2f um, north strip %.2f um, channels %.3f and %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $bank_width $bank_height \
+    [expr {$bank_y0 - $margin}] [expr {$die_height - $margin - $bank_y0 - $bank_pitch_y - $bank_height}] \
+    [expr {$bank_pitch_x - $bank_width}] [expr {$bank_pitch_y - $bank_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+foreach inst [get_cells -filter "ref_name == l15_bank"] {
+    set name [get_full_name $inst]
+    regexp {(\d+)$} $name -> index
+    set x [expr {$bank_x0 + ($index % 4) * $bank_pitch_x}]
+    set y [expr {$bank_y0 + ($index / 4) * $bank_pitch_y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+}
+
+# Clock generator at the south-west corner, pins north, inside its keep-out
+set keepout 5.0
+set generator [$block findInst u_clkgen]
+set gx [expr {ceil(($margin + $keepout) / $grid) * $grid}]
+set gy [expr {ceil(($margin + $keepout) / $grid) * $grid}]
+place_macro -macro_name u_clkgen -location [list $gx $gy] -orientation R0 -exact
+set box [$generator getBBox]
+set gx0 [um [$box xMin]]
+set gy0 [um [$box yMin]]
+set gx1 [um [$box xMax]]
+set gy1 [um [$box yMax]]
+set kx0 [expr {$gx0 - $keepout}]
+set ky0 [expr {$gy0 - $keepout}]
+set kx1 [expr {$gx1 + $keepout}]
+set ky1 [expr {$gy1 + $keepout}]
+
+# Keep-out: no cells
+create_blockage -region [list $kx0 $ky0 $kx1 $ky1]
+
+# Keep-out: no signal routing on M1 to M7 but the generator's own pins, which are reached on M5
+# through an opening over their span in the north band.
+set pin_low $gx1
+set pin_high $gx0
+foreach iterm [$generator getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    set pin_low [expr {min($pin_low, [um [$pin_box xMin]])}]
+    set pin_high [expr {max($pin_high, [um [$pin_box xMax]])}]
+}
+set opening 0.2
+set tech [ord::get_db_tech]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set tech_layer [$tech findLayer $layer]
+    set bands [list \
+        [list $kx0 $ky0 $gx0 $ky1] \
+        [list $gx1 $ky0 $kx1 $ky1] \
+        [list $gx0 $ky0 $gx1 $gy0]]
+    if {$layer eq "M5"} {
+        lappend bands [list $gx0 $gy1 [expr {$pin_low - $opening}] $ky1]
+        lappend bands [list [expr {$pin_high + $opening}] $gy1 $gx1 $ky1]
+    } else {
+        lappend bands [list $gx0 $gy1 $gx1 $ky1]
+    }
+    foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        odb::dbObstruction_create $block $tech_layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+}
+
+# Rows and taps
+# Rows are cut 1 um around the banks and over the whole keep-out, which the instance halo of the
+# generator stands for.
+odb::dbBox_create $generator [dbu $keepout] [dbu $keepout] [dbu $keepout] [dbu $keepout]
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1 -halo_width_y 1
+
+# Pins on M5 tracks along the north and south edges, on M4 along the west and east edges
+proc place_on_edge {ports edge start step} {
+    global die_width die_height
+    set position $start
+    foreach port $ports {
+        switch $edge {
+            south { place_pin -pin_name $port -layer M5 -location [list $position 0] -pin_size {0.024 0.240} -force_to_die_boundary }
+            north { place_pin -pin_name $port -layer M5 -location [list $position $die_height] -pin_size {0.024 0.240} -force_to_die_boundary }
+            west  { place_pin -pin_name $port -layer M4 -location [list 0 $position] -pin_size {0.240 0.024} -force_to_die_boundary }
+            east  { place_pin -pin_name $port -layer M4 -location [list $die_width $position] -pin_size {0.240 0.024} -force_to_die_boundary }
+        }
+        set position [expr {$position + $step}]
+    }
+}
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] { lappend names $port }
+    }
+    return $names
+}
+
+# Texture units west to east in unit order, each in its own span of the south edge east of the keep-out
+set texture_groups {req_valid req_addr req_word req_tag req_ready ret_valid ret_data ret_tag ret_credit
+    inv_valid inv_addr inv_ready inv_ack}
+set south_start [expr {$kx1 + 2.0}]
+set unit_span [expr {($die_width - $margin - $south_start) / 8}]
+for {set unit 0} {$unit < 8} {incr unit} {
+    set ports [port_names [lmap group $texture_groups {format "tu%d_%s" $unit $group}]]
+    set step [expr {floor($unit_span / [llength $ports] / 0.048) * 0.048}]
+    set first [expr {floor(($south_start + $unit * $unit_span) / 0.048) * 0.048 + 0.012}]
+    place_on_edge $ports south $first $step
+}
+
+# Forwarded clock between units 3 and 4, beside the middle port registers
+set link_x [expr {floor(($south_start + 4 * $unit_span - 0.3) / 0.048) * 0.048 + 0.012}]
+place_on_edge link_clk south $link_x 0
+
+# L2 link over the middle half of the north edge
+set l2_ports [port_names {l2_req_valid l2_req_addr l2_req_id l2_req_ready l2_fill_valid l2_fill_id
+    l2_fill_beat l2_fill_data l2_fill_credit l2_cmd_valid l2_cmd_data l2_cmd_ready l2_cmd_ack}]
+set l2_step [expr {floor($die_width / 2 / [llength $l2_ports] / 0.048) * 0.048}]
+place_on_edge $l2_ports north [expr {floor($die_width / 4 / 0.048) * 0.048 + 0.012}] $l2_step
+
+# Clocks and resets on the west edge just north of the keep-out, then test control and scan inputs
+set west_first [expr {floor(($ky1 + 2.0) / 0.048) * 0.048 + 0.012}]
+place_on_edge {ref_clk test_clk cg_rst_n rst_n test_mode scan_en} west $west_first 0.960
+set scan_first [expr {$west_first + 8.0}]
+set scan_step [expr {floor(($die_height - $margin - $scan_first) / 40 / 0.048) * 0.048}]
+place_on_edge [port_names scan_in] west $scan_first $scan_step
+place_on_edge [port_names scan_out] east $scan_first $scan_step
+
+write_db $::env(TOP_RESULTS)/floorplan.odb

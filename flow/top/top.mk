@@ -1,0 +1,68 @@
+# l15_top flow targets, included by the top-level Makefile
+#
+# Each stage is keyed on the content of its inputs: its key file holds their hashes and is rewritten
+# only when one of them changes, so a stage runs again only when an input has really changed.
+
+TOP_BUILD     ?= build/l15_top
+TOP_THREADS   ?= 4
+TOP_BANK_LEF  ?= build/l15_bank/abstract/l15_bank.lef
+TOP_BANK_LIB  ?= build/l15_bank/abstract/l15_bank_SS.lib
+TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB)
+TOP_OPENROAD   = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_THREADS)
+TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk \
+                 WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB)
+TOP_RTL       ?= $(filter-out rtl/top/clkgen.v,$(sort $(wildcard rtl/top/*.v))) $(sort $(wildcard rtl/common/*.v))
+TOP_MACROS     = $(TOP_BANK_LEF) $(TOP_BANK_LIB) macros/clkgen/clkgen.lef macros/clkgen/clkgen_ss.lib
+TOP_KEYS       = $(TOP_BUILD)/keys
+
+TOP_INPUTS_synth     = $(TOP_RTL) flow/top/config.mk constraints/l15_top.sdc $(TOP_MACROS)
+TOP_INPUTS_floorplan = $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/views.tcl constraints/l15_top.sdc $(TOP_MACROS)
+TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/views.tcl
+TOP_INPUTS_place     = $(TOP_BUILD)/pdn.odb flow/top/place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
+
+.PHONY: top-synth top-floorplan top-place top-check top-image top-bumps TOP_FORCE
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+
+$(TOP_KEYS)/%.key: TOP_FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each key is made after the stage before it, and changes only with that stage's content.
+$(TOP_KEYS)/floorplan.key: $(TOP_BUILD)/synth.v
+$(TOP_KEYS)/pdn.key: $(TOP_BUILD)/floorplan.odb
+$(TOP_KEYS)/place.key: $(TOP_BUILD)/pdn.odb
+
+# Synthesis
+$(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
+	$(TOP_ORFS) VERILOG_FILES="$(TOP_RTL)" clean_synth
+	$(TOP_ORFS) VERILOG_FILES="$(TOP_RTL)" synth
+	cp $(TOP_BUILD)/orfs/results/asap7/l15_top/base/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/l15_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+# Floorplan, power grid and placement
+$(TOP_BUILD)/floorplan.odb: $(TOP_KEYS)/floorplan.key
+	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
+
+$(TOP_BUILD)/pdn.odb: $(TOP_KEYS)/pdn.key
+	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || { tail -30 $(TOP_BUILD)/pdn.log; exit 1; }
+
+$(TOP_BUILD)/place.odb: $(TOP_KEYS)/place.key
+	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -30 $(TOP_BUILD)/place.log; exit 1; }
+
+# Floorplan targets on the placed top
+top-check: $(TOP_BUILD)/place.odb
+	TOP_ODB=$(TOP_BUILD)/place.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_BUILD)/check.log 2>&1 || { grep -E '^(PASS|FAIL)' $(TOP_BUILD)/check.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(TOP_BUILD)/check.log
+
+# Picture of the placed top
+top-image: $(TOP_BUILD)/place.odb
+	$(TOP_OPENROAD) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 || { tail -30 $(TOP_BUILD)/image.log; exit 1; }
+	klayout -zz -r flow/top/image.py -rd boxes=$(TOP_BUILD)/place_boxes.txt -rd png=$(TOP_BUILD)/place.png
+
+# Bumps as IR-drop sources for the sign-off configuration, from the grid
+top-bumps: $(TOP_BUILD)/pdn.odb
+	$(TOP_OPENROAD) flow/top/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 || { tail -30 $(TOP_BUILD)/bumps.log; exit 1; }

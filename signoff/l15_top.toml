@@ -1,0 +1,76 @@
+# l15_top sign-off configuration
+include = ["signoff/l15_top.limits.toml", "signoff/l15_top_bumps.toml"]
+design = "designs/l15_top.json"
+patience = 4
+
+[vars]
+bank_abstract = "build/l15_bank/abstract"
+
+[files]
+synth = "build/l15_top/synth.v"
+odb = "build/l15_top/final.odb"
+gds = "build/l15_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l15_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l15_top.sdc"]
+
+# Bank partition, from its own flow; its RTL stays among the top's design files
+[[macro]]
+name = "l15_bank"
+lef = "$bank_abstract/l15_bank.lef"
+gds = "build/l15_bank/final.gds"
+lib = { SS = "$bank_abstract/l15_bank_SS.lib", TT = "$bank_abstract/l15_bank_TT.lib", FF = "$bank_abstract/l15_bank_FF.lib" }
+
+# Clock generator, a black box with our own views
+[[macro]]
+name = "clkgen"
+lef = "macros/clkgen/clkgen.lef"
+lib = { SS = "macros/clkgen/clkgen_ss.lib", TT = "macros/clkgen/clkgen_tt.lib", FF = "macros/clkgen/clkgen_ff.lib" }
+model = ["macros/clkgen/l15_clkgen_pkg.sv", "macros/clkgen/clkgen_model.v"]
+
+# SRAMs inside the banks
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/l15_fault_pkg.sv", "macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement, and scan_out is held at 0 in the RTL"
+
+# Asynchronous inputs and crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from outside, taken through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen/lock"]
+reason = "the generator's lock is asynchronous and enters a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock.settings_q"]
+to = ["u_clkgen/cfg"]
+reason = "the settings are written on the core clock and held for two reference cycles before the generator leaves reset and captures them"
+
+[[crossing]]
+scheme = "other"
+from = ["cg_rst_n"]
+reason = "the generator's reset goes straight to its rst_n, which the generator itself samples on ref_clk"
