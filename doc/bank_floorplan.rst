@@ -2,17 +2,17 @@
 Bank floorplan
 ==============
 
-The bank partition ``l15_bank`` is a square of 146.6 um, placed eight times at the top, every copy R0.
-Its six SRAMs stand along three of its edges with their pins facing the logic, the request, return and
-invalidate pins are on the south edge, and the fill, miss and command pins on the north edge. The
-partition is routed on M1 to M6 and takes its supplies on M6. The figures below come from run
-bank_place_2 unless a row names another run, and every timing figure rests on the SRAMs'
-typical-only views, so it is an estimate.
+The bank partition ``l15_bank`` is a rectangle of 176.7 x 125.3 um (1.41:1), placed eight times at the
+top, every copy R0. The four data SRAMs stand along its north edge and the tag and sharer SRAMs on its
+south edge, all with their pins facing the logic. The request, return and invalidate pins are on the
+south edge, and the fill, miss and command pins on the north edge. The partition is routed on M1 to M6
+and takes its supplies on M6. The figures below come from run bank_place_3 unless a row names another
+run, and every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
-.. figure:: ../runs/bank_place_2.png
-   :width: 60%
+.. figure:: ../runs/bank_place_3.png
+   :width: 80%
 
-   The placed bank of run bank_place_2: SRAMs grey, scan flops green, other cells blue, hold-buffer
+   The placed bank of run bank_place_3: SRAMs grey, scan flops green, other cells blue, hold-buffer
    strips hatched, pins red.
 
 Outline
@@ -23,6 +23,25 @@ cells and SRAMs fill 52% of it once the cells have grown to their final size. Ta
 buffers and the clock tree are allowed 10% over the scan netlist's cell area. The floorplan script
 computes the outline from the netlist each time, so it follows the RTL.
 
+The shape is set by the top. Its two rows of four banks, with 3 um edge margins, three 12 um column
+channels, the 12 um centre channel and the 56 um south and 16 um north strips (Top floorplan,
+Outline), make a top of::
+
+    width  = 2 x 3 + 4 W + 3 x 12       = 4 W + 42
+    height = 2 x 3 + 56 + 16 + 2 H + 12 = 2 H + 90
+
+for a bank die of ``W x H``. The top must be 2.2:1, so 4 W + 42 = 2.2 (2 H + 90), which gives
+W = 1.1 H + 39. The die is the core with 1.08 um on every side, so for the core the same line is
+w = 1.1 h + 39.2. With the core area w h = 21,478 um2 from the table below, the quadratic
+1.1 h\ :sup:`2` + 39.2 h = 21,478 gives h = 123.0 um and w = 174.6 um, or 1.42:1 before rounding.
+A bank on that line only comes nearer to square as it grows, so at this area 1.4:1 is as near square
+as the strips allow. For comparison, square banks of the same area (148.7 um dies) would give a top of
+637 x 388 um, only 1.64:1.
+
+The height must still hold a data SRAM against the north edge and its halo below it, 84 + 1.08 =
+85.1 um, which leaves 38 um of rows under the data SRAMs. The tag SRAM no longer fits there (46.8 + 84 + 2 x 1.08 = 133 um), so it
+moves into the west channel, as described under SRAMs.
+
 =========================================  =============  ====================================
 quantity                                   value          from
 =========================================  =============  ====================================
@@ -30,15 +49,17 @@ standard cells, scan flops in              3,418 um2      4,875 SDFH and the syn
 allowance for growth                       x 1.10         taps, repair, hold buffers, tree
 SRAMs (LEF outlines)                       7,408 um2      4 x 1,404.5 + 1,556.1 + 234.1
 core area at 52%                           21,478 um2     (3,418 x 1.10 + 7,408) / 0.52
-core                                       146.56 x       rounded up to the site (0.054 um)
-                                           146.61 um      and the row (0.27 um)
-die                                        148.72 x       1.08 um margin for the pins
-                                           148.77 um
+core                                       174.58 x       w = 1.1 h + 39.2, rounded up to the
+                                           123.12 um      site (0.054 um) and the row (0.27 um)
+die                                        176.74 x       1.08 um margin for the pins, 1.411:1
+                                           125.28 um
+top from this die                          749.0 x        2.199:1
+                                           340.6 um
 =========================================  =============  ====================================
 
-The placed bank fills 51.2% of the core (cells, taps and SRAMs), a little under the target, because hold
+The placed bank fills 51.5% of the core (cells, taps and SRAMs), a little under the target, because hold
 buffers and the clock tree are not in yet. The SRAMs alone take 34.5%, which is why the outline is set
-by them as much as by the logic.
+by them as much as by the logic. The floorplan check holds the die to a 2.2:1 top within 1%.
 
 SRAMs
 =====
@@ -50,29 +71,34 @@ data SRAMs take their way number from the instance name.
 =========================  ===========  ===========================  ======  ==================================
 instance                   macro        lower left (um)              orient  why
 =========================  ===========  ===========================  ======  ==================================
-way 0 data                 256x128      1.08, 63.65                  MY      west edge, pins east into the
+way 0 data                 256x128      1.08, 40.18                  MY      west edge, pins east into the
                                                                              west channel
-way 1 data                 256x128      44.31, 63.65                 R0      pins west into the west channel
-way 2 data                 256x128      87.68, 63.65                 MY      pins east into the east channel
-way 3 data                 256x128      130.92, 63.65                R0      east edge, pins west into the
+way 1 data                 256x128      72.66, 40.18                 R0      pins west into the west channel
+way 2 data                 256x128      115.82, 40.18                MY      pins east into the east channel
+way 3 data                 256x128      158.94, 40.18                R0      east edge, pins west into the
                                                                              east channel
-tag                        64x256       1.08, 1.10                   MY      south-west corner, pins east
-                                                                             toward the lookup logic
-sharer                     64x64        139.28, 1.10                 R0      south-east corner, pins west
+tag                        64x256       26.44, 1.10                  MY      south end of the west channel,
+                                                                             pins east toward the lookup logic
+sharer                     64x64        167.30, 1.10                 R0      south-east corner under way 3,
+                                                                             pins west
 =========================  ===========  ===========================  ======  ==================================
 
-The data SRAMs stand against the north edge, where the fill beats enter. The space between them is
-split into three channels of 26.5 um. Ways 0 and 1 face each other across the west channel and ways 2
-and 3 across the east channel, so the fill buffer and the write data for two ways sit in each channel
-beside the pins that they drive. The centre channel lies between the backs of ways 1 and 2 and holds
-logic that serves both sides. Read data runs south out of the channels to the way select and the return
-registers at the south edge, about 80 um, which leaves most of the cycle after the SRAM's 240 ps
-(218 ps derated by 10%).
+The data SRAMs stand against the north edge, where the fill beats enter. Ways 0 and 1 face each other
+across the west channel and ways 2 and 3 across the east channel, so the fill buffer and the write data
+for two ways sit in each channel beside the pins that they drive. The centre channel lies between the
+backs of ways 1 and 2 and holds logic that serves both sides. Read data runs south out of the channels
+to the way select and the return registers at the south edge, about 80 um, which leaves most of the
+cycle after the SRAM's 240 ps (218 ps derated by 10%).
 
 The tag and sharer SRAMs are read together at the issue edge of the tag pipeline, beside the request
-pins. They take the two south corners, so that the south edge between them stays free for pins and the
-lookup logic lies between them. Between the tag SRAM and way 0 there are 15.7 um of rows, which run
-the full width of the core, so none of them is a short row without taps.
+pins. The sharer SRAM (28 um tall) fits under way 3 in the south-east corner. The tag SRAM is too tall
+to stand under a data SRAM, so it takes the south end of the west channel with its pins facing east,
+and the lookup logic lies between it and the sharer SRAM. The west channel is widened to hold it. From
+west to east it has 6.48 um for the hold strip of way 0, the tag SRAM's own 2.16 um halo, the 33.25 um
+tag SRAM, and 6.48 um for each of the hold strips of the tag SRAM and of way 1, which face each other.
+That makes the west channel 54.86 um, and the centre and east channels share the rest at 26.4 um each.
+The rows under way 0, west of the tag SRAM, run from the west edge to its halo and are used by the
+logic of the request pins.
 
 Each SRAM has a keep-out of 2.16 um left and right and 1.08 um above and below, in which the rows are
 cut. Beyond the keep-out on the pin side, a soft blockage of 4.32 um keeps global placement out, so that
@@ -84,16 +110,18 @@ Pins
 =============================================  =====  ========  =========================
 ports                                          pins   edge      span (um)
 =============================================  =====  ========  =========================
-``req_*``, ``ret_*``, ``inv_*``                269    south     36.5 to 137.1
-``rst_n``, ``test_mode``, ``scan_*``,          16     south     36.5 to 137.1
+``req_*``, ``ret_*``, ``inv_*``                269    south     61.9 to 165.1
+``rst_n``, ``test_mode``, ``scan_*``,          16     south     61.9 to 165.1
 ``cfg_way_disable``, ``droop_warn``
-``clk``                                        1      south     middle, 74.4
-``fill_*``, ``miss_*``, ``cmd_*``              355    north     17.8 to 130.9
+``clk``                                        1      south     middle, 88.4
+``fill_*``, ``miss_*``, ``cmd_*``              355    north     17.8 to 158.9
 =============================================  =====  ========  =========================
 
 Pins on the south and north edges are on M5 and at least two tracks apart. The south span is the edge
 between the tag and sharer SRAMs' keep-outs, and the north span lies between the outer data SRAMs, so
-no pin of either edge lands over a corner SRAM.
+no pin of either edge lands over an SRAM at the edge. Within its span the pin placer packs the pins
+toward their logic. In bank_place_3 the south pins take 61.9 to 100.2 um and the north pins 67.4 to
+101.3 um.
 
 Power grid
 ==========
@@ -148,28 +176,30 @@ stage (``sync_first``); the bank has none today, and the rule is checked all the
 =======  =======  ==============  ============================================================
 chain    flops    inversions      first flop, last flop
 =======  =======  ==============  ============================================================
-0        1,218    even            ``u_tag_pipeline.s2_row[46]``, ``u_boundary.req_addr_q[2]``
-1        1,219    odd             ``u_boundary.req_addr_q[34]``, ``u_boundary.req_tag_q[3]``
-2        1,219    odd             ``u_boundary.req_tag_q[4]``, ``u_boundary.inv_ack_q[5]``
-3        1,219    odd             ``u_boundary.inv_ack_q[0]``, ``u_sharer_tracker.ack_fifo[18][1]``
+0        1,218    even            ``u_tag_pipeline.s2_row[107]``, ``u_boundary.miss_addr[11]``
+1        1,219    odd             ``u_tag_pipeline.s2_row[53]``, ``u_boundary.req_addr_q[32]``
+2        1,219    odd             ``u_boundary.ret_data[125]``, ``u_boundary.req_addr_q[0]``
+3        1,219    odd             ``u_boundary.ret_tag[1]``, ``u_sharer_tracker.ack_fifo[3][1]``
 =======  =======  ==============  ============================================================
 
 Results
 =======
 
-=============================  ================  ================  =========================
-figure                         bank_place_1      bank_place_2      target
-=============================  ================  ================  =========================
-cells as placed, SRAMs in      22,902            22,028            24,000
-WNS at SS, ideal clocks        -275.5 ps         -3.8 ps           -55 ps or better
-TNS                            -128.7 ns         -5.7 ps
-global route overflow          0                 0
-routing demand                 12.1%             12.0%
-utilization                    51.5%             51.2%             52% final
-=============================  ================  ================  =========================
+=============================  =============  =============  =============  ====================
+figure                         bank_place_1   bank_place_2   bank_place_3   target
+=============================  =============  =============  =============  ====================
+outline (die)                  148.7 square   148.7 square   176.7 x 125.3  2.2:1 top
+cells as placed, SRAMs in      22,902         22,028         22,568         24,000
+WNS at SS, ideal clocks        -275.5 ps      -3.8 ps        -5.2 ps        -55 ps or better
+TNS                            -128.7 ns      -5.7 ps        -8.8 ps
+global route overflow          0              0              0              0
+routing demand                 12.1%          12.0%          13.3%
+utilization                    51.5%          51.2%          51.5%          52% final
+=============================  =============  =============  =============  ====================
 
-Run bank_place_1 used the stock synthesis script, which mapped the tag ECC into long XOR chains. Both
-runs have ``FILL_ENTRIES`` at 4. A trial clock tree with hold repair on the bank of bank_place_2 brought
-it to 26,798 cells, and the same with three entries to 25,397 (run bank_fill_entries), so three entries
-come nearer the planned size. The closest paths left start at the tag SRAM and are listed in run
-bank_place_2.
+Run bank_place_1 used the stock synthesis script, which mapped the tag ECC into long XOR chains, and
+bank_place_3 is the first on the rectangular outline. All three runs have ``FILL_ENTRIES`` at 4. A trial
+clock tree with hold repair on the bank of bank_place_2 brought it to 26,798 cells, and the same with
+three entries to 25,397 (run bank_fill_entries), so three entries come nearer the planned size. The
+closest paths left start at the tag SRAM and end at the return slot registers (``u_boundary.ret_slot``),
+and are listed in run bank_place_3.

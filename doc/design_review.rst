@@ -5,7 +5,8 @@ Kuchipudi-L15 design review
 The plan was reviewed before any design work, and again later, by reviewers who had only the
 requirements and the plan. Each finding below is one they could show with a failing case. The table
 gives our fix and the bench run, model-check property or flow run that covers it, and whether that has
-passed yet. Bench runs are named by their plusargs, as the testbench prints them.
+passed yet. Bench runs are named by their plusargs, as the testbench prints them. The states
+are those of commit e8ad1b3 and the runs they name.
 
 First review
 ============
@@ -28,7 +29,7 @@ First review
        invalidate's lookup has left its return register, and the top's invalidate path is at least as
        long as its return path.
      - bench ``test=races``; message model invariant "no unit receives data older than an acknowledged invalidate"
-     - not run yet
+     - bench passed; message model passed
    * - R2
      - Way 2 holds V with sharer unit 1 and is chosen as victim. Unit 3 hits V during the
        back-invalidate and gets a sharer bit that the fill overwrites.
@@ -36,7 +37,7 @@ First review
      - The allocating tag write marks the victim invalid, and the set-conflict stall orders every
        later lookup of the set after that write, so the victim's sharers are read after it.
      - bench ``test=races``; pipeline model
-     - not run yet
+     - bench passed; pipeline model passed
    * - R3
      - Entry 0 is open on way 0, and entry 1 takes way 0 again. The second fill overwrites the first
        line without invalidating its sharers.
@@ -44,7 +45,7 @@ First review
      - Ways with an open fill entry are not eligible as victims. A miss with no eligible way waits at
        the head of the request queue.
      - bench ``test=conflicts``; pipeline model
-     - not run yet
+     - bench passed; pipeline model passed
    * - R4
      - A's fill waits for a slow victim when an L2 invalidate of A marks the entry stale. The entry is
        written and answered with old data after the L2 was acknowledged.
@@ -52,7 +53,7 @@ First review
      - The stale mark is tested at the line write and at every answer. A stale entry discards its
        beats and requests the line again after the invalidate is acknowledged.
      - bench ``test=races``; message model
-     - not run yet
+     - bench passed; message model passed
    * - R5
      - A hit reads set 9 at edge 3, a fill writes way 0's tag at edge 4, and the hit's replacement
        update writes back the old row.
@@ -60,7 +61,7 @@ First review
      - Every tag write is a read-modify-write inside the lookup pipeline under the set-conflict stall.
        Hits write no tag, because replacement is a round-robin pointer updated at allocation.
      - pipeline model; bench ``test=conflicts``
-     - not run yet
+     - pipeline model passed; bench passed
    * - R6
      - Banks hold words for a busy unit in order while other ports idle, which saturates near five
        words a cycle.
@@ -68,7 +69,7 @@ First review
      - Return slots are granted per unit at lookup, with no landing buffers, so later hits for free
        units go ahead.
      - bench ``test=workload`` (``words_per_cycle``) and ``test=random`` (random-hash figure)
-     - not run yet
+     - bench passed, 8.000 and 4.924
    * - R7
      - rst_n in mid-traffic clears the L1.5 while the L2 still holds a fill for id {2,1} and a unit
        still owes an acknowledge.
@@ -76,7 +77,7 @@ First review
      - rst_n resets both ends of every link, credits are given again only after the tag clear, and the
        bench resets its partner models with rst_n.
      - bench ``test=resets``
-     - not run yet
+     - bench passed
    * - R8
      - A miss allocates into way 2 after the way-disable sweep has passed its set, or an old-bank
        refetch installs a line after a hash change.
@@ -84,28 +85,28 @@ First review
      - Allocation (or intake) stops first, the affected fill entries close, then the sweep runs and the
        command is acknowledged.
      - bench ``test=config``
-     - not run yet
+     - bench passed
    * - R9
      - One flipped tag bit hides line A, so an invalidate of A misses while unit 4 holds A.
      - medium
      - SECDED check bits on each way's tag and valid bit, corrected on every read. A double error is a
        listed limitation: the way matches every invalidate of its set and is retired.
      - bench ``test=ecc``
-     - not run yet
+     - bench passed
    * - R10
      - The rule that SRAM outputs go straight to a register left no place for the way select.
      - medium
      - The way select is allowed before the register. Latency is counted port edge to port edge and is
        9 cycles in this design.
      - bench figure ``hit_latency_cycles`` at most 10
-     - not run yet
+     - bench passed, 9 cycles
    * - R11
      - 4 x 175 + 3 x 12 = 736 um against a 730 um top, and the strips are too thin for their wires.
      - high
      - Strips sized from cut counts, top about 760 x 345 um, banks near 1.4:1, derived again from the
        first synthesis.
      - top floorplan and global-route congestion map
-     - not run yet
+     - run on a stand-in bank (top_place_4), no overflow; to be repeated on the real bank
    * - R12
      - The route to bank 7's clock pin is at least 787 um, 350 to 420 ps of trunk in RVT or LVT,
        against 300 ps.
@@ -125,7 +126,7 @@ First review
      - medium
      - No landing buffers, hold buffers in the bank's estimate, size counted as placed.
      - cell count at first synthesis and at placement, with ``FILL_ENTRIES`` set from it
-     - not run yet
+     - counted at synthesis and placement (bank_fill_entries); hold buffers to be counted after the tree
    * - R15
      - The warning changes 150 ps after the edge, while a balanced register sees that edge about 450 ps
        later.
@@ -133,14 +134,14 @@ First review
      - Superseded by S6 below: the first register stays on the balanced tree and is timed as a
        same-edge capture.
      - bench figure ``droop_stall_cycles`` at most 3; flat hold at FF on the droop path
-     - not run yet
+     - bench passed, 3 cycles; flat hold not run yet
    * - R16
      - The locked cell count of 48,000 lets synthesis reach twice the estimate.
      - medium
      - None to the limit, which is a ceiling. The estimate is held by ``FILL_ENTRIES`` and our own
        cell report.
      - cell report against 24,000 and 18,000
-     - not run yet
+     - bank within, 22,028 (bank_place_2); top over its ceiling, 38,648 (top_place_4)
 
 Second review
 =============
@@ -164,7 +165,7 @@ Second review
        invalidate is compared with the table and waits for a matching eviction, and flush-all waits for
        every open eviction.
      - bench ``test=races``; message model
-     - not run yet
+     - bench passed; message model passed
    * - S2
      - An entry marked stale by an L2 invalidate of X refetches X before unit 3 acknowledges, and the
        L2, which updates X only after the acknowledge, answers with old data.
@@ -172,7 +173,7 @@ Second review
      - No miss request or refetch for a line while an L2 invalidate of it or a flush-all is open. The
        top releases the banks in the cycle it acknowledges the L2.
      - bench ``test=races``; message model
-     - not run yet
+     - bench passed; message model passed
    * - S3
      - Port delays count from ``core_clk``, which is generated inside the block, so the units and the
        L2 have no clock with that phase.
@@ -180,7 +181,7 @@ Second review
      - ``link_clk`` output from a leaf of the balanced tree beside the port registers, and the port
        delays are constrained from it.
      - top constraints and the early sign-off run
-     - not run yet
+     - early sign-off passed (top_early_1); link_clk phase not measured until the tree is built
    * - S4
      - Bank 3 has hits queued for units 0 and 1, both arbiters grant it in one cycle, and its single
        return port cannot serve both.
@@ -188,14 +189,14 @@ Second review
      - Words carry their unit, the bank serves grants one at a time, and each arbiter takes words only
        from its granted bank with its own unit number, with at most two slots open.
      - bench ``test=conflicts``
-     - not run yet
+     - bench passed
    * - S5
      - rst_n clears the sharer bits while unit 2 still holds X, so a later invalidate of X skips unit 2.
      - high
      - rst_n also invalidates every line held in the texture units, and the bench's unit models drop
        their lines on it.
      - bench ``test=resets``
-     - not run yet
+     - bench passed
    * - S6
      - The warning may change at any time from the edge to 150 ps, and an early-tap register samples
        inside that window.
@@ -203,4 +204,4 @@ Second review
      - The first droop register is on the balanced tree and is timed as a same-edge capture, setup from
        150 ps and hold against the next edge.
      - top constraints; bench ``test=droop``; flat hold at FF
-     - not run yet
+     - bench passed; droop path +210 ps at placement (top_place_4); flat hold not run yet

@@ -11,3 +11,4 @@ top_place_1,l15_top,place,-0.1727,-3.5113,,0,,190803,39378,"stand-in bank; ICG c
 top_place_2,l15_top,place,-0.2224,-27.536,,0,,191138,38622,"new RTL; l2_cmd_data into the miss buffers' head compare unregistered (-222 ps); early PARTIAL with taps passed"
 top_place_3,l15_top,place,-0.2850,-50.983,,0,,,38635,"droop and lock loads moved beside the generator; test controls freed through the run; 28 slew faults left"
 top_place_4,l15_top,place,-0.2336,-28.663,,0,,191146,38648,"stand-in bank; test controls held for timing; l2_cmd_data into the miss buffers' head compare still worst; 20 slew faults, lock pin 15.9 fF"
+bank_place_3,l15_bank,place,-0.005,-0.009,,0,,11065.1,22568,"outline 176.74 x 125.28 um (1.411:1) solved for a 2.2:1 top; tag SRAM in the west channel; early PARTIAL, 5 groups passed"

@@ -31,8 +31,18 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-result outline [expr {$aspect <= 1.05}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+
+# Two rows of four dies with the top's edges, channels and strips must give a 2.2:1 top, within 1%.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set top_width [expr {2 * $top_edge + 4 * $die_width + 3 * $top_channel}]
+set top_height [expr {2 * $top_edge + $top_south_strip + $top_north_strip + 2 * $die_height + $top_channel}]
+set top_ratio [expr {$top_width / $top_height}]
+result outline [expr {abs($top_ratio - $top_aspect) <= 0.01 * $top_aspect}] \
+  [format "die %.2f x %.2f um (%.3f:1), top %.1f x %.1f um (%.3f:1)" $die_width $die_height \
+  [expr {$die_width / $die_height}] $top_width $top_height $top_ratio]
+
 # The outline is sized for 52% in the final layout, so the placed bank may lie a few points below it.
 result utilization [expr {$utilization >= $core_utilization - 0.08 && $utilization <= $core_utilization + 0.03}] \
   [format "%.1f%% of the core (target %.0f%% final)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
@@ -68,7 +78,6 @@ foreach blockage [$block getBlockages] {
 result hold_strips [expr {$strips == [llength $macros]}] "$strips soft blockages for [llength $macros] SRAMs"
 
 # Pins
-set die [$block getDieArea]
 set misplaced {}
 set pins 0
 foreach bterm [$block getBTerms] {

@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # Outline
-# The core is square and sized for 52% of standard cells and macros, with the cells' growth to the final layout allowed for.
+# The core holds 52% of standard cells and macros, with the cells' growth to the final layout allowed for.
+# Its shape comes from the top, whose width 2 e + 4 W + 3 c over its height 2 e + s + n + 2 H + c must be 2.2 for
+# a die of W x H. That makes W a straight line in H, and the core height is the root of width x height = area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -55,12 +57,16 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area) / $site_width) * $site_width}]
-set core_height [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
+set slope [expr {$top_aspect / 2}]
+set offset [expr {($top_aspect * (2 * $top_edge + $top_south_strip + $top_north_strip + $top_channel) \
+  - 2 * $top_edge - 3 * $top_channel) / 4 + 2 * $core_margin * ($slope - 1)}]
+set height [expr {(sqrt($offset * $offset + 4 * $slope * $core_area) - $offset) / (2 * $slope)}]
+set core_width [expr {ceil(($slope * $height + $offset) / $site_width) * $site_width}]
+set core_height [expr {ceil($height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2 (x %.2f), macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $cell_growth $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2 (x %.2f), macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
+  $cell_area $cell_growth $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -81,13 +87,26 @@ set ways [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $data_sram ? [$inst getName] : [continue]}
 }]]
 if {[llength $ways] != 4} { error "expected four $data_sram instances, found [llength $ways]" }
+set tag [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $tag_sram ? $inst : [continue]} }]
+set sharer [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sharer_sram ? $inst : [continue]} }]
+if {[llength $tag] != 1 || [llength $sharer] != 1} { error "expected one $tag_sram and one $sharer_sram" }
 lassign [macro_size [$block findInst [lindex $ways 0]]] data_width data_height
-set channel [expr {floor(($core_width - 4 * $data_width) / 3 / $site_width) * $site_width}]
+lassign [macro_size $tag] tag_width
+lassign [macro_size $sharer] sharer_width sharer_height
+if {$core_height < $data_height + 2 * $macro_halo_y} { error "core height $core_height um leaves no row under the data SRAMs" }
+
+# The tag SRAM is too tall to stand under a data SRAM, so it takes the south end of the west channel. The channel is
+# widened to hold it with room for the hold strips of way 0, of its own pins and of way 1, and the centre and east
+# channels share the rest.
+set pin_room [expr {$macro_halo_x + $hold_strip}]
+set west_channel [expr {ceil((3 * $pin_room + $macro_halo_x + $tag_width) / $site_width) * $site_width}]
+set channel [expr {floor(($core_width - 4 * $data_width - $west_channel) / 2 / $site_width) * $site_width}]
+if {$channel < 2 * $pin_room} { error "centre and east channels of $channel um are too narrow" }
 # place_macro puts the pins on M4 tracks, which can move a macro up by part of a pitch, so aim one pitch low.
 set data_y [expr {$core_margin + $core_height - $data_height - 0.048}]
 set data_x [list \
   $core_margin \
-  [expr {$core_margin + $data_width + $channel}] \
+  [expr {$core_margin + $data_width + $west_channel}] \
   [expr {$core_margin + $core_width - 2 * $data_width - $channel}] \
   [expr {$core_margin + $core_width - $data_width}]]
 foreach way $ways x $data_x orient {MY R0 MY R0} {
@@ -95,19 +114,18 @@ foreach way $ways x $data_x orient {MY R0 MY R0} {
 }
 
 # Tag and sharer SRAMs
-# Both are read in the lookup stage beside the request pins. The tag SRAM takes the south-west corner with its pins
-# facing east, and the sharer SRAM the south-east corner with its pins facing west.
-set tag [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $tag_sram ? $inst : [continue]} }]
-set sharer [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sharer_sram ? $inst : [continue]} }]
-if {[llength $tag] != 1 || [llength $sharer] != 1} { error "expected one $tag_sram and one $sharer_sram" }
-lassign [macro_size $tag] tag_width
-lassign [macro_size $sharer] sharer_width
-place_macro -macro_name [$tag getName] -location [list $core_margin $core_margin] -orientation MY
+# Both are read in the lookup stage beside the request pins. The tag SRAM stands on the south edge with its pins
+# facing east toward the lookup logic, and the sharer SRAM takes the south-east corner under way 3 with its pins
+# facing west.
+if {$sharer_height + 2 * $macro_halo_y > $data_y - $core_margin} { error "the sharer SRAM does not fit under way 3" }
+set tag_x [expr {$core_margin + $data_width + $pin_room + $macro_halo_x}]
+place_macro -macro_name [$tag getName] -location [list $tag_x $core_margin] -orientation MY
 place_macro -macro_name [$sharer getName] -location [list [expr {$core_margin + $core_width - $sharer_width}] $core_margin] \
   -orientation R0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
+puts [format "channels: west %.2f um, centre and east %.2f um, tag at x %.2f um" $west_channel $channel $tag_x]
 
 # Hold-buffer strips
 # A soft blockage beside each SRAM's pin edge keeps global placement out, so that hold repair finds room there.
@@ -123,9 +141,9 @@ foreach inst [$block getInsts] {
 }
 
 # Pins
-# Request, return and invalidate pins use the south edge between the tag and sharer SRAMs, and fill, miss and
+# Request, return and invalidate pins use the south edge from the tag SRAM to the sharer SRAM, and fill, miss and
 # command pins the north edge between the outer data SRAMs. The clock enters at the middle of the south edge.
-set south_from [expr {$core_margin + $tag_width + $macro_halo_x}]
+set south_from [expr {$tag_x + $tag_width + $macro_halo_x}]
 set south_to [expr {$core_margin + $core_width - $sharer_width - $macro_halo_x}]
 set north_from [expr {$core_margin + $data_width}]
 set north_to [expr {$core_margin + $core_width - $data_width}]

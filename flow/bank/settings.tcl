@@ -11,6 +11,12 @@ set core_utilization 0.52
 # Taps, repair, hold buffers and the clock tree are allowed 10% over the synthesized and scan-swapped cell area.
 set cell_growth 1.10
 set core_margin 1.08
+# Two rows of four banks with these edges, channels and strips must make the top 2.2:1.
+set top_aspect 2.2
+set top_edge 3.0
+set top_channel 12.0
+set top_south_strip 56.0
+set top_north_strip 16.0
 set site_width 0.054
 set row_height 0.270
 set tap_distance 25
