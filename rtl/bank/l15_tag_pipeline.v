@@ -639,7 +639,13 @@ module l15_tag_pipeline #(
             end
         end
         if (s2_action != ACT_CORRECT) begin
-            write_row[s2_way*64 +: 44] = {new_check, new_valid, new_tag};
+            // Constant offsets: Verilator misreads the variable part-select once Yosys has turned it
+            // into a shift by a negative amount, which the mutant runs simulate.
+            for (w = 0; w < 4; w = w + 1) begin
+                if (s2_way == w[1:0]) begin
+                    write_row[w*64 +: 44] = {new_check, new_valid, new_tag};
+                end
+            end
             if (s2_action == ACT_INSTALL) begin
                 write_row[s2_way*64+63] = 1'b0;
             end
