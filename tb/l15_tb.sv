@@ -261,7 +261,11 @@ module l15_tb;
   int tag_next [8] = '{default: 0};
 
   initial begin
+    // The bank level's first clock is the core clock, which the generator makes from the 10 ns
+    // reference, so a period that short is taken as the core clock's and the reference stays 10 ns.
     if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    if (period_ns < 5.0)
       period_ns = 10.0;
     ref_clk = 0;
     test_clk = 0;
