@@ -144,11 +144,12 @@ protocol model checks, section Counterexamples.
      - pass
    * - ``+test=droop``
      - A stream of uncontended hits, one accepted each cycle over eight banks, while the clock
-       generator model raises its warning for 1, 3 and 6 cycles at 150 ps and 0 ps after the edge. A
-       hit whose lookup edge (edge 3 after acceptance) the stall reaches comes back late, so the first
-       late hit gives the edge at which lookups stop. The largest count is printed as
-       ``droop_stall_cycles`` and must be at most 3, and every lookup from the third edge while the
-       warning is high must be stalled.
+       generator model raises its warning for 1, 3, 6 and 10 cycles at 150 ps, 150 ps, 0 ps and
+       150 ps after the edge. A hit whose lookup edge (edge 3 after acceptance) the stall reaches comes
+       back late, so the first late hit gives the edge at which lookups stop. The largest count is
+       printed as ``droop_stall_cycles`` and must be at most 3, and every lookup from the third edge
+       while the warning is high must be stalled. The 10-cycle warning covers eight lookup edges of
+       the stream, and every bank must have a late hit among them.
      - R15, S6
      - pass
    * - ``+test=resets``
@@ -158,7 +159,9 @@ protocol model checks, section Counterexamples.
        edge its ready is high. An invalidate sent during ``cg_rst_n`` must be acknowledged. Then
        ``rst_n`` is released in each core cycle around lock and the port opening, ``cg_rst_n`` in each
        core cycle of a reference period after a settings write, and ``rst_n`` in each core cycle of a
-       reference period. Lines fetched after the resets are invalidated one by one.
+       reference period. That release comes less than two reference cycles after the write, so the
+       settings that the clock generator model captured must be either the new or the previous value.
+       Lines fetched after the resets are invalidated one by one.
      - R7, S5
      - pass
    * - ``+test=races``
@@ -174,19 +177,29 @@ protocol model checks, section Counterexamples.
      - R3: seven misses into one full set with long fills while hits steer its replacement state, in
        two rounds. R5: hits and fills to one set back to back. S4: hits for a unit without credits
        queued in bank 0 while another unit's hits in bank 0 must go ahead, and two units whose arbiters
-       grant bank 5 in the same cycle. Every line is then invalidated by address.
+       grant bank 5 in the same cycle. Every line is then invalidated by address. Last, units 2 and
+       6 send 24 misses at once into bank 2 with 1 to 2 cycle fills and the L2 always ready, so that
+       every fill-buffer entry is reused as soon as it closes, with the two beats in random order.
      - R3, R5, S4
      - pass
    * - ``+test=config``
      - With misses in flight: a bank hash change to 1 and back, a way disable of way 2 (a set must then
        hold only three lines, and a set held in full by unit 5 must lose one), an all-ways mask that
        must have no effect, a flush-all, a generator settings write and three unknown opcodes.
+       Then the masks ``4'b0100``, ``4'b1000`` and ``4'b1100`` are sent in turn, each over fresh sets
+       in banks 2, 4 and 7 that unit 5 and the bank's own unit hold in full. At the acknowledge each
+       of those units must keep exactly as many lines of the set as there are enabled ways, and the
+       four lines are fetched again under the mask. Last, ``cg_rst_n`` is pulsed for 60 ns, and the
+       settings that the clock generator model captured must read ``16'h5A3C`` (0 before the pulse).
      - R8
      - pass
    * - ``+test=ecc``
-     - Six sets in bank 3, each with four lines held by units 4 and 5. One stored tag bit of every way is
-       flipped through the tag SRAM model's fault hook, at a different bit for each set, and each line
-       is then invalidated.
+     - Fourteen sets, each held in full by units 4 and 5 in banks 1, 3 and 6. One stored bit of every
+       way is flipped through the tag SRAM model's fault hook, which acts on all banks. Over the
+       sets every way sees an error in the tag (bits 0, 7, 15, 23, 26, 30, 31, 35), the valid bit
+       (36), the check bits (37, 39, 41, 42) and the parity bit (43). Unit 6 must then hit all twelve
+       lines, and each line is invalidated. Finally unit 7 fills every way again, hitting each new
+       line right after its fill, and that hit must take exactly 9 cycles.
      - R9
      - pass
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -238,9 +251,10 @@ miss presented when its invalidate is accepted with ``l2_req_ready`` held low, t
 Results
 =======
 
-The eleven runs were judged with ``signoff run signoff/l15_top.toml --only lock,design,bench --out
-build/so/tb2 -j 4`` on the RTL of the working tree. Every run printed ``BENCH PASS``, the
-bench check passed with 15 of 15 items, and the runs took 7.1 s of simulation together. The same bench
+The eleven runs were judged with ``signoff run signoff/l15_top.toml --only design,bench --out
+build/so/tb3 -j 4`` on the RTL of the working tree. Every run printed ``BENCH PASS``, the design
+check passed with 14 of 14 items and the bench check with 15 of 15, and the runs took 7.7 s of
+simulation together. The same bench
 was also built with Verilator 5.046 (``--binary --timing``) against a copy of the RTL, with the tag and
 sharer SRAM models and the clock generator model under ``macros/``, and with the kit's data SRAM model
 corrected so that a write replaces the word instead of ORing into it. Every run passed there too.
@@ -255,7 +269,7 @@ figure                      measured          limit or goal
 ``random_words_per_cycle``  4.924, 4.799      none
 ==========================  ================  =========================
 
-In the droop run the first stalled lookup is at the third edge after the warning for all three
+In the droop run the first stalled lookup is at the third edge after the warning for all four
 warnings, as the interface states for a zero-delay simulation. The refetch phases show the order that
 the checks expect, for example in the phase "miss presented when its invalidate is accepted":
 
@@ -270,6 +284,9 @@ The latency run then fails with every hit at 10 cycles, the droop run with the s
 edge, and the resets, config and both random runs on the misses-held check, with misses first shown 1
 to about 30 cycles after a flush-all or an invalidate of their line was accepted. The counterexample
 run passed on that RTL as well, so none of its phases has yet been seen to fail on a faulty design.
+The later checks (a stall in every bank, the disable of ways 2 and 3, tag errors in every field,
+fill-entry reuse and the captured generator settings) have so far only been run on the current RTL,
+not against the faults that they are meant to catch.
 
 Four-state reset check
 ======================
@@ -289,10 +306,10 @@ Not covered
 
 * Scan shift and ``test_mode`` are not exercised here, since the RTL holds ``scan_out`` at 0.
 * A double tag error, which the specification lists as a limitation, is not injected.
-* The generator settings written by a packet cannot be read at the ports. The settings sweep only shows
-  that the clock generator model reports no setup or hold error on ``cfg`` and that the ports open.
-* Which lines a way disable invalidates is checked only through the sharer capacity rule, since the
-  way of a line is not visible at the ports.
+* The generator settings written by a packet cannot be read at the ports. They are read instead from
+  the clock generator model, which keeps the value that it captured in ``l15_clkgen_pkg::captured_cfg``.
+* Which lines a way disable invalidates is checked only by their number, through the sharer capacity
+  rule and the count of lines kept, since the way of a line is not visible at the ports.
 * A unit that drops a line on its own, and acknowledge delays beyond the top's limit of 16 open
   invalidates per unit, are not generated.
 * The order of returns and invalidates is checked in general only through the data and acknowledge

@@ -559,9 +559,10 @@ module l15_tb;
 
   // Droop: a stream of uncontended hits, one accepted each cycle, shows the stall as latency
   task automatic test_droop();
-    int widths [3] = '{1, 3, 6};
-    int delays [3] = '{150, 150, 0};
-    longint warning [3];
+    int widths [4] = '{1, 3, 6, 10};
+    int delays [4] = '{150, 150, 0, 150};
+    longint warning [4];
+    int stalled [8];
     int baseline;
     int worst;
     int first;
@@ -586,7 +587,7 @@ module l15_tb;
       end
     join_none
     cycles(100);
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < 4; t++) begin
       l15_clkgen_pkg::droop_delay_ps = delays[t];
       @(posedge link_clk);
       #(0.05);
@@ -610,7 +611,7 @@ module l15_tb;
         break;
       end
     worst = 0;
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < 4; t++) begin
       first = 1000;
       foreach (served[i]) begin
         lookup = served[i].accepted + LOOKUP_EDGE;
@@ -637,6 +638,17 @@ module l15_tb;
       if (first != 1000 && first > worst)
         worst = first;
     end
+    // The last warning covers eight lookup edges of the round-robin stream, one for every bank.
+    stalled = '{default: 0};
+    foreach (served[i]) begin
+      lookup = served[i].accepted + LOOKUP_EDGE;
+      if (lookup >= warning[3] + 3 && lookup <= warning[3] + widths[3] && served[i].latency > baseline)
+        stalled[served[i].unit]++;
+    end
+    for (int u = 0; u < 8; u++)
+      expect_true(stalled[u] != 0, $sformatf("droop 3: no hit of unit %0d in bank %0d was stalled", u, u));
+    $display("NOTE droop 3 stalled hits by bank: %p", stalled);
+
     $display("FIGURE droop_stall_cycles %0d", worst);
     expect_true(worst <= DROOP_STALL_LIMIT,
                 $sformatf("droop stall begins %0d edges after the warning, limit %0d", worst, DROOP_STALL_LIMIT));
@@ -805,6 +817,10 @@ module l15_tb;
       queue_first_access(0);
       cg_rst_n = 1;
       check_first_access($sformatf("cg_rst_n released %0d core cycles into a reference period", j), 0);
+      // The release comes less than two reference cycles after the write, so either value may be taken.
+      expect_true(l15_clkgen_pkg::captured_cfg == 16'(16'h1111 * j + 16'h0101) ||
+                  l15_clkgen_pkg::captured_cfg == 16'((j == 0) ? 0 : 16'h1111 * (j - 1) + 16'h0101),
+                  $sformatf("settings sweep %0d: generator captured cfg %04h", j, l15_clkgen_pkg::captured_cfg));
       wait_quiet("settings sweep");
     end
 
@@ -1065,6 +1081,22 @@ module l15_tb;
     end
     wait_quiet("S4 grants");
     run_command(invalidate_cmd(a[2]));
+
+    // Fill entries reused at once, beats in either order
+    phase("fill entry reuse in bank 2");
+    l2_ready_percent = 100;
+    fill_delay_min = 1;
+    fill_delay_max = 2;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        request(2, line(2, 36 + k, 16 + round));
+        request(6, line(2, 36 + k, 18 + round));
+      end
+      wait_quiet("fill entry reuse");
+      for (int k = 0; k < 12; k++)
+        request(2, line(2, 36 + k, 18 + round));
+      wait_quiet("fill entry reuse hits");
+    end
   endtask
 
   // Configuration packets with misses in flight
@@ -1121,6 +1153,38 @@ module l15_tb;
       fetch(1, line(2, 48, k));
     expect_true(misses == count, "way disable: an all-ways mask took effect");
 
+    // Ways 2 and 3 disabled with full sets held in banks 2, 4 and 7
+    phase("way disable of ways 2 and 3");
+    begin
+      logic [3:0] masks [3] = '{4'b0100, 4'b1000, 4'b1100};
+      int banks [3] = '{2, 4, 7};
+      int kept;
+      for (int m = 0; m < 3; m++) begin
+        for (int b = 0; b < 3; b++)
+          for (int k = 0; k < 4; k++) begin
+            fetch(5, line(banks[b], 56 + m, 4 + k));
+            fetch(banks[b], line(banks[b], 56 + m, 4 + k));
+          end
+        run_command(way_cmd(masks[m]));
+        for (int b = 0; b < 3; b++)
+          foreach (held[u]) begin
+            if (u != 5 && u != banks[b])
+              continue;
+            kept = 0;
+            for (int k = 0; k < 4; k++)
+              if (held[u].exists(line(banks[b], 56 + m, 4 + k)))
+                kept++;
+            expect_true(kept == 4 - $countones(masks[m]),
+                        $sformatf("way disable %04b: unit %0d kept %0d of four lines of bank %0d set %0d", masks[m], u,
+                                  kept, banks[b], 56 + m));
+          end
+        for (int b = 0; b < 3; b++)
+          for (int k = 0; k < 4; k++)
+            fetch(5, line(banks[b], 56 + m, 4 + k));
+        run_command(way_cmd(4'b0000));
+      end
+    end
+
     // Flush-all with misses in flight
     phase("flush-all with misses");
     fill_delay_min = 30;
@@ -1144,6 +1208,20 @@ module l15_tb;
     run_command({4'd7, 60'h123}, 20);
     run_command({4'd15, 60'h0}, 20);
     wait_quiet("settings");
+
+    // The generator takes the settings only as it leaves reset.
+    expect_true(l15_clkgen_pkg::captured_cfg == 16'h0000,
+                $sformatf("settings: generator cfg %04h before cg_rst_n", l15_clkgen_pkg::captured_cfg));
+    #(0.3);
+    cg_rst_n = 0;
+    #(60.0);
+    cg_rst_n = 1;
+    #(30.0);
+    expect_true(l15_clkgen_pkg::captured_cfg == 16'h5A3C,
+                $sformatf("settings: generator captured cfg %04h, written 5a3c", l15_clkgen_pkg::captured_cfg));
+    wait_ready("generator restart");
+    for (int u = 0; u < 8; u++)
+      fetch(u, line(u, 54, 3));
   endtask
 
   // One stored bit flipped in row set of every bank's tag SRAM
@@ -1156,31 +1234,51 @@ module l15_tb;
     cycles(2);
   endtask
 
-  // R9: a single-bit tag error must not hide a line from an invalidate. Every way of the set
-  // gets one flipped bit, and each set is used once so that no way collects a second error.
+  // R9: a single-bit tag error must not hide a line from a hit or an invalidate. Every way of the
+  // set gets one flipped bit, and each set is used once so that no way collects a second error. The
+  // hook flips the row in every bank, so each set is held in banks 1, 3 and 6.
   task automatic test_ecc();
-    int offsets [6] = '{0, 7, 15, 23, 31, 39};
+    int offsets [14] = '{0, 7, 15, 23, 26, 30, 31, 35, 36, 37, 39, 41, 42, 43};
+    int banks [3] = '{1, 3, 6};
     int count;
+    int set;
     start_up();
-    for (int i = 0; i < 6; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        fetch(4, line(3, 17 + i, k));
-        fetch(5, line(3, 17 + i, k));
-      end
+    for (int i = 0; i < 14; i++) begin
+      set = 17 + i;
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 4; k++) begin
+          fetch(4, line(banks[b], set, k));
+          fetch(5, line(banks[b], set, k));
+        end
       for (int w = 0; w < 4; w++)
-        flip_tag_bit(17 + i, 64 * w + offsets[i]);
+        flip_tag_bit(set, 64 * w + offsets[(i + 3 * w) % 14]);
       count = misses;
-      for (int k = 0; k < 4; k++)
-        fetch(6, line(3, 17 + i, k));
-      if (misses != count)
-        $display("NOTE set %0d bit %0d: %0d of four hits missed after the tag error", 17 + i, offsets[i],
-                 misses - count);
-      for (int k = 0; k < 4; k++) begin
-        run_command(invalidate_cmd(line(3, 17 + i, k)));
-        for (int u = 4; u < 7; u++)
-          expect_true(!held[u].exists(line(3, 17 + i, k)),
-                      $sformatf("R9: unit %0d kept line %011h after its invalidate", u, line(3, 17 + i, k)));
-      end
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 4; k++)
+          fetch(6, line(banks[b], set, k));
+      expect_true(misses == count, $sformatf("set %0d bits %0d %0d %0d %0d: %0d of twelve hits missed after the tag errors",
+                                             set, offsets[i], offsets[(i + 3) % 14], offsets[(i + 6) % 14],
+                                             offsets[(i + 9) % 14], misses - count));
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 4; k++) begin
+          run_command(invalidate_cmd(line(banks[b], set, k)));
+          for (int u = 4; u < 7; u++)
+            expect_true(!held[u].exists(line(banks[b], set, k)),
+                        $sformatf("R9: unit %0d kept line %011h after its invalidate", u, line(banks[b], set, k)));
+        end
+
+      // Each line installed again over the corrected ways is hit at once, before another write of
+      // the row can correct a wrong check field, and must take the plain hit latency.
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 4; k++) begin
+          fetch(7, line(banks[b], set, 8 + k));
+          count = misses;
+          fetch(7, line(banks[b], set, 8 + k));
+          expect_true(misses == count, $sformatf("set %0d: refilled line %011h missed", set, line(banks[b], set, 8 + k)));
+          expect_true(served[$].latency == HIT_LATENCY,
+                      $sformatf("set %0d: hit on refilled line %011h took %0d cycles", set, line(banks[b], set, 8 + k),
+                                served[$].latency));
+        end
     end
   endtask
 

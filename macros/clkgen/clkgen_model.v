@@ -59,6 +59,7 @@ module clkgen (
             end
             running <= 1'b1;
             settings <= cfg;
+            l15_clkgen_pkg::captured_cfg <= cfg;
             settings_taken_at <= $time;
         end else if (lock_count != LOCK_CYCLES[4:0] - 5'd1) begin
             lock_count <= lock_count + 5'd1;

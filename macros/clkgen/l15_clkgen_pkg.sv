@@ -11,4 +11,7 @@ package l15_clkgen_pkg;
     // added to each of the three clk_out cycles that follow the rise of droop
     int unsigned stretch_ps = 200;
 
+    // settings taken at the last capture, read only
+    bit [15:0] captured_cfg = 16'h0000;
+
 endpackage
