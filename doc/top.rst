@@ -65,6 +65,13 @@ Each accepted invalidate pushes its bank number into a 16-entry FIFO, and each `
 the oldest entry and is routed to that bank's ``inv_ack`` bit. An acknowledge with the FIFO empty
 is dropped.
 
+``tuN_inv_ready`` arrives 500 ps into the cycle, so the transfer goes straight into the accept
+register and the FIFO is pushed from that register one edge later. The bus bank is still valid
+then, because the bus is not free before that edge. An acknowledge is sampled at the edge after the
+transfer at the earliest and pops in the cycle after that, so it always finds its entry. The limit
+of 16 open invalidates is kept exactly by counting the push still in the accept register. A unit
+is full when its count is 16, or 15 with a push pending.
+
 Request crossbar
 ================
 
@@ -88,6 +95,13 @@ its source register. It counts the words that carry its unit on the source bank'
 the fourth word closes the slot. The arbiter logic is combinational between the banks' ``ret_slot``
 registers and their ``ret_grant`` boundary registers, so a slot request and its grant cross the top
 in one cycle.
+
+To keep that cycle short, the grant is also registered in the arbiter, and the credit count, the
+open-slot count and the round-robin pointer are updated from that register one edge later. No slot
+is granted in the cycle in which the registered grant is high, so those counts are exact whenever a
+grant is decided. This costs nothing, because after any grant the open slot has no word taken yet,
+so the next grant could not come in that cycle anyway. The source registers still take the grant
+directly, since they are local to the arbiter.
 
 A next slot may be granted once the first word of the open slot has been taken, and at most two
 slots are open. This is safe because a bank's first word leaves its return register two edges after
@@ -148,12 +162,31 @@ cycle after ``l2_cmd_ack``, so a miss held by a command is loaded into the ``l2_
 the edge after the one at which the L2 takes the acknowledge, at the earliest.
 
 A command that is accepted at an edge must stop the miss that would be loaded at that same edge,
-so the decoder takes the opcode straight from ``l2_cmd_valid`` and ``l2_cmd_data[63:60]``, and the
-result gates only the buffer pops and the load, a few gates after the port. The line compare is kept off
-the arbiter path. Each miss buffer registers whether its head's line equals the command register,
-computed from the head's next value, so the arbiter sees one registered bit per bank. That bit
-is one cycle behind a new command, which is why an invalidate holds every miss for the cycle after
-its accepting edge.
+so the decoder takes the opcode straight from ``l2_cmd_valid`` and ``l2_cmd_data[63:60]``. With the
+600 ps input delay of the L2 link, that accept-edge hold has about 450 ps left, so it may pass only
+a few gates before a register and never reaches a clock gate. The arbiter's grant is formed from
+registers alone, and the hold enters at the end as one AND term in these places:
+
+==========================  ========================================================================
+register                    how the hold enters
+==========================  ========================================================================
+miss buffer count, read     pop is the bank's grant without the hold, so only a 2-bit count and a
+pointer                     one-bit read pointer take it
+``l2_req_valid``            loaded with any grant without the hold
+miss arbiter rotation       the pointer moves only when the hold is low
+``miss_credit``             the same pops, registered
+==========================  ========================================================================
+
+The ``l2_req`` address and id register is clock gated on any grant, with the hold left out. Under a
+hold it can therefore load a miss whose valid bit stays low, and the buffer keeps that miss, so the
+fields change only while ``l2_req_valid`` is low.
+
+The miss buffer is a ring of two entries with a write and a read pointer. A push loads only the
+entry under the write pointer, and a pop moves only the read pointer, so neither the wide entries
+nor their clock gates depend on the pop. The line compare is kept off the arbiter path. Each entry
+registers whether its line equals the command register, computed from the entry's next value, and
+the read pointer selects the head's bit from the two registers. That bit is one cycle behind a new
+command, which is why an invalidate holds every miss for the cycle after its accepting edge.
 
 A request that is already presented on ``l2_req_valid`` when the command is accepted stays valid
 until ``l2_req_ready``, since a valid/ready source must not withdraw it. Its fill is handled in

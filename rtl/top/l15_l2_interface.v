@@ -73,7 +73,7 @@ module l15_l2_interface (
 
     // miss arbiter
     wire [7:0] held = {8{hold_all}} | ({8{hold_line}} & head_match);
-    wire       load = |pick;
+    wire       granted = |grant;
 
     l15_round_robin #(
         .WIDTH(8)
@@ -81,12 +81,15 @@ module l15_l2_interface (
         .clk(clk),
         .rst_n(rst_n),
         .request(head_valid & ~held & {8{~request_valid_q}}),
-        .advance(load),
+        .advance(~hold_accept),
         .grant(grant)
     );
 
-    // hold_accept comes from the command port, so it gates only the pop and the load
+    // hold_accept is decoded from the command port with little time left, so it is the last
+    // term of the pops, the valid bit and the arbiter's rotation, and it reaches no clock gate
     assign pick = grant & {8{~hold_accept}};
+
+    wire load = granted & ~hold_accept;
 
     reg [44:0] picked_data;
     reg [2:0]  picked_bank;
@@ -117,9 +120,10 @@ module l15_l2_interface (
 
     wire request_clk;
 
+    // The address and id may load under a hold, while the valid bit stays low.
     l15_clock_gate u_request_gate (
         .clk(clk),
-        .enable(load),
+        .enable(granted),
         .test_enable(scan_en),
         .gated_clk(request_clk)
     );

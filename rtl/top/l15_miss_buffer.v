@@ -1,5 +1,10 @@
-// Two-entry miss buffer of one bank, returned to the bank with miss_credit. It also registers
-// whether the head's line is the one that the command register names, for the miss hold.
+// Two-entry miss buffer of one bank, returned to the bank with miss_credit.
+//
+// The entries are a ring with a write and a read pointer, so a push loads only the entry under
+// the write pointer and a pop moves only the read pointer and the count. The pop carries the
+// accept-edge hold from the command port, and it must not reach the wide registers or a clock
+// gate. Each entry registers whether its line equals the command register, computed from the
+// entry's next value, and the head's match is selected by the read pointer.
 module l15_miss_buffer (
     input         clk,
     input         rst_n,
@@ -13,70 +18,59 @@ module l15_miss_buffer (
     output        head_match
 );
 
-    reg [1:0]  count;
-    reg [44:0] head_q;
-    reg [44:0] second_q;
+    reg [1:0] count;
+    reg       write_pointer;
+    reg       read_pointer;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             count <= 2'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
         end else begin
             count <= count + {1'b0, push} - {1'b0, pop};
+            write_pointer <= write_pointer ^ push;
+            read_pointer <= read_pointer ^ pop;
         end
     end
 
-    // the second entry takes every push and is read only when the head is busy
-    wire second_clk;
-    wire head_clk;
-    wire head_from_second = pop & (count == 2'd2);
-    wire head_from_push = push & ((count == 2'd0) | ((count == 2'd1) & pop));
+    // entries
+    wire [89:0] entry_data;
+    wire [1:0]  entry_match;
 
-    l15_clock_gate u_second_gate (
-        .clk(clk),
-        .enable(push),
-        .test_enable(scan_en),
-        .gated_clk(second_clk)
-    );
+    genvar slot;
 
-    always @(posedge second_clk) begin
-        second_q <= push_data;
-    end
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : entry
+            wire        load = push & (write_pointer == slot);
+            wire        entry_clk;
+            reg  [44:0] data_q;
+            reg         match_q;
 
-    l15_clock_gate u_head_gate (
-        .clk(clk),
-        .enable(head_from_second | head_from_push),
-        .test_enable(scan_en),
-        .gated_clk(head_clk)
-    );
+            l15_clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(load),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
 
-    always @(posedge head_clk) begin
-        if (head_from_second) begin
-            head_q <= second_q;
-        end else begin
-            head_q <= push_data;
+            always @(posedge entry_clk) begin
+                data_q <= push_data;
+            end
+
+            wire [41:0] address_next = load ? push_data[41:0] : data_q[41:0];
+
+            always @(posedge clk) begin
+                match_q <= address_next == hold_address;
+            end
+
+            assign entry_data[45*slot +: 45] = data_q;
+            assign entry_match[slot] = match_q;
         end
-    end
-
-    // The match is taken from the head's next value, so it is valid as soon as the head is.
-    reg  [41:0] head_address_next;
-    reg         head_match_q;
-
-    always @(*) begin
-        if (head_from_second) begin
-            head_address_next = second_q[41:0];
-        end else if (head_from_push) begin
-            head_address_next = push_data[41:0];
-        end else begin
-            head_address_next = head_q[41:0];
-        end
-    end
-
-    always @(posedge clk) begin
-        head_match_q <= head_address_next == hold_address;
-    end
+    endgenerate
 
     assign head_valid = count != 2'd0;
-    assign head_data = head_q;
-    assign head_match = head_match_q;
+    assign head_data = read_pointer ? entry_data[89:45] : entry_data[44:0];
+    assign head_match = read_pointer ? entry_match[1] : entry_match[0];
 
 endmodule

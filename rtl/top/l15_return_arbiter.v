@@ -15,28 +15,48 @@ module l15_return_arbiter (
     output [7:0] source
 );
 
+    localparam [7:0] ONE = 8'd1;
+
     reg  [4:0] credits;
     reg  [1:0] open_slots;
     reg  [1:0] words_taken;
     reg  [7:0] current_source;
     reg  [7:0] next_source;
+    reg  [7:0] grant_q;
+    reg        granted_q;
 
-    wire may_grant = (credits >= 5'd4) &
+    // The grant crosses the top from ret_slot to ret_grant in one cycle, so the credits, the open
+    // slots and the rotation count it from grant_q a cycle later. No grant is made in that cycle,
+    // which a grant never allows in any case, since the open slot then has no word taken.
+    wire may_grant = ~granted_q & (credits >= 5'd4) &
                      ((open_slots == 2'd0) | ((open_slots == 2'd1) & (words_taken != 2'd0)));
     wire granted = |grant;
     wire word = |(word_seen & current_source);
     wire last_word = word & (words_taken == 2'd3);
     wire grant_to_current = granted & ((open_slots == 2'd0) | last_word);
 
-    l15_round_robin #(
-        .WIDTH(8)
-    ) u_arbiter (
-        .clk(clk),
-        .rst_n(rst_n),
-        .request(slot_request & {8{may_grant}}),
-        .advance(granted),
-        .grant(grant)
-    );
+    // round-robin pick, bits above the last grant first
+    reg  [7:0] priority_mask;
+    wire [7:0] request = slot_request & {8{may_grant}};
+    wire [7:0] upper_request = request & priority_mask;
+    wire [7:0] upper_pick = upper_request & (~upper_request + ONE);
+    wire [7:0] lowest_pick = request & (~request + ONE);
+
+    assign grant = (|upper_request) ? upper_pick : lowest_pick;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_q <= 8'd0;
+            granted_q <= 1'b0;
+            priority_mask <= 8'hff;
+        end else begin
+            grant_q <= grant;
+            granted_q <= granted;
+            if (granted_q) begin
+                priority_mask <= ~(grant_q | (grant_q - ONE));
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -44,8 +64,8 @@ module l15_return_arbiter (
             open_slots <= 2'd0;
             words_taken <= 2'd0;
         end else begin
-            credits <= credits + {4'd0, credit_pulse} - {2'd0, granted, 2'd0};
-            open_slots <= open_slots + {1'b0, granted} - {1'b0, last_word};
+            credits <= credits + {4'd0, credit_pulse} - {2'd0, granted_q, 2'd0};
+            open_slots <= open_slots + {1'b0, granted_q} - {1'b0, last_word};
             words_taken <= words_taken + {1'b0, word};
         end
     end

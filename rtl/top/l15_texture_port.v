@@ -168,31 +168,41 @@ module l15_texture_port (
     assign invalidate_accept = invalidate_accept_q;
 
     // banks of the open invalidates, oldest first
+    //
+    // tuN_inv_ready arrives late, so the FIFO is pushed from the registered transfer a cycle
+    // later. The bus keeps its bank until that edge, because it is not free again before it. An
+    // acknowledge is sampled at the edge after its transfer at the earliest and pops a cycle later,
+    // so it always finds its entry. The full flag is registered for the fan-out's arbiter and adds
+    // the push not yet counted, with the transfer as its last term.
     reg  [2:0] open_bank [0:15];
     reg  [3:0] write_pointer;
     reg  [3:0] read_pointer;
     reg  [4:0] open_count;
+    reg        full_q;
     wire       ack_pop = ack_sample & (open_count != 5'd0);
+    wire [4:0] open_count_next = open_count + {4'd0, invalidate_accept_q} - {4'd0, ack_pop};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 4'd0;
             read_pointer <= 4'd0;
             open_count <= 5'd0;
+            full_q <= 1'b0;
         end else begin
-            write_pointer <= write_pointer + {3'd0, invalidate_transfer};
+            write_pointer <= write_pointer + {3'd0, invalidate_accept_q};
             read_pointer <= read_pointer + {3'd0, ack_pop};
-            open_count <= open_count + {4'd0, invalidate_transfer} - {4'd0, ack_pop};
+            open_count <= open_count_next;
+            full_q <= open_count_next[4] | ((&open_count_next[3:0]) & invalidate_transfer);
         end
     end
 
     always @(posedge clk) begin
-        if (invalidate_transfer) begin
+        if (invalidate_accept_q) begin
             open_bank[write_pointer] <= invalidate_bank;
         end
     end
 
-    assign invalidate_full = open_count[4];
+    assign invalidate_full = full_q;
     assign ack_bank = ack_pop ? (8'd1 << open_bank[read_pointer]) : 8'd0;
 
 endmodule
