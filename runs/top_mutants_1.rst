@@ -18,9 +18,9 @@ is at fault and the RTL means what it says. The statement was the tag row write
 ``write_row[s2_way*64 +: 44] = ...``, which Yosys writes back as a part-select at a negative offset, and
 Verilator 5.046 simulates a negative offset wrongly: a ten-line module with the same statement fails
 in Verilator and passes in Icarus. We rewrote the statement as a loop over the four ways with constant
-offsets (commit after e8ad1b3), which Yosys proves equal to the old form.
+offsets (commit b88a240), which Yosys proves equal to the old form.
 
-The second run, on the rewritten RTL with six cores, took 11 minutes and passed both bars:
+The second run, on commit b88a240 with six cores, took 11 minutes and passed both bars:
 
 .. code-block:: text
 
