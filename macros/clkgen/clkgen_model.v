@@ -15,6 +15,8 @@ module clkgen (
     output reg    droop
 );
 
+    import l15_clkgen_pkg::*;
+
     localparam integer LOCK_CYCLES = 16;
     localparam integer HIGH_PS = 556;
     localparam integer LOW_PS = 555;
@@ -59,7 +61,7 @@ module clkgen (
             end
             running <= 1'b1;
             settings <= cfg;
-            l15_clkgen_pkg::captured_cfg <= cfg;
+            captured_cfg = cfg;
             settings_taken_at <= $time;
         end else if (lock_count != LOCK_CYCLES[4:0] - 5'd1) begin
             lock_count <= lock_count + 5'd1;
