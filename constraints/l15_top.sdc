@@ -149,3 +149,9 @@ if {$mode eq "func"} {
     # Hold of the droop crossing in shift, as above.
     set_false_path -hold -through [get_pins u_clkgen/droop]
 }
+
+# Partition pins
+# With FILL_ENTRIES at 4 a bank drives miss_entry[2] from a tie cell, so its abstract has no arc from
+# clk to that pin and the top's miss buffers would see an unclocked input. The pin is held at its
+# constant; this line goes if FILL_ENTRIES rises above 4.
+set_case_analysis 0 [get_pins {u_bank*/miss_entry[2]}]
