@@ -21,4 +21,4 @@ xcheck:
 help:
 	@echo "make ci       checks of every landing (README, Tests)"
 	@echo "make model    Murphi protocol models (outside CI)"
-	@echo "make signoff  every level from a clean checkout to GDS and the full sign-off"
+	@echo "make bank-place, make top-place   a level through placement"

@@ -15,7 +15,7 @@ north edge, the tag SRAM in the west channel and the sharer SRAM in the south-ea
 ## Status
 
 This is the first pass, through placement. Nothing is routed yet and nothing is signed off. Figures
-come from commit e8ad1b3 unless a row names another run.
+come from the bench and sign-off runs of commit e120262 and later, as each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -27,16 +27,20 @@ come from commit e8ad1b3 unless a row names another run.
 | bank WNS at SS, placed | better than -55 ps | -5.2 ps | bank_place_3 |
 | bank utilization | 52% | 51.5% | bank_place_3 |
 | bank SLVT share | at most 35% | 6.6% | bank_place_2 |
-| top own cells as placed | plan 18,000, ceiling 36,000 | 38,648 (over) | top_place_4, stand-in bank |
-| top WNS at SS, placed | better than -55 ps | -234 ps (open) | top_place_4, stand-in bank |
-| global-route overflow | 0 | 0 (bank), 0 (top) | bank_place_3, top_place_4 |
+| top own cells as placed | plan 18,000, ceiling 36,000 | 39,328 (over) | top_place_5 |
+| top WNS at SS, placed | better than -55 ps | -246 ps (open), TNS -1.6 ns | top_place_5 |
+| global-route overflow | 0 | 0 (bank), 0 (top) | bank_place_3, top_place_5 |
+| mutants caught | bars of the sign-off | top passed; bank 24 of 30 (bar 26, open) | top_mutants_1, CI |
 | Murphi models | no error | none at their sizes | `make model` |
 
 Closed in this pass: the specification and interface, the review table, both Murphi models, the RTL of
 both levels at full size, the testbench with eleven runs, the four-state reset check, the bank flow
 through placement with its checks.
 
-Open: the top's timing and cell count at placement, the top on the real bank abstract, mutants (see signoff/pending), and everything after placement: clock
+Open: the top's timing at placement (its worst paths are now the scan inputs into the banks'
+scan pins, timed in the functional mode, and an open-invalidate count path whose fix is in the RTL
+but not yet placed), the top's cell count, which is over its ceiling, the bank's mutant score (see
+`signoff/pending`), and everything after placement: clock
 trees, routing, GDS, full sign-off, flat timing and the own checks of insertion, skew, IR drop and
 keep-out. `signoff/pending` lists each open sign-off item with its reason.
 
@@ -65,7 +69,7 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, the bank abstract, top synthesis and the early sign-off of both levels |
+| `make ci` | the test command, about 35 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, the bank abstract, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make bank-place`, `make top-place` | a level through placement; each stage is keyed on the content of its inputs |
 
