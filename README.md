@@ -69,7 +69,7 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, about 35 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, the bank abstract, top synthesis and the early sign-off of both levels |
+| `make ci` | the test command, about 26 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, the bank abstract, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make bank-place`, `make top-place` | a level through placement; each stage is keyed on the content of its inputs |
 
