@@ -3,8 +3,9 @@ Kuchipudi-L15 verification
 ==============================
 
 The block is verified at the ports of ``l15_top`` by one self-checking testbench, ``l15_tb``. It was
-written from the Kuchipudi-L15 interface alone. Eight texture-unit models and one L2 model drive the
-ports, and a reference model watches every port and checks the block against the interface. The
+written from the Kuchipudi-L15 interface, and its miss latency and resource limits from the bank
+section of the specification. Eight texture-unit models and one L2 model drive the ports, and a
+reference model watches every port and checks the block against the interface. The
 partner models run on the block's own ``link_clk`` and are reset by ``rst_n``, as the units' port logic
 and the L2's link end are in the chip. The bench drives ``ref_clk`` and ``test_clk`` at the period given
 by ``+period_ns`` (10 ns), and holds ``test_mode``, ``scan_en`` and ``scan_in`` at 0.
@@ -15,7 +16,7 @@ Files
 =============================  ================================================================
 file                           contents
 =============================  ================================================================
-``tb/l15_tb.sv``               top module, clocks and resets, the runs, watchdogs
+``tb/l15_tb.sv``               top module, clocks and resets, the runs, watchdogs, three checks
 ``tb/l15_tb_pkg.sv``           request and command queues, partner-model settings
 ``tb/l15_tu_model.sv``         texture unit: requests, return FIFO with credits, invalidates
 ``tb/l15_l2_model.sv``         L2 link end: miss requests, fill beats, command packets
@@ -80,6 +81,13 @@ fill beats                                  the L2 model never sends a beat for 
                                             model and at the port
 one command                                 ``l2_cmd_ready`` is low while a command is open, and every
                                             ``l2_cmd_ack`` has an open command
+open invalidates                            no ``tuN_inv_valid`` is shown to a unit that has 16
+                                            invalidates accepted and not acknowledged
+invalidated lines                           a unit accepts an invalidate only of a line that it has
+                                            requested since ``rst_n``
+miss latency                                in the latency run an uncontended miss into an invalid way
+                                            returns its first word 14 edges after the port takes its
+                                            second fill beat
 core reset                                  from 5 edges after ``rst_n`` falls to 64 edges after it rises,
                                             no ready, credit, valid or acknowledge output is high
 generator reset                             from the fourth edge after ``cg_rst_n`` falls every
@@ -92,6 +100,16 @@ asynchronous and every core register is reset synchronously. The sharer capacity
 first invariant of the specification: a line that a unit holds must be present in the L1.5, so a unit
 cannot hold five lines of a four-way set. It catches a way that is allocated twice or a disabled way
 whose lines were not invalidated, even when no invalidate of the lost line follows.
+
+The checks of open invalidates, invalidated lines and miss latency are kept in ``tb/l15_tb.sv``
+rather than in the model. The rule on invalidated lines follows from the interface, by which a unit is
+invalidated only for a line that it may hold or has a request for in flight. Sharer bits are
+conservative only towards lines that the unit once asked for, and they are cleared by ``rst_n``. The
+one exception, a way retired by a double tag error, is never made by the bench. The miss latency is
+built from the steps that the bank specification gives for a fill: one edge from the port register to
+the bank boundary, one into READY, one to start the line write, four words written, one to issue
+the install and one to commit it, and then the five edges of a hit from its slot request (edges 4 to
+9). That makes 14, and the run measures 14 on every miss.
 
 Partner models
 ==============
@@ -139,7 +157,9 @@ protocol model checks, section Counterexamples.
    * - ``+test=latency``
      - Uncontended hits, first one unit at a time and then all eight units on their own banks at once,
        for every first word. Every hit must take exactly 9 cycles, and the largest is printed as
-       ``hit_latency_cycles``, which must be at most 10.
+       ``hit_latency_cycles``, which must be at most 10. Then each unit misses twice in its own bank,
+       alone and into an invalid way, and the first word must come exactly 14 edges after the port
+       took the second fill beat, as derived above.
      - R10
      - pass
    * - ``+test=droop``
@@ -170,8 +190,11 @@ protocol model checks, section Counterexamples.
        back-invalidate waits for unit 1. R4: an L2 invalidate of Y arrives after Y's fill and before
        its victim is clear. S1: an L2 invalidate of a line being evicted must wait for the evicted
        copy's sharer. S2: a new miss to X while the invalidate of X is open, old beats of Z sent
-       while the invalidate of Z is open, and new misses to Z while its invalidate waits.
-     - R1, R2, R4, S1, S2
+       while the invalidate of Z is open, and new misses to Z while its invalidate waits. Last, with
+       one way enabled and unit 0's acknowledges held, four misses in each of banks 0 to 3 evict lines
+       of unit 0, and all sixteen invalidates must reach it. Four more evictions in bank 4 must then
+       stay off the bus until unit 0 acknowledges.
+     - R1, R2, R4, S1, S2, open invalidate limit
      - pass
    * - ``+test=conflicts``
      - R3: seven misses into one full set with long fills while hits steer its replacement state, in
@@ -189,8 +212,11 @@ protocol model checks, section Counterexamples.
        Then the masks ``4'b0100``, ``4'b1000`` and ``4'b1100`` are sent in turn, each over fresh sets
        in banks 2, 4 and 7 that unit 5 and the bank's own unit hold in full. At the acknowledge each
        of those units must keep exactly as many lines of the set as there are enabled ways, and the
-       four lines are fetched again under the mask. Last, ``cg_rst_n`` is pulsed for 60 ns, and the
-       settings that the clock generator model captured must read ``16'h5A3C`` (0 before the pulse).
+       four lines are fetched again under the mask. With only way 0 enabled and the fill of X held,
+       a miss to Y in the same set of bank 3 must stay blocked for 100 cycles, as must a hit of
+       unit 2 queued behind it. Both must go within 60 cycles of the acknowledge of the mask
+       ``4'b0000``, while X is still held. Last, ``cg_rst_n`` is pulsed for 60 ns, and the settings that the clock generator
+       model captured must read ``16'h5A3C`` (0 before the pulse).
      - R8
      - pass
    * - ``+test=ecc``
@@ -198,8 +224,12 @@ protocol model checks, section Counterexamples.
        way is flipped through the tag SRAM model's fault hook, which acts on all banks. Over the
        sets every way sees an error in the tag (bits 0, 7, 15, 23, 26, 30, 31, 35), the valid bit
        (36), the check bits (37, 39, 41, 42) and the parity bit (43). Unit 6 must then hit all twelve
-       lines, and each line is invalidated. Finally unit 7 fills every way again, hitting each new
-       line right after its fill, and that hit must take exactly 9 cycles.
+       lines, and each line is invalidated. Next unit 7 fills every way again, hitting each new
+       line right after its fill, and that hit must take exactly 9 cycles. Then every unit holds set 40
+       of its own bank in full, and 44 passes flip one code bit in each way, so that every way sees
+       an error in each of its 44 code bits. After each pass the first hit in every bank goes through
+       one correction and must take exactly 12 cycles, since the lookup issues again three edges
+       later, once the correction has written the row. A second hit in every bank must then take 9.
      - R9
      - pass
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -251,14 +281,13 @@ miss presented when its invalidate is accepted with ``l2_req_ready`` held low, t
 Results
 =======
 
-The eleven runs were judged with ``signoff run signoff/l15_top.toml --only design,bench --out
-build/so/tb3 -j 4`` on the RTL of the working tree. Every run printed ``BENCH PASS``, the design
-check passed with 14 of 14 items and the bench check with 15 of 15, and the runs took 7.7 s of
-simulation together. The same bench
-was also built with Verilator 5.046 (``--binary --timing``) against a copy of the RTL, with the tag and
-sharer SRAM models and the clock generator model under ``macros/``, and with the kit's data SRAM model
-corrected so that a write replaces the word instead of ORing into it. Every run passed there too.
-The figures below are those of the sign-off run.
+The eleven runs were judged with ``signoff run signoff/l15_top.toml --only lock,design,bench,mutants
+--out build/so_mut_top -j 4`` on the RTL of the working tree. Every run printed ``BENCH PASS``, the
+design check passed with 14 of 14 items and the bench check with 15 of 15, and the runs took 8.9 s of
+simulation together. We also built the bench with Verilator 5.046 outside the tool, with the tag and
+sharer SRAM models and the clock generator model under ``macros/`` and the kit's data SRAM model
+corrected so that a write replaces the word instead of ORing into it. The eleven runs and twelve more
+with seeds 3 to 14 passed there too. The figures below are those of the sign-off run.
 
 ==========================  ================  =========================
 figure                      measured          limit or goal
@@ -285,8 +314,10 @@ edge, and the resets, config and both random runs on the misses-held check, with
 to about 30 cycles after a flush-all or an invalidate of their line was accepted. The counterexample
 run passed on that RTL as well, so none of its phases has yet been seen to fail on a faulty design.
 The later checks (a stall in every bank, the disable of ways 2 and 3, tag errors in every field,
-fill-entry reuse and the captured generator settings) have so far only been run on the current RTL,
-not against the faults that they are meant to catch.
+fill-entry reuse and the captured generator settings) and the phases for the open invalidate limit,
+the blocked head of a bank's queue, the miss latency and the correction latency have since been run
+against the mutants of both levels. The records bank_mutants_2 and top_mutants_1 name the faults that
+each of them catches.
 
 Four-state reset check
 ======================

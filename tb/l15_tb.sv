@@ -11,6 +11,15 @@ module l15_tb;
   localparam int HIT_LATENCY_LIMIT = 10;
   localparam int DROOP_STALL_LIMIT = 3;
 
+  // An uncontended miss into an invalid way returns its first word 14 edges after the port takes
+  // its second fill beat: 1 to the bank boundary, 1 to READY, 1 to start the line write, 4 words
+  // written, 1 to issue the install, 1 to commit it, and then edges 4 to 9 of a hit.
+  localparam int MISS_AFTER_FILL = 14;
+
+  // A lookup that finds a single tag error issues again three edges later: its correction writes
+  // the row at the end of W, and no operation issues while S2 holds a tag write.
+  localparam int CORRECTION_DELAY = 3;
+
   // Clocks, resets and test inputs
   real period_ns;
   logic ref_clk;
@@ -283,6 +292,14 @@ module l15_tb;
     scan_in = '0;
   end
 
+  // Scan inputs in the functional runs
+  // scan_in changes at every edge while scan_en is low, so a netlist whose function reads it
+  // fails here. The constraints cut scan_in from timing in the functional mode on that ground.
+  always @(negedge link_clk) begin
+    if (!scan_en)
+      scan_in <= {$urandom, $urandom};
+  end
+
   task automatic finish_fail(string reason);
     $display("BENCH FAIL: %s", reason);
     $finish;
@@ -310,6 +327,57 @@ module l15_tb;
     progress_mark = mark;
     if (cycle - progress_cycle > 20000)
       finish_fail("no return, invalidate or acknowledge for 20000 cycles with work open");
+  end
+
+  // Port checks of the bench itself: open invalidates per unit, invalidates only of lines that the
+  // unit asked for since rst_n, and the edge at which the second beat of each fill arrives
+  localparam int OPEN_INVALIDATE_LIMIT = 16;
+  longint edge_count = 0;
+  int open_invalidates [8] = '{default: 0};
+  bit requested [8][line_t];
+  line_t fill_line [64];
+  bit [1:0] fill_beats [64];
+  longint fill_complete [line_t];
+  bit ret_watch [8] = '{default: 0};
+  longint ret_first_edge [8];
+
+  always @(posedge link_clk) begin
+    edge_count++;
+    if (!rst_n) begin
+      for (int u = 0; u < 8; u++) begin
+        open_invalidates[u] = 0;
+        requested[u].delete();
+      end
+      foreach (fill_beats[i])
+        fill_beats[i] = 2'b00;
+    end else begin
+      for (int u = 0; u < 8; u++) begin
+        if (tu_inv_valid[u] && open_invalidates[u] >= OPEN_INVALIDATE_LIMIT)
+          fail($sformatf("unit %0d shown an invalidate of %011h with %0d open", u, tu_inv_addr[u],
+                         open_invalidates[u]));
+        if (tu_inv_valid[u] && tu_inv_ready[u] && !requested[u].exists(tu_inv_addr[u]))
+          fail($sformatf("unit %0d invalidated for %011h, which it has not requested since rst_n", u, tu_inv_addr[u]));
+        if (tu_inv_valid[u] && tu_inv_ready[u])
+          open_invalidates[u]++;
+        if (tu_inv_ack[u] && open_invalidates[u] > 0)
+          open_invalidates[u]--;
+        if (tu_req_valid[u] && tu_req_ready[u])
+          requested[u][tu_req_addr[u]] = 1;
+        if (ret_watch[u] && tu_ret_valid[u]) begin
+          ret_watch[u] = 0;
+          ret_first_edge[u] = edge_count;
+        end
+      end
+      if (l2_req_valid && l2_req_ready) begin
+        fill_line[l2_req_id] = l2_req_addr;
+        fill_beats[l2_req_id] = 2'b00;
+      end
+      if (l2_fill_valid) begin
+        fill_beats[l2_fill_id][l2_fill_beat] = 1'b1;
+        if (fill_beats[l2_fill_id] == 2'b11)
+          fill_complete[fill_line[l2_fill_id]] = edge_count;
+      end
+    end
   end
 
   // Helpers
@@ -524,6 +592,8 @@ module l15_tb;
 
   // Uncontended hits, one unit at a time and all units on their own banks at once
   task automatic test_latency();
+    line_t x;
+    int count;
     start_up();
     for (int u = 0; u < 8; u++)
       for (int k = 0; k < 3; k++)
@@ -545,6 +615,26 @@ module l15_tb;
         cycles(2);
       end
     latency_enable = 0;
+
+    // Uncontended misses into invalid ways, one at a time, for each unit in its own bank
+    phase("uncontended misses");
+    count = 0;
+    for (int k = 0; k < 2; k++)
+      for (int u = 0; u < 8; u++) begin
+        x = line(u, 30 + k, 8 + u);
+        ret_watch[u] = 1;
+        request(u, x);
+        wait_quiet("uncontended miss");
+        if (fill_complete.exists(x) && ret_first_edge[u] - fill_complete[x] == MISS_AFTER_FILL)
+          count++;
+        else
+          fail($sformatf("miss of unit %0d on %011h: first word %0d edges after the second beat, expected %0d", u, x,
+                         ret_first_edge[u] - fill_complete[x], MISS_AFTER_FILL));
+        cycles(2);
+      end
+    $display("NOTE %0d of 16 uncontended misses returned their first word %0d edges after the second beat", count,
+             MISS_AFTER_FILL);
+
     $display("FIGURE hit_latency_cycles %0d", latency_max);
     $display("NOTE hit latency measured on %0d hits, from %0d to %0d cycles", latency_count, latency_min,
              latency_max);
@@ -992,6 +1082,40 @@ module l15_tb;
     ack_hold[3] = 0;
     ack_hold[4] = 0;
     wait_quiet("S2 held miss");
+
+    // With one way enabled and unit 0's acknowledges held, four misses in each of banks 0 to 3
+    // evict lines of unit 0. A bank has four fill entries and four invalidate entries, so all
+    // sixteen invalidates must reach unit 0. Then the four evictions of bank 4 must stay off the
+    // bus until unit 0 acknowledges, because a unit has at most 16 invalidates open.
+    phase("sixteen open invalidates to one unit");
+    run_command(way_cmd(4'b1110));
+    for (int b = 0; b < 5; b++)
+      for (int k = 0; k < 4; k++)
+        request(0, line(b, 44 + k, 1));
+    wait_quiet("lines of unit 0");
+    ack_hold[0] = 1;
+    count = inv_accepted[0];
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 4; k++)
+        request(1 + b, line(b, 44 + k, 2));
+    cycles(200);
+    expect_true(inv_accepted[0] - count == 16,
+                $sformatf("open invalidates: unit 0 took %0d of sixteen evictions from banks 0 to 3",
+                          inv_accepted[0] - count));
+    for (int k = 0; k < 4; k++)
+      request(5, line(4, 44 + k, 2));
+    cycles(200);
+    expect_true(inv_accepted[0] - count == 16,
+                $sformatf("open invalidates: unit 0 took %0d invalidates with 16 open", inv_accepted[0] - count));
+    ack_hold[0] = 0;
+    wait_quiet("open invalidate limit");
+    expect_true(inv_accepted[0] - count == 20,
+                $sformatf("open invalidates: unit 0 took %0d of twenty evictions", inv_accepted[0] - count));
+    for (int b = 0; b < 5; b++)
+      for (int k = 0; k < 4; k++)
+        expect_true(held[1 + b].exists(line(b, 44 + k, 2)) && !held[0].exists(line(b, 44 + k, 1)),
+                    $sformatf("open invalidates: bank %0d set %0d not handed from unit 0 to unit %0d", b, 44 + k, 1 + b));
+    run_command(way_cmd(4'b0000));
   endtask
 
   // Set conflicts and returns that meet on one bank
@@ -1185,6 +1309,43 @@ module l15_tb;
       end
     end
 
+    // With one way enabled, a miss whose way has a fill open is blocked at the head of its bank's
+    // queue and holds the hit behind it. Enabling the other ways must let both go at once, while the
+    // open fill is still held.
+    phase("blocked miss until a way is enabled");
+    begin
+      line_t x;
+      line_t y;
+      line_t z;
+      longint since;
+      x = line(3, 60, 1);
+      y = line(3, 60, 2);
+      z = line(3, 62, 1);
+      run_command(way_cmd(4'b1110));
+      fetch(2, z);
+      fill_hold = 1;
+      fill_hold_addr = x;
+      count = fill_held;
+      request(0, x);
+      while (fill_held == count)
+        @(posedge link_clk);
+      since = cycle;
+      request(1, y);
+      cycles(10);
+      count = answered[2];
+      request(2, z);
+      cycles(100);
+      expect_true(misses_for(y, since) == 0, "blocked miss: Y requested while the only enabled way has a fill open");
+      expect_true(answered[2] == count, "blocked miss: the hit behind the blocked miss was served first");
+      run_command(way_cmd(4'b0000));
+      cycles(60);
+      expect_true(misses_for(y, since) == 1, "blocked miss: Y not requested after ways 1 to 3 were enabled");
+      expect_true(answered[2] == count + 1, "blocked miss: the hit behind Y not served after ways 1 to 3 were enabled");
+      fill_hold = 0;
+      wait_quiet("blocked miss");
+      expect_true(held[0].exists(x) && held[1].exists(y) && held[2].exists(z), "blocked miss: X, Y or Z not answered");
+    end
+
     // Flush-all with misses in flight
     phase("flush-all with misses");
     fill_delay_min = 30;
@@ -1280,6 +1441,37 @@ module l15_tb;
                                 served[$].latency));
         end
     end
+
+    // Every code bit of every way, one bit a way in each pass. Every bank's set 40 is held in full
+    // by its own unit, and one hit per bank corrects the row before the next pass flips it again.
+    // Each first hit goes through exactly one correction, and the row is written back clean, so a
+    // second hit in each bank takes the plain latency.
+    phase("single errors in every code bit");
+    set = 40;
+    for (int k = 0; k < 4; k++)
+      for (int u = 0; u < 8; u++)
+        request(u, line(u, set, 16 + k));
+    wait_quiet("code bit lines");
+    count = misses;
+    for (int p = 0; p < 44; p++) begin
+      for (int w = 0; w < 4; w++)
+        flip_tag_bit(set, 64 * w + (p + 11 * w) % 44);
+      for (int u = 0; u < 8; u++)
+        request(u, line(u, set, 16 + p % 4));
+      wait_quiet($sformatf("code bit pass %0d", p));
+      for (int i = 1; i <= 8; i++)
+        expect_true(served[served.size() - i].latency == HIT_LATENCY + CORRECTION_DELAY,
+                    $sformatf("code bit pass %0d: hit of unit %0d through one correction took %0d cycles", p,
+                              served[served.size() - i].unit, served[served.size() - i].latency));
+      for (int u = 0; u < 8; u++)
+        request(u, line(u, set, 16 + (p + 1) % 4));
+      wait_quiet($sformatf("code bit pass %0d, second hits", p));
+      for (int i = 1; i <= 8; i++)
+        expect_true(served[served.size() - i].latency == HIT_LATENCY,
+                    $sformatf("code bit pass %0d: hit of unit %0d after the correction took %0d cycles", p,
+                              served[served.size() - i].unit, served[served.size() - i].latency));
+    end
+    expect_true(misses == count, $sformatf("code bit passes: %0d hits missed after single tag errors", misses - count));
   endtask
 
   // Takes unit u's return credits below one slot, so that its hits wait at the bank
