@@ -9,6 +9,7 @@ export PDK_ROOT ?= /opt/pdk
 -include flow/bank/bank.mk
 -include flow/top/top.mk
 -include model/murphi/murphi.mk
+-include scripts/checks.mk
 
 .PHONY: help ci xcheck
 

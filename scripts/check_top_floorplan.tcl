@@ -123,25 +123,7 @@ foreach mterm [[$generator getMaster] getMTerms] {
 }
 verdict [expr {![llength $pin_faults]}] generator_pins [expr {[llength $pin_faults] ? "off the north side: $pin_faults" : "all signal pins on the north side"}]
 
-# Signal wires inside the keep-out belong only to nets of the generator's pins
-set generator_nets {}
-foreach iterm [$generator getITerms] {
-    if {[$iterm getNet] ne "NULL"} { lappend generator_nets [[$iterm getNet] getName] }
-}
-set strangers {}
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    incr routed
-    if {[$net getName] in $generator_nets} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape xMax] > $kx0 && [$shape xMin] < $kx1 && [$shape yMax] > $ky0 && [$shape yMin] < $ky1} {
-            lappend strangers [$net getName]
-            break
-        }
-    }
-}
-verdict [expr {![llength $strangers]}] keepout_wires [expr {[llength $strangers] ? "[llength $strangers] other nets, first [lindex $strangers 0]" : "$routed routed nets, none in the keep-out but the generator's own"}]
+# Signal wires in the keep-out are checked on the routed database by scripts/check_keepout.tcl.
 
 # Pins: sides, unit order and layers
 proc side_of {bterm} {
@@ -199,8 +181,14 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9 Pad}} { lappend high_signals [$net getName]; break }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+                && [[$decoder getLayer] getName] in {M8 M9 Pad}} {
+            lappend high_signals [$net getName]
+            break
+        }
     }
 }
 verdict [expr {![llength $high_signals]}] signal_layers [expr {[llength $high_signals] ? "[llength $high_signals] nets above M7" : "no signal wire above M7"}]
@@ -243,6 +231,83 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 puts [format "INFO utilization: macros %.1f%%, cells %.2f%% of the core, cells %.1f%% of the area outside the macros" \
     [expr {100 * $macro_area / $core_area}] [expr {100 * $cell_area / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+
+# Scan chains
+# Chains 0 to 31 pass through the top on wires and buffers, from scan_in[c] to a bank's scan_in pin
+# and from its scan_out pin to scan_out[c]. Chains 32 to 39 run through the top's own scan flops.
+proc follow {net} {
+    set nets [list $net]
+    set seen {}
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {$pin eq "SI" || $master eq "l15_bank"} {
+                lappend found [list $inst $pin]
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match DFF* $master]} { incr plain_flops }
+}
+verdict [expr {$plain_flops == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain_flops without scan"
+
+set through_faults {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    set bank [expr {$chain / 4}]
+    set lane [expr {$chain % 4}]
+    set found [follow [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set want [list [$block findInst u_bank$bank] "scan_in\[$lane\]"]
+    if {$found ne [list $want]} { lappend through_faults "scan_in\[$chain\] reaches [llength $found] pins, not u_bank$bank/scan_in\[$lane\] alone" }
+    set found [follow [[[$block findInst u_bank$bank] findITerm "scan_out\[$lane\]"] getNet]]
+    if {$found ne [list "scan_out\[$chain\]"]} { lappend through_faults "u_bank$bank/scan_out\[$lane\] does not reach scan_out\[$chain\] alone" }
+}
+verdict [expr {![llength $through_faults]}] scan_bank_chains [expr {[llength $through_faults] ? "[llength $through_faults] faults, first: [lindex $through_faults 0]" : "chains 0 to 31 from scan_in to their bank and back to scan_out"}]
+
+set traced 0
+set lengths {}
+set chain_faults {}
+for {set chain 32} {$chain < 40} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    while 1 {
+        set found [lsearch -all -inline -not -regexp [follow $net] {^\S+ (?!SI$)}]
+        if {$found eq [list "scan_out\[$chain\]"]} break
+        if {[llength $found] != 1 || [llength [lindex $found 0]] != 2 || [lindex $found 0 1] ne "SI"} {
+            lappend chain_faults "chain $chain broken after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        set last [lindex $found 0 0]
+        incr length
+        if {$length > $scan_flops} { lappend chain_faults "chain $chain loops"; break }
+        set net [[$last findITerm QN] getNet]
+    }
+    if {$last ne "" && [string match {*sync_first*} [$last getName]]} { lappend chain_faults "chain $chain ends on [$last getName]" }
+    incr traced $length
+    lappend lengths $length
+}
+verdict [expr {![llength $chain_faults] && $traced == $scan_flops}] scan_top_chains \
+    [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, first: [lindex $chain_faults 0]" : "chains 32 to 39 of [join $lengths {, }] flops hold all $scan_flops scan flops"}]
 
 if {$failures} {
     puts "check_top_floorplan: $failures failed"
