@@ -89,6 +89,15 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -min 0 [get_ports scan_in]
     set_output_delay {*}$outside -max 450 [get_ports scan_out]
     set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+    # Every scan_in port drives only the SI pin of its chain's first flop, at the top or in a bank,
+    # and an SDFH takes SI only while SE is high. scan_en is held at 0 above, but the bank's Liberty
+    # view keeps its scan_in setup arc unconditional, so the path is cut here. It is timed in shift.
+    set_false_path -from [get_ports scan_in]
+
+    # scan_out carries the last flop of each chain, which the tester samples only while shifting,
+    # so nothing outside reads it in this mode. It is timed in shift.
+    set_false_path -to [get_ports scan_out]
 }
 
 # Shift ports

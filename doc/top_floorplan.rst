@@ -87,6 +87,21 @@ Inside a unit's span the ports follow the interface order (request, return, inva
 number of M5 tracks apart, 0.384 um on the stand-in run. All pins are placed by query from the port
 names, so a changed port list moves them without an edit.
 
+Scan chains and bank pins
+=========================
+
+The top's 5,208 flops become scan flops at the floorplan stage, and after global placement they are
+cut into eight bands of equal count from south to north. Chain 32 takes the southmost band and chain
+39 the northmost, and each runs west to east along its band, from its ``scan_in`` pin on the west edge
+to its ``scan_out`` pin on the east edge, so every link but the first and last is short. Chains 0 to
+31 pass through the top on wires and buffers alone. In the functional mode ``scan_in`` is cut from
+timing, since it reaches only SI pins and ``scan_en`` is held low, but the bank's view keeps its
+scan inputs' setup arcs, which otherwise time a 700 um wire against the 450 ps input budget.
+
+The resizer does not repair a net that has a bank pin on it. Each bank pin whose net reaches more
+than 30 um away therefore gets a ``BUFx4`` just outside the bank, 1.5 um from the pin, before the
+repair, and the long part of the net is then an ordinary net. This takes about 4,200 cells.
+
 Clock plan
 ==========
 

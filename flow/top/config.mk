@@ -16,6 +16,9 @@ export ADDITIONAL_LIBS = $(TOP_BANK_LIB) macros/clkgen/clkgen_ss.lib
 # Synthesis at the slow corner
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT
+# Without an adder map the counters and compares map to plain gates. With it, the L2 command's match
+# into the miss buffers' counts went through three half adders and missed by 68 ps at placement.
+export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1
 

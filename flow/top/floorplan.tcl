@@ -6,8 +6,32 @@ link_design l15_top
 read_sdc constraints/l15_top.sdc
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
+
+# Scan flops
+# Each DFFHQN of the top becomes the SDFH of the same drive and Vt. Both have only QN, so the chains
+# invert at every stage. SI stays open until the chains are stitched by location after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan flops: $swapped"
 
 # Bank size from its abstract
 set bank_master [[ord::get_db] findMaster l15_bank]

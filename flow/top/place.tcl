@@ -1,7 +1,7 @@
-# l15_top placement of the top's own cells around the bank abstracts
+# l15_top placement repair: port and bank pin buffers, then design and timing repair
 
 source flow/top/views.tcl
-read_db $::env(TOP_RESULTS)/pdn.odb
+read_db $::env(TOP_RESULTS)/global_place.odb
 read_sdc constraints/l15_top.sdc
 source flow/top/clock_estimate.tcl
 source $platform/setRC.tcl
@@ -14,18 +14,70 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 
-# Global placement
-# The top's cells fill only a few percent of the strips and channels, so the target density keeps
-# each unit's logic together near its pins and bank columns.
-remove_buffers
+set block [ord::get_db_block]
+
+# Port buffers, placed at their pins and legalized with the repair below
 buffer_ports
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# Bank pin buffers
+# The resizer repairs no net that has a bank pin on it, so in top_place_6 the banks' return
+# outputs still drove 60 fF of wire at 690 ps slew after every repair. Each bank pin whose net
+# leaves the pin's neighbourhood gets a buffer just outside the bank beside it, and the long part
+# of the net is then an ordinary net for the repair below.
+set pin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set pin_buffers 0
+set reach [ord::microns_to_dbu 30.0]
+set gap [ord::microns_to_dbu 1.5]
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "l15_bank"} continue
+    set bank_box [$bank getBBox]
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            if {$other eq $iterm} continue
+            if {[catch {$other getInst}]} {
+                set ox [[$other getBBox] xMin]
+                set oy [[$other getBBox] yMin]
+            } else {
+                lassign [[$other getInst] getLocation] ox oy
+            }
+            if {abs($ox - $x) + abs($oy - $y) > $reach} { set far 1 }
+        }
+        if {!$far} continue
+        if {2 * $y > [$bank_box yMin] + [$bank_box yMax]} {
+            set y [expr {[$bank_box yMax] + $gap}]
+        } else {
+            set y [expr {[$bank_box yMin] - $gap - [$pin_master getHeight]}]
+        }
+        set buffer [odb::dbInst_create $block $pin_master pin_buffer_$pin_buffers]
+        $buffer setLocation [expr {$x - [$pin_master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        set stub [odb::dbNet_create $block pin_buffer_${pin_buffers}_net]
+        $iterm disconnect
+        $iterm connect $stub
+        if {[$iterm isOutputSignal]} {
+            [$buffer findITerm A] connect $stub
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $stub
+        }
+        incr pin_buffers
+    }
+}
+global_connect
+puts "bank pin buffers: $pin_buffers"
 
 # Generator's first registers
 # Whatever the droop and lock pins drive is moved just north of the keep-out, above the pin: the
 # warning is valid 150 ps after the edge only up to its rated load, and the lock synchronizer's
 # first stage must sit close to its source. Legalization then finds each a free site there.
-set block [ord::get_db_block]
 set generator [$block findInst u_clkgen]
 set keepout [ord::microns_to_dbu 5.0]
 set row_y [expr {[[$generator getBBox] yMax] + $keepout + [ord::microns_to_dbu 1.0]}]
@@ -46,15 +98,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-detailed_placement
+# A repair buffer can land over a bank, 60 um or more from the nearest row.
+detailed_placement -max_displacement {200 100}
 
 # Slew left by timing repair and legalization
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-improve_placement
+detailed_placement -max_displacement {200 100}
 check_placement -verbose
 write_db $::env(TOP_RESULTS)/place.odb
 

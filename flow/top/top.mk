@@ -14,17 +14,25 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 TOP_RTL       ?= $(filter-out rtl/top/clkgen.v,$(sort $(wildcard rtl/top/*.v))) $(sort $(wildcard rtl/common/*.v))
 TOP_MACROS     = $(TOP_BANK_LEF) $(TOP_BANK_LIB) macros/clkgen/clkgen.lef macros/clkgen/clkgen_ss.lib
 TOP_KEYS       = $(TOP_BUILD)/keys
+TOP_VIEWS      = $(TOP_MACROS) $(subst _SS.lib,_FF.lib,$(TOP_BANK_LIB)) macros/clkgen/clkgen_ff.lib
 
 TOP_INPUTS_synth     = $(TOP_RTL) flow/top/config.mk constraints/l15_top.sdc $(TOP_MACROS)
 TOP_INPUTS_floorplan = $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/views.tcl constraints/l15_top.sdc $(TOP_MACROS)
 TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/views.tcl
-TOP_INPUTS_place     = $(TOP_BUILD)/pdn.odb flow/top/place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
+TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb flow/top/global_place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl constraints/l15_top.sdc
+TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
+TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_route     = $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_final     = $(TOP_BUILD)/route.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-check top-image top-bumps TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-image top-bumps TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_KEYS)/%.key: TOP_FORCE
 	@mkdir -p $(@D)
@@ -34,7 +42,11 @@ $(TOP_KEYS)/%.key: TOP_FORCE
 # Each key is made after the stage before it, and changes only with that stage's content.
 $(TOP_KEYS)/floorplan.key: $(TOP_BUILD)/synth.v
 $(TOP_KEYS)/pdn.key: $(TOP_BUILD)/floorplan.odb
-$(TOP_KEYS)/place.key: $(TOP_BUILD)/pdn.odb
+$(TOP_KEYS)/global_place.key: $(TOP_BUILD)/pdn.odb
+$(TOP_KEYS)/place.key: $(TOP_BUILD)/global_place.odb
+$(TOP_KEYS)/cts.key: $(TOP_BUILD)/place.odb
+$(TOP_KEYS)/route.key: $(TOP_BUILD)/cts.odb
+$(TOP_KEYS)/final.key: $(TOP_BUILD)/route.odb
 
 # Synthesis
 $(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
@@ -50,8 +62,21 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_KEYS)/floorplan.key
 $(TOP_BUILD)/pdn.odb: $(TOP_KEYS)/pdn.key
 	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || { tail -30 $(TOP_BUILD)/pdn.log; exit 1; }
 
+$(TOP_BUILD)/global_place.odb: $(TOP_KEYS)/global_place.key
+	$(TOP_OPENROAD) flow/top/global_place.tcl > $(TOP_BUILD)/global_place.log 2>&1 || { tail -30 $(TOP_BUILD)/global_place.log; exit 1; }
+
 $(TOP_BUILD)/place.odb: $(TOP_KEYS)/place.key
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -30 $(TOP_BUILD)/place.log; exit 1; }
+
+# Clock tree, routing and the final database
+$(TOP_BUILD)/cts.odb: $(TOP_KEYS)/cts.key
+	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
+
+$(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
+	TOP_THREADS=$(TOP_THREADS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+
+$(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key
+	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
 
 # Floorplan targets on the placed top
 top-check: $(TOP_BUILD)/place.odb

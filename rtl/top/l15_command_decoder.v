@@ -29,8 +29,8 @@ module l15_command_decoder (
 
     // miss hold in the L2 interface
     output        miss_hold_accept,
-    output        miss_hold_all,
-    output        miss_hold_line,
+    output        miss_hold_all_next,
+    output        miss_hold_line_next,
 
     // configuration
     output [1:0]  hash,
@@ -231,20 +231,18 @@ module l15_command_decoder (
 
     assign miss_hold_accept = accept && hold_opcode;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            miss_hold_all_q <= 1'b0;
-            miss_hold_line_q <= 1'b0;
-        end else if (accept) begin
-            miss_hold_all_q <= hold_opcode;
-            miss_hold_line_q <= l2_cmd_opcode == OP_INVALIDATE;
-        end else begin
-            miss_hold_all_q <= miss_hold_all_q && (opcode == OP_FLUSH) && !ack_q;
-            miss_hold_line_q <= miss_hold_line_q && !ack_q;
-        end
-    end
+    // The L2 interface keeps a copy of both hold registers beside each miss buffer, loaded from the
+    // same next state, because one register could not reach all eight buffers and the arbiter in
+    // time.
+    wire miss_hold_all_kept = miss_hold_all_q && (opcode == OP_FLUSH) && !ack_q;
+    wire miss_hold_line_kept = miss_hold_line_q && !ack_q;
 
-    assign miss_hold_all = miss_hold_all_q;
-    assign miss_hold_line = miss_hold_line_q;
+    assign miss_hold_all_next = rst_n && (accept ? hold_opcode : miss_hold_all_kept);
+    assign miss_hold_line_next = rst_n && (accept ? (l2_cmd_opcode == OP_INVALIDATE) : miss_hold_line_kept);
+
+    always @(posedge clk) begin
+        miss_hold_all_q <= miss_hold_all_next;
+        miss_hold_line_q <= miss_hold_line_next;
+    end
 
 endmodule

@@ -14,8 +14,8 @@ module l15_l2_interface (
 
     // miss hold from the command decoder
     input           hold_accept,
-    input           hold_all,
-    input           hold_line,
+    input           hold_all_next,
+    input           hold_line_next,
     input  [41:0]   hold_address,
 
     // banks
@@ -71,8 +71,28 @@ module l15_l2_interface (
         end
     endgenerate
 
+    // miss hold, with copies of the command decoder's hold registers beside each buffer
+    wire [7:0] hold_all;
+    wire [7:0] hold_line;
+
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : hold_copy
+            l15_relay_register u_hold_all (
+                .clk(clk),
+                .data_in(hold_all_next),
+                .data_out(hold_all[bank])
+            );
+
+            l15_relay_register u_hold_line (
+                .clk(clk),
+                .data_in(hold_line_next),
+                .data_out(hold_line[bank])
+            );
+        end
+    endgenerate
+
     // miss arbiter
-    wire [7:0] held = {8{hold_all}} | ({8{hold_line}} & head_match);
+    wire [7:0] held = hold_all | (hold_line & head_match);
     wire       granted = |grant;
 
     l15_round_robin #(
@@ -106,15 +126,18 @@ module l15_l2_interface (
 
     reg [41:0] request_address_q;
     reg [5:0]  request_id_q;
-    reg [7:0]  miss_credit_q;
+    reg [7:0]  grant_q;
+    reg        hold_accept_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             request_valid_q <= 1'b0;
-            miss_credit_q <= 8'd0;
+            grant_q <= 8'd0;
+            hold_accept_q <= 1'b0;
         end else begin
             request_valid_q <= request_valid_q ? ~l2_req_ready : load;
-            miss_credit_q <= pick;
+            grant_q <= grant;
+            hold_accept_q <= hold_accept;
         end
     end
 
@@ -136,7 +159,9 @@ module l15_l2_interface (
     assign l2_req_valid = request_valid_q;
     assign l2_req_addr = request_address_q;
     assign l2_req_id = request_id_q;
-    assign miss_credit = miss_credit_q;
+    // A credit returns for each pop. The grant and the hold are registered apart and combined after
+    // the registers, so the hold decoded from the command port reaches one register and not eight.
+    assign miss_credit = grant_q & {8{~hold_accept_q}};
 
     // fill broadcast
     reg [7:0]   fill_valid_q;

@@ -353,8 +353,8 @@ module l15_top (
     wire [7:0]    bank_cmd_done;
     wire          cmd_release;
     wire          miss_hold_accept;
-    wire          miss_hold_all;
-    wire          miss_hold_line;
+    wire          miss_hold_all_next;
+    wire          miss_hold_line_next;
     wire [3:0]    way_disable;
 
     // request crossbar
@@ -416,8 +416,8 @@ module l15_top (
         .scan_en(scan_en),
         .clear_done(clear_done),
         .hold_accept(miss_hold_accept),
-        .hold_all(miss_hold_all),
-        .hold_line(miss_hold_line),
+        .hold_all_next(miss_hold_all_next),
+        .hold_line_next(miss_hold_line_next),
         .hold_address(cmd_addr),
         .miss_valid(bank_miss_valid),
         .miss_address(bank_miss_addr),
@@ -456,8 +456,8 @@ module l15_top (
         .cmd_done(bank_cmd_done),
         .cmd_release(cmd_release),
         .miss_hold_accept(miss_hold_accept),
-        .miss_hold_all(miss_hold_all),
-        .miss_hold_line(miss_hold_line),
+        .miss_hold_all_next(miss_hold_all_next),
+        .miss_hold_line_next(miss_hold_line_next),
         .hash(hash),
         .way_disable(way_disable),
         .settings_write(settings_write),
