@@ -11,7 +11,7 @@ export PDK_ROOT ?= /opt/pdk
 -include model/murphi/murphi.mk
 -include scripts/checks.mk
 
-.PHONY: help ci xcheck
+.PHONY: help ci xcheck signoff
 
 ci:
 	scripts/ci.sh
@@ -19,7 +19,21 @@ ci:
 xcheck:
 	tests/xcheck/run.sh
 
+# Both levels to GDS, the sign-off of each, then our own checks. Every step runs, and the target
+# fails if any of them failed; the bank's run must come first, since the top's levels check reads it.
+signoff:
+	@failed=0; \
+	$(MAKE) bank-gds bank-abstract || failed=1; \
+	$(MAKE) top-gds || failed=1; \
+	signoff run signoff/l15_bank.toml -j 8 || failed=1; \
+	signoff run signoff/l15_top.toml -j 8 || failed=1; \
+	for check in scan-shift utilization slvt keepout ir clock flat-timing; do \
+	  $(MAKE) check-$$check || failed=1; \
+	done; \
+	exit $$failed
+
 help:
 	@echo "make ci       checks of every landing (README, Tests)"
 	@echo "make model    Murphi protocol models (outside CI)"
+	@echo "make signoff  both levels to GDS, their sign-off and our own checks (hours)"
 	@echo "make bank-place, make top-place   a level through placement"

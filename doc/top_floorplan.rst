@@ -132,6 +132,22 @@ balanced tree. That register must take the warning of the same edge, so the SDC 
 the launching edge (multicycle 0), from 150 ps after the edge to the register's arrival. On the
 estimate this leaves 450 - 150 - 30 ps for the route and the register's setup.
 
+The tree is built by ``flow/top/cts.tcl``. Every sink leaves the mux output, which then drives a
+feed of ``BUFx12f`` SLVT buffers, one beside the mux and one every 120 um or less, east along the
+south strip and north up column channel 1 to a common point midway between the two spines. From
+there one buffer drives each spine, each spine splits once between its row's west and east pairs of
+banks, and a tap buffer beside each bank's clock pin drives that pin alone, so every bank pin is the
+same wire length from the common point. The feed and the spines carry a rule of double width and
+spacing on M6 and M7, and the taps keep the default rule, since a double-width wire finds no access
+to the bank's clock pin on M5.
+
+The top's own 3,100 clock pins (flops and the 44 clock gates) hang on one tree
+rooted beside the common point, which the tree builder balances as a whole. ``link_clk`` is then
+joined to the leaf of that tree nearest its pin. The first droop register is on that tree too, and
+not on an earlier tap: with the same-edge capture its clock must arrive at least the 150 ps of the
+warning plus its route, setup and uncertainty after the generator's edge, and a tap near the
+generator comes about 70 ps after it.
+
 Power plan
 ==========
 

@@ -13,3 +13,6 @@ top_place_3,l15_top,place,-0.2850,-50.983,,0,,,38635,"droop and lock loads moved
 top_place_4,l15_top,place,-0.2336,-28.663,,0,,191146,38648,"stand-in bank; test controls held for timing; l2_cmd_data into the miss buffers' head compare still worst; 20 slew faults, lock pin 15.9 fF"
 bank_place_3,l15_bank,place,-0.005,-0.009,,0,,11065.1,22568,"outline 176.74 x 125.28 um (1.411:1) solved for a 2.2:1 top; tag SRAM in the west channel; early PARTIAL, 5 groups passed"
 top_place_5,l15_top,place,-0.2464,-1.612,,0,,183816,39328,"1.4:1 bank abstract; command and invalidate ports restructured; scan_in into bank scan pins worst; open_count into invalidate bus -98.7 ps fixed in RTL after the run; 336 slew faults on bank ret_data nets"
+top_place_6,l15_top,place,-0.0675,-0.7785,,,,,,"top scan chains 32 to 39 stitched; scan_in cut from functional timing; l2_cmd_data into the miss counts through three half adders worst; 393 slew faults on bank pin nets; stopped in the congestion route"
+top_place_7,l15_top,place,-0.0843,-0.3305,,,,185366,,"bank pin buffers (4168), no adder map; miss hold fan-out worst; 140 slew faults; stopped in the congestion route"
+top_place_8,l15_top,place,0.000,0.000,,,,184910,,"miss-hold copies and registered credits in the RTL, pin buffers on the right edge; 4 slew faults; 27994 cells synthesized"

@@ -10,7 +10,7 @@ CHECK_STA      = sta -no_splash -exit -threads $(CHECK_THREADS)
 # Inputs
 # Both flows extract one SPEF for every corner, since the kit has one set of rules. A SPEF name may hold
 # % for the corner. The scan bench reads the bank's final netlist once it exists, and the placed one until
-# then. The top's own chains are not stitched yet, so only the bank is shifted.
+# then, and shifts the bank's four chains alone and then all 40 chains of the top.
 CHECK_BANK_ODB     ?= $(BANK_BUILD)/final.odb
 CHECK_TOP_ODB      ?= $(TOP_BUILD)/final.odb
 CHECK_BANK_NETLIST ?= $(BANK_BUILD)/final.v
@@ -18,7 +18,7 @@ CHECK_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
 CHECK_BANK_SPEF    ?= $(BANK_BUILD)/final.spef
 CHECK_TOP_SPEF     ?= $(TOP_BUILD)/final.spef
 CHECK_SCAN_NETLIST ?= $(if $(wildcard $(BANK_BUILD)/final.v),$(BANK_BUILD)/final.v,$(BANK_BUILD)/place.v)
-CHECK_SCAN_LEVELS  ?= bank
+CHECK_SCAN_LEVELS  ?= bank top
 
 CHECK_SCAN_bank   = $(CHECK_SCAN_NETLIST)
 CHECK_SCAN_top    = $(CHECK_TOP_NETLIST) $(CHECK_SCAN_NETLIST)

@@ -7,7 +7,9 @@ TOP_BUILD     ?= build/l15_top
 TOP_THREADS   ?= 4
 TOP_BANK_LEF  ?= build/l15_bank/abstract/l15_bank.lef
 TOP_BANK_LIB  ?= build/l15_bank/abstract/l15_bank_SS.lib
-TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB)
+TOP_BANK_GDS  ?= build/l15_bank/final.gds
+TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
+                 TOP_BANK_GDS=$(TOP_BANK_GDS)
 TOP_OPENROAD   = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_THREADS)
 TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk \
                  WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB)
@@ -23,9 +25,9 @@ TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb flow/top/global_place.tcl flow/to
 TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
 TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_route     = $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_INPUTS_final     = $(TOP_BUILD)/route.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS)
+TOP_INPUTS_final     = $(TOP_BUILD)/route.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-image top-bumps TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check top-image top-bumps TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -33,6 +35,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.odb
 
 $(TOP_KEYS)/%.key: TOP_FORCE
 	@mkdir -p $(@D)
@@ -75,8 +78,11 @@ $(TOP_BUILD)/cts.odb: $(TOP_KEYS)/cts.key
 $(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
 	TOP_THREADS=$(TOP_THREADS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
 
+# final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key
 	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+
+$(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
 
 # Floorplan targets on the placed top
 top-check: $(TOP_BUILD)/place.odb
