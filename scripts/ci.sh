@@ -53,10 +53,12 @@ if [ -f build/l15_bank/global_place.odb ]; then
   step bank_early signoff_partial "$out/bank_early.signoff" signoff/l15_bank.toml \
     --early build/l15_bank/global_place.odb --out "$out/signoff_bank_early" -j 8
   step bank_place make bank-check
-  step bank_abstract make bank-abstract
-  step top_synth make top-synth
+  # The routed bank's abstract takes the whole bank flow, so CI writes one from the placed bank.
+  placed=build/l15_bank/abstract_placed
+  step bank_abstract make bank-abstract-placed
+  step top_synth make top-synth TOP_BANK_LEF=$placed/l15_bank.lef TOP_BANK_LIB=$placed/l15_bank_SS.lib
   if [ -f build/l15_top/synth.v ]; then
-    step top_early signoff_partial "$out/top_early.signoff" signoff/l15_top.toml \
+    step top_early signoff_partial "$out/top_early.signoff" signoff/l15_top.toml -D bank_abstract=$placed \
       --early build/l15_top/synth.v --out "$out/signoff_top_early" -j 8
   fi
 fi

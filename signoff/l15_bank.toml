@@ -49,6 +49,12 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "clkgen"
 model = ["macros/clkgen/l15_clkgen_pkg.sv", "macros/clkgen/clkgen_model.v"]
 
+# Fill entries
+[[allow]]
+what = "constant_output"
+names = ["miss_entry[2]"]
+reason = "with FILL_ENTRIES at 4 the entry number needs two bits, and the port keeps three for FILL_ENTRIES up to 8"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,6 +5,7 @@
 
 BANK_BUILD    ?= build/l15_bank
 BANK_THREADS  ?= 6
+BANK_ECO      ?=
 BANK_OPENROAD  = BANK_BUILD=$(BANK_BUILD) openroad -no_splash -exit -threads $(BANK_THREADS)
 BANK_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk \
                  WORK_HOME=$(BANK_BUILD)/orfs NUM_CORES=$(BANK_THREADS)
@@ -18,12 +19,23 @@ BANK_INPUTS_floorplan    = $(BANK_BUILD)/synth.v flow/bank/floorplan.tcl constra
 BANK_INPUTS_pdn          = $(BANK_BUILD)/floorplan.odb flow/bank/pdn.tcl $(BANK_STAGE)
 BANK_INPUTS_global_place = $(BANK_BUILD)/pdn.odb flow/bank/global_place.tcl $(BANK_SDC) $(BANK_STAGE)
 BANK_INPUTS_place        = $(BANK_BUILD)/global_place.odb flow/bank/place.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_cts          = $(BANK_BUILD)/place.odb flow/bank/cts.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_route        = $(BANK_BUILD)/cts.odb flow/bank/route.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_eco          = $(BANK_BUILD)/route.odb flow/bank/eco.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_final        = $(BANK_BUILD)/eco.odb flow/bank/final.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_abstract     = $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef flow/bank/abstract.tcl constraints/l15_bank_func.sdc $(BANK_STAGE)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-ci bank-abstract bank-check bank-image FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-gds bank-ci bank-abstract \
+        bank-check bank-image bank-abstract-placed FORCE
 
 bank-synth: $(BANK_BUILD)/synth.v
 bank-floorplan: $(BANK_BUILD)/pdn.odb
 bank-place: $(BANK_BUILD)/place.odb
+bank-cts: $(BANK_BUILD)/cts.odb
+bank-route: $(BANK_BUILD)/route.odb
+bank-eco: $(BANK_BUILD)/eco.odb
+bank-final: $(BANK_BUILD)/final.odb
+bank-gds: $(BANK_BUILD)/final.odb $(BANK_BUILD)/abstract/l15_bank_FF.lib
 
 $(BANK_KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -35,6 +47,11 @@ $(BANK_KEYS)/floorplan.key: $(BANK_BUILD)/synth.v
 $(BANK_KEYS)/pdn.key: $(BANK_BUILD)/floorplan.odb
 $(BANK_KEYS)/global_place.key: $(BANK_BUILD)/pdn.odb
 $(BANK_KEYS)/place.key: $(BANK_BUILD)/global_place.odb
+$(BANK_KEYS)/cts.key: $(BANK_BUILD)/place.odb
+$(BANK_KEYS)/route.key: $(BANK_BUILD)/cts.odb
+$(BANK_KEYS)/eco.key: $(BANK_BUILD)/route.odb
+$(BANK_KEYS)/final.key: $(BANK_BUILD)/eco.odb
+$(BANK_KEYS)/abstract.key: $(BANK_BUILD)/final.odb
 
 # Synthesis
 $(BANK_BUILD)/synth.v: $(BANK_KEYS)/synth.key
@@ -56,6 +73,23 @@ $(BANK_BUILD)/global_place.odb: $(BANK_KEYS)/global_place.key
 $(BANK_BUILD)/place.odb: $(BANK_KEYS)/place.key
 	$(BANK_OPENROAD) flow/bank/place.tcl > $(BANK_BUILD)/place.log 2>&1 || { tail -30 $(BANK_BUILD)/place.log; exit 1; }
 
+# Clock tree, routing, ECO and the final layout
+$(BANK_BUILD)/cts.odb: $(BANK_KEYS)/cts.key
+	$(BANK_OPENROAD) flow/bank/cts.tcl > $(BANK_BUILD)/cts.log 2>&1 || { tail -30 $(BANK_BUILD)/cts.log; exit 1; }
+
+$(BANK_BUILD)/route.odb: $(BANK_KEYS)/route.key
+	$(BANK_OPENROAD) flow/bank/route.tcl > $(BANK_BUILD)/route.log 2>&1 || { tail -30 $(BANK_BUILD)/route.log; exit 1; }
+
+# BANK_ECO=repair turns on the ECO's repair and incremental route.
+$(BANK_BUILD)/eco.odb: $(BANK_KEYS)/eco.key
+	BANK_ECO=$(BANK_ECO) $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }
+
+# final.v, final.spef, final.def and final.gds come with the database.
+$(BANK_BUILD)/final.odb: $(BANK_KEYS)/final.key
+	$(BANK_OPENROAD) flow/bank/final.tcl > $(BANK_BUILD)/final.log 2>&1 || { tail -30 $(BANK_BUILD)/final.log; exit 1; }
+
+$(BANK_BUILD)/final.spef $(BANK_BUILD)/final.v $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb
+
 # CI: the flow through global placement, then constraints, macros and supplies in both modes
 bank-ci: $(BANK_BUILD)/global_place.odb
 	BANK_MODE=func $(BANK_OPENROAD) flow/bank/ci_checks.tcl > $(BANK_BUILD)/ci_func.log 2>&1 || { tail -30 $(BANK_BUILD)/ci_func.log; exit 1; }
@@ -66,12 +100,23 @@ bank-check: $(BANK_BUILD)/place.odb
 	$(BANK_OPENROAD) scripts/check_bank_floorplan.tcl > $(BANK_BUILD)/check.log 2>&1 || { tail -30 $(BANK_BUILD)/check.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(BANK_BUILD)/check.log
 
-# Abstract for the top: LEF once, then Liberty one corner a session, from the SDC without a driving cell
-bank-abstract: $(BANK_BUILD)/place.odb
+# Abstract for the top from the routed bank: LEF once, then Liberty one corner a session, from the SDC without a
+# driving cell and with the bank's extracted parasitics
+bank-abstract: $(BANK_BUILD)/abstract/l15_bank_FF.lib
+
+$(BANK_BUILD)/abstract/l15_bank_FF.lib: $(BANK_KEYS)/abstract.key
 	BANK_VIEW=lef $(BANK_OPENROAD) flow/bank/abstract.tcl > $(BANK_BUILD)/abstract_lef.log 2>&1 || { tail -30 $(BANK_BUILD)/abstract_lef.log; exit 1; }
 	for corner in SS TT FF; do \
 	  BANK_VIEW=lib BANK_CORNER=$$corner BANK_ABSTRACT=1 $(BANK_OPENROAD) flow/bank/abstract.tcl \
 	    > $(BANK_BUILD)/abstract_$$corner.log 2>&1 || { tail -30 $(BANK_BUILD)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Abstract from the placed bank with ideal clocks, for CI, which builds the bank only through placement
+bank-abstract-placed: $(BANK_BUILD)/place.odb
+	BANK_ABSTRACT_SOURCE=place BANK_VIEW=lef $(BANK_OPENROAD) flow/bank/abstract.tcl > $(BANK_BUILD)/abstract_placed_lef.log 2>&1 || { tail -30 $(BANK_BUILD)/abstract_placed_lef.log; exit 1; }
+	for corner in SS TT FF; do \
+	  BANK_ABSTRACT_SOURCE=place BANK_VIEW=lib BANK_CORNER=$$corner BANK_ABSTRACT=1 $(BANK_OPENROAD) flow/bank/abstract.tcl \
+	    > $(BANK_BUILD)/abstract_placed_$$corner.log 2>&1 || { tail -30 $(BANK_BUILD)/abstract_placed_$$corner.log; exit 1; }; \
 	done
 
 # Picture of the placed bank

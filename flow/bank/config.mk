@@ -15,11 +15,12 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # Synthesis at the slow corner
 # LVT first gives LVT flops. With the stock adder map and Yosys's own ABC pass, the tag ECC mapped to long
-# XOR chains through slow half adders, 275 ps short at placement, so both are off.
+# XOR chains through slow half adders, 275 ps short at placement, so both are off. State machines keep their
+# encoding (-nofsm), since the sign-off's comparison with the RTL failed on the recoded ones.
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS   = -noabc
+export SYNTH_ARGS   = -noabc -nofsm
 export SYNTH_HIERARCHICAL    = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_REPEATABLE_BUILD = 1

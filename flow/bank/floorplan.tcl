@@ -147,8 +147,10 @@ set south_from [expr {$tag_x + $tag_width + $macro_halo_x}]
 set south_to [expr {$core_margin + $core_width - $sharer_width - $macro_halo_x}]
 set north_from [expr {$core_margin + $data_width}]
 set north_to [expr {$core_margin + $core_width - $data_width}]
+# The clock pin has the layer's own width. At twice the width it covered the next track as well, which
+# left the top no access point and put a spacing fault beside it inside the bank.
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] \
-  -pin_size {0.048 0.5} -force_to_die_boundary
+  -pin_size {0.024 0.5} -force_to_die_boundary
 set south [lsearch -all -inline -not [get_ports $south_pins] [get_ports clk]]
 set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$north_from-$north_to

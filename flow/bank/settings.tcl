@@ -1,4 +1,4 @@
-# l15_bank floorplan, scan and routing settings, read by the flow and by scripts/check_bank_floorplan.tcl
+# l15_bank settings by stage, read by the flow and by scripts/check_bank_floorplan.tcl
 
 # Build folder
 set build [expr {[info exists ::env(BANK_BUILD)] ? $::env(BANK_BUILD) : "build/l15_bank"}]
@@ -40,6 +40,9 @@ set pin_layer_horizontal M4
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set routing_adjustment 0.15
+# Detailed routing starts only if setup at global route is no worse than this, in ps.
+set route_setup_floor -20
 
 # Scan
 set scan_chains 4
@@ -51,3 +54,15 @@ set place_density 0.62
 # The same list as in config.mk
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
+# Clock tree
+# SLVT buffers, since most flops sit behind a gate and its own tree. With LVT they were clocked up to 348 ps at SS.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The tree builder takes the 27 clock gates as macro sinks and clusters them by these.
+set clock_gate_cluster_size 10
+set clock_gate_cluster_diameter 100
+
+# Timing repair, in ps
+# Hold in a bank reads 4 to 6 ps worse in flat timing than alone, so the margin covers that.
+set setup_margin 5
+set hold_margin 10

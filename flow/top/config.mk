@@ -19,6 +19,8 @@ export ASAP7_USE_VT = RVT LVT
 # Without an adder map the counters and compares map to plain gates. With it, the L2 command's match
 # into the miss buffers' counts went through three half adders and missed by 68 ps at placement.
 export ADDER_MAP_FILE =
+# State machines keep their encoding, so that the netlist compares register by register with the RTL.
+export SYNTH_ARGS = -nofsm
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1
 

@@ -120,5 +120,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Global route for the congestion map
-global_route -congestion_iterations 30 -congestion_report_file $::env(TOP_RESULTS)/congestion.rpt -allow_congestion -verbose
+# Few iterations, since the routing stage repeats the route in full: this one only draws the map.
+global_route -congestion_iterations 5 -congestion_report_file $::env(TOP_RESULTS)/congestion.rpt -allow_congestion -verbose
 source flow/top/congestion.tcl

@@ -1,0 +1,161 @@
+# l15_bank clock tree, with setup and hold repaired at SS and FF together
+
+source flow/bank/settings.tcl
+set corners {SS FF}
+source flow/bank/libs.tcl
+read_db $build/place.odb
+source flow/bank/flow_constraints.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set db [ord::get_db]
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# The platform's clock wire is 51 ohm/um, while M5, which carries the tree, has 19.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own, clocked well ahead of the flops. The SRAMs' clock pins are
+# taken off the clock here and hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Ungated leaves
+# Nets reached from the clock port through buffers alone that clock a flop directly. They are the ungated
+# branch, and every other flop sits behind a clock gate.
+set ungated {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[lsearch -exact $ungated $net] < 0} { lappend ungated $net }
+    } elseif {[string match BUF* $master]} {
+      # The tree builder's dummy loads are buffers with no output net.
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+}
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net two levels above the ungated leaf
+# buffer nearest to it. The long wire to the SRAM and its buffer then take the place of the two levels, so the SRAM
+# is clocked a little ahead of the flops, which eases the 50 ps of hold on its inputs. The data SRAMs' clock pins are
+# on the north edge, up to 90 um from any ungated flop, and hung straight on a leaf they had over 200 ps of slew.
+set sram_buffer [$db findMaster [lindex $clock_buffers 1]]
+foreach inst [lsort -unique [lmap iterm $sram_clock_pins { $iterm getInst }]] {
+  set pins [lmap iterm $sram_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best ""
+  foreach net $ungated {
+    set leaf [[$net getFirstOutput] getInst]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+  set feed [[$best findITerm A] getNet]
+  set above [$feed getFirstOutput]
+  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    set feed [[[$above getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins { $iterm connect $net }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: buffer beside its clock pin on %s, leaf %s at %.1f um" [$inst getName] [$feed getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach iterm $sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "%s at %.1f ps, slew %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
+
+# Arrivals at SS, ungated and gated flops apart
+set names [lmap net $ungated { $net getName }]
+set arrivals [dict create ungated {} gated {}]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"] {
+  set group [expr {[lsearch -exact $names [get_full_name [get_nets -of_objects $pin]]] >= 0 ? "ungated" : "gated"}]
+  dict lappend arrivals $group [get_property $pin arrival_max_rise]
+}
+dict for {group values} $arrivals {
+  puts [format "%s flops: mean %.1f ps, %.1f to %.1f ps, %d flops" $group \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [llength $values]]
+}
+
+# Port budgets against the built tree
+# With the tree built, the SDC gives every port delay a reference pin at the mean arrival, at each corner.
+set ::clock_tree_built 1
+source flow/bank/flow_constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+utl::redirectFileBegin $build/reports/cts_skew.rpt
+report_clock_latency -scenes SS
+report_clock_latency -scenes FF
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+utl::redirectFileEnd
+
+# Setup and hold repair
+# Hold is repaired at SS and FF at once. The SRAM inputs need about 50 ps at every corner, and the scan inputs get
+# theirs here too, since scan_en is free in the flow.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Supplies of the cells added here
+global_connect
+
+# Reports
+report_worst_slack -max > $build/reports/cts_wns.rpt
+report_worst_slack -min >> $build/reports/cts_wns.rpt
+report_tns -max > $build/reports/cts_tns.rpt
+report_tns -min >> $build/reports/cts_tns.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/reports/cts_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.rpt
+report_design_area > $build/reports/cts_area.rpt
+utl::redirectFileBegin $build/reports/cts_cells.rpt
+report_cell_usage
+utl::redirectFileEnd
+
+write_db $build/cts.odb

@@ -1,0 +1,63 @@
+# l15_bank routing on M2 to M6 (M1 for pins only): global route with repair, then detailed route
+
+source flow/bank/settings.tcl
+set corners {SS FF}
+source flow/bank/libs.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/bank/flow_constraints.tcl
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_dont_use $dont_use_cells
+file mkdir $build/reports
+
+# Global route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_timing.rpt
+estimate_parasitics -global_routing
+global_connect
+
+report_worst_slack -max > $build/reports/global_route_wns.rpt
+report_worst_slack -min >> $build/reports/global_route_wns.rpt
+report_tns -max > $build/reports/global_route_tns.rpt
+report_tns -min >> $build/reports/global_route_tns.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/reports/global_route_paths.rpt
+write_db $build/global_route.odb
+
+# Detailed routing is long, so it starts only when setup is nearly met at global route.
+set setup_slack [sta::worst_slack_cmd max]
+if {$setup_slack < [sta::time_ui_sta $route_setup_floor]} {
+  error [format "setup slack at global route is %.1f ps, below the floor of %.1f ps" [sta::time_sta_ui $setup_slack] \
+    $route_setup_floor]
+}
+
+# Detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so on ASAP7 this finds nothing.
+if {[check_antennas -report_file $build/reports/route_antennas.rpt]} {
+  repair_antennas
+  detailed_route -output_drc $build/reports/route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+}
+
+report_design_area > $build/reports/route_area.rpt
+write_db $build/route.odb
