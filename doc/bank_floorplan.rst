@@ -2,7 +2,7 @@
 Bank floorplan
 ==============
 
-The bank partition ``l15_bank`` is a rectangle of 176.7 x 125.3 um (1.41:1), placed eight times at the
+The bank partition ``l15_bank`` is a rectangle of 177.0 x 125.6 um (1.41:1, bank_route_1), placed eight times at the
 top, every copy R0. The four data SRAMs stand along its north edge and the tag and sharer SRAMs on its
 south edge, all with their pins facing the logic. The request, return and invalidate pins are on the
 south edge, and the fill, miss and command pins on the north edge. The partition is routed on M1 to M6
@@ -140,8 +140,15 @@ Clocks and budgets
 
 The clock enters at the middle of the south edge. In func it is ``core_clk`` at 1.111 ns and in shift
 ``test_clk`` at 10 ns, both on ``clk``. The in-bank share of the insertion budget is 220 ps and of the
-skew 40 ps, with the SRAM clock pins on the same tree as the flops. The tree is not built yet, so clocks
-are ideal in every figure here.
+skew 40 ps, with the SRAM clock pins on the same tree as the flops. The clock pin is an M5 pin of the
+layer's own width (0.024 um) on a track, because at twice the width it left the top no access point.
+
+The tree (``flow/bank/cts.tcl``) is built from SLVT buffers with the SRAMs' clock pins taken off the
+clock first. Each SRAM then gets a buffer beside its clock pin, fed from the net two levels above the
+nearest ungated leaf, since the data SRAMs' pins on the north edge are 50 to 90 um from any ungated
+flop. Most flops sit behind one of 27 clock gates, each with a tree of its own, and in bank_route_1
+the flops were reached at 200 to 293 ps at SS with 94 ps of skew, both over the bank's share. The
+figures below this section are of the placed bank, with ideal clocks.
 
 Every port is registered at both ends, and a port path gives 40% of the period to the bank and 60% to the
 top, whose side carries up to 850 um of wire.

@@ -6,7 +6,7 @@ The plan was reviewed before any design work, and again later, by reviewers who 
 requirements and the plan. Each finding below is one they could show with a failing case. The table
 gives our fix and the bench run, model-check property or flow run that covers it, and whether that has
 passed yet. Bench runs are named by their plusargs, as the testbench prints them. The states
-are those of commit e8ad1b3 and the runs they name.
+are those of commit 3d80d2a and the runs they name.
 
 First review
 ============
@@ -106,27 +106,30 @@ First review
      - Strips sized from cut counts, top about 760 x 345 um, banks near 1.4:1, derived again from the
        first synthesis.
      - top floorplan and global-route congestion map
-     - run on a stand-in bank (top_place_4), no overflow; to be repeated on the real bank
+     - on the routed bank's abstract the placed top overflows on M3 and M5 in column channel 1
+       (top_cts_1); open
    * - R12
      - The route to bank 7's clock pin is at least 787 um, 350 to 420 ps of trunk in RVT or LVT,
        against 300 ps.
      - high
      - SLVT trunk on double-width M6 and M7, split 330 ps trunk, 220 ps bank, 45 ps margin.
      - own insertion and skew script after clock tree synthesis
-     - not built yet
+     - trunk built, bank pins at 347 to 353 ps at SS against 330 (top_cts_1); flat script written,
+       not yet run on a routed top
    * - R13
      - 50 ps in a bank, 20 ps at the pins and 5% derates on 500 ps of separate path give 120 ps.
      - medium
      - Skew judged on propagated arrivals at each corner with derates, in-bank skew at most 40 ps.
      - own skew script, flat
-     - not built yet
+     - in-bank skew 94 ps against 40 (bank_route_1); flat script not yet run on a routed top
    * - R14
      - Landing registers at every column would be 8,704 flops, and the SRAM inputs need about 2,500
        hold buffers per bank as placed.
      - medium
      - No landing buffers, hold buffers in the bank's estimate, size counted as placed.
      - cell count at first synthesis and at placement, with ``FILL_ENTRIES`` set from it
-     - counted at synthesis and placement (bank_fill_entries); hold buffers to be counted after the tree
+     - counted at synthesis and placement (bank_fill_entries); the bank's tree and hold repair added
+       5,117 hold buffers, 30,111 cells as routed (bank_route_1)
    * - R15
      - The warning changes 150 ps after the edge, while a balanced register sees that edge about 450 ps
        later.

@@ -141,3 +141,16 @@ timing with extracted parasitics and propagated clocks wait for each level's ``f
 and ``final.spef``. The wire decoding of the keep-out check has only seen the hand-drawn wires above.
 The top's own scan chains cannot pass until they are stitched, and ``CHECK_SCAN_LEVELS`` stays at
 ``bank`` until then.
+
+Top chains
+==========
+
+Once the top's chains were stitched (top_place_8), the scan check shifted all 40 chains through the
+top's placed netlist with the bank's placed netlist in every bank, in about five minutes:
+
+.. code-block:: text
+
+   $ python3 scripts/check_scan_shift.py --level top --netlist build/top_img8/place.v --netlist build/l15_bank/place.v ...
+   PASS scan_chain_32: 653 flops and 653 inversions (odd) traced; the pattern came out inverted after 653 cycles
+   PASS scan_chain_39: 654 flops and 654 inversions (even) traced; the pattern came out true after 654 cycles
+   PASS scan_coverage: 44225 of 44225 flops on the chains, 0 of them without a scan input

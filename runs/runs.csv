@@ -16,3 +16,7 @@ top_place_5,l15_top,place,-0.2464,-1.612,,0,,183816,39328,"1.4:1 bank abstract; 
 top_place_6,l15_top,place,-0.0675,-0.7785,,,,,,"top scan chains 32 to 39 stitched; scan_in cut from functional timing; l2_cmd_data into the miss counts through three half adders worst; 393 slew faults on bank pin nets; stopped in the congestion route"
 top_place_7,l15_top,place,-0.0843,-0.3305,,,,185366,,"bank pin buffers (4168), no adder map; miss hold fan-out worst; 140 slew faults; stopped in the congestion route"
 top_place_8,l15_top,place,0.000,0.000,,,,184910,,"miss-hold copies and registered credits in the RTL, pin buffers on the right edge; 4 slew faults; 27994 cells synthesized"
+bank_route_1,l15_bank,final,0.0019,0.000,-0.0002,0,11482,11701,30111,"SLVT tree, each SRAM on a buffer of its own; 5117 hold buffers; ECO wrote its database after extraction and lost the router's patches (21859 router markers); 90 slew pins over at SS; IR 0.89%; SIGNOFF FAIL, 19 groups passed"
+bank_route_2,l15_bank,global route,-0.0644,-0.512,0.0020,0,,,,"25% slew and 20% load margins at global-route repair; stopped at the -20 ps floor; margins taken out again"
+bank_route_3,l15_bank,final,0.0019,0.000,-0.0002,0,2,11701,30111,"eco and final again on bank_route_1's route.odb with the routed database written before extraction; routing and LVS pass, DRC 2 (M5.S.1 at the clock pin); other checks not rerun"
+top_cts_1,l15_top,cts,-0.0332,-0.105,0.0149,,,186179,,"own trunk (bank pins 347 to 353 ps at SS) and one register tree; 7251 hold buffers; route stopped at the bank's clock pin (no access point)"

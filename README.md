@@ -7,15 +7,18 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![placed bank](runs/bank_place_3.png)
+![placed top](runs/top_place_8.png)
 
-The placed bank partition, 176.7 x 125.3 um, from run bank_place_3: the four data SRAMs along the
-north edge, the tag SRAM in the west channel and the sharer SRAM in the south-east corner.
+The placed top, 749.4 x 340.7 um, from run top_place_8: the eight banks (grey) in two rows, the clock
+generator (brown) in the south-west corner with its keep-out, the top's cells (blue) and flops (green)
+in the strips and channels, and the pins (red).
 
 ## Status
 
-This is the first pass, through placement. Nothing is routed yet and nothing is signed off. Figures
-come from the bench and sign-off runs of commit e120262 and later, as each row names.
+Both levels are placed and meet timing at placement. The bank is routed to GDS and has had its first
+full sign-off run, which failed in nine groups. The top is built through its clock tree, and its
+route waits for the bank's rebuilt abstract. Nothing is signed off. Figures come from commits
+101a99c to 3d80d2a and the runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -23,26 +26,39 @@ come from the bench and sign-off runs of commit e120262 and later, as each row n
 | hit latency, uncontended | at most 10 cycles | 9 | bench `+test=latency` |
 | droop stall | at most 3 cycles | 3 (zero-delay RTL) | bench `+test=droop` |
 | words per cycle, random hash | none | 4.924 and 4.799 | bench `+test=random` seeds 1 and 2 |
-| bank cells as placed | plan 24,000, ceiling 48,000 | 22,568 | bank_place_3 |
-| bank WNS at SS, placed | better than -55 ps | -5.2 ps | bank_place_3 |
-| bank utilization | 52% | 51.5% | bank_place_3 |
-| bank SLVT share | at most 35% | 6.6% | bank_place_2 |
-| top own cells as placed | plan 18,000, ceiling 36,000 | 39,328 (over) | top_place_5 |
-| top WNS at SS, placed | better than -55 ps | -246 ps (open), TNS -1.6 ns | top_place_5 |
-| global-route overflow | 0 | 0 (bank), 0 (top) | bank_place_3, top_place_5 |
-| mutants caught | bars of the sign-off | top passed; bank 24 of 30 (bar 26, open) | top_mutants_1, CI |
+| mutants caught | 85% (control 70%) | bank 96.7% (85%), top 100% (90%) | bank_mutants_2 |
+| line and branch coverage, bank | 90% | 98.9% and 98.2% | bank_route_1 (full sign-off) |
+| bank cells synthesized | at most 1.5 x 48,000 | 22,010 | bank_route_1 |
+| bank cells as routed | plan 24,000 | 30,111 (5,117 hold buffers) | bank_route_1 |
+| bank WNS at SS, placed / routed and extracted | better than -55 ps / 0 | +24.8 ps / +1.9 ps | bank_route_1 |
+| bank hold at FF, routed | 0 | -0.18 ps (open) | bank_route_1 |
+| bank utilization | 52% | 54.2% routed | bank_route_1 |
+| bank clock insertion and skew at SS | 220 ps and 40 ps | 200 to 293 ps, 94 ps (open) | bank_route_1 |
+| bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_1 |
+| bank DRC, LVS | clean | 2 M5.S.1 markers, LVS passed | bank_route_3 |
+| top cells synthesized | at most 1.5 x 36,000 | 27,994 | top_place_8 |
+| top WNS at SS, placed | better than -55 ps | 0.0 ps | top_place_8 |
+| top WNS at SS after the tree | 0 | -33.2 ps (open) | top_cts_1 |
+| trunk to the bank clock pins | 330 ps | 347 to 353 ps | top_cts_1 |
+| insertion from the generator pin | at most 595 ps | about 614 ps to the top's flops, 650 to the banks' (open) | top_cts_1, bank_route_1 |
+| scan chains shifted | 40 | 40 of 40 on the placed netlists | own scan check, top_place_8 |
+| generator rail IR drop | 1.5% | 0.144% (grid as built) | own IR check, runs/own_checks_1.rst |
 | Murphi models | no error | none at their sizes | `make model` |
 
-Closed in this pass: the specification and interface, the review table, both Murphi models, the RTL of
-both levels at full size, the testbench with eleven runs, the four-state reset check, the bank flow
-through placement with its checks.
+Closed: the specification and interface, the review table, both Murphi models, the RTL of both
+levels at full size, the testbench with eleven runs and its mutant bars at both levels, the four-state
+reset check, both levels placed at 900 MHz with timing met, the top's scan chains, the bank's flow to
+GDS, and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
+keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
-Open: the top's timing at placement (its worst paths are now the scan inputs into the banks'
-scan pins, timed in the functional mode, and an open-invalidate count path whose fix is in the RTL
-but not yet placed), the top's cell count, which is over its ceiling, the bank's mutant score (see
-`signoff/pending`), and everything after placement: clock
-trees, routing, GDS, full sign-off, flat timing and the own checks of insertion, skew, IR drop and
-keep-out. `signoff/pending` lists each open sign-off item with its reason.
+Open, with each sign-off miss in `signoff/pending`: the bank's comparison with its RTL (state machines
+were recoded by synthesis; synthesis now keeps them), its IR drop at the sharer SRAM, 90 slew pins,
+a hold miss of 0.18 ps and its clock tree's insertion and skew; the bank rebuilt with the narrower
+clock pin; the top's global-route overflow in column channel 1 (top_cts_1), then its route, GDS and
+full sign-off; the return arbiter's round trip from `ret_slot` to
+`ret_grant`, which the bank's port budget does not allow for; the insertion limit at both levels;
+flat timing and the clock checks on routed databases; the top's coverage; RTL freeze, which is not
+declared yet.
 
 ## Layout of the repository
 
@@ -69,9 +85,11 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, about 26 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, the bank abstract, top synthesis and the early sign-off of both levels |
+| `make ci` | the test command, about 26 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, an abstract of the placed bank, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
-| `make bank-place`, `make top-place` | a level through placement; each stage is keyed on the content of its inputs |
+| `make bank-gds`, `make top-gds` | a level to its final database, netlist, SPEF and GDS; each stage is keyed on the content of its inputs |
+| `make signoff` | both levels to GDS, the full sign-off of each, then our own checks (hours, outside CI) |
+| `make check-scan-shift` and the other `check-*` targets | our own checks, on the final databases |
 
 Set `build/` to a link into a cache folder before long runs; `make` rebuilds every result from the
 committed files.
