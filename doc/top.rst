@@ -145,7 +145,9 @@ request can leave every second cycle, which matches two-beat fills at one beat p
 While an L2 invalidate or a flush-all is open, the miss arbiter passes over the buffered misses
 that the command covers, so they stay in their buffers. The banks hold the misses that they have
 not sent yet, but those already in the top's buffers would otherwise still go out. The hold acts
-only on the arbiter, before a request is loaded into the ``l2_req`` register.
+only on the arbiter, before a request is loaded into the ``l2_req`` register. The command decoder's
+two hold registers have a copy beside each miss buffer, loaded from the same next state, because the
+one register's fan-out to eight buffers and the arbiter cost 260 ps at placement (top_place_7).
 
 =============  ===========================  ==============================================
 command        held at the accepting edge   held at later edges, until the cycle after

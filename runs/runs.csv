@@ -20,3 +20,4 @@ bank_route_1,l15_bank,final,0.0019,0.000,-0.0002,0,11482,11701,30111,"SLVT tree,
 bank_route_2,l15_bank,global route,-0.0644,-0.512,0.0020,0,,,,"25% slew and 20% load margins at global-route repair; stopped at the -20 ps floor; margins taken out again"
 bank_route_3,l15_bank,final,0.0019,0.000,-0.0002,0,2,11701,30111,"eco and final again on bank_route_1's route.odb with the routed database written before extraction; routing and LVS pass, DRC 2 (M5.S.1 at the clock pin); other checks not rerun"
 top_cts_1,l15_top,cts,-0.0332,-0.105,0.0149,,,186179,,"own trunk (bank pins 347 to 353 ps at SS) and one register tree; 7251 hold buffers; route stopped at the bank's clock pin (no access point)"
+top_fp_2,l15_top,place,-0.0222,-0.0335,,303258 (M3),,,,"trial: soft blockages over the column channels; overflow worse, M7 under 1% used; change taken out"

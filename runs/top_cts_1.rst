@@ -85,3 +85,22 @@ hold WNS (SS and FF)       not timed         +14.9 ps
 hold buffers               none              7,251
 design area                184,910 um2       186,179 um2
 =========================  ================  =================
+
+Trial: soft blockages over the column channels
+===============================================
+
+A trial placement (``make top-place TOP_BUILD=build/top_fp2``, the same views) put a soft placement
+blockage over each of the three column channels, so that global placement would keep the crossbar
+logic out of them. It did not help, and the floorplan change was taken out again:
+
+.. code-block:: text
+
+   M3              3717137        887770           23.88%             1 /  7 / 303258
+   M7              2107298         15322            0.73%             0 /  1 / 221
+   wns max -22.16
+   congestion: bank rows and channels M3 mean  30.7%, worst tile 171.6% at (380, 60) um
+
+Overflow on M3 rose from 265,202 to 303,258, and WNS at placement went from 0 to -22 ps. M7, the only
+layer over the banks, carried under 1% of its resources in both runs, so the north-south wires
+between the strips go through the channels and not over the banks as the floorplan intends. Why the
+router keeps them off M7 has not been found yet.

@@ -54,8 +54,8 @@ keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to
 Open, with each sign-off miss in `signoff/pending`: the bank's comparison with its RTL (state machines
 were recoded by synthesis; synthesis now keeps them), its IR drop at the sharer SRAM, 90 slew pins,
 a hold miss of 0.18 ps and its clock tree's insertion and skew; the bank rebuilt with the narrower
-clock pin; the top's global-route overflow in column channel 1 (top_cts_1), then its route, GDS and
-full sign-off; the return arbiter's round trip from `ret_slot` to
+clock pin; the top's global-route overflow in column channel 1, where M7 over the banks carries under 1% of
+its resources (top_cts_1), then its route, GDS and full sign-off; the return arbiter's round trip from `ret_slot` to
 `ret_grant`, which the bank's port budget does not allow for; the insertion limit at both levels;
 flat timing and the clock checks on routed databases; the top's coverage; RTL freeze, which is not
 declared yet.
