@@ -134,3 +134,44 @@ the scan paths. Clock-pin slew at TT was not measured by the flow. The ECO's inc
 work yet. The slew, hold, IR, clock-pin spacing and ``rtl`` failures are open, and only
 routing, DRC and LVS were run again after the patch fix. The top has not been run on the new
 abstract.
+
+bank_route_4: narrower clock pin, state machines kept
+=====================================================
+
+Two causes of the misses above were fixed in the flow and the bank was rebuilt from synthesis with
+``make bank-gds bank-abstract BANK_THREADS=6``. The clock pin was 0.048 um wide, twice M5's width, so
+on its track it also covered the next one: that gave the two M5.S.1 markers and left the top's router
+no access point (top_cts_1). It now has M5's width. The comparison with the RTL had failed because
+Yosys recoded state machines (``s2_action`` and ``wr_entry`` had no partner in the RTL), and every
+register downstream then differed. Synthesis now runs with ``-nofsm``. The new netlist is a little
+smaller, so the outline came out at 176.96 x 125.55 um.
+
+Partial sign-off on the new database (``--only structure,routing,drc,lvs,slack,ir,electrical,clocks``
+and ``--only rtl``, each with its own ``--out``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 157 s
+   PASS  routing      6 of 6 items passed, 591 s
+   PASS  clocks       10 of 10 items passed, 732 s
+   FAIL  slack        35 of 37 items passed, 155 s
+           fail hold/shift/FF: -0.003479 ns (at least 0), scan_en to u_boundary.reset_n$_DFF_P_/SE; 3 of 15595 endpoints miss
+   OPEN  electrical   4 of 13 items passed, 155 s
+           fail slew/func/SS: 11 pins over; worst _24513_/B 1.158 ns (at most 0.32)
+   rtl: registers and macros now pass; 719 of 15834 compare points rest on 20000 random cycles
+
+================================  ==================  ==================
+figure                            bank_route_1        bank_route_4
+================================  ==================  ==================
+setup WNS at SS, extracted        +1.9 ps             +3.2 ps
+hold WNS at FF, flow's report    -0.2 ps             -2.6 ps (TNS -5.9)
+hold buffers                      5,117               4,551
+cells, SRAMs in, no taps or fill  30,111              29,250
+flops' clock arrival at SS        200 to 293 ps       223.5 to 276.9 ps
+rtl comparison                    379 registers off   passes
+================================  ==================  ==================
+
+The drc and ir groups of this run had not finished when this was written, so their rows in
+``signoff/pending`` still carry bank_route_1's and bank_route_3's figures. The top has not been
+rebuilt on this abstract, which is smaller by 0.05 um than the one top_cts_1 used.

@@ -16,8 +16,9 @@ in the strips and channels, and the pins (red).
 ## Status
 
 Both levels are placed and meet timing at placement. The bank is routed to GDS and has had its first
-full sign-off run, which failed in nine groups. The top is built through its clock tree, and its
-route waits for the bank's rebuilt abstract. Nothing is signed off. Figures come from commits
+full sign-off run, which failed in nine groups; after two fixes a partial rerun passes the RTL
+comparison, structure, routing, LVS and clocks (bank_route_4). The top is built through its clock tree. Its route
+waits for a rebuild on the new bank abstract and for a cure of its congestion. Nothing is signed off. Figures come from commits
 101a99c to 3d80d2a and the runs that each row names.
 
 | target | limit | measured | run |
@@ -29,13 +30,14 @@ route waits for the bank's rebuilt abstract. Nothing is signed off. Figures come
 | mutants caught | 85% (control 70%) | bank 96.7% (85%), top 100% (90%) | bank_mutants_2 |
 | line and branch coverage, bank | 90% | 98.9% and 98.2% | bank_route_1 (full sign-off) |
 | bank cells synthesized | at most 1.5 x 48,000 | 22,010 | bank_route_1 |
-| bank cells as routed | plan 24,000 | 30,111 (5,117 hold buffers) | bank_route_1 |
-| bank WNS at SS, placed / routed and extracted | better than -55 ps / 0 | +24.8 ps / +1.9 ps | bank_route_1 |
-| bank hold at FF, routed | 0 | -0.18 ps (open) | bank_route_1 |
+| bank netlist against its RTL | proved equal | passes, 719 of 15,834 points on random cycles | bank_route_4 |
+| bank cells as routed | plan 24,000 | 29,250 (4,551 hold buffers) | bank_route_4 |
+| bank WNS at SS, placed / routed and extracted | better than -55 ps / 0 | +24.8 ps / +3.2 ps | bank_route_1 / bank_route_4 |
+| bank hold at FF, routed | 0 | func met, shift -3.5 ps (open) | bank_route_4 |
 | bank utilization | 52% | 54.2% routed | bank_route_1 |
-| bank clock insertion and skew at SS | 220 ps and 40 ps | 200 to 293 ps, 94 ps (open) | bank_route_1 |
+| bank clock insertion and skew at SS | 220 ps and 40 ps | 223.5 to 276.9 ps, 53 ps (open) | bank_route_4 |
 | bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_1 |
-| bank DRC, LVS | clean | 2 M5.S.1 markers, LVS passed | bank_route_3 |
+| bank DRC, LVS | clean | LVS and routing pass (bank_route_4); DRC 2 markers (bank_route_3), not rerun | bank_route_3, bank_route_4 |
 | top cells synthesized | at most 1.5 x 36,000 | 27,994 | top_place_8 |
 | top WNS at SS, placed | better than -55 ps | 0.0 ps | top_place_8 |
 | top WNS at SS after the tree | 0 | -33.2 ps (open) | top_cts_1 |
@@ -51,14 +53,13 @@ reset check, both levels placed at 900 MHz with timing met, the top's scan chain
 GDS, and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the bank's comparison with its RTL (state machines
-were recoded by synthesis; synthesis now keeps them), its IR drop at the sharer SRAM, 90 slew pins,
-a hold miss of 0.18 ps and its clock tree's insertion and skew; the bank rebuilt with the narrower
-clock pin; the top's global-route overflow in column channel 1, where M7 over the banks carries under 1% of
-its resources (top_cts_1), then its route, GDS and full sign-off; the return arbiter's round trip from `ret_slot` to
-`ret_grant`, which the bank's port budget does not allow for; the insertion limit at both levels;
-flat timing and the clock checks on routed databases; the top's coverage; RTL freeze, which is not
-declared yet.
+Open, with each sign-off miss in `signoff/pending`: the bank's IR drop at the sharer SRAM, 11 slew
+pins, a shift-mode hold miss of 3.5 ps and its clock tree's insertion and skew; the top rebuilt on the
+new bank abstract (176.96 x 125.55 um, bank_route_4); the top's global-route overflow in column
+channel 1, where M7 over the banks carries under 1% of its resources (top_cts_1), then its route, GDS
+and full sign-off; the return arbiter's round trip from `ret_slot` to `ret_grant`, which the bank's
+port budget does not allow for; the insertion limit at both levels; flat timing and the clock checks
+on routed databases; the top's coverage; RTL freeze, which is not declared yet.
 
 ## Layout of the repository
 
