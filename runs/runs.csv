@@ -21,4 +21,4 @@ bank_route_2,l15_bank,global route,-0.0644,-0.512,0.0020,0,,,,"25% slew and 20% 
 bank_route_3,l15_bank,final,0.0019,0.000,-0.0002,0,2,11701,30111,"eco and final again on bank_route_1's route.odb with the routed database written before extraction; routing and LVS pass, DRC 2 (M5.S.1 at the clock pin); other checks not rerun"
 top_cts_1,l15_top,cts,-0.0332,-0.105,0.0149,,,186179,,"own trunk (bank pins 347 to 353 ps at SS) and one register tree; 7251 hold buffers; route stopped at the bank's clock pin (no access point)"
 top_fp_2,l15_top,place,-0.0222,-0.0335,,303258 (M3),,,,"trial: soft blockages over the column channels; overflow worse, M7 under 1% used; change taken out"
-bank_route_4,l15_bank,final,0.0032,0.000,-0.0026,0,,11539,29250,"clock pin at M5 width, synthesis with -nofsm; rtl, structure, routing, lvs and clocks pass; 11 slew pins, shift hold -3.5 ps"
+bank_route_4,l15_bank,final,0.0032,0.000,-0.0026,0,0,11539,29250,"clock pin at M5 width, synthesis with -nofsm; rtl, structure, routing, drc, lvs and clocks pass; 11 slew pins, shift hold -3.5 ps, IR 0.89%"

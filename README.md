@@ -17,7 +17,7 @@ in the strips and channels, and the pins (red).
 
 Both levels are placed and meet timing at placement. The bank is routed to GDS and has had its first
 full sign-off run, which failed in nine groups; after two fixes a partial rerun passes the RTL
-comparison, structure, routing, LVS and clocks (bank_route_4). The top is built through its clock tree. Its route
+comparison, structure, routing, DRC, LVS and clocks (bank_route_4). The top is built through its clock tree. Its route
 waits for a rebuild on the new bank abstract and for a cure of its congestion. Nothing is signed off. Figures come from commits
 101a99c to 3d80d2a and the runs that each row names.
 
@@ -36,8 +36,8 @@ waits for a rebuild on the new bank abstract and for a cure of its congestion. N
 | bank hold at FF, routed | 0 | func met, shift -3.5 ps (open) | bank_route_4 |
 | bank utilization | 52% | 54.2% routed | bank_route_1 |
 | bank clock insertion and skew at SS | 220 ps and 40 ps | 223.5 to 276.9 ps, 53 ps (open) | bank_route_4 |
-| bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_1 |
-| bank DRC, LVS | clean | LVS and routing pass (bank_route_4); DRC 2 markers (bank_route_3), not rerun | bank_route_3, bank_route_4 |
+| bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_4 |
+| bank DRC, LVS | clean | DRC, LVS and routing pass | bank_route_4 |
 | top cells synthesized | at most 1.5 x 36,000 | 27,994 | top_place_8 |
 | top WNS at SS, placed | better than -55 ps | 0.0 ps | top_place_8 |
 | top WNS at SS after the tree | 0 | -33.2 ps (open) | top_cts_1 |
