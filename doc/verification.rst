@@ -105,7 +105,7 @@ The checks of open invalidates, invalidated lines and miss latency are kept in `
 rather than in the model. The rule on invalidated lines follows from the interface, by which a unit is
 invalidated only for a line that it may hold or has a request for in flight. Sharer bits are
 conservative only towards lines that the unit once asked for, and they are cleared by ``rst_n``. The
-one exception, a way retired by a double tag error, is never made by the bench. The miss latency is
+one exception, an L2 invalidate of another line of a set with a retired way, is never made by the bench. The miss latency is
 built from the steps that the bank specification gives for a fill: one edge from the port register to
 the bank boundary, one into READY, one to start the line write, four words written, one to issue
 the install and one to commit it, and then the five edges of a hit from its slot request (edges 4 to
@@ -230,6 +230,7 @@ protocol model checks, section Counterexamples.
        an error in each of its 44 code bits. After each pass the first hit in every bank goes through
        one correction and must take exactly 12 cycles, since the lookup issues again three edges
        later, once the correction has written the row. A second hit in every bank must then take 9.
+       Last, two phases with double tag errors, described under Coverage.
      - R9
      - pass
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -319,6 +320,78 @@ the blocked head of a bank's queue, the miss latency and the correction latency 
 against the mutants of both levels. The records bank_mutants_2 and top_mutants_1 name the faults that
 each of them catches.
 
+Coverage
+========
+
+The sign-off's coverage check of ``l15_top`` builds this testbench with Verilator line coverage over
+every RTL file of the top's design, so the bank's modules are counted too, and merges the eleven runs.
+A module's instances count as one, so a point is covered when any bank, port or column reaches it.
+Branches are both arms of each ``if`` and ``?:`` and every ``case`` item. The check reads only the
+sources and needs neither the bank's abstract nor a netlist, so it can be run alone:
+
+.. code-block:: text
+
+   signoff run signoff/l15_top.toml --only coverage -j 2
+
+It takes about six minutes. The eleven runs met the 90% bar before the two double-error phases below
+were added, and the phases reach every point that was left except four:
+
+==========  ========================  ========================
+figure      before the phases         with the phases
+==========  ========================  ========================
+lines       1,060 of 1,070 (99.07%)   1,066 of 1,070 (99.63%)
+branches    432 of 439 (98.41%)       435 of 439 (99.09%)
+==========  ========================  ========================
+
+The phases are the last two of ``+test=ecc``. They use sets 50 and 51, which no earlier phase of
+that run touches, because the fault hook flips the row in every bank.
+
+* Double tag error under an install. Unit 7 misses on a line in the empty set 50 of bank 5, which
+  takes way 0, and the L2 model holds its fill. Two bits of way 0 (tag bit 12 and the valid bit) are
+  flipped, and the fill is released. The install finds the double error, is cancelled while the
+  correction retires the way, and issues again three edges later over the retired way. Unit 7's
+  first word must come exactly 17 edges after the second beat (14 for the miss and 3 for the
+  correction), and unit 6 must then hit the line in 9 cycles, which shows that the install wrote a
+  fresh code word and cleared the flag.
+* Double tag error in a held way. Units 4 and 5 fill set 51 of bank 3, so way 1 holds the second
+  line, and two of way 1's check bits are flipped so that its tag stays readable. The first hit of
+  the set must take 12 cycles, and hits on the other three lines must not miss. The line in way 1
+  must miss, and after three more misses into the set units 4 and 5 must still hold it, since a
+  retired way is never a victim. Two L2 invalidates of that line then follow. Each must reach units
+  4 and 5, because the retired way keeps its sharer bits, and the second must reach no other unit,
+  because no copy of the line is left. The model's check at each acknowledge also sees that no unit
+  holds the line.
+
+We built the bench against four faulty copies of the bank's RTL: one that leaves the retired way's
+sharers out of an L2 invalidate, one whose install keeps the retired flag, one that lets a retired way
+be a victim, and one that keeps a cancelled install marked as in the pipeline. The ecc run fails on
+each of them in these phases, the last one by the progress watchdog.
+
+The four points that are left cannot be reached:
+
+==========================================  ===========================================================
+point                                       reason
+==========================================  ===========================================================
+``l15_command_decoder``, ``default`` arm    the state register holds one of its five codes after
+of the state case                           reset, and no transition leads to codes 5 to 7
+``l15_fill_buffer``, ``default`` arm of     each entry's state holds one of its six codes after reset,
+the state case                              and no transition leads to codes 6 and 7
+``l15_command_control``, FLIGHT with        the operation is in S1 in the cycle after ``op_issue``,
+neither ``op_commit`` nor ``op_cancel``     and the compare stage then raises exactly one of the two
+``l15_tag_pipeline``, install without a     its entry can be marked stale only by an invalidate or
+row error whose entry is stale              sweep of the same set, whose mark is set at the end of C,
+                                            and the set-conflict stall keeps the install from issuing
+                                            in that cycle, while an install issues only for an entry
+                                            that is not stale
+==========================================  ===========================================================
+
+With the fill buffer's arm excluded in the top's sign-off configuration, the check gives 1,066 of
+1,068 lines (99.81%) and 435 of 438 branches (99.32%), and the other three points count as missed.
+The figures in the table count all four as missed. The tool matches an exclusion by the text of a source
+line and leaves out every point on a line with that text, so only the fill buffer's arm can be
+excluded alone. The decoder's other ``default`` arm (unknown opcodes), the commit arm of FLIGHT and
+the install's commit arm share their text with the other three, and they are covered.
+
 Four-state reset check
 ======================
 
@@ -336,7 +409,8 @@ Not covered
 ===========
 
 * Scan shift and ``test_mode`` are not exercised here, since the RTL holds ``scan_out`` at 0.
-* A double tag error, which the specification lists as a limitation, is not injected.
+* A double tag error is injected only in the two phases described under Coverage, and no set has
+  every enabled way retired.
 * The generator settings written by a packet cannot be read at the ports. They are read instead from
   the clock generator model, which keeps the value that it captured in ``l15_clkgen_pkg::captured_cfg``.
 * Which lines a way disable invalidates is checked only by their number, through the sharer capacity

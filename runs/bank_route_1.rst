@@ -185,3 +185,35 @@ and IR drop was unchanged at 0.89% on VDD and 0.85% on VSS, both worst at the sh
 Only these groups were run on bank_route_4, and the bench, coverage, mutants, gatesim and equivalence
 of bank_route_1 were not repeated on the new netlist. The top has not been rebuilt on this abstract,
 which is narrower by 0.05 um than the one top_cts_1 used.
+
+Full sign-off of bank_route_4
+=============================
+
+The whole of ``signoff run signoff/l15_bank.toml -j 4 --out build/so_bank_full_4`` then ran on the
+same database in 35 minutes. Every group that fails stands in ``signoff/pending``, so the verdict is
+OPEN, and the bench, coverage, mutants, gatesim, equivalence and rtl groups passed on the new netlist:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  lvs          7 of 7 items passed, 193 s
+   OPEN  electrical   4 of 13 items passed, 878 s
+           fail slew/func/SS: 11 pins over; worst _24513_/B 1.158 ns (at most 0.32), _24518_/B 1.082 ns (at most 0.32)
+           fail capacitance/shift/SS: 1 pins over; worst _24509_/Y 57.96 fF (at most 46.08)
+   OPEN  slack        35 of 36 items passed, 879 s
+           fail hold/shift/FF: -0.003479 ns (at least 0), scan_en to u_boundary.reset_n$_DFF_P_/SE; 3 of 15595 endpoints miss
+   PASS  routing      6 of 6 items passed, 1053 s
+   PASS  clocks       10 of 10 items passed, 1290 s
+   PASS  bench        14 of 14 items passed, 1324 s
+   OPEN  ir           0 of 2 items passed, 1421 s
+           fail drop/VDD: 0.89014 % (at most 0.5), 6.23 mV at u_sharer_tracker.u_ram.u_ram (171.698, 15.024)
+   PASS  coverage     3 of 3 items passed, 1518 s
+   PASS  gatesim      22 of 22 items passed, 1775 s
+   PASS  drc          3 of 3 items passed, 1952 s
+   PASS  rtl          7 of 7 items passed, 2054 s
+   PASS  mutants      2 of 2 items passed, 2091 s
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... synth_cells=22564 ... cell_area_um2=4131.2 wire_length_um=2.5586e+05 power_mw=29.493 period_ns=1.111 setup_slack_ns=0.003198 hold_slack_ns=-0.003479
+   SIGNOFF OPEN l15_bank (not signed off): 24 passed; open: ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The drc group judged 47 of the die's windows, as the tool draws them, and was not run with other seeds.

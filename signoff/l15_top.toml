@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 bank_abstract = "build/l15_bank/abstract"
+bank_gds = "build/l15_bank/final.gds"
 
 [files]
 synth = "build/l15_top/synth.v"
@@ -23,7 +24,7 @@ sdc = ["constraints/l15_top.sdc"]
 [[macro]]
 name = "l15_bank"
 lef = "$bank_abstract/l15_bank.lef"
-gds = "build/l15_bank/final.gds"
+gds = "$bank_gds"
 lib = { SS = "$bank_abstract/l15_bank_SS.lib", TT = "$bank_abstract/l15_bank_TT.lib", FF = "$bank_abstract/l15_bank_FF.lib" }
 
 # Clock generator, a black box with our own views
@@ -74,3 +75,9 @@ reason = "the settings are written on the core clock and held for two reference 
 scheme = "other"
 from = ["cg_rst_n"]
 reason = "the generator's reset goes straight to its rst_n, which the generator itself samples on ref_clk"
+
+# Coverage
+[[coverage.exclude]]
+module = "l15_fill_buffer"
+text = ["default: begin"]
+reason = "each entry's state holds one of its six codes after reset, and no transition leads to codes 6 and 7"

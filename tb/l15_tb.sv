@@ -1472,6 +1472,96 @@ module l15_tb;
                               served[served.size() - i].unit, served[served.size() - i].latency));
     end
     expect_true(misses == count, $sformatf("code bit passes: %0d hits missed after single tag errors", misses - count));
+
+    double_error_install();
+    double_error_held_way();
+  endtask
+
+  // A double error in the way that an open fill is aimed at is found by the install, which is
+  // cancelled while the correction retires the way. The install issues again three edges later and
+  // writes a fresh code word with the flag cleared, so the line is then hit like any other.
+  task automatic double_error_install();
+    line_t x;
+    int count;
+    phase("double tag error under an install");
+    x = line(5, 50, 1);
+    fill_hold = 1;
+    fill_hold_addr = x;
+    count = fill_held;
+    ret_watch[7] = 1;
+    request(7, x);
+    while (fill_held == count)
+      @(posedge link_clk);
+    cycles(10);
+
+    // the miss took way 0, the lowest invalid way of the empty set
+    flip_tag_bit(50, 12);
+    flip_tag_bit(50, 36);
+    fill_hold = 0;
+    wait_quiet("double error under an install");
+    expect_true(held[7].exists(x), "install double error: unit 7 not answered with X");
+    expect_true(fill_complete.exists(x) && ret_first_edge[7] - fill_complete[x] == MISS_AFTER_FILL + CORRECTION_DELAY,
+                $sformatf("install double error: first word %0d edges after the second beat, expected %0d",
+                          ret_first_edge[7] - fill_complete[x], MISS_AFTER_FILL + CORRECTION_DELAY));
+
+    count = misses;
+    fetch(6, x);
+    expect_true(misses == count, "install double error: the installed line missed, its way still retired");
+    expect_true(served[$].latency == HIT_LATENCY,
+                $sformatf("install double error: hit on the installed line took %0d cycles", served[$].latency));
+  endtask
+
+  // A double error in a way that units 4 and 5 hold. The way is retired at the first read of the set:
+  // it never hits and is never a victim, and its sharer bits stay, so every later L2 invalidate of
+  // the set goes to units 4 and 5 even when no copy of the line is left.
+  task automatic double_error_held_way();
+    line_t lines [7];
+    int count;
+    int accepted_before [8];
+    phase("double tag error in a held way");
+    for (int k = 0; k < 7; k++)
+      lines[k] = line(3, 51, 32 + k);
+    for (int k = 0; k < 4; k++) begin
+      fetch(4, lines[k]);
+      fetch(5, lines[k]);
+    end
+
+    // An empty set fills ways 0 to 3 in order, so way 1 holds lines[1]. Flipping two check bits
+    // leaves the tag readable, so a wrong eviction of the way would take lines[1] from units 4 and 5.
+    flip_tag_bit(51, 64 + 38);
+    flip_tag_bit(51, 64 + 40);
+    count = misses;
+    fetch(6, lines[0]);
+    expect_true(served[$].latency == HIT_LATENCY + CORRECTION_DELAY,
+                $sformatf("held way double error: first hit of the set took %0d cycles, expected %0d",
+                          served[$].latency, HIT_LATENCY + CORRECTION_DELAY));
+    fetch(6, lines[2]);
+    fetch(6, lines[3]);
+    expect_true(misses == count, $sformatf("held way double error: %0d hits on good ways missed", misses - count));
+
+    // retired way never hits and is never chosen as a victim
+    fetch(6, lines[1]);
+    expect_true(misses == count + 1, "held way double error: the line of the retired way was hit");
+    for (int k = 4; k < 7; k++)
+      fetch(7, lines[k]);
+    expect_true(held[4].exists(lines[1]) && held[5].exists(lines[1]),
+                "held way double error: units 4 and 5 lost the line of the retired way to an eviction");
+
+    // every later L2 invalidate of the set goes to the retired way's sharers
+    for (int round = 0; round < 2; round++) begin
+      for (int u = 0; u < 8; u++)
+        accepted_before[u] = inv_accepted[u];
+      run_command(invalidate_cmd(lines[1]));
+      wait_quiet("invalidate of the retired line");
+      for (int u = 4; u < 6; u++)
+        expect_true(inv_accepted[u] == accepted_before[u] + 1 && last_inv_addr[u] == lines[1],
+                    $sformatf("held way double error: invalidate %0d of the retired line, unit %0d took %0d", round, u,
+                              inv_accepted[u] - accepted_before[u]));
+      if (round == 1)
+        for (int u = 6; u < 8; u++)
+          expect_true(inv_accepted[u] == accepted_before[u],
+                      $sformatf("held way double error: unit %0d invalidated again for a line no longer present", u));
+    end
   endtask
 
   // Takes unit u's return credits below one slot, so that its hits wait at the bank

@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
 }
 
 set layers {M2 M3 M4 M5 M6 M7}
-set csv [open $::env(TOP_RESULTS)/congestion.csv w]
+if {![info exists congestion_csv]} { set congestion_csv congestion.csv }
+set csv [open $::env(TOP_RESULTS)/$congestion_csv w]
 puts $csv "layer,x_um,y_um,usage_pct"
 set region_demand [dict create]
 set region_supply [dict create]

@@ -26,6 +26,7 @@ buffer_ports
 # of the net is then an ordinary net for the repair below.
 set pin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set pin_buffers 0
+set pin_buffer_edges {}
 set reach [ord::microns_to_dbu 30.0]
 set gap [ord::microns_to_dbu 1.5]
 foreach bank [$block getInsts] {
@@ -68,11 +69,91 @@ foreach bank [$block getInsts] {
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $stub
         }
+        lappend pin_buffer_edges $buffer [expr {2 * $y > [$bank_box yMin] + [$bank_box yMax] ? "north" : "south"}]
         incr pin_buffers
     }
 }
-global_connect
 puts "bank pin buffers: $pin_buffers"
+
+# Crossing buffers
+# A bank pin that faces the centre channel and talks to the far strip has its wire cross the other
+# row's bank on M7. Without a buffer in the far strip below the pin, the resizer's buffers and the
+# router took such nets along the centre channel to column channel 1 and down it, which overflowed
+# M3 and M5 there while M7 over the banks stayed under 2% used (top_place_8, top_cts_1). A buffer
+# in the far strip at the pin's x makes the crossing a straight vertical wire.
+set south_bottom [expr {1 << 40}]
+set south_top 0
+set north_bottom [expr {1 << 40}]
+set north_top 0
+set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "l15_bank"} continue
+    set box [$bank getBBox]
+    if {[$box yMin] + [$box yMax] < 2 * $middle} {
+        set south_bottom [expr {min($south_bottom, [$box yMin])}]
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+        set north_top [expr {max($north_top, [$box yMax])}]
+    }
+}
+proc far_side {object south_bottom north_top} {
+    if {[catch {$object getInst} inst]} {
+        set y [[$object getBBox] yMin]
+    } else {
+        set y [lindex [$inst getLocation] 1]
+    }
+    if {$y < $south_bottom} { return south }
+    if {$y > $north_top} { return north }
+    return near
+}
+set crossing_buffers 0
+foreach {buffer facing} $pin_buffer_edges {
+    set pin_x [lindex [$buffer getLocation] 0]
+    set pin_y [lindex [$buffer getLocation] 1]
+    if {$facing eq "south" && $pin_y > $south_top && $pin_y < $north_bottom} {
+        set far south
+        set y [expr {$south_bottom - $gap - [$pin_master getHeight]}]
+    } elseif {$facing eq "north" && $pin_y > $south_top && $pin_y < $north_bottom} {
+        set far north
+        set y [expr {$north_top + $gap}]
+    } else {
+        continue
+    }
+    set output [$buffer findITerm Y]
+    set input [$buffer findITerm A]
+    set outward [expr {[[$output getNet] getName] ne "[$buffer getName]_net"}]
+    if {$outward} {
+        set net [$output getNet]
+        set moved {}
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            if {$other eq $output} continue
+            if {[far_side $other $south_bottom $north_top] eq $far} { lappend moved $other }
+        }
+        if {$moved eq {}} continue
+    } else {
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { set driver $bterm } }
+        }
+        if {$driver eq "NULL" || [far_side $driver $south_bottom $north_top] ne $far} continue
+        set moved [list $input]
+    }
+    set crossing [odb::dbInst_create $block $pin_master crossing_buffer_$crossing_buffers]
+    $crossing setLocation $pin_x $y
+    $crossing setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block crossing_buffer_${crossing_buffers}_net]
+    foreach term $moved {
+        $term disconnect
+        $term connect $far_net
+    }
+    [$crossing findITerm A] connect $net
+    [$crossing findITerm Y] connect $far_net
+    incr crossing_buffers
+}
+global_connect
+puts "crossing buffers: $crossing_buffers"
 
 # Generator's first registers
 # Whatever the droop and lock pins drive is moved just north of the keep-out, above the pin: the

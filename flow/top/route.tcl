@@ -1,47 +1,13 @@
-# l15_top routing: global route with repair, then detailed route and antenna repair
+# l15_top detailed route and antenna repair
 
 source flow/top/corners.tcl
-read_db $::env(TOP_RESULTS)/cts.odb
+read_db $::env(TOP_RESULTS)/global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/l15_top.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 set threads $::env(TOP_THREADS)
-
-# Global route
-# Signals on M2 to M7 and clocks on M4 to M7. M1 is left to the cells' pins, and nothing of the top
-# goes above M7, which the grid keeps for itself.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair on the routed estimate
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
-write_db $::env(TOP_RESULTS)/global_route.odb
-
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Detailed route
 set_thread_count $threads

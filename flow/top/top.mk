@@ -24,16 +24,20 @@ TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/view
 TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb flow/top/global_place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl constraints/l15_top.sdc
 TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
 TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_INPUTS_route     = $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_INPUTS_final     = $(TOP_BUILD)/route.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
+TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check top-image top-bumps TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-bumps TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.odb
 
@@ -48,8 +52,10 @@ $(TOP_KEYS)/pdn.key: $(TOP_BUILD)/floorplan.odb
 $(TOP_KEYS)/global_place.key: $(TOP_BUILD)/pdn.odb
 $(TOP_KEYS)/place.key: $(TOP_BUILD)/global_place.odb
 $(TOP_KEYS)/cts.key: $(TOP_BUILD)/place.odb
-$(TOP_KEYS)/route.key: $(TOP_BUILD)/cts.odb
-$(TOP_KEYS)/final.key: $(TOP_BUILD)/route.odb
+$(TOP_KEYS)/global_route.key: $(TOP_BUILD)/cts.odb
+$(TOP_KEYS)/route.key: $(TOP_BUILD)/global_route.odb
+$(TOP_KEYS)/eco.key: $(TOP_BUILD)/route.odb
+$(TOP_KEYS)/final.key: $(TOP_BUILD)/eco.odb
 
 # Synthesis
 $(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
@@ -75,8 +81,14 @@ $(TOP_BUILD)/place.odb: $(TOP_KEYS)/place.key
 $(TOP_BUILD)/cts.odb: $(TOP_KEYS)/cts.key
 	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
 
+$(TOP_BUILD)/global_route.odb: $(TOP_KEYS)/global_route.key
+	$(TOP_OPENROAD) flow/top/global_route.tcl > $(TOP_BUILD)/global_route.log 2>&1 || { tail -30 $(TOP_BUILD)/global_route.log; exit 1; }
+
 $(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
 	TOP_THREADS=$(TOP_THREADS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+
+$(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
+	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key
