@@ -6,6 +6,7 @@ patience = 4
 [vars]
 bank_abstract = "build/l15_bank/abstract"
 bank_gds = "build/l15_bank/final.gds"
+bank_report = "build/signoff/l15_bank/report.json"
 
 [files]
 synth = "build/l15_top/synth.v"
@@ -25,6 +26,7 @@ sdc = ["constraints/l15_top.sdc"]
 name = "l15_bank"
 lef = "$bank_abstract/l15_bank.lef"
 gds = "$bank_gds"
+report = "$bank_report"
 lib = { SS = "$bank_abstract/l15_bank_SS.lib", TT = "$bank_abstract/l15_bank_TT.lib", FF = "$bank_abstract/l15_bank_FF.lib" }
 
 # Clock generator, a black box with our own views
