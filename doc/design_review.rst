@@ -6,7 +6,7 @@ The plan was reviewed before any design work, and again later, by reviewers who 
 requirements and the plan. Each finding below is one they could show with a failing case. The table
 gives our fix and the bench run, model-check property or flow run that covers it, and whether that has
 passed yet. Bench runs are named by their plusargs, as the testbench prints them. The states
-are those of commit 3d80d2a and the runs they name.
+are those of commit a050129 and the runs they name.
 
 First review
 ============
@@ -106,16 +106,17 @@ First review
      - Strips sized from cut counts, top about 760 x 345 um, banks near 1.4:1, derived again from the
        first synthesis.
      - top floorplan and global-route congestion map
-     - on the routed bank's abstract the placed top overflows on M3 and M5 in column channel 1
-       (top_cts_1); open
+     - the global router took M7 over the banks away with the bank's M6 obstruction; with a routing
+       view of the bank and crossing buffers, 349 overflowing edges on M2, M4 and M6 are left
+       (top_route_1); open until the detailed route
    * - R12
      - The route to bank 7's clock pin is at least 787 um, 350 to 420 ps of trunk in RVT or LVT,
        against 300 ps.
      - high
      - SLVT trunk on double-width M6 and M7, split 330 ps trunk, 220 ps bank, 45 ps margin.
      - own insertion and skew script after clock tree synthesis
-     - trunk built, bank pins at 347 to 353 ps at SS against 330 (top_cts_1); flat script written,
-       not yet run on a routed top
+     - trunk built, bank pins at 345 to 351 ps at SS against 330 (top_cts_2); the global router took
+       the north spine's double-width rule off (top_route_1); flat script not yet run on a routed top
    * - R13
      - 50 ps in a bank, 20 ps at the pins and 5% derates on 500 ps of separate path give 120 ps.
      - medium

@@ -102,6 +102,17 @@ The resizer does not repair a net that has a bank pin on it. Each bank pin whose
 than 30 um away therefore gets a ``BUFx4`` just outside the bank, 1.5 um from the pin, before the
 repair, and the long part of the net is then an ordinary net. This takes about 4,200 cells.
 
+A bank pin that faces the centre channel and talks to the far strip (the north row's request, return and
+invalidate pins, the south row's fill, miss and command pins) also gets a crossing buffer in that strip, right
+below or above the pin. Its wire then crosses the other row's bank in a straight line on M7, the only
+layer the top has over a bank. This takes about 1,200 cells.
+
+The global router takes away the layer above a macro's top obstruction, so with the bank's M6
+obstruction it sees no M7 over the banks and sends every crossing through the column channels. The
+global-route stage therefore swaps the banks to a run-time copy of the abstract without the M6
+obstruction and blocks M6 over them by a region adjustment instead. The banks are given their own
+abstract back before the database is written, and the detailed router works on the real one.
+
 Clock plan
 ==========
 

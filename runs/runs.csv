@@ -22,3 +22,5 @@ bank_route_3,l15_bank,final,0.0019,0.000,-0.0002,0,2,11701,30111,"eco and final 
 top_cts_1,l15_top,cts,-0.0332,-0.105,0.0149,,,186179,,"own trunk (bank pins 347 to 353 ps at SS) and one register tree; 7251 hold buffers; route stopped at the bank's clock pin (no access point)"
 top_fp_2,l15_top,place,-0.0222,-0.0335,,303258 (M3),,,,"trial: soft blockages over the column channels; overflow worse, M7 under 1% used; change taken out"
 bank_route_4,l15_bank,final,0.0032,0.000,-0.0026,0,0,11539,29250,"clock pin at M5 width, synthesis with -nofsm; rtl, structure, routing, drc, lvs and clocks pass; 11 slew pins, shift hold -3.5 ps, IR 0.89%"
+top_place_9,l15_top,place,-0.0238,-0.1085,,363113 (M3 279565),,185386,,"rebuilt on bank_route_4's abstract; 4293 pin buffers and 1194 crossing buffers; M7 over the banks unused, since the global router takes away the layer above a macro's top obstruction (runs/top_place_9.rst)"
+top_cts_2,l15_top,cts,-0.0195,-0.0195,0.0146,,,186063,,"own trunk and register tree on top_place_9; bank pins at 345 to 351 ps at SS; 7483 hold buffers"

@@ -2,10 +2,13 @@
 include = "signoff/l15_bank.limits.toml"
 design = "designs/l15_bank.json"
 
+[vars]
+bank_build = "build/l15_bank"
+
 [files]
-synth = "build/l15_bank/synth.v"
-odb = "build/l15_bank/final.odb"
-gds = "build/l15_bank/final.gds"
+synth = "$bank_build/synth.v"
+odb = "$bank_build/final.odb"
+gds = "$bank_build/final.gds"
 
 [[mode]]
 name = "func"

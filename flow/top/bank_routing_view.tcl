@@ -25,6 +25,7 @@ proc use_bank_routing_view {corners} {
         set liberty [read $file]
         close $file
         regsub -all {\ml15_bank\M} $liberty l15_bank_routing liberty
+        regsub {library\s*\(\s*l15_bank_} $liberty {library (l15_bank_routing_} liberty
         set copy $::env(TOP_RESULTS)/l15_bank_routing_$corner.lib
         set file [open $copy w]
         puts -nonewline $file $liberty

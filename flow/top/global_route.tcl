@@ -28,9 +28,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the routed estimate
+# Only slew and load are repaired here. Timing repair waits for the ECO on extracted parasitics,
+# since at global route repair_timing made no progress in 15 minutes on 434 failing endpoints, each
+# move rerouting its nets (top_route_1).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt

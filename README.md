@@ -15,11 +15,14 @@ in the strips and channels, and the pins (red).
 
 ## Status
 
-Both levels are placed and meet timing at placement. The bank is routed to GDS and has had its first
-full sign-off run, which failed in nine groups; after two fixes a partial rerun passes the RTL
-comparison, structure, routing, DRC, LVS and clocks (bank_route_4). The top is built through its clock tree. Its route
-waits for a rebuild on the new bank abstract and for a cure of its congestion. Nothing is signed off. Figures come from commits
-101a99c to 3d80d2a and the runs that each row names.
+Both levels are placed. The bank is routed to GDS and its full sign-off run (bank_route_4) ends
+OPEN: 24 groups pass, and IR drop, slew, a shift-mode hold miss of 3.5 ps and the record stand in
+`signoff/pending`. The top was rebuilt on that bank's abstract with a crossing buffer for every bank
+pin that talks across a bank row, and it is through global route with 349 overflowing edges on
+M2, M4 and M6 (top_route_1). Its detailed route, GDS and sign-off run are not done yet. The top's
+worst paths are the return grant's one-cycle round trip through the top, about -300 ps at SS on the
+global-route estimate, which needs a register in the loop. Nothing is signed off. The figures come
+from commits 101a99c (RTL, unchanged since) to a050129 and the runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -27,39 +30,42 @@ waits for a rebuild on the new bank abstract and for a cure of its congestion. N
 | hit latency, uncontended | at most 10 cycles | 9 | bench `+test=latency` |
 | droop stall | at most 3 cycles | 3 (zero-delay RTL) | bench `+test=droop` |
 | words per cycle, random hash | none | 4.924 and 4.799 | bench `+test=random` seeds 1 and 2 |
-| mutants caught | 85% (control 70%) | bank 96.7% (85%), top 100% (90%) | bank_mutants_2 |
-| line and branch coverage, bank | 90% | 98.9% and 98.2% | bank_route_1 (full sign-off) |
-| bank cells synthesized | at most 1.5 x 48,000 | 22,010 | bank_route_1 |
-| bank netlist against its RTL | proved equal | passes, 719 of 15,834 points on random cycles | bank_route_4 |
+| mutants caught | 85% (control 70%) | bank 96.7% (85%), top 100% (90%) | bank_mutants_2, bank_route_4 (full sign-off) |
+| line and branch coverage, bank | 90% | passes in the full sign-off | bank_route_4 |
+| line and branch coverage, top | 90% | 99.63% and 99.09% (99.81% and 99.32% with the one exclusion) | sign-off coverage group alone, doc/verification.rst |
+| bank cells synthesized | at most 1.5 x 48,000 | 22,564 | bank_route_4 |
+| bank netlist against its RTL | proved equal | passes | bank_route_4 |
 | bank cells as routed | plan 24,000 | 29,250 (4,551 hold buffers) | bank_route_4 |
-| bank WNS at SS, placed / routed and extracted | better than -55 ps / 0 | +24.8 ps / +3.2 ps | bank_route_1 / bank_route_4 |
+| bank WNS at SS, routed and extracted | 0 | +3.2 ps | bank_route_4 |
 | bank hold at FF, routed | 0 | func met, shift -3.5 ps (open) | bank_route_4 |
 | bank utilization | 52% | 54.2% routed | bank_route_1 |
 | bank clock insertion and skew at SS | 220 ps and 40 ps | 223.5 to 276.9 ps, 53 ps (open) | bank_route_4 |
 | bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_4 |
-| bank DRC, LVS | clean | DRC, LVS and routing pass | bank_route_4 |
-| top cells synthesized | at most 1.5 x 36,000 | 27,994 | top_place_8 |
-| top WNS at SS, placed | better than -55 ps | 0.0 ps | top_place_8 |
-| top WNS at SS after the tree | 0 | -33.2 ps (open) | top_cts_1 |
-| trunk to the bank clock pins | 330 ps | 347 to 353 ps | top_cts_1 |
+| bank DRC, LVS, routing | clean | pass | bank_route_4 |
+| top cells synthesized | at most 1.5 x 36,000 | 27,917 | top_place_9 |
+| top WNS at SS, placed / after the tree | better than -55 ps / 0 | -23.8 ps / -19.5 ps | top_place_9 / top_cts_2 |
+| top WNS at SS, global-route estimate | 0 | -394 ps, return grant loop (open) | top_route_1 |
+| top global-route overflow | none | 349 edges on M2, M4, M6 | top_route_1 |
+| trunk to the bank clock pins | 330 ps | 345 to 351 ps | top_cts_2 |
 | insertion from the generator pin | at most 595 ps | about 614 ps to the top's flops, 650 to the banks' (open) | top_cts_1, bank_route_1 |
 | scan chains shifted | 40 | 40 of 40 on the placed netlists | own scan check, top_place_8 |
 | generator rail IR drop | 1.5% | 0.144% (grid as built) | own IR check, runs/own_checks_1.rst |
 | Murphi models | no error | none at their sizes | `make model` |
 
 Closed: the specification and interface, the review table, both Murphi models, the RTL of both
-levels at full size, the testbench with eleven runs and its mutant bars at both levels, the four-state
-reset check, both levels placed at 900 MHz with timing met, the top's scan chains, the bank's flow to
-GDS, and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
-keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
+levels at full size, the testbench with eleven runs and its mutant bars at both levels, coverage
+at both levels, the four-state reset check, the top's scan chains, the bank's flow to GDS and its
+full sign-off run with every miss in `signoff/pending`, and our own checks for what the sign-off does
+not measure (scan shift, utilization, SLVT share, keep-out, generator IR drop, flat insertion and
+skew, flat timing), each seen to fail on a bad input.
 
 Open, with each sign-off miss in `signoff/pending`: the bank's IR drop at the sharer SRAM, 11 slew
-pins, a shift-mode hold miss of 3.5 ps and its clock tree's insertion and skew; the top rebuilt on the
-new bank abstract (176.96 x 125.55 um, bank_route_4); the top's global-route overflow in column
-channel 1, where M7 over the banks carries under 1% of its resources (top_cts_1), then its route, GDS
-and full sign-off; the return arbiter's round trip from `ret_slot` to `ret_grant`, which the bank's
-port budget does not allow for; the insertion limit at both levels; flat timing and the clock checks
-on routed databases; the top's coverage; RTL freeze, which is not declared yet.
+pins, the shift-mode hold miss and its clock tree's insertion and skew (a second pass that cures
+the IR drop and the hold miss but has more slew pins is kept on the branch `bank-route-5`, not
+signed off); the top's detailed route, GDS and full sign-off run; the return grant's round trip
+through the top, which needs a register in the loop and so an RTL change at both levels; the
+insertion limit at both levels; flat timing and the clock checks on routed databases. RTL freeze is
+not declared, since the return grant loop calls for an RTL change.
 
 ## Layout of the repository
 
