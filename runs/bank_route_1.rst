@@ -217,3 +217,9 @@ OPEN, and the bench, coverage, mutants, gatesim, equivalence and rtl groups pass
    SIGNOFF OPEN l15_bank (not signed off): 24 passed; open: ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The drc group judged 47 of the die's windows, as the tool draws them, and was not run with other seeds.
+
+.. image:: bank_route_4.png
+   :width: 100%
+
+bank_route_4's GDS as drawn by ``make bank-layout-image`` (``scripts/layout_image.py``): M1 to M6 from
+pale grey through blue, green, amber, red and purple, the six SRAMs as black boxes with their names.

@@ -63,3 +63,10 @@ Left unchecked
 
 Timing at placement was -23.8 ps (TNS -108.5 ps) at SS with the estimated clock arrivals. The
 placement was not rerun to move the map to the routing view.
+
+.. image:: top_place_9_congestion.png
+   :width: 100%
+
+The placement stage's map (``scripts/congestion_image.py`` on ``congestion.csv``): use of each layer's
+tracks in 20 um tiles, from pale blue under 25% to dark red over 100%, banks hatched. M3 and M5 are
+full in column channel 1 while M7 is all but empty.

@@ -36,11 +36,12 @@ of the south strip and back to the same bank's ``ret_grant`` in one cycle. For b
 north-west corner, that is about 1 mm of wire there and back, which no placement closes at 1.111 ns:
 the loop needs a register, which is an RTL change at both levels (``signoff/pending``,
 top_return_grant_loop). A first ``repair_timing`` at global route made no progress in 15 minutes on
-the 434 failing endpoints, since each move reroutes its nets, so the stage now repairs only slew and
-load, and timing repair is left to the ECO on extracted parasitics.
+the 434 failing endpoints, since each move reroutes its nets. With slew and load repair alone, the
+incremental route that follows it had not ended after 47 minutes on one thread, and that run was
+stopped too. The stage now writes the global route without any repair, and every repair is left to
+the ECO on extracted parasitics.
 
 Left unchecked
 ==============
 
-The hold misses (-148.5 ps at FF) were not read before the run was stopped, and no detailed route
-has run yet.
+The hold misses (-148.5 ps at FF) were not read before the runs were stopped.

@@ -26,7 +26,7 @@ BANK_INPUTS_final        = $(BANK_BUILD)/eco.odb flow/bank/final.tcl $(BANK_SDC)
 BANK_INPUTS_abstract     = $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef flow/bank/abstract.tcl constraints/l15_bank_func.sdc $(BANK_STAGE)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-gds bank-ci bank-abstract \
-        bank-check bank-image bank-abstract-placed FORCE
+        bank-check bank-image bank-layout-image bank-abstract-placed FORCE
 
 bank-synth: $(BANK_BUILD)/synth.v
 bank-floorplan: $(BANK_BUILD)/pdn.odb
@@ -123,3 +123,7 @@ bank-abstract-placed: $(BANK_BUILD)/place.odb
 bank-image: $(BANK_BUILD)/place.odb
 	$(BANK_OPENROAD) flow/bank/image.tcl > $(BANK_BUILD)/image.log 2>&1 || { tail -30 $(BANK_BUILD)/image.log; exit 1; }
 	klayout -zz -r flow/bank/image.py -rd boxes=$(BANK_BUILD)/place_boxes.txt -rd png=$(BANK_BUILD)/place.png
+
+# Picture of the final layout
+bank-layout-image: $(BANK_BUILD)/final.odb
+	klayout -zz -r scripts/layout_image.py -rd gds=$(BANK_BUILD)/final.gds -rd png=$(BANK_BUILD)/final.png

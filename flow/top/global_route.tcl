@@ -27,14 +27,10 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the routed estimate
-# Only slew and load are repaired here. Timing repair waits for the ECO on extracted parasitics,
-# since at global route repair_timing made no progress in 15 minutes on 434 failing endpoints, each
-# move rerouting its nets (top_route_1).
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
+# Repair
+# None here. At global route repair_timing made no progress in 15 minutes on 434 failing endpoints,
+# each move rerouting its nets, and the incremental route after a slew repair had not ended after 47
+# minutes (top_route_1), so every repair is left to the ECO on extracted parasitics.
 use_bank_abstract
 write_db $::env(TOP_RESULTS)/global_route.odb
 

@@ -29,7 +29,7 @@ TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top
 TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-bumps TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -109,3 +109,10 @@ top-image: $(TOP_BUILD)/place.odb
 # Bumps as IR-drop sources for the sign-off configuration, from the grid
 top-bumps: $(TOP_BUILD)/pdn.odb
 	$(TOP_OPENROAD) flow/top/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 || { tail -30 $(TOP_BUILD)/bumps.log; exit 1; }
+
+# Pictures: the global route's congestion map and the final layout
+top-congestion-image: $(TOP_BUILD)/global_route.odb
+	klayout -zz -r scripts/congestion_image.py -rd csv=$(TOP_BUILD)/global_route_congestion.csv -rd png=$(TOP_BUILD)/global_route_congestion.png
+
+top-layout-image: $(TOP_BUILD)/final.odb
+	klayout -zz -r scripts/layout_image.py -rd gds=$(TOP_BUILD)/final.gds -rd png=$(TOP_BUILD)/final.png
