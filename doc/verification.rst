@@ -405,6 +405,20 @@ On the current RTL it passes over 1,024 cycles in about 12 s. With ``+skip_reset
 ``rst_n`` high from the start, the same script fails at the first checked edge with the ready and valid
 outputs unknown and exits with status 1, so the check does see an unreset design.
 
+Known failure
+=============
+
+A coverage build of the bench (the instrumented build that the coverage check makes) fails the sharer
+capacity rule in ``+test=random`` with seeds 38 and 103 on the current RTL. A unit then holds four
+lines of a set with three ways enabled: one of them is a line whose L2 invalidate is open and whose
+unit invalidate the unit has not yet accepted, while the way that the invalidate freed has already
+been filled again and its new line returned to the same unit. So the bank reuses an invalidated way
+before the units have acknowledged the invalidate, which breaks inclusion for that window. The
+committed runs (seeds 1 and 2) do not reach it. The cure is either to keep an invalidated way out of
+allocation until every unit has acknowledged, in the tag pipeline and the Murphi pipeline model, or
+a rule in the specification that allows the window. It is open, and the two seeds are not in the
+bench's run list.
+
 Not covered
 ===========
 

@@ -24,3 +24,4 @@ top_fp_2,l15_top,place,-0.0222,-0.0335,,303258 (M3),,,,"trial: soft blockages ov
 bank_route_4,l15_bank,final,0.0032,0.000,-0.0026,0,0,11539,29250,"clock pin at M5 width, synthesis with -nofsm; rtl, structure, routing, drc, lvs and clocks pass; 11 slew pins, shift hold -3.5 ps, IR 0.89%"
 top_place_9,l15_top,place,-0.0238,-0.1085,,363113 (M3 279565),,185386,,"rebuilt on bank_route_4's abstract; 4293 pin buffers and 1194 crossing buffers; M7 over the banks unused, since the global router takes away the layer above a macro's top obstruction (runs/top_place_9.rst)"
 top_cts_2,l15_top,cts,-0.0195,-0.0195,0.0146,,,186063,,"own trunk and register tree on top_place_9; bank pins at 345 to 351 ps at SS; 7483 hold buffers"
+top_route_1,l15_top,global route,-0.3942,-42.049,-0.1485,349,,,,"banks on their routing view for the global router; 10% adjustment, ten rounds, no repair; M7 9.3% used; return grant loop worst (u_bank4/ret_grant[5]); 21 pin buffers removed by placement's timing repair"

@@ -41,6 +41,31 @@ incremental route that follows it had not ended after 47 minutes on one thread, 
 stopped too. The stage now writes the global route without any repair, and every repair is left to
 the ECO on extracted parasitics.
 
+The worst path, on the global-route estimate at SS:
+
+.. code-block:: text
+
+   22.2    2.4  506.5 ^ u_bank4/clk (l15_bank)
+   19.9  439.9  946.4 v u_bank4/ret_slot[5] (l15_bank)
+  615.8  205.0 1309.4 v place25596/A (BUFx12f_ASAP7_75t_SL)
+   42.4   17.0 1600.9 ^ _24463_/Y (INVx4_ASAP7_75t_SL)
+ 1054.3  350.5 2007.0 ^ u_bank4/ret_grant[5] (l15_bank)
+
+The bank pin is reached at 506 ps, its ``ret_slot`` leaves 440 ps later, and the top's wires and
+arbiter take 1,060 ps. The last leg is a repair buffer driving the bank pin over the whole crossing
+with 1,054 ps of slew: the timing repair at placement had removed that pin's buffer, as it did 21 of
+the 4,293 pin buffers and 2 of the 1,194 crossing buffers. Since the resizer does not repair a net
+on a bank pin, those buffers must be kept (``repair_timing -skip_buffer_removal`` or dont_touch) in
+the next pass.
+
+.. image:: top_route_1_congestion.png
+   :width: 100%
+
+The congestion map after global routing (``make top-congestion-image``). M7 now carries the
+crossings over the banks. The tiles of column channel 1 on M3 and M5 read over 100% here because a
+20 um tile there also covers the banks' edges, where these layers are obstructed, while the router's
+own report above has no overflow on M3 or M5.
+
 Left unchecked
 ==============
 

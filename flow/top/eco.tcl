@@ -68,7 +68,7 @@ if {$repair} {
     }
     global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
     if {[llength $changed]} {
-        detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+        detailed_route -output_drc $results/eco_drc.rpt \
             -droute_end_iter 64 -verbose 1
     }
     global_connect

@@ -12,18 +12,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Detailed route
 # The rounds are cut at 24, as in a first pass the last violations are left to the ECO.
 set_thread_count $threads
-detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer M7 \
-    -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter 24 -verbose 1
 
 # Antennas
 # Each repair adds diodes and needs another detailed route.
 for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
     repair_antennas
-    detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt \
-        -bottom_routing_layer M1 -top_routing_layer M7 \
-        -droute_end_iter 24 -verbose 1
+    detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter 24 -verbose 1
 }
 check_antennas -report_file $::env(TOP_RESULTS)/route_antennas.rpt
 write_db $::env(TOP_RESULTS)/route.odb

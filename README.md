@@ -7,11 +7,12 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![placed top](runs/top_place_8.png)
+![top congestion](runs/top_route_1_congestion.png)
 
-The placed top, 749.4 x 340.7 um, from run top_place_8: the eight banks (grey) in two rows, the clock
-generator (brown) in the south-west corner with its keep-out, the top's cells (blue) and flops (green)
-in the strips and channels, and the pins (red).
+The top's congestion map after global routing, from run top_route_1: use of each layer's tracks in
+20 um tiles, pale blue under 25% to dark red over 100%, with the eight banks hatched. M7 carries the
+wires that cross the banks. The bank's routed layout (bank_route_4) is in runs/bank_route_4.png and
+the placed top in runs/top_place_8.png.
 
 ## Status
 
@@ -19,10 +20,11 @@ Both levels are placed. The bank is routed to GDS and its full sign-off run (ban
 OPEN: 24 groups pass, and IR drop, slew, a shift-mode hold miss of 3.5 ps and the record stand in
 `signoff/pending`. The top was rebuilt on that bank's abstract with a crossing buffer for every bank
 pin that talks across a bank row, and it is through global route with 349 overflowing edges on
-M2, M4 and M6 (top_route_1). Its detailed route, GDS and sign-off run are not done yet. The top's
+M2, M4 and M6 (top_route_1). Its detailed route was started on that database, and its GDS and
+sign-off run are not done yet. The top's
 worst paths are the return grant's one-cycle round trip through the top, about -300 ps at SS on the
 global-route estimate, which needs a register in the loop. Nothing is signed off. The figures come
-from commits 101a99c (RTL, unchanged since) to a050129 and the runs that each row names.
+from commits 101a99c (RTL, unchanged since) to 8fd571c and the runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -64,8 +66,12 @@ pins, the shift-mode hold miss and its clock tree's insertion and skew (a second
 the IR drop and the hold miss but has more slew pins is kept on the branch `bank-route-5`, not
 signed off); the top's detailed route, GDS and full sign-off run; the return grant's round trip
 through the top, which needs a register in the loop and so an RTL change at both levels; the
-insertion limit at both levels; flat timing and the clock checks on routed databases. RTL freeze is
-not declared, since the return grant loop calls for an RTL change.
+insertion limit at both levels; flat timing and the clock checks on routed databases; a bank
+fault that a coverage build of random seeds 38 and 103 shows, where an invalidated way is filled
+again before its units have acknowledged the invalidate (doc/verification.rst, Known failure). RTL
+freeze is not declared, since the return grant loop and that fault call for RTL changes. A grant
+register beside the arbiters, which takes the loop over two cycles and brings hit latency to 10, is
+on the branch `return-grant-stage` with its bench and mutant runs, not yet built.
 
 ## Layout of the repository
 
@@ -95,6 +101,8 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 | `make ci` | the test command, about 26 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, an abstract of the placed bank, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make bank-gds`, `make top-gds` | a level to its final database, netlist, SPEF and GDS; each stage is keyed on the content of its inputs |
+| `make top-global-route`, `make top-route`, `make top-eco` | the top's global route, detailed route and ECO (extraction, and with `TOP_ECO=repair` a repair round) one stage at a time |
+| `make bank-layout-image`, `make top-layout-image`, `make top-congestion-image` | pictures of a final GDS and of the top's congestion map after global routing |
 | `make signoff` | both levels to GDS, the full sign-off of each, then our own checks (hours, outside CI) |
 | `make check-scan-shift` and the other `check-*` targets | our own checks, on the final databases |
 
