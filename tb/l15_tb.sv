@@ -7,14 +7,14 @@ module l15_tb;
   // A request accepted at edge 0 starts its tag lookup at edge 3, so a droop
   // warning stalls the first request whose lookup edge it reaches.
   localparam int LOOKUP_EDGE = 3;
-  localparam int HIT_LATENCY = 9;
+  localparam int HIT_LATENCY = 10;
   localparam int HIT_LATENCY_LIMIT = 10;
   localparam int DROOP_STALL_LIMIT = 3;
 
-  // An uncontended miss into an invalid way returns its first word 14 edges after the port takes
+  // An uncontended miss into an invalid way returns its first word 15 edges after the port takes
   // its second fill beat: 1 to the bank boundary, 1 to READY, 1 to start the line write, 4 words
-  // written, 1 to issue the install, 1 to commit it, and then edges 4 to 9 of a hit.
-  localparam int MISS_AFTER_FILL = 14;
+  // written, 1 to issue the install, 1 to commit it, and then edges 4 to 10 of a hit.
+  localparam int MISS_AFTER_FILL = 15;
 
   // A lookup that finds a single tag error issues again three edges later: its correction writes
   // the row at the end of W, and no operation issues while S2 holds a tag write.

@@ -1,10 +1,11 @@
 // Return-slot arbiter of one texture unit.
 //
 // A slot of four words is granted to one bank, round-robin among the banks that ask, when the unit
-// holds four credits. The next slot may be granted once the first word of the open one has been
-// taken, because a bank's first word comes two edges after its grant register and the open slot
-// has then left at most three words to send. At most two slots are open, and source names the
-// bank whose bus the unit's column takes words from.
+// holds four credits. The grant is registered here before it crosses to the bank, so the slot's first
+// word is seen at the earliest four cycles after the pick. The next slot may therefore be picked in
+// the cycle in which the first word of the open one is seen, since the open slot then has at most
+// three words left. At most two slots are open, and source names the bank whose bus the unit's
+// column takes words from.
 module l15_return_arbiter (
     input        clk,
     input        rst_n,
@@ -25,24 +26,25 @@ module l15_return_arbiter (
     reg  [7:0] grant_q;
     reg        granted_q;
 
-    // The grant crosses the top from ret_slot to ret_grant in one cycle, so the credits, the open
-    // slots and the rotation count it from grant_q a cycle later. No grant is made in that cycle,
-    // which a grant never allows in any case, since the open slot then has no word taken.
-    wire may_grant = ~granted_q & (credits >= 5'd4) &
-                     ((open_slots == 2'd0) | ((open_slots == 2'd1) & (words_taken != 2'd0)));
-    wire granted = |grant;
+    // The credits, the open slots and the rotation count a pick from grant_q a cycle later, so no
+    // pick is made in that cycle. A bank's ret_slot still shows the granted hit at the two edges
+    // after the pick, and the open slots hold off a pick until the first word of that slot is seen.
     wire word = |(word_seen & current_source);
     wire last_word = word & (words_taken == 2'd3);
-    wire grant_to_current = granted & ((open_slots == 2'd0) | last_word);
+    wire may_grant = ~granted_q & (credits >= 5'd4) &
+                     ((open_slots == 2'd0) | ((open_slots == 2'd1) & ((words_taken != 2'd0) | word)));
 
     // round-robin pick, bits above the last grant first
     reg  [7:0] priority_mask;
-    wire [7:0] request = slot_request & {8{may_grant}};
-    wire [7:0] upper_request = request & priority_mask;
+    wire [7:0] upper_request = slot_request & priority_mask;
     wire [7:0] upper_pick = upper_request & (~upper_request + ONE);
-    wire [7:0] lowest_pick = request & (~request + ONE);
+    wire [7:0] lowest_pick = slot_request & (~slot_request + ONE);
+    wire [7:0] candidate = (|upper_request) ? upper_pick : lowest_pick;
 
-    assign grant = (|upper_request) ? upper_pick : lowest_pick;
+    // The word seen this cycle enters only this last gate, because it crosses the die like ret_slot.
+    wire [7:0] pick = candidate & {8{may_grant}};
+    wire       picked = |pick;
+    wire       pick_to_current = picked & ((open_slots == 2'd0) | last_word);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -50,8 +52,8 @@ module l15_return_arbiter (
             granted_q <= 1'b0;
             priority_mask <= 8'hff;
         end else begin
-            grant_q <= grant;
-            granted_q <= granted;
+            grant_q <= pick;
+            granted_q <= picked;
             if (granted_q) begin
                 priority_mask <= ~(grant_q | (grant_q - ONE));
             end
@@ -75,18 +77,19 @@ module l15_return_arbiter (
             current_source <= 8'd0;
             next_source <= 8'd0;
         end else begin
-            if (grant_to_current) begin
-                current_source <= grant;
+            if (pick_to_current) begin
+                current_source <= pick;
             end else if (last_word) begin
                 current_source <= next_source;
             end
 
-            if (granted & ~grant_to_current) begin
-                next_source <= grant;
+            if (picked & ~pick_to_current) begin
+                next_source <= pick;
             end
         end
     end
 
+    assign grant = grant_q;
     assign source = current_source;
 
 endmodule

@@ -1,8 +1,9 @@
 // Return crossbar: eight unit arbiters side by side and one column per unit.
 //
-// The arbiters sit together in the middle of the south strip. A slot request and its grant each
-// cross at most half the die in the one cycle from a bank's ret_slot register to its ret_grant
-// register, so the arbiter logic must stay shallow.
+// The arbiters sit together in the middle of the south strip, and each registers its grants there.
+// A slot request then crosses at most half the die and the arbiter logic in one cycle, and the grant
+// crosses back in the next, because the round trip from a bank's ret_slot register to its ret_grant
+// register cannot close in one cycle for the banks farthest from the middle.
 module l15_return_crossbar (
     input           clk,
     input           rst_n,
