@@ -124,15 +124,17 @@ edge (bypassed hit)    what happens
                        written into the return queue and ``ret_slot`` is set; a miss takes its fill
                        entry; the request's queue entry is freed and ``req_credit`` is set
 5 (end of W)           the tag row (read-modify-write) and the masked sharer write are captured by
-                       the SRAMs; an invalidate table entry is created; ``ret_grant_q`` loaded
-6                      data SRAM captures the first word's address
-7                      first word in ``ret_data``; words 2 to 4 follow at edges 8 to 10
+                       the SRAMs; an invalidate table entry is created; the top's return arbiter
+                       registers its grant
+6                      ``ret_grant_q`` loaded
+7                      data SRAM captures the first word's address
+8                      first word in ``ret_data``; words 2 to 4 follow at edges 9 to 11
 =====================  ==============================================================================
 
-From ``req_valid`` sampled at the bank boundary (edge 2) to the first ``ret_valid`` (edge 7) is five
-cycles when the grant comes in the cycle after the slot request. The top adds two cycles before the
+From ``req_valid`` sampled at the bank boundary (edge 2) to the first ``ret_valid`` (edge 8) is six
+cycles when the arbiter grants in the cycle after the slot request. The top adds two cycles before the
 boundary (its port and crossbar registers) and two after the return register (its column register,
-which drives ``tuN_ret_*``, and the unit's capture), so a hit takes 9 cycles port to port.
+which drives ``tuN_ret_*``, and the unit's capture), so a hit takes 10 cycles port to port.
 
 Operations
 ----------
@@ -391,6 +393,12 @@ one edge. ``ret_slot[u]`` is set at an edge where some entry for unit ``u`` is v
 afterwards. A grant for unit ``u`` in ``ret_grant_q`` marks the oldest ungranted entry of unit ``u``
 granted. Grants are served in the order they were registered, and grants of one cycle in unit order.
 A grant for a unit with no ungranted entry is ignored.
+
+The top registers each grant beside its arbiter, so a grant reaches ``ret_grant_q`` at the second edge
+after the ``ret_slot`` that it answers, and the ``ret_slot`` registered at that same edge still shows
+the entry. The bank needs nothing for the delay. An entry stays valid and ungranted until its grant
+comes, because it frees only after its fourth word, and the arbiter makes no second grant for the same
+entry while ``ret_slot`` is behind (Kuchipudi-L15 interface, section "Return slots").
 
 Return sequencer
 ----------------

@@ -97,9 +97,9 @@ First review
      - The rule that SRAM outputs go straight to a register left no place for the way select.
      - medium
      - The way select is allowed before the register. Latency is counted port edge to port edge and is
-       9 cycles in this design.
+       10 cycles in this design, one of them for the return grant's register in the top.
      - bench figure ``hit_latency_cycles`` at most 10
-     - bench passed, 9 cycles
+     - bench passed, 10 cycles
    * - R11
      - 4 x 175 + 3 x 12 = 736 um against a 730 um top, and the strips are too thin for their wires.
      - high

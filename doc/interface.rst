@@ -118,8 +118,8 @@ spends one for each word. A unit starts to send its credits when it first sees `
 after ``rst_n``; earlier pulses are ignored. A unit may have at most 31 credits outstanding.
 
 Hit latency is counted from the edge at which the request is transferred to the edge at which the
-unit takes the first word. A hit is served in 9 cycles when its bank and return port are idle, the unit
-holds four credits and no droop warning is active. The texture units' latency FIFOs allow 10.
+unit takes the first word. A hit is served in 10 cycles when its bank and return port are idle, the
+unit holds four credits and no droop warning is active. The texture units' latency FIFOs allow 10.
 
 Invalidate
 ----------
@@ -327,11 +327,23 @@ one cycle. It serves its grants one at a time, in the order they came, and marks
 ``u``. The four words of a slot leave the bank on consecutive cycles, and the first leaves at the
 earliest at the second edge after the grant is registered at the bank boundary.
 
-At most two slots of one unit are open. The arbiter grants the second once it has taken the first word
-of the open one. The open slot then has at most three words to send, and the second slot's first word
-comes at least three cycles after that first word, so the two never meet on the unit's column and the
-unit is fed one word per cycle. An arbiter that waited for all four words before the next grant would
-leave the port idle for two or three cycles in every line.
+``ret_grant`` comes from a register in the top beside the arbiters, so a grant is loaded into the
+bank's boundary register at the second edge after the ``ret_slot`` that it answers. The bank's
+``ret_slot`` at those two edges still shows the granted hit, and the arbiter must not grant it a
+second time. It makes no grant in the cycle after a grant, and in the cycle after that its count of
+open slots already holds the new one, whose first word cannot have come yet. A grant therefore
+always finds an ungranted hit of its unit in the bank, since a hit leaves the return queue only after
+its four words.
+
+At most two slots of one unit are open. The arbiter grants the second in the cycle in which the first
+word of the open one is on that bank's ``ret_valid`` with ``ret_unit`` ``u``. The open slot then has at
+most three words to send, and the second slot's first word comes at least four cycles later, so the
+two never meet on the unit's column and the unit is fed one word per cycle. For example, with the open
+slot's words on the bank's return port at edges 20 to 23, the second grant is decided in the cycle
+after edge 20, loaded into the top's register at edge 21 and into the bank's at edge 22, and its first
+word leaves the bank at edge 24 at the earliest. An arbiter that waited one cycle more would leave the
+port idle one cycle in five, and one that waited for all four words would leave it idle three cycles
+in every line.
 
 Invalidates from a bank
 -----------------------

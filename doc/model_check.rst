@@ -58,6 +58,12 @@ issue, the fill-buffer entries and their states, the invalidate table with retur
 acknowledge FIFOs, the return queue with its grants, the return sequencer, the line write engine, the
 request queue with ages, bypass and blocked marks, and the command control with its hold.
 
+A return grant can be loaded at any edge after its hit is committed, so the model covers a grant
+that reaches the bank two edges after its slot request, as the top's grant register makes it. The
+environment grants only while the return queue holds an ungranted entry of that unit, so the
+arbiter's own duty not to grant one hit twice while ``ret_slot`` lags is checked by the bench, not
+here.
+
 The stalls are those of the specification: the set-conflict stall against S1 and against a writing
 S2, the tag-port stall while S2 writes the tag, the return-queue room check, and blocked request
 entries that wait for a fill entry to close or an invalidate entry to free.

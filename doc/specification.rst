@@ -48,23 +48,31 @@ edge   where           what happens
 3      bank            queue bypass, tag and sharer SRAMs read
 4      bank            ECC check, tag compare and hit way registered, return slot request registered
                        at the bank's output
-5      top, bank       the unit's return arbiter grants across the top in one cycle, and the grant
-                       is registered at the bank boundary
-6      bank            data SRAM read of the first word from the hit way
-7      bank boundary   word registered at the bank's return port
-8      top             word registered at the unit's column, which drives ``tuN_ret``
-9      unit            the unit takes the first word
+5      top             the unit's return arbiter picks a bank and registers the grant beside the
+                       arbiters in the middle of the south strip
+6      bank boundary   grant registered at the bank boundary
+7      bank            data SRAM read of the first word from the hit way
+8      bank boundary   word registered at the bank's return port
+9      top             word registered at the unit's column, which drives ``tuN_ret``
+10     unit            the unit takes the first word
 =====  ==============  ============================================================================
 
 Latency is counted as the texture unit's latency FIFO sees it, from the edge at which the request is
-transferred to the edge at which the first word is transferred. An uncontended hit takes 9 cycles,
-against the units' limit of 10. The column register sits beside the unit's pins in the south strip
-and is the port's output register, so the return path has no second register in the top.
+transferred to the edge at which the first word is transferred. An uncontended hit takes 10 cycles,
+which is the units' limit. The column register sits beside the unit's pins in the south strip and is
+the port's output register, so the return path has no second register in the top.
 
 The plan's first estimate sent the slot request speculatively at edge 3, to be released by a miss. We
 request the slot only once the hit is known, because a speculative slot blocks the unit's port for four
 cycles on every miss, and because a grant that is registered at the bank boundary cannot also address
-the SRAM in the same edge. One cycle is left for a wire stage if placement calls for one.
+the SRAM in the same edge.
+
+The grant has its own register in the top (edge 5). From a north-row bank at either end of the die
+to the arbiters and back is about 1 mm of wire, so the round trip through the arbiter in one cycle
+was the worst setup path of the placed top (top_place_1, top_cts_1) and could not be closed by
+placement. With the register, the slot request and the arbiter take one cycle and the grant's wire
+the next. This uses the cycle that the pipeline had left for a wire stage, so the hit path has no
+room for another register.
 
 Throughput
 ----------
@@ -77,8 +85,8 @@ all. Hashed traffic collides on banks and is reported without a limit.
 A hit whose unit has no credits waits in the bank's return queue while later hits for other units go
 ahead, because slots are granted per unit. Two arbiters can grant one bank in the same cycle. The bank
 serves its grants one at a time and marks each word with its unit, and an arbiter keeps at most two
-slots of its unit open, granting the second only once the first slot's first word has arrived. The cost
-is at most one line time for the second unit, and the spread workload never meets it.
+slots of its unit open, granting the second in the cycle in which the first slot's first word arrives.
+The cost is at most one line time for the second unit, and the spread workload never meets it.
 
 Memories
 ========

@@ -28,7 +28,7 @@ clock generator interface  ``l15_clock_interface``     beside ``u_clkgen``, sout
 Pipeline
 ========
 
-A hit that meets no contention takes 9 cycles from the edge that accepts the request to the edge
+A hit that meets no contention takes 10 cycles from the edge that accepts the request to the edge
 at which the unit takes the first word.
 
 ====  ====================  =========================================================
@@ -38,12 +38,14 @@ edge  register              what happens before it
 1     crossbar register     per-bank round-robin arbitration and 8:1 select
 2     bank boundary         wire to the bank
 3, 4  bank                  lookup, hit known, ``ret_slot`` registered at edge 4
-5     bank boundary         the unit's return arbiter grants across the top
-6     bank                  data SRAM read
-7     bank return register  way select
-8     column register       wire from the bank and 8:1 select by the arbiter's source,
+5     arbiter grant         wire to the middle of the south strip, the unit's return
+                            arbiter picks a bank
+6     bank boundary         wire from the arbiter to the bank's ``ret_grant``
+7     bank                  data SRAM read
+8     bank return register  way select
+9     column register       wire from the bank and 8:1 select by the arbiter's source,
                             then the word is presented on ``tuN_ret_*``
-9     texture unit          the unit takes the first word
+10    texture unit          the unit takes the first word
 ====  ====================  =========================================================
 
 Texture ports
@@ -92,26 +94,38 @@ Return crossbar
 Each unit has a slot arbiter. It grants one bank a four-word slot when the unit holds at least four
 credits, spending four of them, and it keeps the bank that the unit's column takes words from in
 its source register. It counts the words that carry its unit on the source bank's return bus, and
-the fourth word closes the slot. The arbiter logic is combinational between the banks' ``ret_slot``
-registers and their ``ret_grant`` boundary registers, so a slot request and its grant cross the top
-in one cycle.
+the fourth word closes the slot.
 
-To keep that cycle short, the grant is also registered in the arbiter, and the credit count, the
-open-slot count and the round-robin pointer are updated from that register one edge later. No slot
-is granted in the cycle in which the registered grant is high, so those counts are exact whenever a
-grant is decided. This costs nothing, because after any grant the open slot has no word taken yet,
-so the next grant could not come in that cycle anyway. The source registers still take the grant
-directly, since they are local to the arbiter.
+The arbiter registers its grant (``grant_q``), and that register drives ``ret_grant`` of every bank.
+The slot request crosses from the bank to the arbiters and passes the pick in one cycle, and the grant
+crosses back in the next. A single cycle for both was the worst setup path of the placed top
+(top_place_1, top_cts_1), because a north-row bank at either end of the die is about 500 um from the
+middle of the south strip (about 1,100 um there and back from bank 7 in top_place_1), and no
+placement of the arbiters shortens both halves. The register adds no flop, because the arbiter
+already kept ``grant_q`` for its counts.
 
-A next slot may be granted once the first word of the open slot has been taken, and at most two
-slots are open. This is safe because a bank's first word leaves its return register two edges after
-its ``ret_grant`` register (edges 5 and 7 above), while the open slot has then at most three words
-left. For example, with the open slot's words in a bank's return register at edges 20 to 23, the
-count shows the first word from edge 21, the next grant is registered in a bank at edge 22, and its
-first word comes at edge 24 at the earliest. A unit whose lines come from one bank is then served at
-one word per cycle. Waiting for all four words instead would leave three idle cycles per line and
-cap the block near 4.6 words per cycle. The bank serves grants one at a time in the order they came,
-so a second grant for a unit that is still receiving from the same bank simply follows the first.
+The credit count, the open-slot count and the round-robin pointer are updated from ``grant_q`` one
+edge after the pick, which keeps the counters off the long path. No slot is picked in the cycle in
+which ``grant_q`` is high, so the counts are exact whenever a pick is made. The source registers take
+the pick directly, since they are local to the arbiter. A bank's ``ret_slot`` shows a granted hit for
+two edges after the pick, until its ``ret_grant`` register has been used. In the first of those
+cycles ``grant_q`` holds the arbiter off, and in the second its open-slot count already includes the
+new slot, whose first word cannot have come, so no hit is granted twice.
+
+A next slot may be picked in the cycle in which the first word of the open slot is on its bank's
+return bus, and at most two slots are open. This is safe because the grant register, the bank's
+``ret_grant`` register and the data SRAM read put a slot's first word into a bank's return register
+at the fourth edge after the pick (edges 5 to 8 above), while the open slot then has at most three
+words left. For example, with the open slot's words in a bank's return register at edges 20 to 23,
+the arbiter sees the first in the cycle after edge 20 and picks then, ``grant_q`` is loaded at edge
+21 and the bank's ``ret_grant`` register at edge 22, and the next first word comes at edge 24 at the
+earliest. A unit whose lines come from one bank is then served at one word per cycle. The word seen
+on the bus therefore enters the pick, as the last gate before ``grant_q``, because it crosses the same
+half of the die as ``ret_slot``. Picking from the registered word count, one edge later, would leave
+one idle cycle in every line and cap the spread workload at 6.4 words per cycle, and waiting for all
+four words would leave three and cap it near 4.6. The bank serves grants one at a time in the order
+they came, so a second grant for a unit that is still receiving from the same bank simply follows the
+first.
 
 The column register takes the 8:1 select of the eight bank return buses by the source, and marks
 its word valid only if that bus carries ``ret_valid`` with this unit in ``ret_unit``. There are no
