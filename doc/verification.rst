@@ -51,7 +51,7 @@ check                                       rule
 current data                                every return word has the version that the L2 holds now
 answered once                               every first word matches an open request of that unit by line,
                                             tag and first word, and closes it
-hit latency                                 in the latency run every hit takes exactly 9 cycles, from the
+hit latency                                 in the latency run every hit takes exactly 10 cycles, from the
                                             edge that transfers the request to the edge at which the unit
                                             takes the first word
 wrap order                                  the four words follow the first word in wrap order, on
@@ -86,7 +86,7 @@ open invalidates                            no ``tuN_inv_valid`` is shown to a u
 invalidated lines                           a unit accepts an invalidate only of a line that it has
                                             requested since ``rst_n``
 miss latency                                in the latency run an uncontended miss into an invalid way
-                                            returns its first word 14 edges after the port takes its
+                                            returns its first word 15 edges after the port takes its
                                             second fill beat
 core reset                                  from 5 edges after ``rst_n`` falls to 64 edges after it rises,
                                             no ready, credit, valid or acknowledge output is high
@@ -108,8 +108,8 @@ conservative only towards lines that the unit once asked for, and they are clear
 one exception, an L2 invalidate of another line of a set with a retired way, is never made by the bench. The miss latency is
 built from the steps that the bank specification gives for a fill: one edge from the port register to
 the bank boundary, one into READY, one to start the line write, four words written, one to issue
-the install and one to commit it, and then the five edges of a hit from its slot request (edges 4 to
-9). That makes 14, and the run measures 14 on every miss.
+the install and one to commit it, and then the six edges of a hit from its slot request (edges 4 to
+10). That makes 15, and the run measures 15 on every miss.
 
 Partner models
 ==============
@@ -156,9 +156,9 @@ protocol model checks, section Counterexamples.
      - pass
    * - ``+test=latency``
      - Uncontended hits, first one unit at a time and then all eight units on their own banks at once,
-       for every first word. Every hit must take exactly 9 cycles, and the largest is printed as
+       for every first word. Every hit must take exactly 10 cycles, and the largest is printed as
        ``hit_latency_cycles``, which must be at most 10. Then each unit misses twice in its own bank,
-       alone and into an invalid way, and the first word must come exactly 14 edges after the port
+       alone and into an invalid way, and the first word must come exactly 15 edges after the port
        took the second fill beat, as derived above.
      - R10
      - pass
@@ -225,11 +225,11 @@ protocol model checks, section Counterexamples.
        sets every way sees an error in the tag (bits 0, 7, 15, 23, 26, 30, 31, 35), the valid bit
        (36), the check bits (37, 39, 41, 42) and the parity bit (43). Unit 6 must then hit all twelve
        lines, and each line is invalidated. Next unit 7 fills every way again, hitting each new
-       line right after its fill, and that hit must take exactly 9 cycles. Then every unit holds set 40
+       line right after its fill, and that hit must take exactly 10 cycles. Then every unit holds set 40
        of its own bank in full, and 44 passes flip one code bit in each way, so that every way sees
        an error in each of its 44 code bits. After each pass the first hit in every bank goes through
-       one correction and must take exactly 12 cycles, since the lookup issues again three edges
-       later, once the correction has written the row. A second hit in every bank must then take 9.
+       one correction and must take exactly 13 cycles, since the lookup issues again three edges
+       later, once the correction has written the row. A second hit in every bank must then take 10.
        Last, two phases with double tag errors, described under Coverage.
      - R9
      - pass
@@ -282,22 +282,48 @@ miss presented when its invalidate is accepted with ``l2_req_ready`` held low, t
 Results
 =======
 
-The eleven runs were judged with ``signoff run signoff/l15_top.toml --only lock,design,bench,mutants
---out build/so_mut_top -j 4`` on the RTL of the working tree. Every run printed ``BENCH PASS``, the
-design check passed with 14 of 14 items and the bench check with 15 of 15, and the runs took 8.9 s of
-simulation together. We also built the bench with Verilator 5.046 outside the tool, with the tag and
-sharer SRAM models and the clock generator model under ``macros/`` and the kit's data SRAM model
-corrected so that a write replaces the word instead of ORing into it. The eleven runs and twelve more
-with seeds 3 to 14 passed there too. The figures below are those of the sign-off run.
+The eleven runs were judged with ``signoff run signoff/l15_top.toml --only lock,design,bench --out
+build/so_bench -j 4``, and with the same command on ``signoff/l15_bank.toml``, on the RTL with the
+return arbiters' grant register. Every run printed ``BENCH PASS`` at both levels, the design check
+passed with 14 of 14 items and the bench check with 15 of 15. The Verilator build outside the tool
+with seeds 3 to 14 was made on the RTL before the grant register and has not been repeated. The
+figures below are those of the sign-off run, with the RTL before the grant register for comparison.
 
-==========================  ================  =========================
-figure                      measured          limit or goal
-==========================  ================  =========================
-``words_per_cycle``         8.000             at least 7.8
-``hit_latency_cycles``      9 on 192 hits     9, at most 10
-``droop_stall_cycles``      3                 at most 3
-``random_words_per_cycle``  4.924, 4.799      none
-==========================  ================  =========================
+==========================  ================  ================  =========================
+figure                      measured          before            limit or goal
+==========================  ================  ================  =========================
+``words_per_cycle``         8.000             8.000             at least 7.8
+``hit_latency_cycles``      10 on 192 hits    9 on 192 hits     10, at most 10
+``droop_stall_cycles``      3                 3                 at most 3
+``random_words_per_cycle``  4.673, 4.586      4.924, 4.799      none
+==========================  ================  ================  =========================
+
+The random figure falls by about 5% with the extra cycle of the grant, and we have not traced where
+the cycles go. The mutant groups on the same RTL (``--only mutants``, out folders
+``build/so_mut_top`` and ``build/so_mut_bank``) met their bars at both levels:
+
+=========  =====================  =====================
+level      all mutants            control mutants
+=========  =====================  =====================
+l15_top    30 of 30 (100%)        18 of 20 (90%)
+l15_bank   29 of 30 (96.7%)       17 of 20 (85%)
+=========  =====================  =====================
+
+We also built the bench against three faulty copies of the return arbiter. One that grants in the
+cycle after a grant, and one that grants a second slot before the open slot's first word, both
+grant a hit twice while ``ret_slot`` lags, and the bank ignores the second grant. The first fails
+all eleven runs, and the second eight of them, on the bench's watchdogs, while its workload run
+passes at 4.000 words per cycle. One that picks the next slot only from the registered word
+count passes every run with 6.400 words per cycle in the workload run, so only the sign-off's goal
+of 7.8 catches it, since the workload run prints the figure without judging it.
+
+The coverage check (``--only coverage``) did not run to its figures on this RTL. Its own build
+of random seed 2 follows another path than the bench build, and it fails the sharer capacity rule
+with unit 3 holding four lines of a set of bank 0 that has three ways enabled. One of the four is
+a line whose L2 invalidate is open and whose unit invalidate unit 3 has not yet accepted, while
+the way that the invalidate freed has been filled again and returned to unit 3. The RTL before
+the grant register does the same in seeds 38 and 103 of a coverage build of the bench, so the
+cause lies in the bank's reuse of an invalidated way and not in the return path. It is open.
 
 In the droop run the first stalled lookup is at the third edge after the warning for all four
 warnings, as the interface states for a zero-delay simulation. The refetch phases show the order that
@@ -310,7 +336,8 @@ the checks expect, for example in the phase "miss presented when its invalidate 
 To see that the new checks fail on a design that breaks them, we built the same bench against the RTL
 as it stood when the testbench was first committed, before the change that takes the return port from
 the column register, drives the droop warning straight to the banks and holds misses in the top.
-The latency run then fails with every hit at 10 cycles, the droop run with the stall at the fourth
+The latency run then failed with every hit at 10 cycles, against the 9 that the bench expected before
+the return arbiters' grant register was added, the droop run with the stall at the fourth
 edge, and the resets, config and both random runs on the misses-held check, with misses first shown 1
 to about 30 cycles after a flush-all or an invalidate of their line was accepted. The counterexample
 run passed on that RTL as well, so none of its phases has yet been seen to fail on a faulty design.
@@ -350,12 +377,12 @@ that run touches, because the fault hook flips the row in every bank.
   takes way 0, and the L2 model holds its fill. Two bits of way 0 (tag bit 12 and the valid bit) are
   flipped, and the fill is released. The install finds the double error, is cancelled while the
   correction retires the way, and issues again three edges later over the retired way. Unit 7's
-  first word must come exactly 17 edges after the second beat (14 for the miss and 3 for the
-  correction), and unit 6 must then hit the line in 9 cycles, which shows that the install wrote a
+  first word must come exactly 18 edges after the second beat (15 for the miss and 3 for the
+  correction), and unit 6 must then hit the line in 10 cycles, which shows that the install wrote a
   fresh code word and cleared the flag.
 * Double tag error in a held way. Units 4 and 5 fill set 51 of bank 3, so way 1 holds the second
   line, and two of way 1's check bits are flipped so that its tag stays readable. The first hit of
-  the set must take 12 cycles, and hits on the other three lines must not miss. The line in way 1
+  the set must take 13 cycles, and hits on the other three lines must not miss. The line in way 1
   must miss, and after three more misses into the set units 4 and 5 must still hold it, since a
   retired way is never a victim. Two L2 invalidates of that line then follow. Each must reach units
   4 and 5, because the retired way keeps its sharer bits, and the second must reach no other unit,
