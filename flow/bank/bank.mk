@@ -5,7 +5,6 @@
 
 BANK_BUILD    ?= build/l15_bank
 BANK_THREADS  ?= 6
-BANK_ECO      ?=
 BANK_OPENROAD  = BANK_BUILD=$(BANK_BUILD) openroad -no_splash -exit -threads $(BANK_THREADS)
 BANK_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk \
                  WORK_HOME=$(BANK_BUILD)/orfs NUM_CORES=$(BANK_THREADS)
@@ -21,7 +20,7 @@ BANK_INPUTS_global_place = $(BANK_BUILD)/pdn.odb flow/bank/global_place.tcl $(BA
 BANK_INPUTS_place        = $(BANK_BUILD)/global_place.odb flow/bank/place.tcl $(BANK_SDC) $(BANK_STAGE)
 BANK_INPUTS_cts          = $(BANK_BUILD)/place.odb flow/bank/cts.tcl $(BANK_SDC) $(BANK_STAGE)
 BANK_INPUTS_route        = $(BANK_BUILD)/cts.odb flow/bank/route.tcl $(BANK_SDC) $(BANK_STAGE)
-BANK_INPUTS_eco          = $(BANK_BUILD)/route.odb flow/bank/eco.tcl $(BANK_SDC) $(BANK_STAGE)
+BANK_INPUTS_eco          = $(BANK_BUILD)/route.odb $(BANK_BUILD)/route.spef flow/bank/eco.tcl $(BANK_SDC) $(BANK_STAGE)
 BANK_INPUTS_final        = $(BANK_BUILD)/eco.odb flow/bank/final.tcl $(BANK_SDC) $(BANK_STAGE)
 BANK_INPUTS_abstract     = $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef flow/bank/abstract.tcl constraints/l15_bank_func.sdc $(BANK_STAGE)
 
@@ -77,12 +76,14 @@ $(BANK_BUILD)/place.odb: $(BANK_KEYS)/place.key
 $(BANK_BUILD)/cts.odb: $(BANK_KEYS)/cts.key
 	$(BANK_OPENROAD) flow/bank/cts.tcl > $(BANK_BUILD)/cts.log 2>&1 || { tail -30 $(BANK_BUILD)/cts.log; exit 1; }
 
+# route.spef, extracted after the database is written, comes with it.
 $(BANK_BUILD)/route.odb: $(BANK_KEYS)/route.key
 	$(BANK_OPENROAD) flow/bank/route.tcl > $(BANK_BUILD)/route.log 2>&1 || { tail -30 $(BANK_BUILD)/route.log; exit 1; }
 
-# BANK_ECO=repair turns on the ECO's repair and incremental route.
+$(BANK_BUILD)/route.spef: $(BANK_BUILD)/route.odb
+
 $(BANK_BUILD)/eco.odb: $(BANK_KEYS)/eco.key
-	BANK_ECO=$(BANK_ECO) $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }
+	$(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(BANK_BUILD)/final.odb: $(BANK_KEYS)/final.key

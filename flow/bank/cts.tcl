@@ -28,8 +28,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates
+# Most flops sit behind a gate, and its delay comes ahead of its whole tree. The RTL's ICGx1 in RVT took 37 ps at SS,
+# so each gate becomes the SLVT ICGx4 of the same function, which takes about 23.
+set gate_master [$db findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+detailed_placement
+
 # Clock tree
+# Leaf clusters of up to 40 flops within 60 um take one level out of the big gates' trees, which shortens them by
+# about 15 ps and narrows the skew between gates.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -57,10 +69,16 @@ while {[llength $nets]} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net two levels above the ungated leaf
-# buffer nearest to it. The long wire to the SRAM and its buffer then take the place of the two levels, so the SRAM
-# is clocked a little ahead of the flops, which eases the 50 ps of hold on its inputs. The data SRAMs' clock pins are
-# on the north edge, up to 90 um from any ungated flop, and hung straight on a leaf they had over 200 ps of slew.
+# Each SRAM is fed from the ungated branch above its nearest ungated leaf, through a tap buffer beside the driver of
+# the feed net and a buffer beside its clock pin, so that the long wire to the SRAM loads neither the tree nor the
+# pin. The data SRAMs' clock pins are on the north edge, up to 100 um from any ungated flop. Of the nets from the
+# leaf up, the feed is the one whose arrival, with the two buffers and the wire, comes nearest to the flops' mean.
+# Hung on one shared net without taps, the six SRAMs delayed the ungated flops by 40 ps.
+set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"] {
+  get_property $pin arrival_max_rise
+}]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [$db findMaster [lindex $clock_buffers 1]]
 foreach inst [lsort -unique [lmap iterm $sram_clock_pins { $iterm getInst }]] {
   set pins [lmap iterm $sram_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
@@ -75,22 +93,45 @@ foreach inst [lsort -unique [lmap iterm $sram_clock_pins { $iterm getInst }]] {
       set best_distance $distance
     }
   }
-  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
-  set feed [[$best findITerm A] getNet]
-  set above [$feed getFirstOutput]
-  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-    set feed [[[$above getInst] findITerm A] getNet]
+
+  # Feed level
+  set feed ""
+  set net [[$best findITerm A] getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    lassign [$driver getLocation] driver_x driver_y
+    set reach [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction==output"]
+    set estimate [expr {[get_property $output arrival_max_rise] + $sram_feed_delay + $sram_wire_delay * $reach}]
+    if {$feed eq "" || abs($estimate - $target) < abs($feed_estimate - $target)} {
+      set feed $net
+      set feed_driver $driver
+      set feed_estimate $estimate
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  [$buffer findITerm A] connect $feed
+
+  # Tap and pin buffers
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set tap [odb::dbInst_create $block [$db findMaster $sram_tap_buffer] clkbuf_tap_$name]
+  [$tap findITerm A] connect $feed
+  set wire [odb::dbNet_create $block clknet_tap_$name]
+  $wire setSigType CLOCK
+  [$tap findITerm Y] connect $wire
+  $tap setLocation {*}[$feed_driver getLocation]
+  $tap setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+  [$buffer findITerm A] connect $wire
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s: buffer beside its clock pin on %s, leaf %s at %.1f um" [$inst getName] [$feed getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "%s: fed from %s through a tap beside %s, estimate %.1f ps against %.1f, leaf %s at %.1f um" \
+    [$inst getName] [$feed getName] [$feed_driver getName] $feed_estimate $target [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -61,3 +61,17 @@ if {[check_antennas -report_file $build/reports/route_antennas.rpt]} {
 
 report_design_area > $build/reports/route_area.rpt
 write_db $build/route.odb
+
+# Parasitics for the ECO
+# Extraction drops the router's patches, so it comes after the database is written. The kit has one set of
+# extraction rules, so the same SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach name $corners {
+  read_spef -corner $name $build/route.spef
+}
+report_worst_slack -max > $build/reports/route_wns.rpt
+report_worst_slack -min >> $build/reports/route_wns.rpt
+report_tns -max > $build/reports/route_tns.rpt
+report_tns -min >> $build/reports/route_tns.rpt

@@ -30,6 +30,10 @@ set macro_halo_y 1.08
 # Room for the SRAM inputs' hold buffers beside each pin edge, kept free of logic in global placement.
 set hold_strip 4.32
 
+# Power grid, in um
+set grid_m5_pitch 2.7
+set sharer_m5_pitch 1.08
+
 # Pins
 set south_pins {req_* ret_* inv_* rst_n test_mode scan_* cfg_* droop_*}
 set north_pins {fill_* miss_* cmd_*}
@@ -61,8 +65,19 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # The tree builder takes the 27 clock gates as macro sinks and clusters them by these.
 set clock_gate_cluster_size 10
 set clock_gate_cluster_diameter 100
+set clock_sink_cluster_size 40
+set clock_sink_cluster_diameter 60
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+# An SRAM's feed is chosen by its arrival, with this much for the tap and pin buffers and this much a um of wire,
+# in ps. The tap is small, because the tap's input loads the ungated tree.
+set sram_feed_delay 75
+set sram_wire_delay 0.3
+set sram_tap_buffer BUFx4f_ASAP7_75t_SL
 
 # Timing repair, in ps
 # Hold in a bank reads 4 to 6 ps worse in flat timing than alone, so the margin covers that.
 set setup_margin 5
 set hold_margin 10
+# Margins of the ECO's electrical repair on extracted parasitics, in percent
+set eco_slew_margin 10
+set eco_cap_margin 10
