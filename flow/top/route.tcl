@@ -10,16 +10,17 @@ set threads $::env(TOP_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Detailed route
-# The rounds are cut at 24, as in a first pass the last violations are left to the ECO.
+# The rounds are cut at TOP_DRT_ITERS (24 by default), as the last violations are left to the ECO.
+set iters $::env(TOP_DRT_ITERS)
 set_thread_count $threads
-detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter $iters -verbose 1
 
 # Antennas
 # Each repair adds diodes and needs another detailed route.
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < $::env(TOP_ANTENNA_ROUNDS)} {incr round} {
     if {![check_antennas]} break
     repair_antennas
-    detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter 24 -verbose 1
+    detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter $iters -verbose 1
 }
 check_antennas -report_file $::env(TOP_RESULTS)/route_antennas.rpt
 write_db $::env(TOP_RESULTS)/route.odb

@@ -8,6 +8,9 @@ TOP_THREADS   ?= 4
 TOP_BANK_LEF  ?= build/l15_bank/abstract/l15_bank.lef
 TOP_BANK_LIB  ?= build/l15_bank/abstract/l15_bank_SS.lib
 TOP_BANK_GDS  ?= build/l15_bank/final.gds
+# Detailed-route rounds and antenna repair rounds; with the thread count they are part of the route stage's key.
+TOP_DRT_ITERS      ?= 24
+TOP_ANTENNA_ROUNDS ?= 3
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
                  TOP_BANK_GDS=$(TOP_BANK_GDS)
 TOP_OPENROAD   = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_THREADS)
@@ -26,6 +29,7 @@ TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top
 TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
 TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
@@ -43,7 +47,7 @@ top-gds: $(TOP_BUILD)/final.odb
 
 $(TOP_KEYS)/%.key: TOP_FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(TOP_INPUTS_$*) > $@.new
+	@{ sha256sum $(TOP_INPUTS_$*); $(if $(TOP_SETTINGS_$*),echo '$(TOP_SETTINGS_$*)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each key is made after the stage before it, and changes only with that stage's content.
@@ -85,7 +89,7 @@ $(TOP_BUILD)/global_route.odb: $(TOP_KEYS)/global_route.key
 	$(TOP_OPENROAD) flow/top/global_route.tcl > $(TOP_BUILD)/global_route.log 2>&1 || { tail -30 $(TOP_BUILD)/global_route.log; exit 1; }
 
 $(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
-	TOP_THREADS=$(TOP_THREADS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+	TOP_THREADS=$(TOP_THREADS) TOP_DRT_ITERS=$(TOP_DRT_ITERS) TOP_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
 
 $(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
 	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
