@@ -227,16 +227,17 @@ fill entry closes, an invalidate entry frees or ``cfg_way_disable_q`` changes, w
 mark of every entry.
 
 The blocked mark is set at the end of C. When a fill entry closes or an invalidate entry frees at that
-same edge, the wake-up wins and the entry is not marked, because its outcome was decided from the
-state before that edge. A wake-up at an earlier edge cannot be lost either. The number of free fill
-entries, the number of free invalidate entries and ``cfg_way_disable_q`` are read at compare, so they
-already include every entry that closed or freed before the edge that ends C. The rest of the decision
-(the CAM's waiter count and open ways, and the tag and sharer rows) was read at issue, but it concerns
-only the lookup's own set. An entry of that set closes only at the end of C of an install of that set.
-A lookup issued before the install is marked before that edge and woken by it, and a lookup issued
-after it is held by the set-conflict stall and the tag-port stall until the install has left S2, so it
-reads the closed entry. A new ``cfg_way_disable_q`` counts as a wake-up at the edge after the one that
-loads it, which covers a lookup that compared with the old value in the cycle before.
+same edge, the wake-up wins and the entry is not marked, because its outcome was decided from the state
+before that edge. A wake-up at an earlier edge cannot be lost either. The number of free fill entries,
+the number of free invalidate entries, the ways that they hold and ``cfg_way_disable_q`` are read at
+compare, so they already include every entry that closed or freed before the edge that ends C. The rest
+of the decision (the CAM's waiter count and open ways, and the tag and sharer rows) was read at issue,
+but it concerns only the lookup's own set. An entry of that set closes only at the end of C of an
+install of that set. A lookup issued before the install is marked before that edge and woken by it, and
+a lookup issued after it is held by the set-conflict stall and the tag-port stall until the install has
+left S2, so it reads the closed entry. A new ``cfg_way_disable_q`` counts as a wake-up at the edge
+after the one that loads it, which covers a lookup that compared with the old value in the cycle
+before.
 
 Write
 -----
@@ -263,11 +264,15 @@ correction     corrected row, retired set for double errors       none
 Replacement
 -----------
 
-A way is eligible as a victim when it is enabled in ``cfg_way_disable_q``, not retired and has no open
-fill entry (from the registered CAM). The victim is the lowest-numbered eligible invalid way, or, when
-every eligible way is valid, the first eligible way at or after the set's pointer, counting upward and
-wrapping. Every allocation sets the pointer to the way after the victim. Hits change nothing, so hits
-need no tag write.
+A way is eligible as a victim when it is enabled in ``cfg_way_disable_q``, not retired, has no open
+fill entry (from the registered CAM) and is not held by the invalidate table. An invalidate or sweep
+that clears a valid way records it in the invalidate entry that it creates, and the way takes no
+allocation until every unit named has acknowledged. A unit may use the old line until then, and a
+refill returned to it would leave it holding more lines of the set than there are ways. The held
+ways come from the table's registers and the set in S1, so they are ready long before the tag row.
+The victim is the lowest-numbered eligible invalid way, or, when every eligible way is valid, the
+first eligible way at or after the set's pointer, counting upward and wrapping. Every allocation sets
+the pointer to the way after the victim. Hits change nothing, so hits need no tag write.
 
 Request queue
 =============
@@ -346,7 +351,9 @@ lowest entry in READY that is not stale and not victim-busy, when no return queu
 victim's set and way, and when the return sequencer is not reading that way beyond the current cycle.
 It writes words 0 to 3 on four consecutive cycles. The return queue check covers a hit committed
 before an L2 invalidate cleared the way's sharers: its words must leave before the way is
-overwritten.
+overwritten. A cleared way takes no allocation until its invalidate has been acknowledged, which is
+after those words, so the check is a second guard, and the pipeline model shows that it never holds
+a write.
 
 Install
 -------
@@ -429,6 +436,7 @@ pending        8       units that have not acknowledged
 command        1       the open command waits for this entry
 eviction       1       the entry is an eviction of fill entry ``owner``
 owner          3       fill entry to release when the entry frees
+cleared        4       way that the operation cleared, held until the entry frees
 =============  ======  ==================================================================
 
 An entry is created at the end of W of the operation that needs it, only when its units are not zero.
@@ -529,13 +537,14 @@ and sees the corrected row. The bench can force one with the tag model's fault h
 edge of ``tag_flip_enable`` seen at a clock edge flips the stored bit ``tag_flip_bit`` of row
 ``tag_flip_set``.
 
-A double error cannot give the line address back. The way is marked retired: it never hits and is
-never chosen as a victim, its sharer and fill-pending bits are kept, and every later L2 invalidate of
-its set sends to them. This is a listed limitation. Units that hold the lost line are invalidated
-only by an L2 invalidate of its set, not by a flush, which cannot name the line. An install into a
-way that was retired while its fill was open writes a fresh code word and clears the flag. A set in
-which every enabled way is retired blocks its misses at the head of the request queue until the next
-reset.
+A double error cannot give the line address back. The way is marked retired: it never hits and is never
+chosen as a victim, its sharer and fill-pending bits are kept, and every later L2 invalidate of its set
+sends to them. This is a listed limitation. Units that hold the lost line are invalidated only by an L2
+invalidate of its set, not by a flush, which cannot name the line. An install into a way that was
+retired while its fill was open writes a fresh code word and clears the flag. Retirement therefore
+needs no hold in the invalidate table: the allocation that opened that entry already cleared the way's
+sharers, so the install brings back no unit's old line. A set in which every enabled way is retired
+blocks its misses at the head of the request queue until the next reset.
 
 Droop, reset and test
 =====================

@@ -317,13 +317,11 @@ passes at 4.000 words per cycle. One that picks the next slot only from the regi
 count passes every run with 6.400 words per cycle in the workload run, so only the sign-off's goal
 of 7.8 catches it, since the workload run prints the figure without judging it.
 
-The coverage check (``--only coverage``) did not run to its figures on this RTL. Its own build
-of random seed 2 follows another path than the bench build, and it fails the sharer capacity rule
-with unit 3 holding four lines of a set of bank 0 that has three ways enabled. One of the four is
-a line whose L2 invalidate is open and whose unit invalidate unit 3 has not yet accepted, while
-the way that the invalidate freed has been filled again and returned to unit 3. The RTL before
-the grant register does the same in seeds 38 and 103 of a coverage build of the bench, so the
-cause lies in the bank's reuse of an invalidated way and not in the return path. It is open.
+The eleven runs were repeated on the RTL that holds an invalidated way out of allocation (see Reuse
+of an invalidated way) with ``--only bench -j 2`` on both configurations. Every run printed ``BENCH
+PASS``, the bench check passed with 15 of 15 items at the top and 14 of 14 at the bank, and every
+figure in the measured column above came out the same. The mutant groups have not been run on that
+RTL.
 
 In the droop run the first stalled lookup is at the third edge after the warning for all four
 warnings, as the interface states for a zero-delay simulation. The refetch phases show the order that
@@ -413,11 +411,13 @@ row error whose entry is stale              sweep of the same set, whose mark is
 ==========================================  ===========================================================
 
 With the fill buffer's arm excluded in the top's sign-off configuration, the check gives 1,066 of
-1,068 lines (99.81%) and 435 of 438 branches (99.32%), and the other three points count as missed.
-The figures in the table count all four as missed. The tool matches an exclusion by the text of a source
-line and leaves out every point on a line with that text, so only the fill buffer's arm can be
-excluded alone. The decoder's other ``default`` arm (unknown opcodes), the commit arm of FLIGHT and
-the install's commit arm share their text with the other three, and they are covered.
+1,068 lines (99.81%) and 435 of 438 branches (99.32%), and the other three points count as missed. On
+the RTL that holds an invalidated way out of allocation it gives 1,077 of 1,079 lines (99.81%) and 439
+of 442 branches (99.32%), with the same three points missed. The figures in the table count all four
+as missed. The tool matches an exclusion by the text of a source line and leaves out every point on a
+line with that text, so only the fill buffer's arm can be excluded alone. The decoder's other
+``default`` arm (unknown opcodes), the commit arm of FLIGHT and the install's commit arm share their
+text with the other three, and they are covered.
 
 Four-state reset check
 ======================
@@ -432,19 +432,39 @@ On the current RTL it passes over 1,024 cycles in about 12 s. With ``+skip_reset
 ``rst_n`` high from the start, the same script fails at the first checked edge with the ready and valid
 outputs unknown and exits with status 1, so the check does see an unreset design.
 
-Known failure
-=============
+Reuse of an invalidated way
+===========================
 
-A coverage build of the bench (the instrumented build that the coverage check makes) fails the sharer
-capacity rule in ``+test=random`` with seeds 38 and 103 on the current RTL. A unit then holds four
-lines of a set with three ways enabled: one of them is a line whose L2 invalidate is open and whose
-unit invalidate the unit has not yet accepted, while the way that the invalidate freed has already
-been filled again and its new line returned to the same unit. So the bank reuses an invalidated way
-before the units have acknowledged the invalidate, which breaks inclusion for that window. The
-committed runs (seeds 1 and 2) do not reach it. The cure is either to keep an invalidated way out of
-allocation until every unit has acknowledged, in the tag pipeline and the Murphi pipeline model, or
-a rule in the specification that allows the window. It is open, and the two seeds are not in the
-bench's run list.
+The coverage check's own build of ``+test=random +seed=2`` failed the sharer capacity rule on the RTL
+before this fix, with unit 3 holding four lines of set 5 of bank 0 while three ways were enabled:
+
+.. code-block:: text
+
+   ERROR cycle 7124: unit 3 holds 4 lines of bank 0 set 5, which has 3 ways enabled
+   BENCH FAIL: 7 errors in test random
+
+The RTL before the grant register fails the same rule in seeds 38 and 103 of its coverage build. One
+of the four lines had an L2 invalidate open that unit 3 had not yet accepted, while the way that the
+invalidate cleared had already been filled again and its new line returned to unit 3. The tag pipeline
+took the cleared way as an eligible invalid victim at once, since only an eviction kept its way,
+through the open fill entry, until the sharers had acknowledged.
+
+The cure is in the allocation rule (bank section, Replacement). Every invalidate entry records the way
+that its invalidate or sweep cleared, and that way is not eligible as a victim until the entry frees,
+so a miss that finds no other way waits at the head of the queue for the acknowledges. Retired ways
+need no such hold, because they are never victims. The pipeline model checks the rule with the
+capacity invariant "no unit holds more lines of a set than the set has ways". A copy of the model
+without the rule fails that invariant after 2,966,039 states, with a unit that takes a new line into
+the way of a line whose invalidate it has not acknowledged.
+
+============================================================  ==============  ============
+run                                                           before the fix  with the fix
+============================================================  ==============  ============
+coverage build, ``+test=random +seed=2``                      fail            pass
+coverage build, seeds 3 to 14, 38 and 103                     pass            pass
+coverage build before the grant register, seeds 38 and 103    fail            pass
+sign-off coverage check                                       fail (seed 2)   pass
+============================================================  ==============  ============
 
 Not covered
 ===========

@@ -66,6 +66,8 @@ type
     command: boolean;
     eviction: boolean;
     owner: Entry;
+    clears: boolean;
+    way: Way;
   end;
 
   ReturnEntry: record
@@ -121,6 +123,7 @@ type
     inv_units: UnitMask;
     inv_eviction: boolean;
     inv_owner: Entry;
+    inv_clears: boolean;
   end;
 
   CmdState: enum { CmdNone, CmdInvalidate, CmdSweep, CmdLast, CmdWait, CmdDone };
@@ -227,6 +230,18 @@ begin
   return n;
 end;
 
+function held_count(u: Unit; st: Set): 0..LINES;
+var n: 0..LINES;
+begin
+  n := 0;
+  for l: Line do
+    if set_of(l) = st & held[u][l].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- return entries that the operation in S1 takes at this edge
 function s1_returns(): 0..UNITS;
 begin
@@ -252,6 +267,14 @@ function set_free(st: Set): boolean;
 begin
   return !(s1.valid & s1.set = st)
     & !(s2.valid & s2.set = st & (s2.writes_tag | s2.writes_sharer));
+end;
+
+-- a way that an invalidate or sweep cleared takes no allocation until its entry frees
+function way_held(st: Set; w: Way): boolean;
+begin
+  return exists s: Slot do
+    inv[s].valid & inv[s].clears & set_of(inv[s].line) = st & inv[s].way = w
+  end;
 end;
 
 function held_back(l: Line): boolean;
@@ -292,6 +315,7 @@ begin
   undefine s2.inv_units;
   undefine s2.inv_eviction;
   undefine s2.inv_owner;
+  undefine s2.inv_clears;
 end;
 
 procedure clear_entry(e: Entry);
@@ -323,6 +347,8 @@ begin
   undefine inv[s].command;
   undefine inv[s].eviction;
   undefine inv[s].owner;
+  undefine inv[s].clears;
+  undefine inv[s].way;
 end;
 
 procedure clear_return(r: RetIndex);
@@ -770,13 +796,14 @@ begin
       else
         found := false;
         for w: Way do
-          if !found & !s1.open_ways[w] & !s1.tag.way[w].valid then
+          if !found & !s1.open_ways[w] & !way_held(s1.set, w) & !s1.tag.way[w].valid then
             found := true;
             victim := w;
           end;
         end;
         for k: Way do
-          if !found & !s1.open_ways[(s1.tag.pointer + k) % WAYS] then
+          if !found & !s1.open_ways[(s1.tag.pointer + k) % WAYS]
+             & !way_held(s1.set, (s1.tag.pointer + k) % WAYS) then
             found := true;
             victim := (s1.tag.pointer + k) % WAYS;
           end;
@@ -815,6 +842,7 @@ begin
                 n2.inv_units := s1.sharers[victim].sharer;
                 n2.inv_eviction := true;
                 n2.inv_owner := e;
+                n2.inv_clears := false;
               end;
             end;
           end;
@@ -907,6 +935,7 @@ begin
           n2.inv_line := target;
           n2.inv_units := units;
           n2.inv_eviction := false;
+          n2.inv_clears := touched;
         end;
         if !touched & !any_unit(units) then
           n2.valid := false;
@@ -952,6 +981,10 @@ begin
           inv[s].eviction := s2.inv_eviction;
           if s2.inv_eviction then
             inv[s].owner := s2.inv_owner;
+          end;
+          inv[s].clears := s2.inv_clears;
+          if s2.inv_clears then
+            inv[s].way := s2.way;
           end;
           for x: RetIndex do
             inv[s].wait[x] := ret[x].valid & s2.inv_units[ret[x].unit];
@@ -1352,6 +1385,12 @@ invariant "every held line is valid with the unit's sharer bit or is being inval
       | (exists s: Slot do inv[s].valid & inv[s].line = l & inv[s].units[u] end)
   end end;
 
+-- the testbench's sharer capacity rule, which the first invariant alone lets pass
+invariant "no unit holds more lines of a set than the set has ways"
+  forall u: Unit do forall st: Set do
+    held_count(u, st) <= WAYS
+  end end;
+
 invariant "no unit holds data older than an acknowledged invalidate"
   forall u: Unit do forall l: Line do
     held[u][l].valid -> held[u][l].fresh
@@ -1362,6 +1401,14 @@ invariant "one fill entry at most for a line or a way"
     (e != f & entry[e].state != Idle & entry[f].state != Idle)
     -> (entry[e].line != entry[f].line
         & !(set_of(entry[e].line) = set_of(entry[f].line) & entry[e].way = entry[f].way))
+  end end;
+
+-- a held way keeps every return from it ahead of the next line write, so the write engine's own
+-- check of the return queue is never the one that holds a write
+invariant "no return is committed from a way whose fill entry has a clear victim"
+  forall e: Entry do forall x: RetIndex do
+    (entry[e].state != Idle & !entry[e].victim_busy & ret[x].valid)
+    -> !(ret[x].set = set_of(entry[e].line) & ret[x].way = entry[e].way)
   end end;
 
 invariant "a line is never valid while a fill entry of it is open"
@@ -1382,10 +1429,10 @@ cover "blocked request at the head"
 cover "invalidate waits behind a return"
   exists s: Slot do inv[s].valid & !inv[s].sent & exists x: RetIndex do inv[s].wait[x] end end;
 
-cover "line write waits for a return from its way"
-  exists e: Entry do
-    entry[e].state = Ready & !entry[e].stale & !entry[e].victim_busy
-    & exists x: RetIndex do ret[x].valid & ret[x].set = set_of(entry[e].line) & ret[x].way = entry[e].way end
+cover "miss blocked by a way that an open invalidate cleared"
+  exists i: QueueIndex do
+    queue[i].valid & queue[i].blocked
+    & exists s: Slot do inv[s].valid & inv[s].clears & set_of(inv[s].line) = set_of(queue[i].line) end
   end;
 
 cover "eviction open while the L2 invalidates the evicted line"

@@ -373,6 +373,9 @@ module l15_bank #(
     wire        inv_create_evict;
     wire [2:0]  inv_create_owner;
     wire        inv_create_command;
+    wire [3:0]  inv_create_cleared;
+    wire [23:0] held_set_flat;
+    wire [15:0] held_way_flat;
 
     l15_tag_pipeline #(
         .FILL_ENTRIES(F)
@@ -442,12 +445,15 @@ module l15_bank #(
         .sharer_write_data(sharer_write_data),
         .sharer_write_mask(sharer_write_mask),
         .inv_free_count(inv_free_count),
+        .held_set_flat(held_set_flat),
+        .held_way_flat(held_way_flat),
         .inv_create(inv_create),
         .inv_create_addr(inv_create_addr),
         .inv_create_units(inv_create_units),
         .inv_create_evict(inv_create_evict),
         .inv_create_owner(inv_create_owner),
-        .inv_create_command(inv_create_command)
+        .inv_create_command(inv_create_command),
+        .inv_create_cleared(inv_create_cleared)
     );
 
     // sharer tracker
@@ -478,6 +484,7 @@ module l15_bank #(
         .create_evict(inv_create_evict),
         .create_owner(inv_create_owner),
         .create_command(inv_create_command),
+        .create_cleared(inv_create_cleared),
         .ret_entry_valid(ret_entry_valid),
         .ret_entry_unit_flat(ret_entry_unit_flat),
         .ret_entry_freed(ret_entry_freed),
@@ -486,6 +493,8 @@ module l15_bank #(
         .free_count(inv_free_count),
         .entry_freed_any(inv_freed),
         .evict_release(evict_release),
+        .held_set_flat(held_set_flat),
+        .held_way_flat(held_way_flat),
         .inv_credit_q(inv_credit_q),
         .inv_ack_q(inv_ack_q),
         .inv_valid_d(inv_valid_d),

@@ -31,6 +31,7 @@ module l15_sharer_tracker #(
     input                       create_evict,
     input  [2:0]                create_owner,
     input                       create_command,
+    input  [3:0]                create_cleared,
 
     // return queue
     input  [7:0]                ret_entry_valid,
@@ -42,6 +43,8 @@ module l15_sharer_tracker #(
     output [2:0]                free_count,
     output                      entry_freed_any,
     output [FILL_ENTRIES-1:0]   evict_release,
+    output [23:0]               held_set_flat,
+    output [15:0]               held_way_flat,
 
     input                       inv_credit_q,
     input  [7:0]                inv_ack_q,
@@ -80,6 +83,7 @@ module l15_sharer_tracker #(
     reg [7:0]  pending [0:3];
     reg [7:0]  ret_wait [0:3];
     reg [2:0]  owner [0:3];
+    reg [3:0]  cleared_way [0:3];
     wire [41:0] addr [0:3];
 
     reg [1:0] free_index;
@@ -214,11 +218,15 @@ module l15_sharer_tracker #(
             valid <= 4'd0;
             sent <= 4'd0;
             command <= 4'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                cleared_way[i] <= 4'd0;
+            end
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
                 if (freeing[i]) begin
                     valid[i] <= 1'b0;
                     command[i] <= 1'b0;
+                    cleared_way[i] <= 4'd0;
                 end else if (mark_all && valid[i]) begin
                     command[i] <= 1'b1;
                 end
@@ -230,6 +238,7 @@ module l15_sharer_tracker #(
                 valid[free_index] <= 1'b1;
                 sent[free_index] <= 1'b0;
                 command[free_index] <= create_command || mark_all;
+                cleared_way[free_index] <= create_cleared;
             end
         end
     end
@@ -272,6 +281,10 @@ module l15_sharer_tracker #(
             end
 
             assign addr[e] = line;
+
+            // cleared way, kept from allocation until the entry frees
+            assign held_set_flat[e*6 +: 6] = line[8:3];
+            assign held_way_flat[e*4 +: 4] = cleared_way[e];
         end
     endgenerate
 

@@ -84,12 +84,15 @@ module l15_tag_pipeline #(
 
     // invalidate table
     input  [2:0]                 inv_free_count,
+    input  [23:0]                held_set_flat,
+    input  [15:0]                held_way_flat,
     output                       inv_create,
     output [41:0]                inv_create_addr,
     output [7:0]                 inv_create_units,
     output                       inv_create_evict,
     output [2:0]                 inv_create_owner,
-    output                       inv_create_command
+    output                       inv_create_command,
+    output [3:0]                 inv_create_cleared
 );
 
     localparam LOOKUP = 2'd0;
@@ -332,8 +335,22 @@ module l15_tag_pipeline #(
     wire [1:0] hit_way = way_match[3] ? 2'd3 : way_match[2] ? 2'd2 : way_match[1] ? 2'd1 : 2'd0;
     wire       cam_match = |s1_line_match;
 
+    // compare: ways cleared by an invalidate that is still open
+    reg [3:0] held_ways;
+
+    always @(*) begin : held_ways_loop
+        integer i;
+
+        held_ways = 4'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (held_set_flat[i*6 +: 6] == s1_addr[8:3]) begin
+                held_ways = held_ways | held_way_flat[i*4 +: 4];
+            end
+        end
+    end
+
     // compare: victim
-    wire [3:0] eligible = ~cfg_way_disable_q & ~way_retired & ~s1_ways_open;
+    wire [3:0] eligible = ~cfg_way_disable_q & ~way_retired & ~s1_ways_open & ~held_ways;
     wire [3:0] eligible_invalid = eligible & ~way_valid;
     reg  [1:0] victim;
     reg  [1:0] rotated;
@@ -704,6 +721,7 @@ module l15_tag_pipeline #(
     assign inv_create_evict = s2_inv_evict;
     assign inv_create_owner = s2_inv_owner;
     assign inv_create_command = s2_inv_command;
+    assign inv_create_cleared = (s2_action == ACT_CLEAR) ? (4'd1 << s2_way) : 4'd0;
 
     assign pipeline_empty = !s1_valid && !s2_valid;
 
