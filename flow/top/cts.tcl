@@ -201,7 +201,7 @@ report_worst_slack -min
 
 # Repair after the tree
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 detailed_placement -max_displacement {200 100}
 check_placement -verbose

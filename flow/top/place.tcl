@@ -178,7 +178,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Buffer removal is off, since it took away bank pin and crossing buffers and left their nets unrepairable.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # A repair buffer can land over a bank, 60 um or more from the nearest row.
 detailed_placement -max_displacement {200 100}
 
