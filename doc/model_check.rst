@@ -54,9 +54,10 @@ bank's boundary registers between edges: a request, a fill beat, an acknowledge 
 per unit, and an L2 command. At every edge the issue, compare and write stages read the registers as
 they were before the edge. The model holds the tag rows with their pointer, the sharer and
 fill-pending fields, the data ways, the S1 and S2 registers with the rows and the CAM result read at
-issue, the fill-buffer entries and their states, the invalidate table with return waits and
-acknowledge FIFOs, the return queue with its grants, the return sequencer, the line write engine, the
-request queue with ages, bypass and blocked marks, and the command control with its hold.
+issue, the fill-buffer entries and their states, the invalidate table with return waits,
+acknowledge FIFOs and the way that each entry's invalidate or sweep cleared, the return queue with
+its grants, the return sequencer, the line write engine, the request queue with ages, bypass and
+blocked marks, and the command control with its hold.
 
 A return grant can be loaded at any edge after its hit is committed, so the model covers a grant
 that reaches the bank two edges after its slot request, as the top's grant register makes it. The
@@ -66,7 +67,9 @@ here.
 
 The stalls are those of the specification: the set-conflict stall against S1 and against a writing
 S2, the tag-port stall while S2 writes the tag, the return-queue room check, and blocked request
-entries that wait for a fill entry to close or an invalidate entry to free.
+entries that wait for a fill entry to close or an invalidate entry to free. Victim choice skips a way
+that an open invalidate entry records as cleared, as the bank section states under Replacement, so a
+miss that finds no other way is blocked until that entry frees.
 
 The allocation, the command mark and the blocked marks follow the bank's edges. An allocation takes
 its fill entry and sets victim-busy at the end of compare, and the miss requester sees the entry from
@@ -112,7 +115,10 @@ covers it:
 * the other seven banks, the 16-invalidate limit per unit and the rule that the write engine starts
   at most every five cycles,
 * multi-way rows in the pipeline model, so the write-back of the ways that an operation does not
-  change is checked only in the message model, where each decision is atomic.
+  change is checked only in the message model, where each decision is atomic,
+* the hold of a way that an invalidate cleared, in the message model, which takes any way without an
+  open fill entry as the victim. That model still reaches a line write that waits for a return from
+  its way, which the pipeline model, with the hold, shows cannot happen.
 
 The tables are smaller than in the bank (2 against 4 invalidate entries, 2 against 8 return and
 request queue entries), so that a full table is reached.
@@ -134,27 +140,37 @@ returns read the line they were committed     error when a return reads a way th
 for
 one fill entry for a line and for a way       invariant (pipeline model)
 no valid line with an open fill entry         invariant (pipeline model)
+no unit holds more lines of a set than the    invariant (pipeline model), counting a line until its
+set has ways                                  acknowledge, which the first property alone lets pass
+no return is committed from a way whose fill  invariant (pipeline model), so the write engine's check of
+entry has a clear victim                      the return queue never holds a write
 deadlock freedom                              liveness from every state back to idle (message model);
                                               drain check (pipeline model)
 ============================================  ===========================================================
 
 Each model also has cover statements for the collisions that it must reach, for example an invalidate
 that waits behind committed words, a full invalidate table, a stale entry that drops a beat, an L2
-invalidate that waits for an eviction of its line, and a line write that waits for a return from its
-way. Every cover was reached in the runs below.
+invalidate that waits for an eviction of its line, and, in the pipeline model, a miss blocked by a
+way that an open invalidate cleared. The pipeline model's cover of a line write that waits for a
+return from its way was removed, because with the hold of a cleared way it cannot be reached, and
+the last invariant above now states that. The message model keeps a cover of that name. Every cover
+was reached in the runs below.
 
 Runs
 ====
 
-The figures are from ``make model`` with four threads. The message model spends about 15 s exploring
-and the rest proving liveness.
+The figures are from ``make model`` with two threads (``MURPHI_THREADS=2``), on the pipeline model
+with the hold of a cleared way. The message model spends about 32 s exploring and the rest proving
+liveness.
 
 ==========  ============  ============  =======  ===============
 model       states        rules fired   seconds  result
 ==========  ============  ============  =======  ===============
-messages    1,287,850     6,259,996     83       no error found
-pipeline    12,811,054    27,361,976    82       no error found
+messages    1,287,850     6,259,996     107      no error found
+pipeline    10,905,386    23,185,118    177      no error found
 ==========  ============  ============  =======  ===============
+
+The pipeline model without the hold had 12,811,054 states in 82 s with four threads.
 
 Before its miss requester and its invalidate table were given the bank's timing (a new fill entry
 seen one edge after its allocation, an invalidate entry freed one edge after its last acknowledge),
@@ -164,28 +180,31 @@ Counterexamples
 ===============
 
 The pipeline model found one fault in the bank specification as first written. The others below come
-from runs of the message model with one rule of the specification removed. Each shows the failure that
-the rule prevents, and each is a testbench test. The pipeline row was run on the present model with
-one thread, because with four threads the number of states before the first error changes from run to
-run. A single way is easiest to reach by first sending a way-disable command with mask ``4'b1110``, so
-that any two lines of one set collide.
+from runs of a model with one rule of the specification removed. Each shows the failure that the rule
+prevents, and each is a testbench test. The first pipeline row was run with one thread, because with
+more threads the number of states before the first error changes from run to run. The row without the
+hold of a cleared way was run with two threads, so its count can change in the same way. A single way
+is easiest to reach by first sending a way-disable command with mask ``4'b1110``, so that any two
+lines of one set collide.
 
-=========================================  ========  =====================================================
-run                                        states    first error
-=========================================  ========  =====================================================
-pipeline, marking at the end of compare    436,241   L2 acknowledged while a return of the line is
-                                                     committed
-messages, no return wait                   7,088     L2 acknowledged while a return of the line is
-                                                     committed
-messages, command ignores evictions        5,651     L2 acknowledged while a return of the line is
-                                                     committed
-messages, no return check at line write    28,193    return reads a way that was overwritten
-messages, stale mark only on beats         2,116     L2 acknowledged while a return of the line is
-                                                     committed
-messages, refetch at once                  199       fill beat for an entry that expects none
-messages, no miss hold                     6,089     L2 acknowledged while a return of the line is
-                                                     committed
-=========================================  ========  =====================================================
+=========================================  =========  =====================================================
+run                                        states     first error
+=========================================  =========  =====================================================
+pipeline, marking at the end of compare    436,241    L2 acknowledged while a return of the line is
+                                                      committed
+pipeline, no hold of a cleared way         2,966,039  no unit holds more lines of a set than the set
+                                                      has ways
+messages, no return wait                   7,088      L2 acknowledged while a return of the line is
+                                                      committed
+messages, command ignores evictions        5,651      L2 acknowledged while a return of the line is
+                                                      committed
+messages, no return check at line write    28,193     return reads a way that was overwritten
+messages, stale mark only on beats         2,116      L2 acknowledged while a return of the line is
+                                                      committed
+messages, refetch at once                  199        fill beat for an entry that expects none
+messages, no miss hold                     6,089      L2 acknowledged while a return of the line is
+                                                      committed
+=========================================  =========  =====================================================
 
 Command done before its invalidate is written
 ---------------------------------------------
@@ -279,6 +298,27 @@ Test: unit 1 holds line X and holds back its acknowledge. The L2 sends an invali
 then requests X. The testbench checks that ``l2_req_valid`` for X does not come before
 ``l2_cmd_ack``, and that unit 0 receives the new value.
 
+Refill of a way whose invalidate is open
+----------------------------------------
+
+Before the hold, only an eviction kept its way, through the open fill entry, until the sharers had
+acknowledged. A way that an L2 invalidate or a sweep cleared was an eligible invalid victim at once.
+In the trace unit 0 holds line 2, the only line of set 0 in the model's one way, and the L2
+invalidates it. The invalidate is sent to unit 0, which has not yet acknowledged it and so may still
+use line 2. Unit 0 then requests line 0 of the same set, which is allocated into the cleared way, filled,
+installed and returned, and unit 0 holds two lines of a one-way set. Every line that it holds is still
+valid with its sharer bit or covered by the open invalidate, so the first property passes, and only
+the capacity invariant fails. With both new invariants in the model and the hold removed, the return
+invariant fails first, after 78,605 states, with a return committed from the cleared way while the
+new fill entry's victim is clear.
+
+Test: unit 0 holds every enabled way of a set and holds back its accept, or its acknowledge, of an L2
+invalidate of one of them. Unit 0 and other units then miss into the set once for each way. The
+testbench checks that unit 0 receives no line of the set and the L2 no ``l2_cmd_ack`` for 150 cycles,
+that the sharer capacity rule holds, and that every miss is answered after the acknowledge. Two of
+the rounds run in every bank, one of them with the invalidate in the last entry of the table, and
+another runs with way 3 disabled.
+
 What had to be decided
 ======================
 
@@ -301,7 +341,10 @@ them.
   concerns the lookup's own set, whose entries the set-conflict stall keeps from closing between
   issue and compare.
 * Sharer bits are cleared by the operation that invalidates or evicts, and the open invalidate entry
-  stands for them until the unit acknowledges. The first invariant is read that way.
+  stands for them until the unit acknowledges. The first invariant is read that way. For the same
+  reason a way that an invalidate or sweep cleared takes no allocation until its entry frees, since
+  a refill returned to a unit that may still use the old line leaves it with more lines of the set
+  than the set has ways.
 * A unit may use a line until it acknowledges its invalidate.
 * The L2 changes a line when it takes ``l2_cmd_ack``, and it answers every miss request that it
   accepts afterwards with the new value. The interface says only that the L2 changes a line after the

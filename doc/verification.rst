@@ -64,7 +64,9 @@ invalidate acknowledge                      at the ``l2_cmd_ack`` of an invalida
 flush and hash change                       at their acknowledge no unit holds any line or has any
                                             unacknowledged invalidate
 hash change drain                           no request accepted before the acknowledge is still open
-sharer capacity                             no unit holds more lines of one set than its enabled ways
+sharer capacity                             no unit holds more lines of one set than its enabled ways,
+                                            counting a line whose invalidate it has accepted until its
+                                            acknowledge
 unit acknowledges                           an acknowledge always has an accepted invalidate to close
 miss ids                                    no request is presented with an id before both beats of that
                                             id's previous request were sent, and its bank is the one that
@@ -99,7 +101,10 @@ The reset window allows 5 edges for the synchronizer and the reset relay, becaus
 asynchronous and every core register is reset synchronously. The sharer capacity rule follows from the
 first invariant of the specification: a line that a unit holds must be present in the L1.5, so a unit
 cannot hold five lines of a four-way set. It catches a way that is allocated twice or a disabled way
-whose lines were not invalidated, even when no invalidate of the lost line follows.
+whose lines were not invalidated, even when no invalidate of the lost line follows. A unit may use a
+line until it acknowledges the invalidate (Kuchipudi-L15 interface, section Invalidate), so for this
+rule the line stays with the unit from the accept to the acknowledge, as it does in both protocol
+models. The other checks drop the line at the accept.
 
 The checks of open invalidates, invalidated lines and miss latency are kept in ``tb/l15_tb.sv``
 rather than in the model. The rule on invalidated lines follows from the interface, by which a unit is
@@ -159,7 +164,10 @@ protocol model checks, section Counterexamples.
        for every first word. Every hit must take exactly 10 cycles, and the largest is printed as
        ``hit_latency_cycles``, which must be at most 10. Then each unit misses twice in its own bank,
        alone and into an invalid way, and the first word must come exactly 15 edges after the port
-       took the second fill beat, as derived above.
+       took the second fill beat, as derived above. Last, unit 3's hit meets an L2 invalidate of
+       another line of its set, which is not in the cache, at twelve offsets from the command. The
+       command's operation issues first, and since it writes neither SRAM it holds the lookup only
+       while it is in S1, so the worst hit must take exactly 12 cycles.
      - R10
      - pass
    * - ``+test=droop``
@@ -241,14 +249,14 @@ protocol model checks, section Counterexamples.
      - R6, R7, R8
      - pass, pass
    * - ``+test=counterexamples``
-     - The seven protocol model counterexamples, one phase each as described there, and one phase for
+     - The eight protocol model counterexamples, one phase each as described there, and one phase for
        a miss request that is already shown when its invalidate is accepted. The phases are listed
        below.
      - R1, R4, S1, S2, model counterexamples
      - pass
 
-The phases of ``+test=counterexamples`` run in this order. All but the first two run with the way
-mask ``4'b1110``, so that any two lines of one set collide.
+The phases of ``+test=counterexamples`` run in this order. All but the first two and the last run
+with the way mask ``4'b1110``, so that any two lines of one set collide.
 
 =============================================  ===========================================================
 phase                                          what must happen
@@ -274,9 +282,15 @@ refetch before the first request's beats are   with beat 1 of X held, X is not r
 in                                             beat 1 has been sent, and unit 0 receives the new value
 miss during an open invalidate of its line     no request for X until ``l2_cmd_ack``, and unit 0 receives
                                                the new value
-miss presented when its invalidate is accepted with ``l2_req_ready`` held low, the request shown at the
-                                               accepting edge stays until it is taken, its fill is
+miss presented when its invalidate is          with ``l2_req_ready`` held low, the request shown at the
+accepted                                       accepting edge stays until it is taken, its fill is
                                                discarded, and X is requested again after ``l2_cmd_ack``
+refill of a way whose invalidate is open,      unit 0 holds every enabled way of a set and holds back
+four rounds                                    its accept or its acknowledge of an invalidate of one of
+                                               them, while it and other units miss into the set once for
+                                               each way. For 150 cycles unit 0 gets no line and the L2 no
+                                               ``l2_cmd_ack``, and after the acknowledge every miss is
+                                               answered. See Reuse of an invalidated way.
 =============================================  ===========================================================
 
 Results
@@ -299,15 +313,22 @@ figure                      measured          before            limit or goal
 ==========================  ================  ================  =========================
 
 The random figure falls by about 5% with the extra cycle of the grant, and we have not traced where
-the cycles go. The mutant groups on the same RTL (``--only mutants``, out folders
-``build/so_mut_top`` and ``build/so_mut_bank``) met their bars at both levels:
+the cycles go. The mutant groups (``--only mutants``) met their bars at both levels, first on the RTL
+with the grant register (out folders ``build/so_mut_top`` and ``build/so_mut_bank``), then on the
+RTL that holds a cleared way with the bench of the record bank_mutants_3 (``build/verif2/so_mut_top``
+and ``build/verif2/so_mut_bank``):
 
-=========  =====================  =====================
-level      all mutants            control mutants
-=========  =====================  =====================
-l15_top    30 of 30 (100%)        18 of 20 (90%)
-l15_bank   29 of 30 (96.7%)       17 of 20 (85%)
-=========  =====================  =====================
+=========  ======================  =====================  =====================
+level      run                     all mutants            control mutants
+=========  ======================  =====================  =====================
+l15_top    ``so_mut_top``          30 of 30 (100%)        18 of 20 (90%)
+l15_top    ``verif2/so_mut_top``   30 of 30 (100%)        19 of 20 (95%)
+l15_bank   ``so_mut_bank``         29 of 30 (96.7%)       17 of 20 (85%)
+l15_bank   ``verif2/so_mut_bank``  28 of 30 (93.3%)       19 of 20 (95%)
+=========  ======================  =====================  =====================
+
+The survivors of the last two runs, and the tests that were written for the others, are described in
+bank_mutants_3.
 
 We also built the bench against three faulty copies of the return arbiter. One that grants in the
 cycle after a grant, and one that grants a second slot before the open slot's first word, both
@@ -317,11 +338,13 @@ passes at 4.000 words per cycle. One that picks the next slot only from the regi
 count passes every run with 6.400 words per cycle in the workload run, so only the sign-off's goal
 of 7.8 catches it, since the workload run prints the figure without judging it.
 
-The eleven runs were repeated on the RTL that holds an invalidated way out of allocation (see Reuse
-of an invalidated way) with ``--only bench -j 2`` on both configurations. Every run printed ``BENCH
-PASS``, the bench check passed with 15 of 15 items at the top and 14 of 14 at the bank, and every
-figure in the measured column above came out the same. The mutant groups have not been run on that
-RTL.
+The eleven runs were repeated on the RTL that holds an invalidated way out of allocation (commit
+5115781, see Reuse of an invalidated way), with the refill phase and the phase of a hit against an
+invalidate that writes nothing, by ``signoff run signoff/l15_bank.toml --only
+lock,design,bench,mutants --out build/verif2/so_mut_bank -j 2`` and the same command on
+``signoff/l15_top.toml`` with ``--out build/verif2/so_mut_top``. Every run printed ``BENCH PASS``, the
+design check passed with 14 of 14 items at both levels, the bench check with 15 of 15 at the top and
+14 of 14 at the bank, and every figure in the measured column above came out the same.
 
 In the droop run the first stalled lookup is at the third edge after the warning for all four
 warnings, as the interface states for a zero-delay simulation. The refetch phases show the order that
@@ -413,7 +436,12 @@ row error whose entry is stale              sweep of the same set, whose mark is
 With the fill buffer's arm excluded in the top's sign-off configuration, the check gives 1,066 of
 1,068 lines (99.81%) and 435 of 438 branches (99.32%), and the other three points count as missed. On
 the RTL that holds an invalidated way out of allocation it gives 1,077 of 1,079 lines (99.81%) and 439
-of 442 branches (99.32%), with the same three points missed. The figures in the table count all four
+of 442 branches (99.32%), with the same three points missed. With the bench of the record
+bank_mutants_3, ``signoff run signoff/l15_top.toml --only coverage --out build/verif2/so_cov_top -j
+2`` gives the same 1,077 of 1,079 lines and 439 of 442 branches. The same check of
+``signoff/l15_bank.toml`` (``--out build/verif2/so_cov_bank``) counts the bank's files alone and has no
+exclusion. It gives 748 of 750 lines (99.73%) and 343 of 346 branches (99.13%), and the points that it misses
+are the three bank points of the table above. The figures in the table count all four
 as missed. The tool matches an exclusion by the text of a source line and leaves out every point on a
 line with that text, so only the fill buffer's arm can be excluded alone. The decoder's other
 ``default`` arm (unknown opcodes), the commit arm of FLIGHT and the install's commit arm share their
@@ -464,7 +492,52 @@ coverage build, ``+test=random +seed=2``                      fail            pa
 coverage build, seeds 3 to 14, 38 and 103                     pass            pass
 coverage build before the grant register, seeds 38 and 103    fail            pass
 sign-off coverage check                                       fail (seed 2)   pass
+``+test=counterexamples``, refill phase                       fail            pass
 ============================================================  ==============  ============
+
+The random runs met the fault only by chance, so the last phase of ``+test=counterexamples`` opens
+the window on purpose. Unit 0 holds every enabled way of set 24 (25, 26, 27 in the later rounds) of a
+bank, and the L2 invalidates one of its lines while unit 0 holds ``tu0_inv_ready`` low or holds back
+``tu0_inv_ack``. Unit 0 and other units then miss on new lines of the set, once for each way, unit 0
+first except in round 1. In round 0, with the hold, unit 0's miss evicts another of its lines at the
+set's pointer, the later misses do the same, and the last one waits at the head of the queue until
+the invalidate entry frees, so no line of the set reaches unit 0 before it acknowledges.
+
+=====  ==========================================  ===================  ===================  ========
+round  invalidate                                  unit 0 holds back    ways enabled         banks
+=====  ==========================================  ===================  ===================  ========
+0      L2 invalidate of the line in way 0          accept               4                    0 to 7
+1      L2 invalidate of the line in way 3, after   acknowledge          4                    0 to 7
+       evictions of ways 0 to 2 that take
+       invalidate entries 0 to 2
+2      L2 invalidate of the line in way 0          accept               3 (way 3 disabled)   6
+3      flush-all                                   acknowledge          4                    6
+=====  ==========================================  ===================  ===================  ========
+
+Round 1 puts the invalidate into the table's last entry, and the first two rounds run in every bank,
+because a mutant sits in one entry and, at the top, in one bank. The flush-all round cannot fail on
+the RTL before the fix, since a flush holds every miss until its acknowledge. A way-disable sweep
+clears only ways that stay disabled until its own acknowledge, so it has no round.
+
+We built the same bench with the three bank files of commit 8c70d84 (``l15_bank.v``,
+``l15_sharer_tracker.v``, ``l15_tag_pipeline.v``) in place of main's and the rest of the RTL
+unchanged. The phase fails there in round 0 of bank 0, on the capacity rule and on its own check:
+
+.. code-block:: text
+
+   ERROR cycle 3747: unit 0 holds 5 lines of bank 0 set 24 (0 until an acknowledge), which has 4 ways enabled
+   ERROR cycle 3883: cleared way, round 0: unit 0 got a new line of bank 0 set 24 before acknowledging
+
+It fails the same way in every bank, and the run stops at the bench's limit of 20 errors in round 1
+of bank 1 with ``unit 0 holds 5 lines of bank 1 set 25 (4 until an acknowledge)``. With the
+capacity rule as it was, which dropped a line at the accept, round 1 would fail only on the phase's
+own check. An earlier form of the phase, which ran each round once in bank 6, also failed round 2
+there with ``unit 0 holds 4 lines of bank 6 set 26 (0 until an acknowledge), which has 3 ways
+enabled``. On main's RTL every round passes.
+
+In the same plain builds (not coverage builds), ``+test=random`` with seeds 3 to 40 and 103 passes on
+both RTLs with the capacity rule that counts a line until its acknowledge. The old RTL's failures were
+all seen in coverage builds, so the random runs alone cannot be relied on to find this fault.
 
 Not covered
 ===========

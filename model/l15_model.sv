@@ -58,6 +58,7 @@ module l15_model (
   open_request_t open_requests [8][$];
   partial_t partial [8];
   line_t unacked [8][$];
+  bit unacked_held [8][$];
   bit started [8] = '{default: 0};
   int credits [8] = '{default: 0};
   bit watch_first [8] = '{default: 0};
@@ -92,6 +93,7 @@ module l15_model (
       open_requests[u].delete();
       partial[u].active = 0;
       unacked[u].delete();
+      unacked_held[u].delete();
       held[u].delete();
       started[u] = 0;
       credits[u] = 0;
@@ -123,24 +125,37 @@ module l15_model (
     return $sformatf("%011h", a);
   endfunction
 
-  // A unit can hold no more lines of one set than the set has enabled ways
+  // A unit can hold no more lines of one set than the set has enabled ways. A line whose
+  // invalidate the unit has accepted still counts until the acknowledge, since the unit may use it
+  // until then.
   function automatic void check_set_limit(int u);
     int count [int];
+    int waiting [int];
+    bit line_held [line_t];
     int limit;
     int key;
     limit = 4 - $countones(way_mask[3:0]);
     if (cmd_open && cmd[63:60] == 4'd4)
       limit = 4;
-    foreach (held[u][a]) begin
+    foreach (unacked[u][i])
+      if (unacked_held[u][i])
+        line_held[unacked[u][i]] = 0;
+    foreach (held[u][a])
+      line_held[a] = 1;
+    foreach (line_held[a]) begin
       key = int'({bank_of(a, hash), a[8:3]});
-      if (count.exists(key))
-        count[key]++;
-      else
-        count[key] = 1;
-      if (count[key] == limit + 1)
-        fail($sformatf("unit %0d holds %0d lines of bank %0d set %0d, which has %0d ways enabled", u, count[key],
-                       bank_of(a, hash), a[8:3], limit));
+      if (!count.exists(key)) begin
+        count[key] = 0;
+        waiting[key] = 0;
+      end
+      count[key]++;
+      if (!line_held[a])
+        waiting[key]++;
     end
+    foreach (count[k])
+      if (count[k] > limit)
+        fail($sformatf("unit %0d holds %0d lines of bank %0d set %0d (%0d until an acknowledge), which has %0d ways enabled",
+                       u, count[k], k / 64, k % 64, waiting[k], limit));
   endfunction
 
   // Return words
@@ -352,14 +367,17 @@ module l15_model (
           unit_ack_cycle[u] = cycle;
           if (unacked[u].size() == 0)
             fail($sformatf("unit %0d acknowledge with no open invalidate", u));
-          else
+          else begin
             void'(unacked[u].pop_front());
+            void'(unacked_held[u].pop_front());
+          end
         end
         if (inv_valid[u] && order_watch[u] && inv_addr[u] == order_line[u] && !order_done[u]) begin
           fail($sformatf("unit %0d offered the invalidate of %s before the four words of that line", u, hex(inv_addr[u])));
           order_watch[u] = 0;
         end
         if (inv_valid[u] && inv_ready[u]) begin
+          unacked_held[u].push_back(held[u].exists(inv_addr[u]));
           held[u].delete(inv_addr[u]);
           unacked[u].push_back(inv_addr[u]);
           inv_accepted[u]++;

@@ -635,6 +635,31 @@ module l15_tb;
     $display("NOTE %0d of 16 uncontended misses returned their first word %0d edges after the second beat", count,
              MISS_AFTER_FILL);
 
+    // A hit that meets an L2 invalidate of its set that matches nothing. The command's operation
+    // issues first, and one that writes neither SRAM holds a lookup of its set only while it is
+    // in S1, so the hit is at most two cycles late. The offsets cover the cycle in which both
+    // would issue together.
+    phase("hit against an invalidate that writes nothing");
+    begin
+      string text;
+      int worst;
+      text = "";
+      worst = 0;
+      for (int d = 0; d < 12; d++) begin
+        command(invalidate_cmd(line(3, 10, 99)));
+        cycles(d);
+        request(3, line(3, 10, 11));
+        wait_quiet("hit against an invalidate");
+        text = {text, $sformatf(" %0d:%0d", d, served[$].latency)};
+        if (served[$].latency > worst)
+          worst = served[$].latency;
+      end
+      $display("NOTE hit against an invalidate of its set, latency by offset:%s", text);
+      expect_true(worst == HIT_LATENCY + 2,
+                  $sformatf("hit against an invalidate that writes nothing: worst latency %0d, expected %0d", worst,
+                            HIT_LATENCY + 2));
+    end
+
     $display("FIGURE hit_latency_cycles %0d", latency_max);
     $display("NOTE hit latency measured on %0d hits, from %0d to %0d cycles", latency_count, latency_min,
              latency_max);
@@ -1852,6 +1877,74 @@ module l15_tb;
     expect_true(held[2].exists(x), "presented miss: unit 2 not answered with X");
 
     run_command(way_cmd(4'b0000));
+    cleared_way_refill();
+  endtask
+
+  // Refill of a way whose invalidate is open. Unit 0 holds every enabled way of a set and holds back
+  // its accept or its acknowledge of an invalidate of one of them, while it and other units miss
+  // into the set. No line of the set may reach unit 0 before it acknowledges. The first two rounds
+  // run in every bank, the others in bank 6. In the flush-all round the flush's own miss hold
+  // already keeps the new lines back.
+  task automatic cleared_way_refill();
+    string names [4] = '{"invalidate, accept held", "invalidate in entry 3, acknowledge held",
+                         "invalidate with way 3 disabled, accept held", "flush-all, acknowledge held"};
+    line_t x;
+    int set;
+    int ways;
+    int acked;
+    int count;
+    for (int round = 0; round < 4; round++)
+      for (int b = 0; b < 8; b++) begin
+        if (round >= 2 && b != 6)
+          continue;
+        phase($sformatf("refill of a way whose invalidate is open, %s, bank %0d", names[round], b));
+        set = 24 + round;
+        ways = (round == 2) ? 3 : 4;
+        if (round == 2)
+          run_command(way_cmd(4'b1000));
+        for (int k = 0; k < ways; k++)
+          fetch(0, line(b, set, k));
+        x = line(b, set, (round == 1) ? 3 : 0);
+        if (round == 0 || round == 2)
+          inv_ready_percent[0] = 0;
+        else
+          ack_hold[0] = 1;
+        count = answered[0];
+
+        // Round 1 first evicts the lines in ways 0 to 2, where the set's pointer leads, so that the
+        // evictions take invalidate entries 0 to 2 and the invalidate of X in way 3 takes entry 3.
+        if (round == 1) begin
+          for (int u = 1; u < ways; u++)
+            request(u, line(b, set, 8 + u));
+          wait_inv(0, inv_accepted[0] + 3, "cleared way, evictions");
+        end
+        acked = commands_acked;
+        command(round == 3 ? flush_cmd() : invalidate_cmd(x));
+        cycles(round == 3 ? 300 : 30);
+
+        // unit 0's miss, then those of the other ways except in round 1
+        request(0, line(b, set, 8));
+        if (round != 1) begin
+          cycles(20);
+          for (int u = 1; u < ways; u++)
+            request(u, line(b, set, 8 + u));
+        end
+        cycles(150);
+        expect_true(answered[0] == count,
+                    $sformatf("cleared way, round %0d: unit 0 got a new line of bank %0d set %0d before acknowledging",
+                              round, b, set));
+        expect_true(commands_acked == acked,
+                    $sformatf("cleared way, round %0d: L2 acknowledged before unit 0", round));
+        inv_ready_percent[0] = 100;
+        ack_hold[0] = 0;
+        wait_ack(acked + 1, "cleared way");
+        wait_quiet("cleared way");
+        for (int u = 0; u < ways; u++)
+          expect_true(held[u].exists(line(b, set, 8 + u)),
+                      $sformatf("cleared way, round %0d: unit %0d not answered in bank %0d", round, u, b));
+        if (round == 2)
+          run_command(way_cmd(4'b0000));
+      end
   endtask
 
   // Random hashed traffic with reuse, at full speed
