@@ -25,3 +25,6 @@ bank_route_4,l15_bank,final,0.0032,0.000,-0.0026,0,0,11539,29250,"clock pin at M
 top_place_9,l15_top,place,-0.0238,-0.1085,,363113 (M3 279565),,185386,,"rebuilt on bank_route_4's abstract; 4293 pin buffers and 1194 crossing buffers; M7 over the banks unused, since the global router takes away the layer above a macro's top obstruction (runs/top_place_9.rst)"
 top_cts_2,l15_top,cts,-0.0195,-0.0195,0.0146,,,186063,,"own trunk and register tree on top_place_9; bank pins at 345 to 351 ps at SS; 7483 hold buffers"
 top_route_1,l15_top,global route,-0.3942,-42.049,-0.1485,349,,,,"banks on their routing view for the global router; 10% adjustment, ten rounds, no repair; M7 9.3% used; return grant loop worst (u_bank4/ret_grant[5]); 21 pin buffers removed by placement's timing repair"
+top_place_10,l15_top,place,0.0232,0.000,,,,185353,,"RTL with the return grant register; buffer removal off, 4246 pin buffers and 1217 crossing buffers kept; 6 slew pins on bank_miss_entry[2]; 27955 cells synthesized"
+top_cts_3,l15_top,cts,0.0046,0.000,0.0149,,,185955,,"own trunk and register tree on top_place_10; bank pins about 347 ps at SS; 6369 hold buffers"
+top_route_2,l15_top,global route,-0.2753,-72.882,-0.1454,375,,,,"return loop gone; worst are texture inputs and outputs against the reference register u_clock.droop_sample, whose leaf wire has 648 ps of slew on the estimate; M4 373, M6 2"
