@@ -28,3 +28,5 @@ top_route_1,l15_top,global route,-0.3942,-42.049,-0.1485,349,,,,"banks on their 
 top_place_10,l15_top,place,0.0232,0.000,,,,185353,,"RTL with the return grant register; buffer removal off, 4246 pin buffers and 1217 crossing buffers kept; 6 slew pins on bank_miss_entry[2]; 27955 cells synthesized"
 top_cts_3,l15_top,cts,0.0046,0.000,0.0149,,,185955,,"own trunk and register tree on top_place_10; bank pins about 347 ps at SS; 6369 hold buffers"
 top_route_2,l15_top,global route,-0.2753,-72.882,-0.1454,375,,,,"return loop gone; worst are texture inputs and outputs against the reference register u_clock.droop_sample, whose leaf wire has 648 ps of slew on the estimate; M4 373, M6 2"
+top_cts_4,l15_top,cts,0.0043,0.000,0.0145,,,185979,,"as top_cts_3 with a buffer midway on each register-tree clock wire over 100 um (117)"
+top_route_3,l15_top,global route,-0.1670,-24.729,-0.0627,127,,,,"SDC read again on the estimate; worst are bank 4's slot requests into the return arbiters (bank pin at 509 ps, clock-to-output 405 ps); M4 32, M6 95"

@@ -82,6 +82,48 @@ The congestion map (``make top-congestion-image TOP_BUILD=build/l15_top_r2``). A
 the tiles of the middle column channel on M3 and M5 read high because a tile there also covers the
 banks' obstructed edges, while the router's report has no overflow on those layers.
 
+Second try: split clock wires, the SDC read on the estimate (top_route_3)
+=========================================================================
+
+``cts.tcl`` now puts a ``BUFx12f`` midway on every clock wire of the register tree that runs
+further than 100 um (117 of them; ``repair_clock_nets`` cannot do it, since it stops on the
+trunk's dont_touch nets), and ``global_route.tcl`` reads the SDC again after the global-route
+estimate, so that the port budgets count from a register chosen on that estimate. The tree stage
+and the global route ran again on top_place_10 (``top_cts_4``, ``top_route_3``):
+
+.. code-block:: text
+
+   M4             2363825        754744           31.93%             1 /  0 / 32
+   M6             1852551        251226           13.56%             2 /  0 / 95
+   tns max -24729.21
+   wns max -167.01
+   worst slack min -62.66
+
+==========================================  ==================  ==================
+figure                                      top_route_2         top_route_3
+==========================================  ==================  ==================
+setup WNS / TNS at SS, global route         -275.3 / -72,882    -167.0 / -24,729
+hold WNS at FF, global route                -145.4 ps           -62.7 ps
+overflowing edges                           375 (M4 373)        127 (M4 32, M6 95)
+setup WNS after the tree                    +4.6 ps             +4.3 ps
+hold buffers                                6,369               6,448
+==========================================  ==================  ==================
+
+The port paths are gone from the worst list. The worst are now the slot requests of bank 4 (the
+north-west corner) into the return arbiters, half of the old loop in one cycle:
+
+.. code-block:: text
+
+                22.4    2.4  508.9 ^ u_bank4/clk (l15_bank)
+     1    1.8   17.0  404.8  913.6 v u_bank4/ret_unit[0] (l15_bank)
+               301.9  100.4 1241.4 v wire29748/A (BUFx16f_ASAP7_75t_SL)
+
+The north spine reaches bank 4 at 509 ps on this estimate, against about 347 ps at the tree
+stage, and the bank's own clock-to-output is 405 ps, so the path has spent 914 ps before it
+leaves the bank. A faster north spine (the router again took its double-width rule off) and a
+shorter clock-to-output in the bank are the next things to look at, together with the hold misses
+from the arbiters into the invalidate fan-out (-62.7 ps), which were not read further.
+
 Not run
 =======
 

@@ -153,6 +153,30 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 
+# Long leaf wires
+# The droop and lock registers sit beside the generator, away from every cluster, and the builder
+# reached them with a wire of 328 ps of slew here and 648 ps on the global-route estimate
+# (top_route_2). A buffer midway splits every clock wire of the tree longer than 100 um.
+# repair_clock_nets cannot be used, since it stops on the trunk's dont_touch nets.
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match trunk_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [center $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [center $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 100.0} continue
+        set pin [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
+            -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+            -buffer_name clock_split_$split_buffers -net_name clock_split_${split_buffers}_clk
+        incr split_buffers
+    }
+}
+puts "clock wire splits: $split_buffers"
+
 # Forwarded clock from the leaf nearest its pin
 set link_pin [[$block findBTerm link_clk] getBBox]
 set link_x [um [expr {([$link_pin xMin] + [$link_pin xMax]) / 2}]]

@@ -21,7 +21,13 @@ source flow/top/bank_routing_view.tcl
 use_bank_routing_view {SS FF}
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so it is read again on the global-route estimate.
 estimate_parasitics -global_routing
+read_sdc constraints/l15_top.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 report_tns
 report_wns
 report_worst_slack -max
