@@ -7,34 +7,40 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![top congestion](runs/top_route_1_congestion.png)
+![top congestion](runs/top_route_3_congestion.png)
 
-The top's congestion map after global routing, from run top_route_1: use of each layer's tracks in
-20 um tiles, pale blue under 25% to dark red over 100%, with the eight banks hatched. M7 carries the
-wires that cross the banks. The bank's routed layout (bank_route_4) is in runs/bank_route_4.png and
-the placed top in runs/top_place_8.png.
+The top's congestion map after global routing, from run top_route_3 (the RTL with the return grant
+register): use of each layer's tracks in 20 um tiles, pale blue under 25% to dark red over 100%,
+with the eight banks hatched. M7 carries the wires that cross the banks. The bank's routed layout
+(bank_route_4) is in runs/bank_route_4.png.
 
 ## Status
 
-Both levels are placed. The bank is routed to GDS and its full sign-off run (bank_route_4) ends
-OPEN: 24 groups pass, and IR drop, slew, a shift-mode hold miss of 3.5 ps and the record stand in
-`signoff/pending`. The top was rebuilt on that bank's abstract with a crossing buffer for every bank
-pin that talks across a bank row, and it is through global route with 349 overflowing edges on
-M2, M4 and M6 (top_route_1). Its detailed route was started on that database, and its GDS and
-sign-off run are not done yet. The top's
-worst paths are the return grant's one-cycle round trip through the top, about -300 ps at SS on the
-global-route estimate, which needs a register in the loop. Nothing is signed off. The figures come
-from commits 101a99c (RTL, unchanged since) to 8fd571c and the runs that each row names.
+RTL freeze is declared at commit 5115781: `rtl/` and `macros/` have not changed since, and a later
+RTL change needs a reason from a report, a review finding or a failing test. The freeze brings two
+changes that the physical runs called for. The return grant is registered beside the arbiters, so
+a hit takes 10 cycles, and a way that an open invalidate has cleared is kept from allocation until
+its units acknowledge (doc/verification.rst, Reuse of an invalidated way). On this RTL the bench
+passes at both levels, both Murphi models pass, coverage is above 99% at both levels and the
+mutant bars are met (runs/bank_mutants_3.rst).
+
+The bank is routed to GDS, and its full sign-off run (bank_route_4, on the RTL before the freeze)
+ends OPEN: 24 groups pass, and IR drop, slew, a shift-mode hold miss of 3.5 ps and the record stand
+in `signoff/pending`. The top's first layout (top_route_1, on the RTL before the freeze and on
+bank_route_4's abstract) is in detailed routing. Its GDS and full sign-off run are not done yet. The
+top rebuilt on the frozen RTL is through global route (top_route_3) with 127 overflowing edges and
+-167 ps of setup at SS on the estimate. Nothing is signed off. The figures come from commits
+101a99c to 5010a24 and the runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| words per cycle, spread workload | at least 7.8 | 8.000 | bench `+test=workload` |
-| hit latency, uncontended | at most 10 cycles | 9 | bench `+test=latency` |
+| words per cycle, spread workload | at least 7.8 | 8.000 | bench `+test=workload`, runs/bank_mutants_3.rst |
+| hit latency, uncontended | at most 10 cycles | 10 | bench `+test=latency`, runs/bank_mutants_3.rst |
 | droop stall | at most 3 cycles | 3 (zero-delay RTL) | bench `+test=droop` |
-| words per cycle, random hash | none | 4.924 and 4.799 | bench `+test=random` seeds 1 and 2 |
-| mutants caught | 85% (control 70%) | bank 96.7% (85%), top 100% (90%) | bank_mutants_2, bank_route_4 (full sign-off) |
-| line and branch coverage, bank | 90% | passes in the full sign-off | bank_route_4 |
-| line and branch coverage, top | 90% | 99.63% and 99.09% (99.81% and 99.32% with the one exclusion) | sign-off coverage group alone, doc/verification.rst |
+| words per cycle, random hash | none | 4.673 and 4.586 | bench `+test=random` seeds 1 and 2 |
+| mutants caught | 85% (control 70%) | bank 93.3% (95%), top 100% (95%) | bank_mutants_3 |
+| line and branch coverage, bank | 90% | 99.73% and 99.13% | bank_mutants_3 |
+| line and branch coverage, top | 90% | 99.82% and 99.32% (one reasoned exclusion) | bank_mutants_3 |
 | bank cells synthesized | at most 1.5 x 48,000 | 22,564 | bank_route_4 |
 | bank netlist against its RTL | proved equal | passes | bank_route_4 |
 | bank cells as routed | plan 24,000 | 29,250 (4,551 hold buffers) | bank_route_4 |
@@ -44,34 +50,31 @@ from commits 101a99c (RTL, unchanged since) to 8fd571c and the runs that each ro
 | bank clock insertion and skew at SS | 220 ps and 40 ps | 223.5 to 276.9 ps, 53 ps (open) | bank_route_4 |
 | bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_4 |
 | bank DRC, LVS, routing | clean | pass | bank_route_4 |
-| top cells synthesized | at most 1.5 x 36,000 | 27,917 | top_place_9 |
-| top WNS at SS, placed / after the tree | better than -55 ps / 0 | -23.8 ps / -19.5 ps | top_place_9 / top_cts_2 |
-| top WNS at SS, global-route estimate | 0 | -394 ps, return grant loop (open) | top_route_1 |
-| top global-route overflow | none | 349 edges on M2, M4, M6 | top_route_1 |
-| trunk to the bank clock pins | 330 ps | 345 to 351 ps | top_cts_2 |
+| top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
+| top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
+| top WNS at SS, global-route estimate | 0 | -167 ps, bank 4's slot requests (open) | top_route_3 |
+| top hold at FF, global-route estimate | 0 | -62.7 ps (open) | top_route_3 |
+| top global-route overflow | none | 127 edges on M4 and M6 | top_route_3 |
+| trunk to the bank clock pins | 330 ps | about 347 ps at the tree, 509 ps to bank 4 on the route estimate | top_cts_4, top_route_3 |
 | insertion from the generator pin | at most 595 ps | about 614 ps to the top's flops, 650 to the banks' (open) | top_cts_1, bank_route_1 |
 | scan chains shifted | 40 | 40 of 40 on the placed netlists | own scan check, top_place_8 |
 | generator rail IR drop | 1.5% | 0.144% (grid as built) | own IR check, runs/own_checks_1.rst |
-| Murphi models | no error | none at their sizes | `make model` |
+| Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
 Closed: the specification and interface, the review table, both Murphi models, the RTL of both
-levels at full size, the testbench with eleven runs and its mutant bars at both levels, coverage
-at both levels, the four-state reset check, the top's scan chains, the bank's flow to GDS and its
+levels (frozen), the testbench with eleven runs and its mutant bars at both levels, coverage at
+both levels, the four-state reset check, the top's scan chains, the bank's flow to GDS and its
 full sign-off run with every miss in `signoff/pending`, and our own checks for what the sign-off does
 not measure (scan shift, utilization, SLVT share, keep-out, generator IR drop, flat insertion and
 skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the bank's IR drop at the sharer SRAM, 11 slew
-pins, the shift-mode hold miss and its clock tree's insertion and skew (a second pass that cures
-the IR drop and the hold miss but has more slew pins is kept on the branch `bank-route-5`, not
-signed off); the top's detailed route, GDS and full sign-off run; the return grant's round trip
-through the top, which needs a register in the loop and so an RTL change at both levels; the
-insertion limit at both levels; flat timing and the clock checks on routed databases; a bank
-fault that a coverage build of random seeds 38 and 103 shows, where an invalidated way is filled
-again before its units have acknowledged the invalidate (doc/verification.rst, Known failure). RTL
-freeze is not declared, since the return grant loop and that fault call for RTL changes. A grant
-register beside the arbiters, which takes the loop over two cycles and brings hit latency to 10, is
-on the branch `return-grant-stage` with its bench and mutant runs, not yet built.
+Open, with each sign-off miss in `signoff/pending`: the bank's IR drop at the sharer SRAM, its slew
+pins, the shift-mode hold miss and its clock tree's insertion and skew (bank_route_5 cured the IR
+drop and the hold miss on our own figures, not signed off); the bank on the frozen RTL; the top's
+detailed route, GDS and full sign-off run; the top on the frozen RTL past global route, where bank
+4's slot requests, the north spine's delay and hold into the invalidate fan-out are open
+(runs/top_route_2.rst); the insertion limit at both levels; flat timing and the clock checks on
+routed databases.
 
 ## Layout of the repository
 
