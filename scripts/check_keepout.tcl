@@ -54,37 +54,25 @@ proc via_shape {via x y} {
         [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
 }
 
-# The wire is decoded path by path: a segment between two points takes half its layer's width on each
-# side, and a via sits on the point before it and moves the path to its other layer.
+# The wire is read shape by shape, as the database gives its segments, patches and vias, each
+# with its own box. A via covers both of its layers.
 proc wire_shapes {wire} {
     set shapes {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer NULL
-    set last {}
-    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-                $::odb::dbWireDecoder_VWIRE]} {
-            set layer [$decoder getLayer]
-            set last {}
-        } elseif {$code in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {[llength $last]} {
-                set half [expr {[$layer getWidth] / 2}]
-                lassign $last xa ya
-                lassign $point xb yb
-                lappend shapes [list [$layer getName] [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
-                    [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set centre [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+                lappend shapes [lreplace [via_shape $via {*}$centre] 1 end [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            } else {
+                lappend shapes [list [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
-            set last $point
-        } elseif {$code in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-            set via [expr {$code == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            lappend shapes [via_shape $via {*}$last]
-            set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-        } elseif {$code == $::odb::dbWireDecoder_RECT} {
-            lassign [$decoder getRect] dx0 dy0 dx1 dy1
-            lassign $last x y
-            lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
         }
     }
     return $shapes
