@@ -48,6 +48,14 @@ model = ["macros/l15_fault_pkg.sv", "macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# Reserved command bits
+[[allow]]
+what = "unread_input"
+names = ["l2_cmd_data[42]", "l2_cmd_data[43]", "l2_cmd_data[44]", "l2_cmd_data[45]", "l2_cmd_data[46]", "l2_cmd_data[47]",
+         "l2_cmd_data[48]", "l2_cmd_data[49]", "l2_cmd_data[50]", "l2_cmd_data[51]", "l2_cmd_data[52]", "l2_cmd_data[53]",
+         "l2_cmd_data[54]", "l2_cmd_data[55]", "l2_cmd_data[56]", "l2_cmd_data[57]", "l2_cmd_data[58]", "l2_cmd_data[59]"]
+reason = "no command reads bits 59 to 42: the widest argument is the line address in bits 41 to 0 and the opcode is bits 63 to 60 (interface, Commands)"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
