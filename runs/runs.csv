@@ -30,3 +30,5 @@ top_cts_3,l15_top,cts,0.0046,0.000,0.0149,,,185955,,"own trunk and register tree
 top_route_2,l15_top,global route,-0.2753,-72.882,-0.1454,375,,,,"return loop gone; worst are texture inputs and outputs against the reference register u_clock.droop_sample, whose leaf wire has 648 ps of slew on the estimate; M4 373, M6 2"
 top_cts_4,l15_top,cts,0.0043,0.000,0.0145,,,185979,,"as top_cts_3 with a buffer midway on each register-tree clock wire over 100 um (117)"
 top_route_3,l15_top,global route,-0.1670,-24.729,-0.0627,127,,,,"SDC read again on the estimate; worst are bank 4's slot requests into the return arbiters (bank pin at 509 ps, clock-to-output 405 ps); M4 32, M6 95"
+bank_route_6,l15_bank,final,-0.0135,-0.0303,-0.0059,0,0,11518,29201,"RTL 5115781; core held at bank_route_4 outline; test_mode free in the flow; clock root beside the pin, leaves of 30 in 30 um, early leaves delayed; route stage stopped at its floor (-20.2 ps), detailed route and final run by hand without the ECO, whose route had not converged; slews, IR, clocks pass; flops 175.8 to 250.5 ps at SS; SIGNOFF FAIL, 24 groups passed"
+top_final_1,l15_top,final,-0.4115,-57.409,-0.1266,,7592,,,"top_route_1 (RTL 1e3f131) through two detailed-route rounds (3 h 12 min), extraction and GDS; return loop and 468 slew pins; full sign-off top_full_1 started"

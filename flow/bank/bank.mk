@@ -82,8 +82,14 @@ $(BANK_BUILD)/route.odb: $(BANK_KEYS)/route.key
 
 $(BANK_BUILD)/route.spef: $(BANK_BUILD)/route.odb
 
+# Two rounds, the second on the first one's database and extracted parasitics. With BANK_ECO_ROUNDS=1 the first
+# round's database is the stage's result.
+BANK_ECO_ROUNDS ?= 2
 $(BANK_BUILD)/eco.odb: $(BANK_KEYS)/eco.key
-	$(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }
+	BANK_ECO_ROUND=1 $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco_1.log 2>&1 || { tail -30 $(BANK_BUILD)/eco_1.log; exit 1; }
+	if [ $(BANK_ECO_ROUNDS) -gt 1 ]; then \
+	  BANK_ECO_ROUND=2 $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }; \
+	else cp $(BANK_BUILD)/eco_1.odb $@; fi
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(BANK_BUILD)/final.odb: $(BANK_KEYS)/final.key

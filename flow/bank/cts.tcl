@@ -38,13 +38,24 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Clock tree
-# Leaf clusters of up to 40 flops within 60 um take one level out of the big gates' trees, which shortens them by
-# about 15 ps and narrows the skew between gates.
+# Leaves of at most 30 flops within 30 um. Routed leaf nets run mostly on M2 and M3 between the flops' pins, and
+# leaves of 40 flops within 60 um came out up to 80 ps slower than their estimate, with 87 ps of slew at TT.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Root beside the clock pin
+# The tree builder puts its root and the first delay buffer of the ungated branch up to 60 um inside the bank, and the
+# port's 18 fF of wire to them took 40 ps at SS. Moved beside the pin, they drive that wire themselves.
+set clock_pin [[$block findBTerm clk] getBBox]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  $inst setLocation [expr {([$clock_pin xMin] + [$clock_pin xMax] - [[$inst getMaster] getWidth]) / 2}] \
+    [expr {[$clock_pin yMax] + [$block getDbUnitsPerMicron]}]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Ungated leaves
@@ -136,6 +147,39 @@ foreach inst [lsort -unique [lmap iterm $sram_clock_pins { $iterm getInst }]] {
 detailed_placement
 estimate_parasitics -placement
 
+# Early leaves
+# A leaf or SRAM clock pin clocked more than the skew share ahead of the latest flop gets a buffer in front of the
+# buffer that drives it. With the root at the pin, the return data's leaves beside it came 45 ps ahead of the fill
+# buffer's, and the feed chosen for the tag SRAM 17 ps ahead of every flop.
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"]
+set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+set leaf_buffers {}
+foreach iterm $sram_clock_pins {
+  lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+foreach pin $clock_pins {
+  if {[get_property $pin arrival_max_rise] >= $latest - $clock_skew_share} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    lappend leaf_buffers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+set leaf_buffers [lsort -unique $leaf_buffers]
+foreach name $leaf_buffers {
+  set leaf [$block findInst [string map {[ \\[ ] \\]} $name]]
+  set count [lsearch -exact $leaf_buffers $name]
+  # Without a name of its own, insert_buffer crashes.
+  insert_buffer -buffer_cell $clock_trim_buffer -load_pins [get_pins [$leaf getName]/A] \
+    -location [lmap coordinate [$leaf getLocation] { expr {double($coordinate) / $dbu} }] \
+    -buffer_name clkbuf_trim_$count -net_name clknet_trim_$count
+}
+foreach net [$block getNets] {
+  if {[string match clknet_trim_* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "early leaves delayed: [llength $leaf_buffers]"
+detailed_placement
+estimate_parasitics -placement
+
 foreach iterm $sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   puts [format "%s at %.1f ps, slew %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
@@ -194,7 +238,9 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock
 report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $build/reports/cts_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.rpt
-report_design_area > $build/reports/cts_area.rpt
+utl::redirectFileBegin $build/reports/cts_area.rpt
+report_design_area
+utl::redirectFileEnd
 utl::redirectFileBegin $build/reports/cts_cells.rpt
 report_cell_usage
 utl::redirectFileEnd

@@ -1,9 +1,19 @@
-# l15_bank ECO on the routed database: slew, load and hold repair on extracted parasitics, then a route of what changed
+# l15_bank ECO on the routed database: clock leaves, slew, load and hold repair on extracted parasitics, then a route of
+# what changed
 
 source flow/bank/settings.tcl
 set corners {SS FF}
 source flow/bank/libs.tcl
-read_db $build/route.odb
+
+# Rounds
+# The first round repairs the routed database. The router's retry below reroutes whole nets that no repair has seen,
+# and in bank_route_5 one such scan_en branch came back over the slew limit, so a second round repairs the first
+# one's extracted layout again. It routes only if it changed something.
+set round [expr {[info exists ::env(BANK_ECO_ROUND)] ? $::env(BANK_ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "route" : "eco_1"}]
+set target [expr {$round == 1 ? "eco_1" : "eco"}]
+set tag [expr {$round == 1 ? "eco" : "eco_2"}]
+read_db $build/$source.odb
 set ::clock_tree_built 1
 source flow/bank/flow_constraints.tcl
 set_propagated_clock [all_clocks]
@@ -17,11 +27,11 @@ file mkdir $build/reports
 # The routing stage writes them after its database, because extraction drops the router's patches. Read here, the
 # database keeps its patches, and the incremental route below finds every untouched net whole.
 foreach name $corners {
-  read_spef -corner $name $build/route.spef
+  read_spef -corner $name $build/$source.spef
 }
-report_worst_slack -max > $build/reports/eco_before.rpt
-report_worst_slack -min >> $build/reports/eco_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_before_electrical.rpt
+report_worst_slack -max > $build/reports/${tag}_before.rpt
+report_worst_slack -min >> $build/reports/${tag}_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${tag}_before_electrical.rpt
 
 # Cells before the repair
 set before [dict create]
@@ -30,10 +40,134 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Slews over the limit show only on extracted wires, so the repair keeps a margin for the routes of its own buffers.
 global_route -start_incremental
+set rerouted {}
+
+# Early leaves
+# Routed, the return data's leaves beside the root came 45 ps ahead of the fill data's in the north. As in the tree
+# stage, a leaf or SRAM clock pin clocked more than the skew share ahead of the latest flop gets a buffer in front
+# of the buffer that drives it. They are found before any leaf is split, and a leaf that is split is not delayed.
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"]
+set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+foreach sram [get_cells -filter "ref_name=~fake*"] {
+  lappend clock_pins {*}[get_pins -of_objects $sram -filter "name=~*clk"]
+}
+set early {}
+foreach pin $clock_pins {
+  if {[get_property $pin arrival_max_rise] >= $latest - $clock_skew_share} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    lappend early [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+set early [lsort -unique $early]
+
+# Slow clock leaves
+# Routed leaf nets run mostly on M2 and M3 between the flops' pins, and a few come out twice as slow as their estimate.
+# A leaf with more than eco_clock_leaf_slew at a clock pin is split: a copy of its buffer, on the same input, drives
+# the half of its flops that lies farther from it.
+proc split_half {sinks} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+proc middle {sinks} {
+  set count [llength $sinks]
+  return [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / $count}]]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set buffer [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 4 || $worst <= $eco_clock_leaf_slew} continue
+  lassign [split_half $sinks] near far
+  lassign [$buffer getLocation] x y
+  lassign [middle $near] near_x near_y
+  lassign [middle $far] far_x far_y
+  if {abs($near_x - $x) + abs($near_y - $y) > abs($far_x - $x) + abs($far_y - $y)} { lassign [list $far $near] near far }
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split$round]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set leaf [odb::dbNet_create $block [$net getName]_split$round]
+  $leaf setSigType CLOCK
+  [$copy findITerm Y] connect $leaf
+  foreach sink $far { [lindex $sink 0] connect $leaf }
+  $copy setLocation {*}[middle $far]
+  $copy setPlacementStatus PLACED
+  lappend rerouted $net
+  lappend leaves [format "%s (%.1f ps)" [$net getName] $worst]
+}
+puts "ECO round $round: [llength $leaves] clock leaves split[expr {[llength $leaves] ? ": [join $leaves {, }]" : ""}]"
+
+# Early leaves delayed
+set trimmed 0
+foreach name $early {
+  set buffer [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {[$block findInst [$buffer getName]_split$round] ne "NULL"} continue
+  # Without a name of its own, insert_buffer crashes.
+  insert_buffer -buffer_cell $clock_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
+    -location [lmap coordinate [$buffer getLocation] { expr {double($coordinate) / [$block getDbUnitsPerMicron]} }] \
+    -buffer_name eco${round}_clkbuf_trim_$trimmed -net_name eco${round}_clknet_trim_$trimmed
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  incr trimmed
+}
+puts "ECO round $round: $trimmed early leaves delayed, latest flop at [format %.1f $latest] ps"
+
+# Pins over their slew limit on the extracted wires
+# repair_design judges a net by its own estimate of the wire, so a net that the router took the long way round keeps
+# its slew (a scan_en branch at 432 ps in bank_route_5). Such a net gets a buffer in the middle of its pins that are
+# over the limit, and the buffer drives them.
+set over [dict create]
+foreach name $corners {
+  report_check_types -max_slew -violators -scenes $name > $build/reports/${tag}_slew_$name.rpt
+  set file [open $build/reports/${tag}_slew_$name.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[[$block findNet [string map {[ \\[ ] \\]} $net]] getSigType] eq "CLOCK"} continue
+    dict set over $net [get_full_name $pin] $pin
+  }
+  close $file
+}
+set count 0
+dict for {net pins} $over {
+  set sinks [lmap pin [dict values $pins] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    lassign [$inst getLocation] x y
+    list $pin $x $y
+  }]
+  lassign [middle $sinks] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # Without a name of its own, insert_buffer crashes.
+  insert_buffer -buffer_cell $eco_slew_buffer -load_pins [lmap sink $sinks { lindex $sink 0 }] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco${round}_slew_$count -net_name eco${round}_slew_net_$count
+  incr count
+}
+puts "ECO round $round: $count nets over the slew limit buffered"
+
+# Slews over the limit show only on extracted wires, so the repair keeps a margin for the routes of its own buffers.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# A split leaf has no parasitics until it is routed, so its flops look early here, and the second round repairs them
+# again on their extracted wires.
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -setup_margin 0 -max_buffer_percent 5
 
 # Legalization
@@ -69,17 +203,17 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { lappend changed $net }
   }
 }
-set changed [lsort -unique $changed]
-puts "ECO: [llength $changed] nets to route again"
+set changed [lsort -unique [concat $changed $rerouted]]
+puts "ECO round $round: [llength $changed] nets to route again"
 clear_wires $changed
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
 
 # Incremental route
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch. That net
 # loses its wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[llength $changed]} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} break
   set stuck {}
@@ -88,10 +222,19 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$iterm getNet] ne "NULL"} { lappend stuck [$iterm getNet] }
   }
   if {![llength $stuck] || $attempt == 4} { error "detailed_route: $message" }
-  puts "ECO: route stopped on [join [lmap net $stuck { $net getName }] {, }], routing again without their wires"
+  puts "ECO round $round: route stopped on [join [lmap net $stuck { $net getName }] {, }], routing again without their wires"
   clear_wires $stuck
 }
 global_connect
 
-report_design_area > $build/reports/eco_area.rpt
-write_db $build/eco.odb
+utl::redirectFileBegin $build/reports/${tag}_area.rpt
+report_design_area
+utl::redirectFileEnd
+write_db $build/$target.odb
+
+# Parasitics for the second round, extracted after the database is written for the same reason as in routing
+if {$round == 1} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$target.spef
+}

@@ -51,7 +51,9 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock
 report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $build/reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt
-report_design_area > $build/reports/final_area.rpt
+utl::redirectFileBegin $build/reports/final_area.rpt
+report_design_area
+utl::redirectFileEnd
 utl::redirectFileBegin $build/reports/final_clock.rpt
 foreach name $corners {
   report_clock_latency -scenes $name

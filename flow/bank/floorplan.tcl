@@ -63,6 +63,10 @@ set offset [expr {($top_aspect * (2 * $top_edge + $top_south_strip + $top_north_
 set height [expr {(sqrt($offset * $offset + 4 * $slope * $core_area) - $offset) / (2 * $slope)}]
 set core_width [expr {ceil(($slope * $height + $offset) / $site_width) * $site_width}]
 set core_height [expr {ceil($height / $row_height) * $row_height}]
+if {[llength $held_core]} {
+  puts [format "outline from the netlist: core %.3f x %.2f um, held at %.3f x %.2f um" $core_width $core_height {*}$held_core]
+  lassign $held_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 (x %.2f), macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \

@@ -36,7 +36,9 @@ report_tns > $build/reports/place_tns.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $build/reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.rpt
-report_design_area > $build/reports/place_area.rpt
+utl::redirectFileBegin $build/reports/place_area.rpt
+report_design_area
+utl::redirectFileEnd
 utl::redirectFileBegin $build/reports/place_cells.rpt
 report_cell_usage
 utl::redirectFileEnd

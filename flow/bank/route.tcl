@@ -59,7 +59,9 @@ if {[check_antennas -report_file $build/reports/route_antennas.rpt]} {
     -droute_end_iter 64 -verbose 1
 }
 
-report_design_area > $build/reports/route_area.rpt
+utl::redirectFileBegin $build/reports/route_area.rpt
+report_design_area
+utl::redirectFileEnd
 write_db $build/route.odb
 
 # Parasitics for the ECO

@@ -11,6 +11,9 @@ set core_utilization 0.52
 # Taps, repair, hold buffers and the clock tree are allowed 10% over the synthesized and scan-swapped cell area.
 set cell_growth 1.10
 set core_margin 1.08
+# The top is placed on bank_route_4's abstract, so the core is held at that size (and the pins with it) until the top
+# is rebuilt. An empty list lets the core follow the netlist again.
+set held_core {174.798 123.39}
 # Two rows of four banks with these edges, channels and strips must make the top 2.2:1.
 set top_aspect 2.2
 set top_edge 3.0
@@ -62,12 +65,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ
 # SLVT buffers, since most flops sit behind a gate and its own tree. With LVT they were clocked up to 348 ps at SS.
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# The tree builder takes the 27 clock gates as macro sinks and clusters them by these.
-set clock_gate_cluster_size 10
-set clock_gate_cluster_diameter 100
-set clock_sink_cluster_size 40
-set clock_sink_cluster_diameter 60
+# The tree builder takes the 27 clock gates as macro sinks and clusters them by these. Clusters of up to 10 gates in
+# 100 um put ten gates on one buffer and clocked the flops up to 3 ps later.
+set clock_gate_cluster_size 4
+set clock_gate_cluster_diameter 40
+set clock_sink_cluster_size 30
+set clock_sink_cluster_diameter 30
 set clock_gate_cell ICGx4_ASAP7_75t_SL
+# The bank's share of the skew, in ps, and the buffer that delays a leaf clocked earlier than that
+set clock_skew_share 40
+set clock_trim_buffer BUFx4f_ASAP7_75t_SL
 # An SRAM's feed is chosen by its arrival, with this much for the tap and pin buffers and this much a um of wire,
 # in ps. The tap is small, because the tap's input loads the ungated tree.
 set sram_feed_delay 75
@@ -81,3 +88,7 @@ set hold_margin 10
 # Margins of the ECO's electrical repair on extracted parasitics, in percent
 set eco_slew_margin 10
 set eco_cap_margin 10
+# Clock leaves with more slew than this at SS are split in the ECO, in ps. The sign-off allows 60 ps at TT, and on
+# routed leaves the slew is mostly the wire's, so it is nearly the same at SS.
+set eco_clock_leaf_slew 50
+set eco_slew_buffer BUFx4f_ASAP7_75t_R
