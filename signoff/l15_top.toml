@@ -86,6 +86,12 @@ scheme = "other"
 from = ["cg_rst_n"]
 reason = "the generator's reset goes straight to its rst_n, which the generator itself samples on ref_clk"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "scan data reaches a bank's chains only in shift mode, where test_clk clocks them; in the functional mode scan_en is 0, so the banks' scan flops never capture it"
+
 # Coverage
 [[coverage.exclude]]
 module = "l15_fill_buffer"
