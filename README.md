@@ -24,13 +24,17 @@ its units acknowledge (doc/verification.rst, Reuse of an invalidated way). On th
 passes at both levels, both Murphi models pass, coverage is above 99% at both levels and the
 mutant bars are met (runs/bank_mutants_3.rst).
 
-The bank is routed to GDS, and its full sign-off run (bank_route_4, on the RTL before the freeze)
-ends OPEN: 24 groups pass, and IR drop, slew, a shift-mode hold miss of 3.5 ps and the record stand
-in `signoff/pending`. The top's first layout (top_route_1, on the RTL before the freeze and on
-bank_route_4's abstract) is in detailed routing. Its GDS and full sign-off run are not done yet. The
-top rebuilt on the frozen RTL is through global route (top_route_3) with 127 overflowing edges and
--167 ps of setup at SS on the estimate. Nothing is signed off. The figures come from commits
-101a99c to 5010a24 and the runs that each row names.
+The bank on the frozen RTL is routed to GDS (bank_route_6), and its full sign-off run ends FAIL
+with 24 groups passed: slew, load and IR drop are now met, while setup at SS (-13.5 ps), hold at FF
+(-5.9 ps) and the clock tree's insertion stand open in `signoff/pending`. Its detailed route and
+final stage were run by hand on the stage scripts, without the ECO, whose route did not converge,
+so `make bank-gds` has not yet rebuilt that layout end to end. The top's first layout (top_final_1,
+RTL before the freeze, bank_route_4's abstract) is routed to GDS with 7,592 router violations after
+two rounds, and its full sign-off run (top_full_1) was still running at this commit: 19 groups had
+passed, and structure, crossings, electrical and slack had failed. The top rebuilt on the frozen RTL
+is through global route (top_route_3) with 127 overflowing edges and -167 ps of setup at SS on the
+estimate. Nothing is signed off. The figures come from commits 101a99c to f0b8875 and the runs that
+each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -41,22 +45,26 @@ top rebuilt on the frozen RTL is through global route (top_route_3) with 127 ove
 | mutants caught | 85% (control 70%) | bank 93.3% (95%), top 100% (95%) | bank_mutants_3 |
 | line and branch coverage, bank | 90% | 99.73% and 99.13% | bank_mutants_3 |
 | line and branch coverage, top | 90% | 99.82% and 99.32% (one reasoned exclusion) | bank_mutants_3 |
-| bank cells synthesized | at most 1.5 x 48,000 | 22,564 | bank_route_4 |
-| bank netlist against its RTL | proved equal | passes | bank_route_4 |
-| bank cells as routed | plan 24,000 | 29,250 (4,551 hold buffers) | bank_route_4 |
-| bank WNS at SS, routed and extracted | 0 | +3.2 ps | bank_route_4 |
-| bank hold at FF, routed | 0 | func met, shift -3.5 ps (open) | bank_route_4 |
-| bank utilization | 52% | 54.2% routed | bank_route_1 |
-| bank clock insertion and skew at SS | 220 ps and 40 ps | 223.5 to 276.9 ps, 53 ps (open) | bank_route_4 |
-| bank static IR drop | 0.5% of the 2% | 0.89% (open) | bank_route_4 |
-| bank DRC, LVS, routing | clean | pass | bank_route_4 |
+| bank cells synthesized | at most 1.5 x 48,000 | 22,569 | bank_route_6 |
+| bank netlist against its RTL | proved equal | passes | bank_route_6 |
+| bank cells as routed | plan 24,000 | 29,201 | bank_route_6 |
+| bank WNS at SS, routed and extracted | 0 | -13.5 ps (open) | bank_route_6 |
+| bank hold at FF, routed | 0 | -5.9 ps in both modes, one scan-in path (open) | bank_route_6 |
+| bank utilization | 52% | 53.9% routed | own utilization check on bank_route_4 (top_final_1 record) |
+| bank clock insertion and skew at SS | 220 ps and 40 ps | flops 175.8 to 250.5 ps (open) | bank_route_6 |
+| bank static IR drop | 0.5% of the 2% | 0.37% and 0.30% | bank_route_6 |
+| bank DRC, LVS, routing | clean | pass | bank_route_6 |
+| bank slew and load | within the limits | met at every corner and mode | bank_route_6 |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
 | top WNS at SS, global-route estimate | 0 | -167 ps, bank 4's slot requests (open) | top_route_3 |
 | top hold at FF, global-route estimate | 0 | -62.7 ps (open) | top_route_3 |
 | top global-route overflow | none | 127 edges on M4 and M6 | top_route_3 |
+| top router violations | none | 7,592 after two rounds (open) | top_final_1 |
+| top WNS at SS and hold at FF, routed and extracted | 0 | -411.5 ps and -126.6 ps (open) | top_final_1, top_full_1 |
 | trunk to the bank clock pins | 330 ps | about 347 ps at the tree, 509 ps to bank 4 on the route estimate | top_cts_4, top_route_3 |
-| insertion from the generator pin | at most 595 ps | about 614 ps to the top's flops, 650 to the banks' (open) | top_cts_1, bank_route_1 |
+| insertion from the generator pin, flat | at most 595 ps | 872.3 ps at SS, 678.1 ps at FF (open) | own clock check on top_final_1 |
+| skew, flat | at most 100 ps | 313.6 ps at SS, 279.9 ps at FF (open) | own clock check on top_final_1 |
 | scan chains shifted | 40 | 40 of 40 on the placed netlists | own scan check, top_place_8 |
 | generator rail IR drop | 1.5% | 0.144% (grid as built) | own IR check, runs/own_checks_1.rst |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
@@ -68,13 +76,13 @@ full sign-off run with every miss in `signoff/pending`, and our own checks for w
 not measure (scan shift, utilization, SLVT share, keep-out, generator IR drop, flat insertion and
 skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the bank's IR drop at the sharer SRAM, its slew
-pins, the shift-mode hold miss and its clock tree's insertion and skew (bank_route_5 cured the IR
-drop and the hold miss on our own figures, not signed off); the bank on the frozen RTL; the top's
-detailed route, GDS and full sign-off run; the top on the frozen RTL past global route, where bank
-4's slot requests, the north spine's delay and hold into the invalidate fan-out are open
-(runs/top_route_2.rst); the insertion limit at both levels; flat timing and the clock checks on
-routed databases.
+Open, with each sign-off miss in `signoff/pending`: the bank's setup and hold misses and its clock
+tree's insertion, and a `make bank-gds` run that rebuilds bank_route_6 with a converging ECO; the
+top's router violations, slews, setup and hold on its first layout and the rest of its sign-off
+run; the top on the frozen RTL past global route, where bank 4's slot requests, the north spine's
+delay and hold into the invalidate fan-out are open (runs/top_route_2.rst); the insertion and skew
+limits at both levels, which the flat clock check on the first routed top misses widely; flat
+timing on the routed top.
 
 ## Layout of the repository
 
