@@ -67,3 +67,47 @@ used with its macros. The keep-out check stopped on the first routed wires, sinc
 patch boxes cannot be read from Tcl. It now reads each wire shape by shape and passes (56,097 routed
 signal nets, only the generator's own 27 shapes in the keep-out). Its failing run on a bad input
 was made before this change and was not repeated on a routed database.
+
+The flat clock check (both final netlists, each SPEF, one corner a session) reaches all 44,167
+clock sinks, 56 of them SRAM clock pins, and misses both limits widely:
+
+.. code-block:: text
+
+   FAIL clock_insertion_SS: 872.3 ps (at most 595 ps) at u_invalidate.credit_q[7]$_SDFF_PN0_/CLK
+   FAIL clock_skew_SS: 313.6 ps (at most 100 ps), from 558.7 ps at u_command.bank_command_q[0]$_SDFF_PN0_/CLK to 872.3 ps at u_invalidate.credit_q[7]$_SDFF_PN0_/CLK
+   FAIL clock_insertion_FF: 678.1 ps (at most 595 ps) at u_invalidate.credit_q[7]$_SDFF_PN0_/CLK
+   FAIL clock_skew_FF: 279.9 ps (at most 100 ps)
+
+The latest sinks hang on the register-tree leaves whose wires top_cts_4 now splits. Flat setup at
+SS in the functional mode:
+
+.. code-block:: text
+
+   FAIL flat_setup_func_SS: worst slack -555.7 ps at u_bank4/u_boundary.ret_grant_q[5]$_SDFF_PN0_/D, total -55165.8 ps, 572 endpoints below 0
+
+Flat timing sees the return loop 144 ps worse than the top's run on the bank's Liberty view
+(-411.5 ps), since it follows the bank's own clock tree and boundary registers. The other three
+flat sessions (hold at FF, the shift mode) had not finished at this record.
+
+Sign-off run
+============
+
+``signoff run signoff/l15_top.toml -j 8 --out build/so_top_full_1`` with ``-D bank_abstract``,
+``bank_gds`` and ``bank_report`` pointing at bank_route_4, from a worktree at commit 1e3f131 so that
+the RTL matches this layout. At this record 19 groups had passed (lock, size, design, placement,
+equiv, rtl, grid, bench, parasitics, corners, macros, coverage, power, gatesim and others), and
+four had failed:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 119 s
+   FAIL  crossings    5 of 6 items passed, 394 s
+   FAIL  electrical   7 of 13 items passed, 729 s
+   FAIL  slack        15 of 30 items passed, 732 s
+         fail setup/func/SS: -0.41154 ns (at least 0), u_bank4/ret_slot[5] to u_bank4/ret_grant[5]; 467 of 13563 endpoints miss
+         fail hold/func/FF: -0.12655 ns (at least 0), u_request_crossbar.column[3].u_column.unit_q[1]$_DFF_P_/QN to u_request_crossbar.column[7].u_column.unit_q[0]$_DFF_P_/SI; 943 of 13544 endpoints miss
+
+The structure miss is 18 command bits (``l2_cmd_data[59:42]``) that no command reads, and the
+crossings miss is scan data into the banks' chains in the functional mode. Both are now listed with
+their reasons in ``signoff/l15_top.toml``. The drc, lvs, routing, clocks, ir and layout groups had
+not reported yet.
