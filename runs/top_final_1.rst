@@ -94,8 +94,8 @@ Sign-off run
 
 ``signoff run signoff/l15_top.toml -j 8 --out build/so_top_full_1`` with ``-D bank_abstract``,
 ``bank_gds`` and ``bank_report`` pointing at bank_route_4, from a worktree at commit 1e3f131 so that
-the RTL matches this layout. At this record 19 groups had passed (lock, size, design, placement,
-equiv, rtl, grid, bench, parasitics, corners, macros, coverage, power, gatesim and others), and
+the RTL matches this layout. At this record 14 groups had passed (lock, size, design, placement,
+equiv, rtl, grid, bench, parasitics, corners, macros, coverage, power and gatesim), and
 four had failed:
 
 .. code-block:: text

@@ -30,7 +30,7 @@ with 24 groups passed: slew, load and IR drop are now met, while setup at SS (-1
 final stage were run by hand on the stage scripts, without the ECO, whose route did not converge,
 so `make bank-gds` has not yet rebuilt that layout end to end. The top's first layout (top_final_1,
 RTL before the freeze, bank_route_4's abstract) is routed to GDS with 7,592 router violations after
-two rounds, and its full sign-off run (top_full_1) was still running at this commit: 19 groups had
+two rounds, and its full sign-off run (top_full_1) was still running at this commit: 14 groups had
 passed, and structure, crossings, electrical and slack had failed. The top rebuilt on the frozen RTL
 is through global route (top_route_3) with 127 overflowing edges and -167 ps of setup at SS on the
 estimate. Nothing is signed off. The figures come from commits 101a99c to f0b8875 and the runs that
