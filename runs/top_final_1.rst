@@ -86,8 +86,16 @@ SS in the functional mode:
    FAIL flat_setup_func_SS: worst slack -555.7 ps at u_bank4/u_boundary.ret_grant_q[5]$_SDFF_PN0_/D, total -55165.8 ps, 572 endpoints below 0
 
 Flat timing sees the return loop 144 ps worse than the top's run on the bank's Liberty view
-(-411.5 ps), since it follows the bank's own clock tree and boundary registers. The other three
-flat sessions (hold at FF, the shift mode) had not finished at this record.
+(-411.5 ps), since it follows the bank's own clock tree and boundary registers. Flat hold at FF in
+the functional mode misses by 126.6 ps at the same scan-in pin as the sign-off's run, and shift
+setup at SS passes:
+
+.. code-block:: text
+
+   FAIL flat_hold_func_FF: worst slack -126.6 ps at u_request_crossbar.column[7].u_column.unit_q[0]$_DFF_P_/SI, total -21918.2 ps, 1120 endpoints below 0
+   PASS flat_setup_shift_SS: worst slack 832.1 ps at u_clkgen/rst_n, total 0.0 ps, 0 endpoints below 0
+
+Shift hold at FF had not finished at this record.
 
 Sign-off run
 ============
