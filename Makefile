@@ -25,6 +25,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) bank-gds bank-abstract || failed=1; \
 	$(MAKE) top-gds || failed=1; \
+	$(MAKE) top-bumps-check || failed=1; \
 	signoff run signoff/l15_bank.toml -j 8 || failed=1; \
 	signoff run signoff/l15_top.toml -j 8 || failed=1; \
 	for check in scan-shift utilization slvt keepout ir clock flat-timing; do \

@@ -33,7 +33,7 @@ TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna
 TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -113,6 +113,17 @@ top-image: $(TOP_BUILD)/place.odb
 # Bumps as IR-drop sources for the sign-off configuration, from the grid
 top-bumps: $(TOP_BUILD)/pdn.odb
 	$(TOP_OPENROAD) flow/top/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 || { tail -30 $(TOP_BUILD)/bumps.log; exit 1; }
+
+# The committed bumps must match the grid that was built, or the IR-drop sources miss its straps.
+TOP_BUMPS_COMMITTED ?= signoff/l15_top_bumps.toml
+top-bumps-check: $(TOP_BUILD)/pdn.odb
+	TOP_BUMPS=$(TOP_BUILD)/bumps.toml $(TOP_OPENROAD) flow/top/bumps.tcl > $(TOP_BUILD)/bumps_check.log 2>&1 || { tail -30 $(TOP_BUILD)/bumps_check.log; exit 1; }
+	@if diff -q $(TOP_BUILD)/bumps.toml $(TOP_BUMPS_COMMITTED) > /dev/null; then \
+	  echo "PASS bumps: $(TOP_BUMPS_COMMITTED) matches the grid in $(TOP_BUILD)/pdn.odb"; \
+	else \
+	  echo "FAIL bumps: $(TOP_BUMPS_COMMITTED) differs from the grid in $(TOP_BUILD)/pdn.odb (make top-bumps)"; \
+	  diff $(TOP_BUILD)/bumps.toml $(TOP_BUMPS_COMMITTED) | head -5; exit 1; \
+	fi
 
 # Pictures: the global route's congestion map and the final layout
 top-congestion-image: $(TOP_BUILD)/global_route.odb
