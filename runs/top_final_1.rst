@@ -95,7 +95,11 @@ setup at SS passes:
    FAIL flat_hold_func_FF: worst slack -126.6 ps at u_request_crossbar.column[7].u_column.unit_q[0]$_DFF_P_/SI, total -21918.2 ps, 1120 endpoints below 0
    PASS flat_setup_shift_SS: worst slack 832.1 ps at u_clkgen/rst_n, total 0.0 ps, 0 endpoints below 0
 
-Shift hold at FF had not finished at this record.
+Shift hold at FF misses by the same 126.6 ps, at the same pin:
+
+.. code-block:: text
+
+   FAIL flat_hold_shift_FF: worst slack -126.6 ps at u_request_crossbar.column[7].u_column.unit_q[0]$_DFF_P_/SI, total -9909.6 ps, 517 endpoints below 0
 
 Sign-off run
 ============
@@ -117,5 +121,38 @@ four had failed:
 
 The structure miss is 18 command bits (``l2_cmd_data[59:42]``) that no command reads, and the
 crossings miss is scan data into the banks' chains in the functional mode. Both are now listed with
-their reasons in ``signoff/l15_top.toml``. The drc, lvs, routing, clocks, ir and layout groups had
-not reported yet.
+their reasons in ``signoff/l15_top.toml``.
+
+Later in the same run, mutants, exceptions, constrained and sdc passed (23 groups reported in all,
+16 passing), and ir, clocks and lvs failed:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 4 items passed, 1706 s
+         fail drop/VDD: 6.1987 % (at most 1.5), 43.4 mV at wire33781 (3.726, 323.19)
+         error drop/VSS: power.sources: ['M9', 755.024, 45.0] lies on no wire of VSS
+   FAIL  clocks       5 of 10 items passed, 1894 s
+         fail port_skew/func/SS/core_clk: 0.19335 ns (at most 0.05555), u_return_crossbar.lane[2].u_column.data_q[38]$_DFF_P_/CLK at 0.8373, mean 0.644; 875 of 2453 port registers over
+         fail slew/func/TT: 656.71 ps (at most 60), u_request_crossbar.column[0].u_column.unit_q[2]$_DFF_P_/CLK; 43 of 5223 pins over
+   FAIL  lvs          6 of 7 items passed, 2074 s
+         fail shorts: 529 shorts: VDD to VSS to _00408_ to _00798_, net29111 to tu4_inv_valid, _05531_ to net24463, net26392 to net32166, _06136_ to net30409 and 524 more
+
+The run was stopped 47 minutes in, before drc, routing and layout had reported, so this run is
+not a complete sign-off of the top. The causes found in what it did report:
+
+- The VSS source off every strap is a stale generated file. ``signoff/l15_top_bumps.toml`` still
+  held the stand-in outline's bumps (762 um wide), 36 of whose points lie past this die's east edge
+  (750.5 um). It is now written again from the built grid, and ``make signoff`` compares it with
+  the grid (``make top-bumps-check``, which fails on the old file).
+- The 6.2% drop lies on the first VDD rail above each row of banks (y = 323.19 um in the north
+  strip). The core's M5 straps stop at the banks' 1 um power-grid halo, just short of that rail,
+  so it is fed only from the column channels, up to 178 um away. With a halo of 0.5 um the straps
+  reach the rail and get vias on it (seen on a trial grid, ``build/top_pdn3``). That change is for
+  the next top layout.
+- The clock-pin slew of 656.7 ps at TT and the pulse-width misses are at one register-tree leaf
+  of the request crossbar. This layout predates top_cts_4, which splits register-tree clock wires
+  over 100 um. Whether that covers this leaf was not checked on this database.
+- Port skew (193 ps against 55.5 ps) is the spread of the port registers' clock arrivals (mean
+  0.644 ns at SS, latest 0.837 ns). The tree builder balances the register tree as a whole and
+  does nothing to hold the port registers near their mean.
+- The 529 shorts come with the 7,592 violations that detailed routing left.
