@@ -4,14 +4,15 @@ design = "designs/l15_top.json"
 patience = 4
 
 [vars]
+top_build = "build/l15_top"
 bank_abstract = "build/l15_bank/abstract"
 bank_gds = "build/l15_bank/final.gds"
 bank_report = "build/signoff/l15_bank/report.json"
 
 [files]
-synth = "build/l15_top/synth.v"
-odb = "build/l15_top/final.odb"
-gds = "build/l15_top/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
