@@ -107,7 +107,11 @@ foreach spine {south north} y [list $y_south $y_north] first [list 0 4] {
     foreach half {west east} pair [list [list $first [expr {$first + 1}]] [list [expr {$first + 2}] [expr {$first + 3}]]] {
         lassign [center [dict get $bank_pins [lindex $pair 0]]] xa
         lassign [center [dict get $bank_pins [lindex $pair 1]]] xb
-        set half_net [add_buffer trunk_${spine}_$half $trunk_master [expr {($xa + $xb) / 2}] $y $spine_net]
+        # The spine's buffer drove both halves' 190 um alone, 78.5 fF and 82 ps of wire at global
+        # route (top_route_3), so each half gets a repeater midway.
+        set half_x [expr {($xa + $xb) / 2}]
+        set repeater_net [add_buffer trunk_${spine}_${half}_repeater $trunk_master [expr {($x_common + $half_x) / 2}] $y $spine_net]
+        set half_net [add_buffer trunk_${spine}_$half $trunk_master $half_x $y $repeater_net]
         foreach bank $pair {
             set pin [dict get $bank_pins $bank]
             lassign [center $pin] x

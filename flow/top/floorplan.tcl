@@ -44,6 +44,11 @@ set bank_height [um [$bank_master getHeight]]
 # a micron (half of M2, M4 and M6 together).
 set tracks_per_um 32.0
 set south_strip [expr {ceil(1770 / $tracks_per_um)}]
+
+# The first routed top overflowed M2 and M4 in the middle of the south strip, where the return
+# arbiters and both crossbars' cells take tracks of their own, and most detailed-route markers lay
+# there (top_final_1), so the south strip gets a quarter more than its cut count.
+set south_strip [expr {ceil(1.25 * $south_strip)}]
 set north_strip [expr {ceil(500 / $tracks_per_um)}]
 set channel 12.0
 set margin 3.0

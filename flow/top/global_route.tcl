@@ -17,6 +17,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The platform's 25% adjustment left the congestion rounds at 2.5 minutes each with no end in sight
 # (top_route_1). At 10%, ten rounds left 349 overflowing edges on M2, M4 and M6 for the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.1
+
+# Half of the detailed router's markers on the first routed top were on M2, in the middle of the
+# south strip, where long east-west wires shared M2 with the pins of the crossbars' cells
+# (top_final_1). M2 and M3 are held back for the cells, so that long wires take M4 and M6.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+
 source flow/top/bank_routing_view.tcl
 use_bank_routing_view {SS FF}
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose

@@ -41,7 +41,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Bank partitions
 # M7 straps across each bank join its M6 pins to the M8 mesh above.
-define_pdn_grid -name bank -macro -cells l15_bank -voltage_domains CORE -halo {1 1 1 1}
+# With a 1 um halo the core's M5 straps stopped short of the first rail beside each bank, which was
+# then fed only from the channels (6.2% of drop on it in top_full_1), so the halo is 0.5 um.
+define_pdn_grid -name bank -macro -cells l15_bank -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid bank -layers {M7 M8}
