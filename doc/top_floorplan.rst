@@ -31,10 +31,19 @@ M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks a micron (pitches of 36, 48 and 64
 of them as usable, because cell pins, rails, straps and vias take the rest, which leaves 32 tracks a
 micron. The south strip then needs 1,770 / 32 = 56 um and the north strip 500 / 32 = 16 um.
 
+The first routed top showed that the count is short in the south strip. Its middle holds the return
+arbiters, both crossbars and the ports' bank hash, whose pins take M2 tracks of their own, and the
+detailed router left most of its markers there (top_final_1). The south strip therefore gets a
+quarter more than its cut count, 70 um, and the global route keeps half of M2 and 30% of M3 for the
+cells (top_route_4).
+
 The outline follows from the bank's size ``W x H``, 12 um channels and 3 um edge margins::
 
     width  = 2 x 3 + 4 W + 3 x 12
-    height = 2 x 3 + 56 + 16 + 2 H + 12
+    height = 2 x 3 + 70 + 16 + 2 H + 12
+
+With the bank of bank_route_4 (176.958 x 125.55 um) the height is 355.3 um and 2.2:1 asks for
+781.4 um, so the extra width goes to the east and west margins (about 19 um each).
 
 With the planned 180 x 128 um bank this is 762 x 346 um, or 2.20:1. The script derives the outline
 again from whatever abstract it reads. If the result is wider than 2.2:1, the extra height goes to the
