@@ -82,9 +82,9 @@ $(BANK_BUILD)/route.odb: $(BANK_KEYS)/route.key
 
 $(BANK_BUILD)/route.spef: $(BANK_BUILD)/route.odb
 
-# Two rounds, the second on the first one's database and extracted parasitics. With BANK_ECO_ROUNDS=1 the first
-# round's database is the stage's result.
-BANK_ECO_ROUNDS ?= 2
+# One round by default, whose database is the stage's result. With BANK_ECO_ROUNDS=2 a second round repairs the
+# first one's database on its extracted parasitics, and BANK_ECO_LEAVES=1 adds the clock-leaf work to the first.
+BANK_ECO_ROUNDS ?= 1
 $(BANK_BUILD)/eco.odb: $(BANK_KEYS)/eco.key
 	BANK_ECO_ROUND=1 $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco_1.log 2>&1 || { tail -30 $(BANK_BUILD)/eco_1.log; exit 1; }
 	if [ $(BANK_ECO_ROUNDS) -gt 1 ]; then \
