@@ -172,12 +172,14 @@ foreach pin {droop lock} {
 
 # Repair
 # Long crossbar and fan-out wires are buffered every 150 um at most before timing repair.
-# scan_en and test_mode are constants under the mode's case analysis, and the resizer leaves such
-# nets alone, so they are freed for the electrical repair only and held again for timing.
+# scan_en, test_mode and the banks' miss_entry[2] are constants under the SDC's case analysis, and
+# the resizer leaves such nets alone, so they are freed for the electrical repair only and held again
+# for timing. miss_entry[2] reached the miss buffers at 1,145 ps of slew in top_final_2.
+set constants [concat [get_ports {scan_en test_mode}] [get_pins {u_bank*/miss_entry[2]}]]
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $constants
 repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $constants
 # Buffer removal is off, since it took away bank pin and crossing buffers and left their nets unrepairable.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # A repair buffer can land over a bank, 60 um or more from the nearest row.
@@ -185,9 +187,9 @@ detailed_placement -max_displacement {200 100}
 
 # Slew left by timing repair and legalization
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $constants
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $constants
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
 write_db $::env(TOP_RESULTS)/place.odb
