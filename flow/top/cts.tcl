@@ -160,24 +160,32 @@ set_propagated_clock [all_clocks]
 # Long leaf wires
 # The droop and lock registers sit beside the generator, away from every cluster, and the builder
 # reached them with a wire of 328 ps of slew here and 648 ps on the global-route estimate
-# (top_route_2). A buffer midway splits every clock wire of the tree longer than 100 um.
-# repair_clock_nets cannot be used, since it stops on the trunk's dont_touch nets.
+# (top_route_2). A buffer midway splits every clock wire of the tree longer than 100 um, and the
+# split is repeated, since one split left the droop register's halves at 150 um and 152 ps of wire
+# on the estimate (top_route_4). repair_clock_nets cannot be used, since it stops on the trunk's
+# dont_touch nets.
 set split_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match trunk_* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [center $driver] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [center $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= 100.0} continue
-        set pin [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
-            -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-            -buffer_name clock_split_$split_buffers -net_name clock_split_${split_buffers}_clk
-        incr split_buffers
+for {set pass 0} {$pass < 3} {incr pass} {
+    set long_wires 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match trunk_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [center $driver] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [center $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= 100.0} continue
+            set pin [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
+                -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+                -buffer_name clock_split_$split_buffers -net_name clock_split_${split_buffers}_clk
+            [$iterm getNet] setSigType CLOCK
+            incr split_buffers
+            incr long_wires
+        }
     }
+    if {$long_wires == 0} break
 }
 puts "clock wire splits: $split_buffers"
 
