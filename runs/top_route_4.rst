@@ -81,7 +81,11 @@ even after the split of top_cts_4:
                             -191.7   slack (VIOLATED)
 
 The tree stage now repeats the split until no clock wire of the register tree is longer than
-100 um. That version was not run in this pass. The next paths are the invalidate addresses to
+100 um. A fourth folder (``build/l15_top_r3d``, two threads) took r3c's flow with that tree and with
+the placement stage's repair of ``miss_entry[2]`` (top_final_2) from placement on. Placement then
+left no pin over its slew limit (r3c: 4, all on ``miss_entry[2]``), and the tree stage made 210 splits
+against 104, met setup (+5.2 ps) and hold (+14.9 ps) on its estimate, and inserted 5,031 hold buffers
+against r3c's 3,480. Its global route had not ended at this record. The next paths are the invalidate addresses to
 unit 7's outputs (-104 ps) and unit 7's request address into its bank hash (-113 ps in r3).
 
 Not run
