@@ -162,6 +162,21 @@ as well. Setup at SS is +6.0 ps (``u_data_return.granted[6]`` to
 ``signoff/pending`` still lists the three misses that the ECO closed, and record stays open until a run
 with ``--record`` writes the bank's row.
 
+Those three rows and the record row were then taken out of ``signoff/pending`` (commit 979553b), and
+the whole sign-off ran again on the same layout from a worktree at that commit, with ``--record``
+(40 minutes, on a machine shared with the top's runs):
+
+.. code-block:: text
+
+   signoff run signoff/l15_bank.toml -j 4 --record --out build/so_bank_full_7r -D bank_build=build/l15_bank_r7
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS l15_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bank is signed off on this layout, and ``runs/signoff.csv`` holds the figures of that run.
+
 Not run or not met
 ==================
 

@@ -33,4 +33,4 @@ top_route_3,l15_top,global route,-0.1670,-24.729,-0.0627,127,,,,"SDC read again 
 bank_route_6,l15_bank,final,-0.0135,-0.0303,-0.0059,0,0,11518,29201,"RTL 5115781; core held at bank_route_4 outline; test_mode free in the flow; clock root beside the pin, leaves of 30 in 30 um, early leaves delayed; route stage stopped at its floor (-20.2 ps), detailed route and final run by hand without the ECO, whose route had not converged; slews, IR, clocks pass; flops 175.8 to 250.5 ps at SS; SIGNOFF FAIL, 24 groups passed"
 top_final_1,l15_top,final,-0.4115,-57.409,-0.1266,,7592,,,"top_route_1 (RTL 1e3f131) through two detailed-route rounds (3 h 12 min), extraction and GDS; return loop and 468 slew pins; full sign-off top_full_1 started"
 top_route_4,l15_top,global route,-0.1295,-10.551,-0.0655,48,,,,"r3c: south strip a quarter taller (die 781.4 x 355.3), bank grid halo 0.5 um, spine repeaters, M2 and M3 held back at 0.5 and 0.3; worst is the droop register's late leaf into u_bank7/droop_warn; without the M2 and M3 setting 633 edges and -191.7 ps (r3); with channel adjustments too 1,459 edges (r3b, dropped)"
-bank_route_7,l15_bank,final,0.0060,0.000,0.0052,0,0,11519,29212,"bank_route_6's route.odb through make; ECO reads the SPEF before the SDC, setup by Vt swaps that keep their wires, no leaf work; 34 Vt swaps and 11 buffers, 20 nets rerouted clean in 4 iterations; LEF unchanged; flops 175.7 to 250.2 ps at SS; SIGNOFF FAIL, 26 groups passed, slack fails only on three pending rows that are now met"
+bank_route_7,l15_bank,final,0.0060,0.000,0.0052,0,0,11519,29212,"bank_route_6's route.odb through make; ECO reads the SPEF before the SDC, setup by Vt swaps that keep their wires, no leaf work; 34 Vt swaps and 11 buffers, 20 nets rerouted clean in 4 iterations; LEF unchanged; flops 175.7 to 250.2 ps at SS; SIGNOFF FAIL, 26 groups passed, slack failing only on three pending rows that were met; with those rows out, SIGNOFF PASS (27 passed, bank_full_7r, --record)"
