@@ -7,12 +7,11 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![top congestion](runs/top_route_3_congestion.png)
+![top layout](runs/top_final_2.png)
 
-The top's congestion map after global routing, from run top_route_3 (the RTL with the return grant
-register): use of each layer's tracks in 20 um tiles, pale blue under 25% to dark red over 100%,
-with the eight banks hatched. M7 carries the wires that cross the banks. The bank's routed layout
-(bank_route_4) is in runs/bank_route_4.png.
+The top's layout on the frozen RTL, from run top_final_2: the eight bank partitions (bank_route_7's
+GDS) in two rows, the top's own logic in the strips and channels, and the clock generator in the
+south-west corner. The congestion map of the next floorplan is in runs/top_route_4_congestion.png.
 
 ## Status
 
@@ -24,17 +23,22 @@ its units acknowledge (doc/verification.rst, Reuse of an invalidated way). On th
 passes at both levels, both Murphi models pass, coverage is above 99% at both levels and the
 mutant bars are met (runs/bank_mutants_3.rst).
 
-The bank on the frozen RTL is routed to GDS (bank_route_6), and its full sign-off run ends FAIL
-with 24 groups passed: slew, load and IR drop are now met, while setup at SS (-13.5 ps), hold at FF
-(-5.9 ps) and the clock tree's insertion stand open in `signoff/pending`. Its detailed route and
-final stage were run by hand on the stage scripts, without the ECO, whose route did not converge,
-so `make bank-gds` has not yet rebuilt that layout end to end. The top's first layout (top_final_1,
-RTL before the freeze, bank_route_4's abstract) is routed to GDS with 7,592 router violations after
-two rounds, and its full sign-off run (top_full_1) was still running at this commit: 14 groups had
-passed, and structure, crossings, electrical and slack had failed. The top rebuilt on the frozen RTL
-is through global route (top_route_3) with 127 overflowing edges and -167 ps of setup at SS on the
-estimate. Nothing is signed off. The figures come from commits 101a99c to f0b8875 and the runs that
-each row names.
+The bank is signed off: `signoff run signoff/l15_bank.toml --record` gives SIGNOFF PASS with 27
+groups on bank_route_7 (commit 979553b), and runs/signoff.csv holds that run's figures. Its ECO now
+converges, and make built its ECO, final layout and abstract from bank_route_6's routed database.
+That routed database came from a detailed route run by hand past the route stage's floor, which is
+now at -25 ps so that a rebuild from a clean checkout passes it. That rebuild has not been run. The
+bank's own clock target (220 ps insertion, 40 ps skew) is still missed: flops at 175.7 to 250.2 ps.
+
+The top on the frozen RTL is routed to GDS (top_final_2, flow of commit 5234b65): two detailed-route
+rounds left 6,936 violations, and extracted setup is -173.3 ps at SS and hold -49.3 ps at FF. Its
+full sign-off run (top_full_3, with bank_route_7's views, GDS and report) is recorded in
+runs/top_final_2.rst. The top is not signed off. The flow at this commit carries the fixes for the
+next top layout, judged at global route (top_route_4): a south strip a quarter taller, which clears
+the M2 patch where most router markers lay, the bank grid halo that fed the rails beside the banks
+badly (6.2% IR drop), repeaters on the clock spines, the repair of `miss_entry[2]`'s constant net and
+a repeated split of long leaf clock wires. The figures come from commits 5234b65 to this one and the
+runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -45,44 +49,44 @@ each row names.
 | mutants caught | 85% (control 70%) | bank 93.3% (95%), top 100% (95%) | bank_mutants_3 |
 | line and branch coverage, bank | 90% | 99.73% and 99.13% | bank_mutants_3 |
 | line and branch coverage, top | 90% | 99.82% and 99.32% (one reasoned exclusion) | bank_mutants_3 |
-| bank cells synthesized | at most 1.5 x 48,000 | 22,569 | bank_route_6 |
-| bank netlist against its RTL | proved equal | passes | bank_route_6 |
-| bank cells as routed | plan 24,000 | 29,201 | bank_route_6 |
-| bank WNS at SS, routed and extracted | 0 | -13.5 ps (open) | bank_route_6 |
-| bank hold at FF, routed | 0 | -5.9 ps in both modes, one scan-in path (open) | bank_route_6 |
-| bank utilization | 52% | 53.9% routed | own utilization check on bank_route_4 (top_final_1 record) |
-| bank clock insertion and skew at SS | 220 ps and 40 ps | flops 175.8 to 250.5 ps (open) | bank_route_6 |
-| bank static IR drop | 0.5% of the 2% | 0.37% and 0.30% | bank_route_6 |
-| bank DRC, LVS, routing | clean | pass | bank_route_6 |
-| bank slew and load | within the limits | met at every corner and mode | bank_route_6 |
+| bank cells synthesized | at most 1.5 x 48,000 | 22,569 | bank_route_7 |
+| bank netlist against its RTL | proved equal | passes | bank_route_7 |
+| bank cells as routed | plan 24,000 | 29,212 | bank_route_7 |
+| bank WNS at SS, routed and extracted | 0 | +6.0 ps | bank_route_7 (bank_full_7r) |
+| bank hold at FF, routed | 0 | +5.2 ps in both modes | bank_route_7 (bank_full_7r) |
+| bank utilization | 52% | 53.8% routed | own utilization check on bank_route_6 (top_final_2 record) |
+| bank clock insertion and skew at SS | 220 ps and 40 ps | flops 175.7 to 250.2 ps (open) | bank_route_7 |
+| bank static IR drop | 0.5% of the 2% | 0.37% and 0.30% | bank_route_7 |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_7 (bank_full_7r, commit 979553b) |
+| bank slew and load | within the limits | met at every corner and mode | bank_route_7 |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
-| top WNS at SS, global-route estimate | 0 | -167 ps, bank 4's slot requests (open) | top_route_3 |
-| top hold at FF, global-route estimate | 0 | -62.7 ps (open) | top_route_3 |
-| top global-route overflow | none | 127 edges on M4 and M6 | top_route_3 |
-| top router violations | none | 7,592 after two rounds (open) | top_final_1 |
-| top WNS at SS and hold at FF, routed and extracted | 0 | -411.5 ps and -126.6 ps (open) | top_final_1, top_full_1 |
-| trunk to the bank clock pins | 330 ps | about 347 ps at the tree, 509 ps to bank 4 on the route estimate | top_cts_4, top_route_3 |
-| insertion from the generator pin, flat | at most 595 ps | 872.3 ps at SS, 678.1 ps at FF (open) | own clock check on top_final_1 |
-| skew, flat | at most 100 ps | 313.6 ps at SS, 279.9 ps at FF (open) | own clock check on top_final_1 |
+| top WNS at SS, global-route estimate | 0 | -129.5 ps on the next floorplan, the droop register's leaf (open) | top_route_4 |
+| top hold at FF, global-route estimate | 0 | -65.5 ps (open) | top_route_4 |
+| top global-route overflow | none | 48 edges on the next floorplan (open) | top_route_4 |
+| top router violations | none | 6,936 after two rounds (open) | top_final_2 |
+| top WNS at SS and hold at FF, routed and extracted | 0 | -173.3 ps and -49.3 ps (open) | top_final_2, top_full_2 |
+| trunk to the bank clock pins | 330 ps | 500.7 ps to bank 4 on the route estimate, with spine repeaters (open) | top_route_4 |
+| insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.9 ps at FF | own clock check on top_final_2 |
+| skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
+| flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
+| SLVT share of cells | at most 35% | 1.7% top, 8.6% bank | own SLVT check on top_final_2 |
 | scan chains shifted | 40 | 40 of 40 on the placed netlists | own scan check, top_place_8 |
-| generator rail IR drop | 1.5% | 0.144% (grid as built) | own IR check, runs/own_checks_1.rst |
+| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_2 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
 Closed: the specification and interface, the review table, both Murphi models, the RTL of both
 levels (frozen), the testbench with eleven runs and its mutant bars at both levels, coverage at
-both levels, the four-state reset check, the top's scan chains, the bank's flow to GDS and its
-full sign-off run with every miss in `signoff/pending`, and our own checks for what the sign-off does
-not measure (scan shift, utilization, SLVT share, keep-out, generator IR drop, flat insertion and
-skew, flat timing), each seen to fail on a bad input.
+both levels, the four-state reset check, the top's scan chains, the bank's sign-off (SIGNOFF PASS)
+and its ECO through make, and our own checks for what the sign-off does not measure (scan shift,
+utilization, SLVT share, keep-out, generator IR drop, flat insertion and skew, flat timing), each
+seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the bank's setup and hold misses and its clock
-tree's insertion, and a `make bank-gds` run that rebuilds bank_route_6 with a converging ECO; the
-top's router violations, slews, setup and hold on its first layout and the rest of its sign-off
-run; the top on the frozen RTL past global route, where bank 4's slot requests, the north spine's
-delay and hold into the invalidate fan-out are open (runs/top_route_2.rst); the insertion and skew
-limits at both levels, which the flat clock check on the first routed top misses widely; flat
-timing on the routed top.
+Open, with each sign-off miss in `signoff/pending`: the bank's clock tree against its 220 ps and
+40 ps share, and a rebuild of the bank from a clean checkout; the top's router violations, slews,
+setup and hold, IR drop, port skew and LVS shorts on top_final_2, and a top layout on the flow of
+this commit (top_route_4) taken through detailed route; the insertion and skew limits, which the
+flat clock check on top_final_2 misses at SS; flat setup and hold on the routed top.
 
 ## Layout of the repository
 
@@ -97,7 +101,7 @@ timing on the routed top.
 | `signoff/`, `designs/` | the sign-off configuration of each level, with the locked limits |
 | `scripts/` | our own checks and the CI script |
 | `doc/` | specification, interface, floorplans, verification plan, model check, review table, integration notes |
-| `runs/` | the runs table (`runs/runs.csv`), a record of each run that decided something, and pictures |
+| `runs/` | the runs table (`runs/runs.csv`), the signed-off figures (`runs/signoff.csv`, written by `signoff run --record`), a record of each run that decided something, and pictures |
 
 ## Tools
 
@@ -114,7 +118,7 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 | `make bank-gds`, `make top-gds` | a level to its final database, netlist, SPEF and GDS; each stage is keyed on the content of its inputs |
 | `make top-global-route`, `make top-route`, `make top-eco` | the top's global route, detailed route and ECO (extraction, and with `TOP_ECO=repair` a repair round) one stage at a time |
 | `make bank-layout-image`, `make top-layout-image`, `make top-congestion-image` | pictures of a final GDS and of the top's congestion map after global routing |
-| `make signoff` | both levels to GDS, the full sign-off of each, then our own checks (hours, outside CI) |
+| `make signoff` | both levels to GDS, the bump file's check against the grid, the full sign-off of each, then our own checks (hours, outside CI) |
 | `make check-scan-shift` and the other `check-*` targets | our own checks, on the final databases |
 
 Set `build/` to a link into a cache folder before long runs; `make` rebuilds every result from the
