@@ -85,7 +85,7 @@ The tree stage now repeats the split until no clock wire of the register tree is
 the placement stage's repair of ``miss_entry[2]`` (top_final_2) from placement on. Placement then
 left no pin over its slew limit (r3c: 4, all on ``miss_entry[2]``), and the tree stage made 210 splits
 against 104, met setup (+5.2 ps) and hold (+14.9 ps) on its estimate, and inserted 5,031 hold buffers
-against r3c's 3,480. Its global route had not ended at this record. The next paths are the invalidate addresses to
+against r3c's 3,480. Its global route (two threads) was stopped after 45 minutes to free memory for the top's sign-off, so the tree is not judged at global route. The next paths are the invalidate addresses to
 unit 7's outputs (-104 ps) and unit 7's request address into its bank hash (-113 ps in r3).
 
 Not run
