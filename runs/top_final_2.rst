@@ -117,3 +117,43 @@ bus address register, and the worst hold paths are scan-in paths into the invali
 bank_route_7 was signed off, the final stage was run again with its views and GDS (the same command
 with ``build/bank_view_r7``), and the whole sign-off was started again on it with fewer jobs
 (``-j 6``, ``build/so_top_full_3``).
+
+The second run (``signoff run signoff/l15_top.toml -j 6 --out build/so_top_full_3 -D
+top_build=build/l15_top_r2`` with ``bank_abstract``, ``bank_gds`` and ``bank_report`` at bank_route_7's
+signed-off run, from the same worktree) gave, for the groups that had reported at this record:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, crossings, placement, equiv, rtl, bench, parasitics, grid,
+         corners, coverage, macros, gatesim, power, constrained, exceptions, sdc (19 groups)
+   OPEN  electrical   7 of 13 items passed, 664 s
+   OPEN  slack        23 of 30 items passed, 667 s
+   OPEN  clocks       5 of 10 items passed, 1536 s
+         fail port_skew/func/SS/core_clk: 0.11754 ns (at most 0.05555), port[1].u_port.invalidate_valid_q$_SDFF_PN0_/CLK at 0.7113, mean 0.5938; 305 of 2452 port registers over
+         fail slew/func/TT: 336.42 ps (at most 60), u_invalidate.credit_q[0]$_SDFF_PN0_/CLK; 69 of 5223 pins over
+   OPEN  lvs          6 of 7 items passed, 1723 s
+         fail shorts: 445 shorts: net19535 to tu6_req_addr[3], VDD to VSS to _00327_ to _00487_, net28506 to tu1_ret_data[52], net21038 to net37058, _01110_ to net32752 and 440 more
+   OPEN  ir           2 of 4 items passed, 2248 s
+         fail drop/VDD: 14.629 % (at most 1.5), 102 mV at clock_split_11233242 (431.838, 323.19)
+         fail drop/VSS: 28.945 % (at most 1.5), 203 mV at wire32545 (296.622, 185.76)
+
+Electrical and slack read as in the first run. Every OPEN item stands under a row of
+``signoff/pending``. The VSS drop is seen for the first time, since the corrected bump file gives
+its sources. Both worst drops lie on rails just above a row of banks, which the core's M5 straps
+miss at the 1 um grid halo. The next layout has the 0.5 um halo, whose drop has not been computed.
+
+The drc group checks the GDS in 532 windows. At this record 90 of them had been checked in 37
+minutes, so the group needs about three hours more at this job count, and drc, routing, antenna
+and the project groups had not reported. The run was left going. The top is therefore still
+without a complete sign-off run, and 6,936 router violations and 445 shorts mean that drc would
+not pass on this layout.
+
+Not run or not met
+==================
+
+No ECO repair was run on this layout, so its setup, hold and slew misses are those of the routed
+database. Our own flat checks were run on bank_route_6's final layout first and again with
+bank_route_7's (``build/checks_top2b``), with the same top figures (flat setup -173.3 ps, hold
+-49.3 ps, insertion 729.9 ps and skew 229.2 ps at SS). The scan shift through the final netlists
+(``build/checks_top2s``) passed on the bank's four chains alone and on all 40 chains of the top,
+44,239 flops in all.

@@ -32,8 +32,11 @@ bank's own clock target (220 ps insertion, 40 ps skew) is still missed: flops at
 
 The top on the frozen RTL is routed to GDS (top_final_2, flow of commit 5234b65): two detailed-route
 rounds left 6,936 violations, and extracted setup is -173.3 ps at SS and hold -49.3 ps at FF. Its
-full sign-off run (top_full_3, with bank_route_7's views, GDS and report) is recorded in
-runs/top_final_2.rst. The top is not signed off. The flow at this commit carries the fixes for the
+full sign-off run (top_full_3, with bank_route_7's views, GDS and report) had reported every
+group but drc, routing, antenna and the project groups at this commit: 19 groups pass, and
+electrical, slack, clocks, LVS (445 shorts) and IR drop (14.6% and 28.9%) stand open in
+`signoff/pending`. Its drc group needs about three more hours (runs/top_final_2.rst). The top is
+not signed off. The flow at this commit carries the fixes for the
 next top layout, judged at global route (top_route_4): a south strip a quarter taller, which clears
 the M2 patch where most router markers lay, the bank grid halo that fed the rails beside the banks
 badly (6.2% IR drop), repeaters on the clock spines, the repair of `miss_entry[2]`'s constant net and
@@ -71,7 +74,7 @@ runs that each row names.
 | skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
 | flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
 | SLVT share of cells | at most 35% | 1.7% top, 8.6% bank | own SLVT check on top_final_2 |
-| scan chains shifted | 40 | 40 of 40 on the placed netlists | own scan check, top_place_8 |
+| scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_2 and bank_route_7 |
 | generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_2 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
