@@ -70,7 +70,7 @@ runs that each row names.
 | top router violations | none | 6,936 after two rounds (open) | top_final_2 |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -173.3 ps and -49.3 ps (open) | top_final_2, top_full_2 |
 | trunk to the bank clock pins | 330 ps | 500.7 ps to bank 4 on the route estimate, with spine repeaters (open) | top_route_4 |
-| insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.9 ps at FF | own clock check on top_final_2 |
+| insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.8 ps at FF | own clock check on top_final_2 |
 | skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
 | flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
 | SLVT share of cells | at most 35% | 1.7% top, 8.6% bank | own SLVT check on top_final_2 |
