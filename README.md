@@ -36,12 +36,12 @@ full sign-off run (top_full_3, with bank_route_7's views, GDS and report) had re
 group but drc, routing, antenna and the project groups at this commit: 19 groups pass, and
 electrical, slack, clocks, LVS (445 shorts) and IR drop (14.6% and 28.9%) stand open in
 `signoff/pending`. Its drc group needs about three more hours (runs/top_final_2.rst). The top is
-not signed off. The flow at this commit carries the fixes for the
-next top layout, judged at global route (top_route_4): a south strip a quarter taller, which clears
-the M2 patch where most router markers lay, the bank grid halo that fed the rails beside the banks
-badly (6.2% IR drop), repeaters on the clock spines, the repair of `miss_entry[2]`'s constant net and
-a repeated split of long leaf clock wires. The figures come from commits 5234b65 to this one and the
-runs that each row names.
+not signed off. The flow at this commit carries the fixes for the next top layout, judged at
+global route (top_route_4): a south strip a quarter taller, which clears the M2 patch where most
+router markers lay, a bank grid halo of 0.5 um so that the core's straps reach the rails beside the
+banks (the cause of the IR drop), repeaters on the clock spines, the repair of `miss_entry[2]`'s
+constant net and a repeated split of long leaf clock wires. The figures come from commits 5234b65
+to this one and the runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -57,7 +57,7 @@ runs that each row names.
 | bank cells as routed | plan 24,000 | 29,212 | bank_route_7 |
 | bank WNS at SS, routed and extracted | 0 | +6.0 ps | bank_route_7 (bank_full_7r) |
 | bank hold at FF, routed | 0 | +5.2 ps in both modes | bank_route_7 (bank_full_7r) |
-| bank utilization | 52% | 53.8% routed | own utilization check on bank_route_6 (top_final_2 record) |
+| bank utilization | 52% | 53.8% routed | own utilization check on bank_route_7 (top_final_2 record) |
 | bank clock insertion and skew at SS | 220 ps and 40 ps | flops 175.7 to 250.2 ps (open) | bank_route_7 |
 | bank static IR drop | 0.5% of the 2% | 0.37% and 0.30% | bank_route_7 |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_7 (bank_full_7r, commit 979553b) |
@@ -73,8 +73,9 @@ runs that each row names.
 | insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.8 ps at FF | own clock check on top_final_2 |
 | skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
 | flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
-| SLVT share of cells | at most 35% | 1.7% top, 8.6% bank | own SLVT check on top_final_2 |
+| SLVT share of cells | at most 35% | 1.7% top, 8.7% bank | own SLVT check on top_final_2 with bank_route_7 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_2 and bank_route_7 |
+| top static IR drop | 1.5% | VDD 14.6%, VSS 28.9% on the rails beside the banks (open) | top_final_2 (top_full_3) |
 | generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_2 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
