@@ -1,0 +1,78 @@
+=====================================================================
+top_route_5: repeated leaf splits and the bank's miss entry repaired
+=====================================================================
+
+This pass is top_route_4's r3c flow with the two later changes of the tree and placement stages:
+the placement stage repairs the slew of ``bank_miss_entry[2]`` (held constant in the SDC, so the
+resizer had left it alone), and the tree stage repeats its split of long leaf clock wires until no
+wire of the register tree is longer than 100 um. It is the frozen RTL's netlist, placed from the
+floorplan on bank_route_4's abstract in ``build/l15_top_r3d``. The global route ran with four
+threads:
+
+.. code-block:: text
+
+   make -o build/l15_top_r3d/cts.odb top-global-route TOP_BUILD=build/l15_top_r3d TOP_THREADS=4 \
+     TOP_BANK_LEF=build/bank_view_r4/l15_bank.lef TOP_BANK_LIB=build/bank_view_r4/l15_bank_SS.lib \
+     TOP_BANK_GDS=build/bank_view_r4/final.gds
+
+Results
+=======
+
+=============================  ================  ================  ================
+figure                         top_route_3       top_route_4 (r3c)  top_route_5 (r3d)
+=============================  ================  ================  ================
+setup WNS at SS, tree stage    n/a               n/a               +5.2 ps
+hold WNS at FF, tree stage     n/a               n/a               +14.9 ps
+leaf-wire splits               104               104               210
+setup WNS at SS, global route  -167.0 ps         -129.5 ps         -135.6 ps
+setup TNS at SS, global route  -24.7 ns          -10.6 ns          -9.9 ns
+hold WNS at FF, global route   -62.7 ps          -65.5 ps          -34.6 ps
+overflowing edges              127               48                44
+of them on M2, M4, M6          0, 32, 95         2, 17, 29         7, 13, 24
+wire length                    1,852,037 um      1,906,380 um      1,904,770 um
+pins over their slew limit     n/a               n/a               121
+=============================  ================  ================  ================
+
+The droop register's path is gone from the worst list. The remaining overflow lies on M4 and M6 in the centre
+channel west of the middle column channel, and on M4 in the middle of both strips
+(``runs/top_route_5_congestion.png``). The global route ran its congestion rounds four times (about
+50 minutes), and in them it took the double-width rule off four clock nets to relieve congestion,
+among them the north spine:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: leaf_root_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: trunk_north_clk
+
+Worst paths
+===========
+
+The worst path runs from bank 0's miss valid into the match logic of the first L2 request buffer,
+over four wire buffers across the south strip, with 225 ps of slew on the longest wire:
+
+.. code-block:: text
+
+                  22.7    2.6  499.2 ^ u_bank0/clk (l15_bank)
+       1    4.1   23.5  444.1  943.3 v u_bank0/miss_valid (l15_bank)
+                 225.4   74.8 1243.7 v wire30285/A (BUFx16f_ASAP7_75t_SL)
+                              1860.9   data arrival time
+                              -135.6   slack (VIOLATED)
+
+The next are the invalidate bus registers into unit 7's output ports (-133.8 ps), which are
+clocked behind the bus gate at 704 ps, and the texture ports' request addresses into their bank
+hash (-111.3 ps at port 0). Bank 0's clock pin is reached at 499 ps, of which the feed from the
+mux to the common point takes 290 ps in five segments of about 54 ps each. The clock plan
+(doc/top_floorplan.rst, Clock plan) gives the whole trunk 330 ps, so the feed is the first place
+to look for the flat insertion limit of 595 ps. The hold misses at global route are left to the
+ECO, as every repair is.
+
+The 121 pins over their slew limit are inputs on nets that the global route's estimate gives long
+wires, the worst 547 ps against 320 ps, and one clock gate's scan enable (``SE`` of the invalidate
+entry gate clone).
+
+Detailed route
+==============
+
+The database went on to detailed route with eight threads (``TOP_DRT_ITERS=1``,
+``TOP_ANTENNA_ROUNDS=0``, two router rounds as in top_final_2), at a lower priority beside the top's
+sign-off run. Its figures are in top_final_3.
