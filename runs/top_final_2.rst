@@ -143,10 +143,35 @@ its sources. Both worst drops lie on rails just above a row of banks, which the 
 miss at the 1 um grid halo. The next layout has the 0.5 um halo, whose drop has not been computed.
 
 The drc group checks the GDS in 532 windows. At this record 90 of them had been checked in 37
-minutes, so the group needs about three hours more at this job count, and drc, routing, antenna
-and the project groups had not reported. The run was left going. The top is therefore still
-without a complete sign-off run, and 6,936 router violations and 445 shorts mean that drc would
-not pass on this layout.
+minutes, and the run ended with the session before drc, routing and the project groups reported.
+
+The third run (``build/so_top_full_4``) repeated the second with ``-j 10``, from the same worktree
+with the pending rows of commit bf96cf4. It ran every group in 79 minutes, and drc's windows took
+the last 61 of them (about nine windows a minute):
+
+.. code-block:: text
+
+   OPEN  routing      4 of 35 items passed, 2782 s
+         fail rules/Lef58EolKeepOut/M2: 1947 in .../routing/violations.txt: _00444_ and _21523_ at 304.830 49.518 um, ...
+         fail rules/Short/M2: 679 in .../routing/violations.txt: _00193_ and ...
+   OPEN  drc          3 of 22 items passed, 4767 s
+         fail rule/M4.AUX.3: 336 of 'M4 may not bend' at (328.97, 39.96) in l15_top, ...
+         fail rule/M6.W.2: 564 of 'Max. vertical width of M6 : 640nm' at (329.22, 40.24) in l15_top, ...
+         note: the deck ran on 532 of the die's 2660 windows; --seed draws others
+         note: 341728 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for l15_top: run once with --record, and commit it
+   SIGNOFF FAIL l15_top (not signed off): 22 passed; failed: record; open: routing, ir, drc, lvs,
+         slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every other group read as in the second run. The routing group counts 6,590 markers and 1,292
+shorts, and the drc group 1,753 markers in 19 rules, most of them between x = 318 and 350 um and
+y = 39 and 48 um, the patch in the middle of the south strip where the router left most of its
+markers. So every group of the top has now run once on one layout, and each of its misses stands
+under a row of ``signoff/pending``. The record item fails because the run was not made with
+``--record``, which writes the top's row into ``runs/signoff.csv``.
 
 Not run or not met
 ==================
