@@ -1,8 +1,22 @@
-# l15_top ECO on the routed database: timing on extracted parasitics, and with TOP_ECO=repair a repair
-# round whose changed nets are routed again
+# l15_top ECO on the routed database: slew, setup and hold repair on extracted parasitics, then a route of
+# what changed together with the router's remaining markers
 
 source flow/top/corners.tcl
-read_db $::env(TOP_RESULTS)/route.odb
+set results $::env(TOP_RESULTS)
+set threads $::env(TOP_THREADS)
+set mode [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "repair"}]
+set route_iterations [expr {[info exists ::env(TOP_ECO_ROUTE_ITERS)] ? $::env(TOP_ECO_ROUTE_ITERS) : 24}]
+
+# Extracted parasitics
+# Extraction drops the router's patches from the database in memory, so it runs in a session of its own and this
+# one reads its SPEF. The SPEF is read ahead of the SDC, since the port budgets count from the register nearest
+# the mean clock arrival when the SDC is read.
+exec openroad -no_splash -exit -threads $threads flow/top/extract.tcl >& $results/extract.log
+read_db $results/route.odb
+foreach corner {SS FF} {
+    read_spef -corner $corner $results/route.spef
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/l15_top.sdc
 set_propagated_clock [all_clocks]
@@ -10,67 +24,106 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 set block [ord::get_db_block]
-set results $::env(TOP_RESULTS)
-set_thread_count $::env(TOP_THREADS)
+set_thread_count $threads
 
-# Extraction drops the router's patches from the database in memory, so without a repair the routed
-# database is written as it was read.
-set repair [expr {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "repair"}]
-if {!$repair} { write_db $results/eco.odb }
-
-# Extracted parasitics
-# The kit has one set of extraction rules, so the same SPEF is read at both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $results/eco.spef
-}
+# Before the repair
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -violators > $results/eco_before_electrical.rpt
 
-if {$repair} {
+if {$mode ne "repair"} {
+    write_db $results/eco.odb
+    exit
+}
 
-    # Cells before the repair
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+# Cells before the repair
+# A cell is kept by its master without the Vt suffix and its location. The flavours share one layout, so a cell
+# that only changed its Vt keeps its wires.
+proc footprint {inst} {
+    return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [footprint $inst]
+}
 
-    # Repair
-    # scan_en is freed so that shift paths get hold repair, as in the tree and route stages.
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-    global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
-    detailed_placement -max_displacement {200 100}
+# Repair
+# scan_en is freed so that shift paths get hold repair, as in the tree and route stages. Slews over the limit
+# show only on extracted wires, so the repair keeps a margin for the routes of its own buffers.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
 
-    # Nets to route again
-    # Every net on a new, resized or moved cell loses its wires, so the router connects its pins afresh.
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} { lappend changed $net }
-        }
-    }
-    puts "ECO: [llength $changed] nets to route again"
-    foreach net $changed {
+# Setup, by a change of Vt first, which keeps the wires, then by any move
+repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
+
+# Legalization
+# Cells that the repair left alone are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [footprint $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again
+# Every net on a cell that is new, resized or moved loses its wires, so the router connects its pins afresh.
+proc clear_wires {nets} {
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
-    if {[llength $changed]} {
-        detailed_route -output_drc $results/eco_drc.rpt \
-            -droute_end_iter 64 -verbose 1
-    }
-    global_connect
-    write_db $results/eco.odb
 }
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend changed $net }
+    }
+}
+set changed [lsort -unique $changed]
+puts "ECO: [llength $changed] nets to route again"
+clear_wires $changed
+global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+
+# Detailed route
+# The router repairs the changed nets and the markers that the route stage left. It can stop with DRT-1231 (a
+# pin without an access point) on a net that the repair did not touch: that net loses its wires too, and the
+# route runs again. Markers that remain after the last iteration are reported, not repaired.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $results/eco_drc.rpt -droute_end_iter $route_iterations \
+        -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set stuck {}
+    foreach {match inst pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log] {
+        set iterm [[$block findInst $inst] findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} { lappend stuck [$iterm getNet] }
+    }
+    if {![llength $stuck] || $attempt == 4} { error "detailed_route: $message" }
+    puts "ECO: route stopped on [join [lmap net $stuck { $net getName }] {, }], routing again without their wires"
+    clear_wires $stuck
+}
+set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+puts "ECO: [expr {[llength $counts] ? [lindex $counts end] : "no count of"}] router violations left"
+check_antennas -report_file $results/eco_antennas.rpt
+global_connect
+
+utl::redirectFileBegin $results/eco_area.rpt
+report_design_area
+utl::redirectFileEnd
+write_db $results/eco.odb

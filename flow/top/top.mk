@@ -11,6 +11,9 @@ TOP_BANK_GDS  ?= build/l15_bank/final.gds
 # Detailed-route rounds and antenna repair rounds; with the thread count they are part of the route stage's key.
 TOP_DRT_ITERS      ?= 24
 TOP_ANTENNA_ROUNDS ?= 3
+# The ECO repairs unless TOP_ECO is set to something else, and its route runs at most TOP_ECO_ROUTE_ITERS rounds.
+TOP_ECO            ?= repair
+TOP_ECO_ROUTE_ITERS ?= 24
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
                  TOP_BANK_GDS=$(TOP_BANK_GDS)
 TOP_OPENROAD   = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_THREADS)
@@ -30,7 +33,8 @@ TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/corners.
 TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
-TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/extract.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_SETTINGS_eco     = threads=$(TOP_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
@@ -92,7 +96,7 @@ $(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
 	TOP_THREADS=$(TOP_THREADS) TOP_DRT_ITERS=$(TOP_DRT_ITERS) TOP_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
 
 $(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
-	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+	TOP_ECO=$(TOP_ECO) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key
