@@ -11,7 +11,7 @@ crossbars, the invalidate fan-out, the L2 interface, the command decoder and the
 
 The top's layout on the frozen RTL, from run top_final_2: the eight bank partitions (bank_route_7's
 GDS) in two rows, the top's own logic in the strips and channels, and the clock generator in the
-south-west corner. The congestion map of the next floorplan is in runs/top_route_4_congestion.png.
+south-west corner. The congestion map of the next layout at global route is in runs/top_route_5_congestion.png.
 
 ## Status
 
@@ -32,16 +32,18 @@ bank's own clock target (220 ps insertion, 40 ps skew) is still missed: flops at
 
 The top on the frozen RTL is routed to GDS (top_final_2, flow of commit 5234b65): two detailed-route
 rounds left 6,936 violations, and extracted setup is -173.3 ps at SS and hold -49.3 ps at FF. Its
-full sign-off run (top_full_3, with bank_route_7's views, GDS and report) had reported every
-group but drc, routing, antenna and the project groups at this commit: 19 groups pass, and
-electrical, slack, clocks, LVS (445 shorts) and IR drop (14.6% and 28.9%) stand open in
-`signoff/pending`. Its drc group needs about three more hours (runs/top_final_2.rst). The top is
-not signed off. The flow at this commit carries the fixes for the next top layout, judged at
-global route (top_route_4): a south strip a quarter taller, which clears the M2 patch where most
-router markers lay, a bank grid halo of 0.5 um so that the core's straps reach the rails beside the
-banks (the cause of the IR drop), repeaters on the clock spines, the repair of `miss_entry[2]`'s
-constant net and a repeated split of long leaf clock wires. The figures come from commits 5234b65
-to this one and the runs that each row names.
+full sign-off run top_full_4 (with bank_route_7's views, GDS and report) ran every group: 22 pass,
+and routing (6,590 markers), drc (1,753 markers in the 532 windows drawn), LVS (445 shorts), IR drop
+(14.6% and 28.9%), slack, clocks and electrical stand open in `signoff/pending`. Its record item
+failed, since that run was made without `--record` (runs/top_final_2.rst). The top is not signed
+off. The next layout (top_route_5, `build/l15_top_r3d`) carries the fixes that top_final_2 called
+for: a south strip a quarter taller, M2 and M3 held back at global route, a bank grid halo of
+0.5 um so that the core's straps reach the rails beside the banks (the cause of the IR drop),
+repeaters on the clock spines, the repair of `miss_entry[2]`'s constant net and a repeated split of
+long leaf clock wires. At global route it has 44 overflowing edges, setup -135.6 ps and hold
+-34.6 ps, and it was taken on to detailed route. The top's ECO stage now repairs slew, setup and
+hold on extracted wires and routes what changed, as the bank's does, but it has not yet run on a
+routed top. The figures come from commits 5234b65 to this one and the runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -64,18 +66,20 @@ to this one and the runs that each row names.
 | bank slew and load | within the limits | met at every corner and mode | bank_route_7 |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
-| top WNS at SS, global-route estimate | 0 | -129.5 ps on the next floorplan, the droop register's leaf (open) | top_route_4 |
-| top hold at FF, global-route estimate | 0 | -65.5 ps (open) | top_route_4 |
-| top global-route overflow | none | 48 edges on the next floorplan (open) | top_route_4 |
-| top router violations | none | 6,936 after two rounds (open) | top_final_2 |
-| top WNS at SS and hold at FF, routed and extracted | 0 | -173.3 ps and -49.3 ps (open) | top_final_2, top_full_2 |
-| trunk to the bank clock pins | 330 ps | 500.7 ps to bank 4 on the route estimate, with spine repeaters (open) | top_route_4 |
+| top WNS at SS, global-route estimate | 0 | -135.6 ps on the next layout, bank 0's miss valid into the first L2 buffer (open) | top_route_5 |
+| top hold at FF, global-route estimate | 0 | -34.6 ps (open) | top_route_5 |
+| top global-route overflow | none | 44 edges on the next layout (open) | top_route_5 |
+| top router violations | none | 6,936 after two rounds, 6,590 in sign-off's count (open) | top_final_2 (top_full_4) |
+| top DRC | no class beyond a stock block's | 1,753 markers in 19 rules, in 532 windows (open) | top_final_2 (top_full_4) |
+| top LVS | no short or open | 445 shorts (open) | top_final_2 (top_full_4) |
+| top WNS at SS and hold at FF, routed and extracted | 0 | -173.3 ps and -49.3 ps (open) | top_final_2 (top_full_4) |
+| trunk to the bank clock pins | 330 ps | 499.2 ps to bank 0 on the route estimate, of which the feed to the common point takes 290 ps (open) | top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.8 ps at FF | own clock check on top_final_2 |
 | skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
 | flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
 | SLVT share of cells | at most 35% | 1.7% top, 8.7% bank | own SLVT check on top_final_2 with bank_route_7 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_2 and bank_route_7 |
-| top static IR drop | 1.5% | VDD 14.6%, VSS 28.9% on the rails beside the banks (open) | top_final_2 (top_full_3) |
+| top static IR drop | 1.5% | VDD 14.6%, VSS 28.9% on the rails beside the banks (open) | top_final_2 (top_full_4) |
 | generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_2 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
@@ -87,10 +91,13 @@ utilization, SLVT share, keep-out, generator IR drop, flat insertion and skew, f
 seen to fail on a bad input.
 
 Open, with each sign-off miss in `signoff/pending`: the bank's clock tree against its 220 ps and
-40 ps share, and a rebuild of the bank from a clean checkout; the top's router violations, slews,
-setup and hold, IR drop, port skew and LVS shorts on top_final_2, and a top layout on the flow of
-this commit (top_route_4) taken through detailed route; the insertion and skew limits, which the
-flat clock check on top_final_2 misses at SS; flat setup and hold on the routed top.
+40 ps share, and a rebuild of the bank from a clean checkout; the top's router violations, DRC,
+slews, setup and hold, IR drop, port skew and LVS shorts on top_final_2; the next layout
+(top_route_5) through detailed route, the ECO and a sign-off with `--record`; the trunk's latency
+against its 330 ps budget, and with it the insertion and skew limits, which the flat clock check on
+top_final_2 misses at SS; flat setup and hold on the routed top. In top_route_5's global route the
+router took the double-width rule off the north spine to relieve congestion, which the plan does
+not allow.
 
 ## Layout of the repository
 
