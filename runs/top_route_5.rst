@@ -75,4 +75,34 @@ Detailed route
 
 The database went on to detailed route with eight threads (``TOP_DRT_ITERS=1``,
 ``TOP_ANTENNA_ROUNDS=0``, two router rounds as in top_final_2), at a lower priority beside the top's
-sign-off run. Its figures are in top_final_3.
+sign-off run for its first 40 minutes:
+
+.. code-block:: text
+
+   make -o build/l15_top_r3d/cts.odb -o build/l15_top_r3d/global_route.odb top-route \
+     TOP_BUILD=build/l15_top_r3d TOP_THREADS=8 TOP_DRT_ITERS=1 TOP_ANTENNA_ROUNDS=0 ...
+
+It took 3 h 29 min and peaked at 22.9 GB. The first round left 20,970 markers (top_final_2:
+27,860), and the second 2,451 (top_final_2: 6,936), with no antenna violation:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     54      0     45      0     17      0      5
+   EOL                  0    124      0     33      0     58      0      9      0     12      0
+   Metal Spacing        5     41      0    125      0    109      0     31      0     84      0
+   Recheck              4    174      0    126      0     16      0      0      0      0      0
+   Short                0     80      6    136      1    118      0      4      0     22      0
+   eolKeepOut           0    555      0    130      0    270      0     30      0     27      0
+
+M2 holds 974 of them, against 3,458. They still gather in the middle of both strips: 1,309 lie
+between x = 300 and 450 um in the south strip below y = 100 um, and 576 between x = 350 and 450 um
+in the north strip. Routed wire length is 1,785,277 um, of which 387,440 um on M2 (top_final_2:
+509,648 um).
+
+Not run
+=======
+
+The ECO, the final stage and a sign-off have not run on this database. The ECO stage now repairs
+on the extracted wires and routes the changed nets together with the remaining markers, and it is
+the next step (``make top-final TOP_BUILD=build/l15_top_r3d ...`` with the same views).
