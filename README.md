@@ -41,7 +41,7 @@ for: a south strip a quarter taller, M2 and M3 held back at global route, a bank
 0.5 um so that the core's straps reach the rails beside the banks (the cause of the IR drop),
 repeaters on the clock spines, the repair of `miss_entry[2]`'s constant net and a repeated split of
 long leaf clock wires. At global route it has 44 overflowing edges, setup -135.6 ps and hold
--34.6 ps, and it was taken on to detailed route. The top's ECO stage now repairs slew, setup and
+-34.6 ps, and two detailed-route rounds left 2,451 markers against top_final_2's 6,936. The top's ECO stage now repairs slew, setup and
 hold on extracted wires and routes what changed, as the bank's does, but it has not yet run on a
 routed top. The figures come from commits 5234b65 to this one and the runs that each row names.
 
@@ -69,7 +69,7 @@ routed top. The figures come from commits 5234b65 to this one and the runs that 
 | top WNS at SS, global-route estimate | 0 | -135.6 ps on the next layout, bank 0's miss valid into the first L2 buffer (open) | top_route_5 |
 | top hold at FF, global-route estimate | 0 | -34.6 ps (open) | top_route_5 |
 | top global-route overflow | none | 44 edges on the next layout (open) | top_route_5 |
-| top router violations | none | 6,936 after two rounds, 6,590 in sign-off's count (open) | top_final_2 (top_full_4) |
+| top router violations | none | 6,936 after two rounds, 6,590 in sign-off's count (open); 2,451 after two rounds on the next layout | top_final_2 (top_full_4), top_route_5 |
 | top DRC | no class beyond a stock block's | 1,753 markers in 19 rules, in 532 windows (open) | top_final_2 (top_full_4) |
 | top LVS | no short or open | 445 shorts (open) | top_final_2 (top_full_4) |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -173.3 ps and -49.3 ps (open) | top_final_2 (top_full_4) |
@@ -93,7 +93,7 @@ seen to fail on a bad input.
 Open, with each sign-off miss in `signoff/pending`: the bank's clock tree against its 220 ps and
 40 ps share, and a rebuild of the bank from a clean checkout; the top's router violations, DRC,
 slews, setup and hold, IR drop, port skew and LVS shorts on top_final_2; the next layout
-(top_route_5) through detailed route, the ECO and a sign-off with `--record`; the trunk's latency
+(top_route_5) through the ECO, the final stage and a sign-off; the trunk's latency
 against its 330 ps budget, and with it the insertion and skew limits, which the flat clock check on
 top_final_2 misses at SS; flat setup and hold on the routed top. In top_route_5's global route the
 router took the double-width rule off the north spine to relieve congestion, which the plan does
