@@ -38,7 +38,7 @@ bank-gds: $(BANK_BUILD)/final.odb $(BANK_BUILD)/abstract/l15_bank_FF.lib
 
 $(BANK_KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(BANK_INPUTS_$*) > $@.new
+	@{ sha256sum $(BANK_INPUTS_$*); $(if $(BANK_SETTINGS_$*),echo '$(BANK_SETTINGS_$*)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each key is made after the stage before it, and changes only with that stage's content.
@@ -83,12 +83,14 @@ $(BANK_BUILD)/route.odb: $(BANK_KEYS)/route.key
 $(BANK_BUILD)/route.spef: $(BANK_BUILD)/route.odb
 
 # One round by default, whose database is the stage's result. With BANK_ECO_ROUNDS=2 a second round repairs the
-# first one's database on its extracted parasitics, and BANK_ECO_LEAVES=1 adds the clock-leaf work to the first.
+# first one's database on its extracted parasitics, and the clock-leaf work runs in the first unless BANK_ECO_LEAVES=0.
 BANK_ECO_ROUNDS ?= 1
+BANK_ECO_LEAVES ?= 1
+BANK_SETTINGS_eco = eco_rounds=$(BANK_ECO_ROUNDS) eco_leaves=$(BANK_ECO_LEAVES)
 $(BANK_BUILD)/eco.odb: $(BANK_KEYS)/eco.key
-	BANK_ECO_ROUND=1 $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco_1.log 2>&1 || { tail -30 $(BANK_BUILD)/eco_1.log; exit 1; }
+	BANK_ECO_ROUND=1 BANK_ECO_LEAVES=$(BANK_ECO_LEAVES) $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco_1.log 2>&1 || { tail -30 $(BANK_BUILD)/eco_1.log; exit 1; }
 	if [ $(BANK_ECO_ROUNDS) -gt 1 ]; then \
-	  BANK_ECO_ROUND=2 $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }; \
+	  BANK_ECO_ROUND=2 BANK_ECO_LEAVES=$(BANK_ECO_LEAVES) $(BANK_OPENROAD) flow/bank/eco.tcl > $(BANK_BUILD)/eco.log 2>&1 || { tail -30 $(BANK_BUILD)/eco.log; exit 1; }; \
 	else cp $(BANK_BUILD)/eco_1.odb $@; fi
 
 # final.v, final.spef, final.def and final.gds come with the database.

@@ -58,6 +58,116 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 detailed_placement
 estimate_parasitics -placement
 
+# Gate feeds around the data SRAMs
+# A data SRAM blocks M1 to M4, so a clock wire across it has M6 alone for its horizontal run. In bank_route_7 the
+# router took the net from the centre channel to the fill buffer's gates in the west channel down to way 1's south
+# end and back up, about 150 um of wire for a 70 um estimate, and every flop behind those gates came 33 ps late. Gates,
+# and buffers that drive gates, that lie across a data SRAM from their driver therefore get a driver of their own,
+# the same cell on the same input, placed below the SRAM's south end on their side. Their wire then runs up the
+# channel, where the estimate is the route. The gated trees' own nets across way 1 were routed straight, and
+# moving them as well made the latest flop 35 ps later on the estimate, so the rule covers the gates' feed alone.
+set dbu [$block getDbUnitsPerMicron]
+set data_srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $data_sram ? $inst : [continue]} }]
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach sram $data_srams {
+    set box [$sram getBBox]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set gate [string match ICG* [[$sink getMaster] getName]]
+      if {!$gate && [string match BUF* [[$sink getMaster] getName]] && [[$sink findITerm Y] getNet] ne "NULL"} {
+        foreach load [[[$sink findITerm Y] getNet] getITerms] {
+          if {[string match ICG* [[[$load getInst] getMaster] getName]]} { set gate 1 }
+        }
+      }
+      if {!$gate} continue
+      lassign [$sink getLocation] x y
+      if {$y < [$box yMin] || $y > [$box yMax]} continue
+      if {($driver_x > [$box xMax] && $x < [$box xMin]) || ($driver_x < [$box xMin] && $x > [$box xMax])} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} { lappend crossings [list $net $driver $sram $far] }
+  }
+}
+set count 0
+foreach crossing $crossings {
+  lassign $crossing net driver sram far
+  set box [$sram getBBox]
+  set west [expr {[lindex [[[lindex $far 0] getInst] getLocation] 0] < [$box xMin]}]
+  set width [[$driver getMaster] getWidth]
+  set x [expr {$west ? [$box xMin] - round($macro_halo_x * $dbu) - $width : [$box xMax] + round($macro_halo_x * $dbu)}]
+  set y [expr {[$box yMin] - round(($macro_halo_y + $row_height) * $dbu)}]
+  set feed [odb::dbInst_create $block [$driver getMaster] clkbuf_feed_$count]
+  [$feed findITerm A] connect [[$driver findITerm A] getNet]
+  set wire [odb::dbNet_create $block clknet_feed_$count]
+  $wire setSigType CLOCK
+  [$feed findITerm Y] connect $wire
+  foreach iterm $far { $iterm connect $wire }
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  puts [format "%s: %d sinks across %s moved to %s at %.1f, %.1f um" [$net getName] [llength $far] [$sram getName] \
+    [$feed getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr count
+}
+
+# Gate outputs
+# The tree builder puts one buffer after each gate, which then drives only that buffer. Where that buffer has at
+# most four loads, the gate's ICGx4 drives them itself. That took 8 ps off the latest gated flops on the estimate,
+# since the gate is slower with the larger load.
+set removed 0
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $sinks] != 1 || ![string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} continue
+  set buffer [[lindex $sinks 0] getInst]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] > 4} continue
+  foreach iterm $loads { $iterm connect $net }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "buffers after gates taken out: $removed"
+
+# Delay chain of the register tree
+# To meet the gated flops, the tree builder put a chain of delay buffers between the port and the register tree.
+# The gated flops are now earlier, so the chain loses its last buffer.
+set chain {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set buffer [$iterm getInst]
+  while {[string match BUF* [[$buffer getMaster] getName]]} {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} break
+    set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    lappend chain $buffer
+    set buffer [[lindex $loads 0] getInst]
+  }
+  if {[llength $chain] > 1} break
+  set chain {}
+}
+if {[llength $chain] > 1} {
+  set buffer [lindex $chain end]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+  puts "delay chain of [llength $chain] buffers, [$buffer getName] taken out"
+  odb::dbInst_destroy $buffer
+  foreach load $loads { $load connect $input }
+  odb::dbNet_destroy $output
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Ungated leaves
 # Nets reached from the clock port through buffers alone that clock a flop directly. They are the ungated
 # branch, and every other flop sits behind a clock gate.
@@ -89,7 +199,6 @@ set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*
   get_property $pin arrival_max_rise
 }]
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [$db findMaster [lindex $clock_buffers 1]]
 foreach inst [lsort -unique [lmap iterm $sram_clock_pins { $iterm getInst }]] {
   set pins [lmap iterm $sram_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
@@ -150,35 +259,42 @@ estimate_parasitics -placement
 # Early leaves
 # A leaf or SRAM clock pin clocked more than the skew share ahead of the latest flop gets a buffer in front of the
 # buffer that drives it. With the root at the pin, the return data's leaves beside it came 45 ps ahead of the fill
-# buffer's, and the feed chosen for the tag SRAM 17 ps ahead of every flop.
-set clock_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"]
-set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
-set leaf_buffers {}
-foreach iterm $sram_clock_pins {
-  lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-foreach pin $clock_pins {
-  if {[get_property $pin arrival_max_rise] >= $latest - $clock_skew_share} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    lappend leaf_buffers [get_full_name [get_cells -of_objects $driver]]
+# buffer's, and the feed chosen for the tag SRAM 17 ps ahead of every flop. Routed leaves spread up to 10 ps more
+# than their estimate, so the tree keeps that much of the share in hand. One buffer adds about 10 ps, so a leaf
+# that is still early gets another in the next pass.
+set trim_window [expr {$clock_skew_share - 10}]
+set trimmed 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set clock_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"]
+  set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+  foreach iterm $sram_clock_pins {
+    lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
+  set leaf_buffers {}
+  foreach pin $clock_pins {
+    if {[get_property $pin arrival_max_rise] >= $latest - $trim_window} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      lappend leaf_buffers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set leaf_buffers [lsort -unique $leaf_buffers]
+  if {![llength $leaf_buffers]} break
+  foreach name $leaf_buffers {
+    set leaf [$block findInst [string map {[ \\[ ] \\]} $name]]
+    # Without a name of its own, insert_buffer crashes.
+    insert_buffer -buffer_cell $clock_trim_buffer -load_pins [get_pins [$leaf getName]/A] \
+      -location [lmap coordinate [$leaf getLocation] { expr {double($coordinate) / $dbu} }] \
+      -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
+    incr trimmed
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_trim_* [$net getName]]} { $net setSigType CLOCK }
+  }
+  puts [format "early leaves, pass %d: %d delayed, latest flop at %.1f ps" $pass [llength $leaf_buffers] $latest]
+  detailed_placement
+  estimate_parasitics -placement
 }
-set leaf_buffers [lsort -unique $leaf_buffers]
-foreach name $leaf_buffers {
-  set leaf [$block findInst [string map {[ \\[ ] \\]} $name]]
-  set count [lsearch -exact $leaf_buffers $name]
-  # Without a name of its own, insert_buffer crashes.
-  insert_buffer -buffer_cell $clock_trim_buffer -load_pins [get_pins [$leaf getName]/A] \
-    -location [lmap coordinate [$leaf getLocation] { expr {double($coordinate) / $dbu} }] \
-    -buffer_name clkbuf_trim_$count -net_name clknet_trim_$count
-}
-foreach net [$block getNets] {
-  if {[string match clknet_trim_* [$net getName]]} { $net setSigType CLOCK }
-}
-puts "early leaves delayed: [llength $leaf_buffers]"
-detailed_placement
-estimate_parasitics -placement
 
 foreach iterm $sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

@@ -38,6 +38,24 @@ report_tns -max > $build/reports/global_route_tns.rpt
 report_tns -min >> $build/reports/global_route_tns.rpt
 report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $build/reports/global_route_paths.rpt
+
+# Clock arrivals on the global route
+# A trunk that the router takes the long way round shows here first, so the flops and SRAM clock pins are reported
+# at SS without derates, as the bank's share of insertion and skew is judged. The constraints are read again after.
+unset_timing_derate
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "name==CLK"]
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "direction==input"]
+set sram_pins [lmap pin $sram_pins { expr {[get_property $pin lib_pin_name] in {clk rclk wclk} ? $pin : [continue]} }]
+set file [open $build/reports/global_route_clock.rpt w]
+foreach group {flops srams} pins [list $clock_pins $sram_pins] {
+  set arrivals [lsort -real -index 1 [lmap pin $pins { list [get_full_name $pin] [get_property $pin arrival_max_rise] }]]
+  puts $file [format "%s at SS: %.1f ps at %s to %.1f ps at %s, %d pins" $group [lindex $arrivals 0 1] \
+    [lindex $arrivals 0 0] [lindex $arrivals end 1] [lindex $arrivals end 0] [llength $arrivals]]
+}
+close $file
+source flow/bank/flow_constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 write_db $build/global_route.odb
 
 # Detailed routing is long, so it starts only when setup is nearly met at global route.
