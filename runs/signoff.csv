@@ -3,15 +3,15 @@ l15_bank,bench_droop_stall_cycles,3
 l15_bank,bench_hit_latency_cycles,10
 l15_bank,bench_random_words_per_cycle,4.673
 l15_bank,bench_words_per_cycle,8
-l15_bank,cell_area_um2,4111.08
+l15_bank,cell_area_um2,4030.7
 l15_bank,core_area_um2,21568.3
 l15_bank,die_area_um2,22217.1
 l15_bank,excepted_endpoints,0
 l15_bank,exceptions,3
-l15_bank,hold_slack_ns,0.005243
+l15_bank,hold_slack_ns,0.006382
 l15_bank,period_ns,1.111
-l15_bank,power_mw,29.0943
-l15_bank,setup_slack_ns,0.00598
+l15_bank,power_mw,29.0826
+l15_bank,setup_slack_ns,0.007318
 l15_bank,synth_cells,22569
 l15_bank,timed_endpoints,26878
-l15_bank,wire_length_um,253502
+l15_bank,wire_length_um,247713

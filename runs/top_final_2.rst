@@ -173,6 +173,11 @@ markers. So every group of the top has now run once on one layout, and each of i
 under a row of ``signoff/pending``. The record item fails because the run was not made with
 ``--record``, which writes the top's row into ``runs/signoff.csv``.
 
+A fourth run with ``--record`` (``build/so_top_full_5``, ``-j 12``) was started to write that row.
+It was killed by the kernel's out-of-memory handler 32 minutes in, with 25.3 GB resident, when our
+own flat clock, utilization and SLVT checks and the bank's sign-off ran beside it. So the top still
+has no row in ``runs/signoff.csv``.
+
 Not run or not met
 ==================
 

@@ -24,18 +24,22 @@ passes at both levels, both Murphi models pass, coverage is above 99% at both le
 mutant bars are met (runs/bank_mutants_3.rst).
 
 The bank is signed off: `signoff run signoff/l15_bank.toml --record` gives SIGNOFF PASS with 27
-groups on bank_route_7 (commit 979553b), and runs/signoff.csv holds that run's figures. Its ECO now
-converges, and make built its ECO, final layout and abstract from bank_route_6's routed database.
-That routed database came from a detailed route run by hand past the route stage's floor, which is
-now at -25 ps so that a rebuild from a clean checkout passes it. That rebuild has not been run. The
-bank's own clock target (220 ps insertion, 40 ps skew) is still missed: flops at 175.7 to 250.2 ps.
+groups on bank_route_8 (bank_full_8r, commit 0449927), and runs/signoff.csv holds that run's
+figures. bank_route_8 rebuilt bank_route_7's tree so that it meets the bank's own clock target on
+the extracted layout: flops and SRAM clock pins are clocked at 175.3 to 214.6 ps at SS, within
+220 ps, and the late arrivals spread 39.3 ps, within 40. Counted from the earliest early arrival,
+as our flat clock check counts skew, the spread is 51.0 ps at SS, so the pending row stays. Its
+abstract's LEF is byte for byte bank_route_7's. Make built it from bank_route_7's placed database
+through the tree, routing, ECO, final layout and abstract. A rebuild from a clean checkout has not
+been run.
 
 The top on the frozen RTL is routed to GDS (top_final_2, flow of commit 5234b65): two detailed-route
 rounds left 6,936 violations, and extracted setup is -173.3 ps at SS and hold -49.3 ps at FF. Its
 full sign-off run top_full_4 (with bank_route_7's views, GDS and report) ran every group: 22 pass,
 and routing (6,590 markers), drc (1,753 markers in the 532 windows drawn), LVS (445 shorts), IR drop
 (14.6% and 28.9%), slack, clocks and electrical stand open in `signoff/pending`. Its record item
-failed, since that run was made without `--record` (runs/top_final_2.rst). The top is not signed
+failed, since that run was made without `--record`, and a run with it (top_full_5) was killed for
+memory (runs/top_final_2.rst). The top is not signed
 off. The next layout (top_route_5, `build/l15_top_r3d`) carries the fixes that top_final_2 called
 for: a south strip a quarter taller, M2 and M3 held back at global route, a bank grid halo of
 0.5 um so that the core's straps reach the rails beside the banks (the cause of the IR drop),
@@ -54,16 +58,16 @@ routed top. The figures come from commits 5234b65 to this one and the runs that 
 | mutants caught | 85% (control 70%) | bank 93.3% (95%), top 100% (95%) | bank_mutants_3 |
 | line and branch coverage, bank | 90% | 99.73% and 99.13% | bank_mutants_3 |
 | line and branch coverage, top | 90% | 99.82% and 99.32% (one reasoned exclusion) | bank_mutants_3 |
-| bank cells synthesized | at most 1.5 x 48,000 | 22,569 | bank_route_7 |
-| bank netlist against its RTL | proved equal | passes | bank_route_7 |
-| bank cells as routed | plan 24,000 | 29,212 | bank_route_7 |
-| bank WNS at SS, routed and extracted | 0 | +6.0 ps | bank_route_7 (bank_full_7r) |
-| bank hold at FF, routed | 0 | +5.2 ps in both modes | bank_route_7 (bank_full_7r) |
-| bank utilization | 52% | 53.8% routed | own utilization check on bank_route_7 (top_final_2 record) |
-| bank clock insertion and skew at SS | 220 ps and 40 ps | flops 175.7 to 250.2 ps (open) | bank_route_7 |
-| bank static IR drop | 0.5% of the 2% | 0.37% and 0.30% | bank_route_7 |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_7 (bank_full_7r, commit 979553b) |
-| bank slew and load | within the limits | met at every corner and mode | bank_route_7 |
+| bank cells synthesized | at most 1.5 x 48,000 | 22,569 | bank_route_8 (bank_full_8r) |
+| bank netlist against its RTL | proved equal | passes | bank_route_8 (bank_full_8r) |
+| bank cells as routed | plan 24,000 | 28,154 | bank_route_8 (bank_full_8r) |
+| bank WNS at SS, routed and extracted | 0 | +7.3 ps | bank_route_8 (bank_full_8r) |
+| bank hold at FF, routed | 0 | +6.4 ps in both modes | bank_route_8 (bank_full_8r) |
+| bank utilization | 52% | 53.5% routed | own utilization check on bank_route_8 (`build/checks_top2r8`) |
+| bank clock insertion and skew at SS | 220 ps and 40 ps | flops and SRAM pins 175.3 to 214.6 ps, late spread 39.3 ps; 51.0 ps from the earliest early arrival (open) | bank_route_8 |
+| bank static IR drop | 0.5% of the 2% | 0.45% and 0.36% | bank_route_8 (bank_full_8r) |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_8 (bank_full_8r, commit 0449927) |
+| bank slew and load | within the limits | met at every corner and mode | bank_route_8 (bank_full_8r) |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
 | top WNS at SS, global-route estimate | 0 | -135.6 ps on the next layout, bank 0's miss valid into the first L2 buffer (open) | top_route_5 |
@@ -77,7 +81,7 @@ routed top. The figures come from commits 5234b65 to this one and the runs that 
 | insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.8 ps at FF | own clock check on top_final_2 |
 | skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
 | flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
-| SLVT share of cells | at most 35% | 1.7% top, 8.7% bank | own SLVT check on top_final_2 with bank_route_7 |
+| SLVT share of cells | at most 35% | 1.7% top, 9.2% bank | own SLVT check on top_final_2 and bank_route_8 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_2 and bank_route_7 |
 | top static IR drop | 1.5% | VDD 14.6%, VSS 28.9% on the rails beside the banks (open) | top_final_2 (top_full_4) |
 | generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_2 |
