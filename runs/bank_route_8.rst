@@ -229,8 +229,14 @@ lvs, electrical, parasitics, corners, slack, crossings, exceptions, constrained,
 power, bench, macros, coverage, ir, gatesim, drc, mutants and rtl. Setup is +7.3 ps at SS and hold
 +6.4 ps at FF (bank_route_7: +6.0 ps and +5.2 ps). The verdict is FAIL only because this layout's
 wire length is 2.3% below the figure that ``runs/signoff.csv`` holds from bank_route_7, against 2%.
-A run with ``--record`` on this layout would write its figures and pass that group. It was not run
-here.
+The run with ``--record`` (``signoff run signoff/l15_bank.toml -j 4 --record --out
+build/so_bank_full_8r -D bank_build=build/l15_bank_r8``, commit 0449927) wrote this layout's figures
+to ``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS l15_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Not run or not met
 ==================
@@ -247,6 +253,7 @@ run again without pin access) detoured a gated leaf of the west channel to 43.5 
 leaves there can still vary from one route to the next. The ECO's early-leaf rule found nothing to
 delay, since it measures against the late flops less the whole 40 ps share.
 
-The top has not been placed or timed on this abstract, and our own flat checks (scan shift, flat
-clock, flat timing) were not run on it. Whether the sign-off records this layout is left to a run
-with ``--record``. Every SRAM timing figure rests on the typical-only views.
+The top has not been placed on this abstract. Our own flat clock check on top_final_2 with this
+bank inside (``build/checks_top2r8``) gave the same top-bound figures as with bank_route_7
+(insertion 729.9 ps and skew 229.2 ps at SS), and the bank's utilization is 53.5% and its SLVT
+share 9.2% there. The scan shift and flat timing were not run on it. Every SRAM timing figure rests on the typical-only views.

@@ -37,4 +37,4 @@ bank_route_7,l15_bank,final,0.0060,0.000,0.0052,0,0,11519,29212,"bank_route_6's 
 top_final_2,l15_top,final,-0.1733,-23.756,-0.0493,,6936,,,"top_route_3 (frozen RTL, flow 5234b65) through two detailed-route rounds (3 h 8 min), extraction and GDS with bank_route_7 merged; 197 slew pins (bank_miss_entry[2]); flat insertion 729.9 ps and skew 229.2 ps at SS; sign-off top_full_2 killed for memory; top_full_4 ran every group (22 passed; open routing 6,590 markers, drc 1,753 markers in 532 windows, lvs, ir, slack, clocks, electrical; record failed without --record)"
 top_route_5,l15_top,global route,-0.1356,-9.903,-0.0346,44,,,,"r3d: top_route_4 r3c with miss_entry[2] repaired at placement and leaf clock wires split to 100 um (210 splits, 5,031 hold buffers); worst is bank 0 miss valid into the first L2 buffer match; the global route took the double-width rule off the north spine"
 top_route_5,l15_top,detailed route,,,,,2451,,,"r3d through two detailed-route rounds (3 h 29 min, 8 threads): 20,970 then 2,451 markers (top_final_2: 27,860 and 6,936), 974 on M2, no antenna violation; ECO, final and sign-off not run"
-bank_route_8,l15_bank,final,0.0073,0.000,0.0064,0,0,11529,28160,"bank_route_7's placement; tree: the gates' feed routed round way 1's south end, gate buffers and one delay buffer taken out, early leaves in up to three passes at 30 ps; ECO with leaf work (3 leaves split, 104 nets rerouted clean); LEF unchanged; flops and SRAM pins 175.3 to 214.6 ps at SS (late spread 39.3, skew early to late 51.0); all 27 groups pass, SIGNOFF FAIL on record only (wire length 2.3% below bank_route_7's row)"
+bank_route_8,l15_bank,final,0.0073,0.000,0.0064,0,0,11529,28160,"bank_route_7's placement; tree: the gates' feed routed round way 1's south end, gate buffers and one delay buffer taken out, early leaves in up to three passes at 30 ps; ECO with leaf work (3 leaves split, 104 nets rerouted clean); LEF unchanged; flops and SRAM pins 175.3 to 214.6 ps at SS (late spread 39.3, skew early to late 51.0); all 27 groups pass; with --record SIGNOFF PASS l15_bank, 27 passed (bank_full_8r)"
