@@ -103,6 +103,22 @@ in the north strip. Routed wire length is 1,785,277 um, of which 387,440 um on M
 Not run
 =======
 
-The ECO, the final stage and a sign-off have not run on this database. The ECO stage now repairs
-on the extracted wires and routes the changed nets together with the remaining markers, and it is
-the next step (``make top-final TOP_BUILD=build/l15_top_r3d ...`` with the same views).
+The ECO stage now repairs on the extracted wires and routes the changed nets together with the
+remaining markers. It was started on this database with bank_route_8's views (its LEF is
+bank_route_4's byte for byte), holding the earlier stages:
+
+.. code-block:: text
+
+   make -o build/l15_top_r3d/cts.odb -o build/l15_top_r3d/global_route.odb -o build/l15_top_r3d/route.odb \
+     top-final TOP_BUILD=build/l15_top_r3d TOP_THREADS=8 TOP_BANK_LEF=build/bank_view_r8/l15_bank.lef ...
+
+Before its repair the extracted layout reads:
+
+.. code-block:: text
+
+   worst slack max -112.36
+   worst slack min -32.68
+   tns max -10039.00
+
+The repair, its route, the final stage and a sign-off had not finished when this record was
+written.

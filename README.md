@@ -39,15 +39,19 @@ full sign-off run top_full_4 (with bank_route_7's views, GDS and report) ran eve
 and routing (6,590 markers), drc (1,753 markers in the 532 windows drawn), LVS (445 shorts), IR drop
 (14.6% and 28.9%), slack, clocks and electrical stand open in `signoff/pending`. Its record item
 failed, since that run was made without `--record`, and a run with it (top_full_5) was killed for
-memory (runs/top_final_2.rst). The top is not signed
-off. The next layout (top_route_5, `build/l15_top_r3d`) carries the fixes that top_final_2 called
-for: a south strip a quarter taller, M2 and M3 held back at global route, a bank grid halo of
-0.5 um so that the core's straps reach the rails beside the banks (the cause of the IR drop),
-repeaters on the clock spines, the repair of `miss_entry[2]`'s constant net and a repeated split of
-long leaf clock wires. At global route it has 44 overflowing edges, setup -135.6 ps and hold
--34.6 ps, and two detailed-route rounds left 2,451 markers against top_final_2's 6,936. The top's ECO stage now repairs slew, setup and
-hold on extracted wires and routes what changed, as the bank's does, but it has not yet run on a
-routed top. The figures come from commits 5234b65 to this one and the runs that each row names.
+memory (runs/top_final_2.rst). The top is not signed off.
+
+The next layout (top_route_5, `build/l15_top_r3d`) carries the fixes that top_final_2 called for: a
+south strip a quarter taller, M2 and M3 held back at global route, a bank grid halo of 0.5 um so
+that the core's straps reach the rails beside the banks (the cause of the IR drop), repeaters on the
+clock spines, the repair of `miss_entry[2]`'s constant net and a repeated split of long leaf clock
+wires. At global route it has 44 overflowing edges, setup -135.6 ps and hold -34.6 ps, and two
+detailed-route rounds left 2,451 markers against top_final_2's 6,936. The top's ECO stage now
+repairs slew, setup and hold on extracted wires and routes the changed nets with the remaining
+markers, as the bank's does. It was started on top_route_5 with bank_route_8's views, where the
+extracted layout reads -112.4 ps of setup at SS and -32.7 ps of hold at FF before the repair, and
+had not finished at this commit. The figures come from commits 5234b65 to this one and the runs
+that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
