@@ -4,14 +4,14 @@
 source flow/top/corners.tcl
 set results $::env(TOP_RESULTS)
 set threads $::env(TOP_THREADS)
-set mode [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "repair"}]
+# The name is not "mode": the SDC sets that variable to the timing mode when it is read.
+set eco_mode [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "repair"}]
 set route_iterations [expr {[info exists ::env(TOP_ECO_ROUTE_ITERS)] ? $::env(TOP_ECO_ROUTE_ITERS) : 24}]
 
 # Extracted parasitics
-# Extraction drops the router's patches from the database in memory, so it runs in a session of its own and this
-# one reads its SPEF. The SPEF is read ahead of the SDC, since the port budgets count from the register nearest
+# Extraction drops the router's patches from the database in memory, so it is a stage of its own (extract.tcl) and
+# this one reads its SPEF. The SPEF is read ahead of the SDC, since the port budgets count from the register nearest
 # the mean clock arrival when the SDC is read.
-exec openroad -no_splash -exit -threads $threads flow/top/extract.tcl >& $results/extract.log
 read_db $results/route.odb
 foreach corner {SS FF} {
     read_spef -corner $corner $results/route.spef
@@ -32,7 +32,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $results/eco_before_electrical.rpt
 
-if {$mode ne "repair"} {
+if {$eco_mode ne "repair"} {
     write_db $results/eco.odb
     exit
 }

@@ -33,11 +33,13 @@ TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/corners.
 TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
-TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/top/extract.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_extract   = $(TOP_BUILD)/route.odb flow/top/extract.tcl flow/top/corners.tcl $(TOP_VIEWS)
+TOP_SETTINGS_extract = threads=$(TOP_THREADS)
+TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco     = threads=$(TOP_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-extract top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -45,6 +47,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-extract: $(TOP_BUILD)/route.spef
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.odb
@@ -62,7 +65,8 @@ $(TOP_KEYS)/place.key: $(TOP_BUILD)/global_place.odb
 $(TOP_KEYS)/cts.key: $(TOP_BUILD)/place.odb
 $(TOP_KEYS)/global_route.key: $(TOP_BUILD)/cts.odb
 $(TOP_KEYS)/route.key: $(TOP_BUILD)/global_route.odb
-$(TOP_KEYS)/eco.key: $(TOP_BUILD)/route.odb
+$(TOP_KEYS)/extract.key: $(TOP_BUILD)/route.odb
+$(TOP_KEYS)/eco.key: $(TOP_BUILD)/route.spef
 $(TOP_KEYS)/final.key: $(TOP_BUILD)/eco.odb
 
 # Synthesis
@@ -94,6 +98,10 @@ $(TOP_BUILD)/global_route.odb: $(TOP_KEYS)/global_route.key
 
 $(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
 	TOP_THREADS=$(TOP_THREADS) TOP_DRT_ITERS=$(TOP_DRT_ITERS) TOP_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+
+# Extraction of the routed database, for the ECO's repair
+$(TOP_BUILD)/route.spef: $(TOP_KEYS)/extract.key
+	$(TOP_OPENROAD) flow/top/extract.tcl > $(TOP_BUILD)/extract.log 2>&1 || { tail -30 $(TOP_BUILD)/extract.log; exit 1; }
 
 $(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
 	TOP_ECO=$(TOP_ECO) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
