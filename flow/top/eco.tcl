@@ -32,6 +32,71 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $results/eco_before_electrical.rpt
 
+# Modes
+# "repair" repairs slew, setup and hold and routes what changed. "vt" repairs setup by changes of Vt alone: every
+# cell keeps its layout, its place and its wires, so nothing is routed again and the extracted parasitics stay
+# exact. On top_route_5 the full repair's 1,276 hold buffers and 88 slew buffers sent 2,636 nets back to the
+# router, whose first round over the whole die took 81 minutes and left 12,332 markers against the 2,451 it
+# started from. Any other mode writes the routed database unchanged.
+if {$eco_mode eq "vt"} {
+    # A change of master tells the global router, which must be started, or it crashes (addDirtyNet).
+    global_route -start_incremental
+    # On top_route_5 the Vt move also sized 4 cells up, one of which overlapped its neighbour, and swapped the
+    # pins of one cell, which would leave its wires on the wrong pins. Pin swaps and the other moves are skipped,
+    # a cell whose layout changed all the same goes back to its master and is kept from the next pass, until a
+    # pass changes only Vt, and the connections of every cell are compared at the end.
+    proc connections {inst} {
+        return [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }]
+    }
+    set masters [dict create]
+    set wiring [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+        dict set wiring [$inst getName] [connections $inst]
+    }
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_last_gasp \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+        set reverted 0
+        foreach inst [$block getInsts] {
+            set original [dict get $masters [$inst getName]]
+            set strip {_ASAP7_75t_(R|L|SL)$}
+            if {[regsub $strip [[$inst getMaster] getName] {}] eq [regsub $strip [$original getName] {}]} continue
+            $inst swapMaster $original
+            set_dont_touch [get_cells [$inst getName]]
+            incr reverted
+        }
+        puts "ECO: Vt pass $pass, $reverted cells that changed their layout set back"
+        if {!$reverted} break
+    }
+    if {$reverted} { error "ECO: the Vt passes still change layouts" }
+    set rewired [lmap inst [$block getInsts] {
+        expr {[dict exists $wiring [$inst getName]] && [dict get $wiring [$inst getName]] eq [connections $inst] ?
+            [continue] : [$inst getName]}
+    }]
+    if {[llength $rewired]} { error "ECO: the Vt passes changed the connections of [join [lrange $rewired 0 9] {, }]" }
+    puts "ECO: after the Vt repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators > $results/eco_after_electrical.rpt
+    # In this session every net on a changed cell has lost its wires, so the changes are written out and applied
+    # to the routed database in a session of its own.
+    set file [open $results/eco_vt_swaps.txt w]
+    foreach inst [$block getInsts] {
+        set original [dict get $masters [$inst getName]]
+        if {[$inst getMaster] ne $original} {
+            puts $file "[$inst getName] [$original getName] [[$inst getMaster] getName]"
+        }
+    }
+    close $file
+    exec openroad -no_splash -exit flow/top/eco_apply.tcl >& $results/eco_apply.log
+    puts [exec grep {^ECO apply} $results/eco_apply.log]
+    exit
+}
 if {$eco_mode ne "repair"} {
     write_db $results/eco.odb
     exit

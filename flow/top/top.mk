@@ -11,7 +11,9 @@ TOP_BANK_GDS  ?= build/l15_bank/final.gds
 # Detailed-route rounds and antenna repair rounds; with the thread count they are part of the route stage's key.
 TOP_DRT_ITERS      ?= 24
 TOP_ANTENNA_ROUNDS ?= 3
-# The ECO repairs unless TOP_ECO is set to something else, and its route runs at most TOP_ECO_ROUTE_ITERS rounds.
+# The ECO repairs and routes what changed unless TOP_ECO is set to something else: "vt" repairs setup by Vt
+# changes alone, which keep every wire, and any other value copies the routed database. Its route runs at most
+# TOP_ECO_ROUTE_ITERS rounds.
 TOP_ECO            ?= repair
 TOP_ECO_ROUTE_ITERS ?= 24
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
@@ -35,7 +37,7 @@ TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top
 TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
 TOP_INPUTS_extract   = $(TOP_BUILD)/route.odb flow/top/extract.tcl flow/top/corners.tcl $(TOP_VIEWS)
 TOP_SETTINGS_extract = threads=$(TOP_THREADS)
-TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco     = threads=$(TOP_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
