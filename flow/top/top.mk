@@ -11,10 +11,11 @@ TOP_BANK_GDS  ?= build/l15_bank/final.gds
 # Detailed-route rounds and antenna repair rounds; with the thread count they are part of the route stage's key.
 TOP_DRT_ITERS      ?= 24
 TOP_ANTENNA_ROUNDS ?= 3
-# The ECO repairs and routes what changed unless TOP_ECO is set to something else: "vt" repairs setup by Vt
-# changes alone, which keep every wire, and any other value copies the routed database. Its route runs at most
-# TOP_ECO_ROUTE_ITERS rounds.
-TOP_ECO            ?= repair
+# The ECO's mode: "vt" repairs setup by Vt changes alone, which keep every wire; "repair" repairs slew, setup and
+# hold and routes what changed, at most TOP_ECO_ROUTE_ITERS rounds; any other value copies the routed database.
+# "vt" is the default since top_route_5, where the full repair's route left 12,332 markers after its first round
+# against the 2,451 it started from.
+TOP_ECO            ?= vt
 TOP_ECO_ROUTE_ITERS ?= 24
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
                  TOP_BANK_GDS=$(TOP_BANK_GDS)
