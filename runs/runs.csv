@@ -38,3 +38,6 @@ top_final_2,l15_top,final,-0.1733,-23.756,-0.0493,,6936,,,"top_route_3 (frozen R
 top_route_5,l15_top,global route,-0.1356,-9.903,-0.0346,44,,,,"r3d: top_route_4 r3c with miss_entry[2] repaired at placement and leaf clock wires split to 100 um (210 splits, 5,031 hold buffers); worst is bank 0 miss valid into the first L2 buffer match; the global route took the double-width rule off the north spine"
 top_route_5,l15_top,detailed route,,,,,2451,,,"r3d through two detailed-route rounds (3 h 29 min, 8 threads): 20,970 then 2,451 markers (top_final_2: 27,860 and 6,936), 974 on M2, no antenna violation; ECO, final and sign-off not run"
 bank_route_8,l15_bank,final,0.0073,0.000,0.0064,0,0,11529,28160,"bank_route_7's placement; tree: the gates' feed routed round way 1's south end, gate buffers and one delay buffer taken out, early leaves in up to three passes at 30 ps; ECO with leaf work (3 leaves split, 104 nets rerouted clean); LEF unchanged; flops and SRAM pins 175.3 to 214.6 ps at SS (late spread 39.3, skew early to late 51.0); all 27 groups pass; with --record SIGNOFF PASS l15_bank, 27 passed (bank_full_8r)"
+top_final_3,l15_top,final,-0.0970,-10.039,-0.0327,,2451,,51149,"top_route_5 (r3d) without an ECO repair (the first ECO run copied the routed database: a variable clash with the SDC) to fill, extraction and GDS with bank_route_8 merged; TNS from the ECO's report before repair; full sign-off with --record (top_full_6, 2b61daf, 1 h 56 min): 22 passed; open routing 2,087 markers and 319 shorts, drc 1,324 markers in 569 windows, lvs 114 shorts, ir 1.794% and 1.706%, slack, clocks (port skew 86.0 ps), electrical (175 pins); flat insertion 752.0 ps and skew 200.8 ps at SS"
+top_final_3,l15_top,eco,,,,,12332,,,"the full ECO repair (88 slew buffers, 281 resized, 1,276 hold buffers; setup +0.005 ps and hold +5.0 ps on wire-load estimates for the new nets) sent 2,636 nets to the router; its first round took 81 min and left 12,332 markers; stopped"
+top_final_3_vt,l15_top,final,-0.0038,-0.004,-0.0327,,2451,,51149,"top_final_3 with the ECO's Vt mode (131195a): 289 Vt changes applied to the routed database with every wire kept; sign-off limited to slack, electrical, lvs and clocks (top_vt_1, --only): setup -3.8 ps at SS on one endpoint, output setup met, hold -32.7 ps at FF, 171 slew pins, 114 LVS shorts"

@@ -122,3 +122,5 @@ Before its repair the extracted layout reads:
 
 The repair, its route, the final stage and a sign-off had not finished when this record was
 written.
+
+The ECO's outcome, the final stage and the sign-off of this layout are in runs/top_final_3.rst.

@@ -7,11 +7,11 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![top layout](runs/top_final_2.png)
+![top layout](runs/top_final_3.png)
 
-The top's layout on the frozen RTL, from run top_final_2: the eight bank partitions (bank_route_7's
+The top's layout on the frozen RTL, from run top_final_3: the eight bank partitions (bank_route_8's
 GDS) in two rows, the top's own logic in the strips and channels, and the clock generator in the
-south-west corner. The congestion map of the next layout at global route is in runs/top_route_5_congestion.png.
+south-west corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png.
 
 ## Status
 
@@ -33,25 +33,25 @@ abstract's LEF is byte for byte bank_route_7's. Make built it from bank_route_7'
 through the tree, routing, ECO, final layout and abstract. A rebuild from a clean checkout has not
 been run.
 
-The top on the frozen RTL is routed to GDS (top_final_2, flow of commit 5234b65): two detailed-route
-rounds left 6,936 violations, and extracted setup is -173.3 ps at SS and hold -49.3 ps at FF. Its
-full sign-off run top_full_4 (with bank_route_7's views, GDS and report) ran every group: 22 pass,
-and routing (6,590 markers), drc (1,753 markers in the 532 windows drawn), LVS (445 shorts), IR drop
-(14.6% and 28.9%), slack, clocks and electrical stand open in `signoff/pending`. Its record item
-failed, since that run was made without `--record`, and a run with it (top_full_5) was killed for
-memory (runs/top_final_2.rst). The top is not signed off.
-
-The next layout (top_route_5, `build/l15_top_r3d`) carries the fixes that top_final_2 called for: a
-south strip a quarter taller, M2 and M3 held back at global route, a bank grid halo of 0.5 um so
-that the core's straps reach the rails beside the banks (the cause of the IR drop), repeaters on the
+The top on the frozen RTL is routed to GDS and has had a full sign-off run with `--record`
+(top_final_3, kept in `build/l15_top_r3d_noeco`, runs/top_final_3.rst). Its layout carries the fixes that
+top_final_2 called for: a south strip a quarter taller, M2 and M3 held back at global route, a bank
+grid halo of 0.5 um so that the core's straps reach the rails beside the banks, repeaters on the
 clock spines, the repair of `miss_entry[2]`'s constant net and a repeated split of long leaf clock
-wires. At global route it has 44 overflowing edges, setup -135.6 ps and hold -34.6 ps, and two
-detailed-route rounds left 2,451 markers against top_final_2's 6,936. The top's ECO stage now
-repairs slew, setup and hold on extracted wires and routes the changed nets with the remaining
-markers, as the bank's does. It was started on top_route_5 with bank_route_8's views, where the
-extracted layout reads -112.4 ps of setup at SS and -32.7 ps of hold at FF before the repair, and
-had not finished at this commit. The figures come from commits 5234b65 to this one and the runs
-that each row names.
+wires. Two detailed-route rounds left 2,451 markers (top_route_5). `signoff run
+signoff/l15_top.toml --record` on it with bank_route_8's views, GDS and report (top_full_6, from
+commit 2b61daf's tree) ran every group: 22 pass, the record item wrote runs/signoff.csv, and
+routing (2,087 markers and 319 shorts), drc (1,324 markers in 569 windows), LVS (114 shorts), IR drop
+(1.794% and 1.706% against 1.5%), slack (setup -97.0 ps at SS, hold -32.7 ps at FF), clocks (port
+skew 86.0 ps) and electrical (175 slew pins) stand open in `signoff/pending`. The top is not signed
+off. That layout had no ECO repair: the ECO's first run wrote the routed database back unchanged (a
+variable clash with the SDC, fixed at 2b61daf). Its full repair then sent 2,636 nets back to the
+router, whose first round left 12,332 markers, and was stopped. The ECO's new Vt mode repairs setup
+by Vt changes alone and keeps every wire. On the same layout it brings setup to -3.8 ps at SS
+(289 cells changed) in a sign-off run limited to slack, electrical, LVS and clocks (top_vt_1), while
+hold (-32.7 ps at FF), slew (171 pins) and LVS (114 shorts) stay as they were. Hold repair belongs
+before detailed routing, at global route, in the next layout. The figures come from commits 2b61daf
+to this one, or from the earlier commits and runs that each row names.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -67,7 +67,7 @@ that each row names.
 | bank cells as routed | plan 24,000 | 28,154 | bank_route_8 (bank_full_8r) |
 | bank WNS at SS, routed and extracted | 0 | +7.3 ps | bank_route_8 (bank_full_8r) |
 | bank hold at FF, routed | 0 | +6.4 ps in both modes | bank_route_8 (bank_full_8r) |
-| bank utilization | 52% | 53.5% routed | own utilization check on bank_route_8 (`build/checks_top2r8`) |
+| bank utilization | 52% | 53.5% routed | own utilization check on bank_route_8 (`build/checks_top3`) |
 | bank clock insertion and skew at SS | 220 ps and 40 ps | flops and SRAM pins 175.3 to 214.6 ps, late spread 39.3 ps; 51.0 ps from the earliest early arrival (open) | bank_route_8 |
 | bank static IR drop | 0.5% of the 2% | 0.45% and 0.36% | bank_route_8 (bank_full_8r) |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_8 (bank_full_8r, commit 0449927) |
@@ -77,35 +77,39 @@ that each row names.
 | top WNS at SS, global-route estimate | 0 | -135.6 ps on the next layout, bank 0's miss valid into the first L2 buffer (open) | top_route_5 |
 | top hold at FF, global-route estimate | 0 | -34.6 ps (open) | top_route_5 |
 | top global-route overflow | none | 44 edges on the next layout (open) | top_route_5 |
-| top router violations | none | 6,936 after two rounds, 6,590 in sign-off's count (open); 2,451 after two rounds on the next layout | top_final_2 (top_full_4), top_route_5 |
-| top DRC | no class beyond a stock block's | 1,753 markers in 19 rules, in 532 windows (open) | top_final_2 (top_full_4) |
-| top LVS | no short or open | 445 shorts (open) | top_final_2 (top_full_4) |
-| top WNS at SS and hold at FF, routed and extracted | 0 | -173.3 ps and -49.3 ps (open) | top_final_2 (top_full_4) |
+| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open) | top_route_5, top_final_3 (top_full_6) |
+| top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
+| top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
+| top WNS at SS and hold at FF, routed and extracted | 0 | -97.0 ps and -32.7 ps without the ECO (open); -3.8 ps and -32.7 ps after the ECO's Vt mode (open) | top_final_3 (top_full_6; `--only` run top_vt_1) |
+| top slew at SS | 320 ps | 175 pins over, worst 498.8 ps (open) | top_final_3 (top_full_6) |
+| top port skew at SS | 55.5 ps | 86.0 ps (open) | top_final_3 (top_full_6) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 groups pass, 7 open in `signoff/pending`, figures recorded | top_final_3 (top_full_6, commit 2b61daf) |
 | trunk to the bank clock pins | 330 ps | 499.2 ps to bank 0 on the route estimate, of which the feed to the common point takes 290 ps (open) | top_route_5 |
-| insertion from the generator pin, flat | at most 595 ps | 729.9 ps at SS (open), 551.8 ps at FF | own clock check on top_final_2 |
-| skew, flat | at most 100 ps | 229.2 ps at SS, 197.7 ps at FF (open) | own clock check on top_final_2 |
-| flat timing across both levels | no negative slack | setup -173.3 ps at SS, hold -49.3 ps (func) and -37.9 ps (shift) at FF (open); shift setup +832.2 ps | own flat timing on top_final_2 |
-| SLVT share of cells | at most 35% | 1.7% top, 9.2% bank | own SLVT check on top_final_2 and bank_route_8 |
-| scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_2 and bank_route_7 |
-| top static IR drop | 1.5% | VDD 14.6%, VSS 28.9% on the rails beside the banks (open) | top_final_2 (top_full_4) |
-| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_2 |
+| insertion from the generator pin, flat | at most 595 ps | 752.0 ps at SS (open), 555.3 ps at FF | own clock check on top_final_3 (`build/checks_top3`) |
+| skew, flat | at most 100 ps | 200.8 ps at SS, 149.5 ps at FF (open) | own clock check on top_final_3 |
+| flat timing across both levels | no negative slack | setup -97.0 ps at SS, hold -37.4 ps (func) and -32.7 ps (shift) at FF (open); shift setup +832.3 ps | own flat timing on top_final_3 without the ECO |
+| SLVT share of cells | at most 35% | 1.8% top, 9.2% bank | own SLVT check on top_final_3 and bank_route_8 |
+| scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_3 and bank_route_8 |
+| top static IR drop | 1.5% | VDD 1.794%, VSS 1.706% at leaf clock buffers in the centre channel (open) | top_final_3 (top_full_6) |
+| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_3 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
 Closed: the specification and interface, the review table, both Murphi models, the RTL of both
 levels (frozen), the testbench with eleven runs and its mutant bars at both levels, coverage at
-both levels, the four-state reset check, the top's scan chains, the bank's sign-off (SIGNOFF PASS)
-and its ECO through make, and our own checks for what the sign-off does not measure (scan shift,
-utilization, SLVT share, keep-out, generator IR drop, flat insertion and skew, flat timing), each
-seen to fail on a bad input.
+both levels, the four-state reset check, the scan chains of both levels, the bank's sign-off
+(SIGNOFF PASS) and its ECO through make, a full sign-off run of the top with its figures recorded,
+and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
+keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the bank's clock tree against its 220 ps and
-40 ps share, and a rebuild of the bank from a clean checkout; the top's router violations, DRC,
-slews, setup and hold, IR drop, port skew and LVS shorts on top_final_2; the next layout
-(top_route_5) through the ECO, the final stage and a sign-off; the trunk's latency
-against its 330 ps budget, and with it the insertion and skew limits, which the flat clock check on
-top_final_2 misses at SS; flat setup and hold on the routed top. In top_route_5's global route the
-router took the double-width rule off the north spine to relieve congestion, which the plan does
-not allow.
+Open, with each sign-off miss in `signoff/pending`: the bank's skew counted from its earliest early
+arrival, and a rebuild of either level from a clean checkout (`make signoff` has not been run end
+to end); on the top, the router's remaining markers in the middle of both strips with the DRC
+markers and LVS shorts they bring, setup (-3.8 ps after the Vt ECO) and hold (-32.7 ps at FF), 175
+slew pins, port skew, clock-pin slew, and IR drop just over its limit; the trunk's latency against
+its 330 ps budget, and with it the flat insertion and skew limits, which the flat clock check
+misses at SS; flat setup and hold. In top_route_5's global route the router took the double-width
+rule off the north spine to relieve congestion, which the plan does not allow. The Vt ECO's layout
+(`build/l15_top_r3d`) has had only the limited sign-off run, not a full one.
 
 ## Layout of the repository
 
@@ -135,7 +139,7 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 | `make ci` | the test command, about 26 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, an abstract of the placed bank, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make bank-gds`, `make top-gds` | a level to its final database, netlist, SPEF and GDS; each stage is keyed on the content of its inputs |
-| `make top-global-route`, `make top-route`, `make top-eco` | the top's global route, detailed route and ECO (extraction, and with `TOP_ECO=repair` a repair round) one stage at a time |
+| `make top-global-route`, `make top-route`, `make top-extract`, `make top-eco` | the top's global route, detailed route, extraction and ECO one stage at a time; the ECO repairs setup by Vt changes that keep every wire, and with `TOP_ECO=repair` it also repairs slew and hold and routes the changed nets |
 | `make bank-layout-image`, `make top-layout-image`, `make top-congestion-image` | pictures of a final GDS and of the top's congestion map after global routing |
 | `make signoff` | both levels to GDS, the bump file's check against the grid, the full sign-off of each, then our own checks (hours, outside CI) |
 | `make check-scan-shift` and the other `check-*` targets | our own checks, on the final databases |
