@@ -37,3 +37,10 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram_256x128 = 1.5, fakeram7_64x256 = 1.0, fakeregfile_64x64 = 1.0 }
+
+# Outline at 52% utilization, fixed at RTL freeze: 11,529 um2 of cells and SRAMs as routed
+# give a 22,170 um2 core, and the die adds the pin margin
+[[goal]]
+figure = "die_area_um2"
+min = 21700
+max = 22700

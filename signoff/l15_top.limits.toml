@@ -97,3 +97,9 @@ max = 10
 [[goal]]
 figure = "bench_max_droop_stall_cycles"
 max = 3
+
+# Outline fixed at RTL freeze: eight banks in two rows, 12 um channels, strips sized from their
+# wire counts, 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 285000
