@@ -6,7 +6,7 @@ read_sdc constraints/l15_top.sdc
 source $platform/setRC.tcl
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layers {M6 M7}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 
 set block [ord::get_db_block]
@@ -15,9 +15,18 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 
 # Trunk cells
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set clock_root [[[$block findInst u_clock.u_clock_mux.u_mux] findITerm Y] getNet]
+# A repeated M6 segment of BUFx12f SLVT takes 340 to 352 ps a millimetre at SS from 150 to 200 um,
+# and a branch point that drives two directions takes a BUFx16f (top floorplan, Clock plan).
+set line_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set branch_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set trunk_spacing 160.0
+set mux [$block findInst u_clock.u_clock_mux.u_mux]
+set clock_root [[$mux findITerm Y] getNet]
+
+# The mux is the trunk's first stage: its RVT cell took 44 ps at SS and the SLVT cell takes 27 ps.
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 
 proc add_buffer {name master x y input} {
     global block
@@ -40,7 +49,7 @@ proc center {iterm} {
 
 # Sinks of the mux output
 # Every sink leaves the mux's net, which keeps only the first trunk buffer. Bank clock pins go to
-# the trunk's taps and the top's own clock pins to the leaf trees.
+# the trunk's taps and the top's own clock pins to the register trees.
 set bank_pins {}
 set top_sinks {}
 set link_buffer ""
@@ -52,7 +61,7 @@ foreach iterm [$clock_root getITerms] {
         regexp {(\d+)$} [$inst getName] -> index
         dict set bank_pins $index $iterm
     } elseif {[[$iterm getMTerm] getName] eq "A"} {
-        # The link_clk port buffer is joined to a leaf once the leaves exist.
+        # The link_clk port buffer is joined to a register tree once the trees exist.
         set link_buffer $iterm
     } else {
         lappend top_sinks $iterm
@@ -64,7 +73,8 @@ puts "clock sinks: [dict size $bank_pins] bank pins, [llength $top_sinks] top cl
 # Trunk geometry
 # The south spine runs just south of the south row's clock pins, the north spine just south of the
 # north row's, in the centre channel. Both start from one point in column channel 1, midway between
-# the spines, so that the two rows see the same wire.
+# the spines, so that the two rows see the same wire. The path to banks 3 and 7 is then the
+# shortest route from the mux to their pins, which sets the trunk's delay.
 lassign [center [dict get $bank_pins 0]] x0 y_south_pin
 lassign [center [dict get $bank_pins 4]] x4 y_north_pin
 set y_south [expr {$y_south_pin - 2.5}]
@@ -76,14 +86,14 @@ set y_common [expr {($y_south + $y_north) / 2}]
 
 # Feed from the mux to the common point
 # It runs east along the south strip just above the mux and then north up column channel 1, with a
-# buffer beside the mux, which is a weak driver, and one every 120 um or less after it.
-lassign [center [[$block findInst u_clock.u_clock_mux.u_mux] findITerm Y]] mux_x mux_y
+# buffer beside the mux, which is a weak driver, and one every 160 um or less after it.
+lassign [center [$mux findITerm Y]] mux_x mux_y
 set feed_y [expr {$mux_y + 3.0}]
 set east_run [expr {$x_common - $mux_x}]
 set north_run [expr {$y_common - $feed_y}]
 set feed_length [expr {$east_run + $north_run}]
-set feed_stages [expr {int(ceil($feed_length / 120.0))}]
-set net [add_buffer trunk_feed_0 $trunk_master $mux_x $feed_y $clock_root]
+set feed_stages [expr {int(ceil($feed_length / $trunk_spacing))}]
+set net [add_buffer trunk_feed_0 $line_master $mux_x $feed_y $clock_root]
 for {set stage 1} {$stage <= $feed_stages} {incr stage} {
     set distance [expr {$feed_length * $stage / $feed_stages}]
     if {$distance <= $east_run} {
@@ -93,52 +103,126 @@ for {set stage 1} {$stage <= $feed_stages} {incr stage} {
         set x $x_common
         set y [expr {$feed_y + $distance - $east_run}]
     }
-    set net [add_buffer trunk_feed_$stage $trunk_master $x $y $net]
+    set master [expr {$stage == $feed_stages ? $branch_master : $line_master}]
+    set net [add_buffer trunk_feed_$stage $master $x $y $net]
 }
 set feed_net $net
 puts [format "trunk feed: %.1f um in %d stages to (%.2f, %.2f)" $feed_length $feed_stages $x_common $y_common]
 
 # Spines
 # Each spine splits once between its row's west and east pairs of banks and once more at the
-# pins, so that every bank pin is the same wire length from the common point.
+# pins, so that every bank pin is the same wire length from the common point. A repeater midway
+# on each half keeps every segment under 100 um. The tap beside each bank pin costs a stage, but
+# without it the branch net would end on a register clock pin, and the global route puts such a net
+# on the signal layers.
 set taps {}
+set branches {}
+set repeater_nets {}
 foreach spine {south north} y [list $y_south $y_north] first [list 0 4] {
-    set spine_net [add_buffer trunk_${spine} $trunk_master $x_common $y $feed_net]
+    set spine_net [add_buffer trunk_${spine} $branch_master $x_common $y $feed_net]
     foreach half {west east} pair [list [list $first [expr {$first + 1}]] [list [expr {$first + 2}] [expr {$first + 3}]]] {
         lassign [center [dict get $bank_pins [lindex $pair 0]]] xa
         lassign [center [dict get $bank_pins [lindex $pair 1]]] xb
-        # The spine's buffer drove both halves' 190 um alone, 78.5 fF and 82 ps of wire at global
-        # route (top_route_3), so each half gets a repeater midway.
         set half_x [expr {($xa + $xb) / 2}]
-        set repeater_net [add_buffer trunk_${spine}_${half}_repeater $trunk_master [expr {($x_common + $half_x) / 2}] $y $spine_net]
-        set half_net [add_buffer trunk_${spine}_$half $trunk_master $half_x $y $repeater_net]
+        set repeater_net [add_buffer trunk_${spine}_${half}_repeater $line_master [expr {($x_common + $half_x) / 2}] $y $spine_net]
+        set half_net [add_buffer trunk_${spine}_$half $branch_master $half_x $y $repeater_net]
+        dict set repeater_nets ${spine}_$half $repeater_net
         foreach bank $pair {
             set pin [dict get $bank_pins $bank]
             lassign [center $pin] x
-            set tap_net [add_buffer trunk_tap_$bank $trunk_master $x $y $half_net]
+            set tap_net [add_buffer trunk_tap_$bank $line_master $x $y $half_net]
             $pin connect $tap_net
             dict set taps $bank [list $tap_net $x $y]
+            # The registers' branch beside each tap gives every half spine the same four loads.
+            dict set branches $bank [add_buffer register_branch_$bank $line_master $x [expr {$y - 1.5}] $half_net]
         }
     }
 }
 
-# Double width and spacing on M6 and M7 for the feed and the spines. The taps' short nets keep the
-# default rule, because a double-width wire finds no access to a bank's clock pin on M5.
-create_ndr -name trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing on M6 and M7 for the feed and the spines, at the minimum width, since M6 and M7
+# allow no even multiple of it. The global route keeps these nets on M6 and M7. The taps' short
+# nets keep the default rule.
+create_ndr -name trunk -spacing {M6:M7 *2}
 foreach trunk_net [$block getNets] {
     if {[string match trunk_* [$trunk_net getName]] && ![string match trunk_tap_* [$trunk_net getName]]} {
         assign_ndr -ndr trunk -net [$trunk_net getName]
     }
 }
 
-# Register tree
-# The top's own clock pins hang on one tree, rooted at the common point, so that the tree builder
-# balances them all against each other. Its depth then brings them near the banks' own sinks, whose
-# clock pins the spines reach later.
-set register_net [add_buffer leaf_root $leaf_master $x_common $y_common $feed_net]
-foreach iterm $top_sinks { $iterm connect $register_net }
-set leaf_nets [list [$register_net getName]]
-puts "register tree: [llength $top_sinks] clock pins"
+# Register trees
+# The top's own clock pins hang on sixteen trees, one for each strip or channel band and bank
+# column, so that each tree is local to its registers. Every tree's root sits beside the tap of its
+# column's bank pin, on a branch buffer that hangs on the same half-spine net as that tap, so that
+# the registers start from the banks' own point of the trunk. The north strip's trees are fed up
+# the column channels 0 and 2 by a buffer beside the buffer of each north half spine, on that
+# buffer's input, so that they are as many stages from the trunk as the others: fed from the banks'
+# branch buffers, they came 60 to 90 ps after the target (top_cts_7). Each tree is later delayed at its
+# root to the banks' mean sink.
+set south_row_bottom [um [[[$block findInst u_bank0] getBBox] yMin]]
+set north_row_top [um [[[$block findInst u_bank4] getBBox] yMax]]
+set column_edges {}
+foreach bank {0 1 2} {
+    set east [um [[[$block findInst u_bank$bank] getBBox] xMax]]
+    set west [um [[[$block findInst u_bank[expr {$bank + 1}]] getBBox] xMin]]
+    lappend column_edges [expr {($east + $west) / 2}]
+}
+proc sink_region {iterm} {
+    # The south strip holds most registers, so each of its columns is cut in a west and an east tree.
+    global south_row_bottom north_row_top column_edges taps
+    lassign [center $iterm] x y
+    set column 0
+    foreach edge $column_edges { if {$x > $edge} { incr column } }
+    if {$y < $south_row_bottom} {
+        return south_$column[expr {$x < [lindex [dict get $taps $column] 1] ? "w" : "e"}]
+    } elseif {$y > $north_row_top} {
+        return north_$column
+    }
+    return centre_$column
+}
+set region_sinks {}
+foreach iterm $top_sinks { dict lappend region_sinks [sink_region $iterm] $iterm }
+
+set north_feeds {}
+set region_roots {}
+set gate_roots {}
+dict for {region sinks} $region_sinks {
+    regexp {^(\w+)_(\d)(w|e)?$} $region -> band column side
+    set bank [expr {$band eq "south" ? $column : $column + 4}]
+    lassign [dict get $taps $bank] tap_net tap_x tap_y
+    if {$side eq "w"} { set tap_x [expr {$tap_x - 47.0}] }
+    if {$side eq "e"} { set tap_x [expr {$tap_x + 47.0}] }
+    if {$band eq "north"} {
+        # One feed a half of the strip, up the column channel between that half's banks
+        set half [expr {$column < 2 ? "west" : "east"}]
+        if {![dict exists $north_feeds $half]} {
+            set channel_x [lindex $column_edges [expr {$half eq "west" ? 0 : 2}]]
+            set up_net [add_buffer register_feed_${half} $line_master $channel_x [expr {$tap_y - 1.5}] [dict get $repeater_nets north_$half]]
+            dict set north_feeds $half [add_buffer register_feed_${half}_north $branch_master $channel_x [expr {$north_row_top + 4.0}] $up_net]
+        }
+        set input [dict get $north_feeds $half]
+        set root_y [expr {$north_row_top + 4.0}]
+    } else {
+        set input [dict get $branches $bank]
+        set root_y [expr {$tap_y - 3.0}]
+    }
+    # The clock gates get a root of their own beside the registers' root, since a gate and its own
+    # tree put about 50 ps on its registers over the ungated ones of the same tree (top_cts_6).
+    set flops {}
+    set gates {}
+    foreach iterm $sinks {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend gates $iterm } else { lappend flops $iterm }
+    }
+    set root_net [add_buffer register_root_$region $root_master $tap_x $root_y $input]
+    foreach iterm $flops { $iterm connect $root_net }
+    dict set region_roots $region $root_net
+    if {[llength $gates] > 0} {
+        set gate_net [add_buffer register_gates_$region $root_master [expr {$tap_x + 2.0}] $root_y $input]
+        foreach iterm $gates { $iterm connect $gate_net }
+        dict set gate_roots $region $gate_net
+    }
+    puts [format "register tree %-9s %4d registers, %2d clock gates, roots at (%.1f, %.1f)" $region [llength $flops] [llength $gates] $tap_x $root_y]
+}
+set leaf_nets [lmap net [concat [dict values $region_roots] [dict values $gate_roots]] { $net getName }]
 
 # Gated branches get their own trees, as the tree builder leaves nets it is not given alone.
 foreach inst [$block getInsts] {
@@ -148,14 +232,42 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement -max_displacement {200 100}
-set_dont_touch [lmap net [$block getNets] { if {[string match trunk_* [$net getName]]} { $net getName } else { continue } }]
 
 # Leaf trees
+# The trunk's nets get dont_touch only after the leaf trees, since the tree builder stops on a
+# dont_touch net above a root it is given (ODB-0373), and the trunk's loads are checked instead.
+proc trunk_loads {} {
+    global block
+    set loads {}
+    foreach net [$block getNets] {
+        if {[regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]]} {
+            dict set loads [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+        }
+    }
+    return $loads
+}
+# Database names carry their escapes already.
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set loads_before [trunk_loads]
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 80
 set_propagated_clock [all_clocks]
+# The builder clones a gate root that drives gates far apart, which adds a load to its half spine;
+# any other change to the trunk stops the stage.
+dict for {net loads} [trunk_loads] {
+    set added [lmap pin $loads { if {$pin in [dict get $loads_before $net]} { continue } else { set pin } }]
+    set removed [lmap pin [dict get $loads_before $net] { if {$pin in $loads} { continue } else { set pin } }]
+    foreach pin $added { puts "trunk net $net: the tree builder added $pin" }
+    if {[llength $removed] > 0 || [llength [lsearch -all -inline -not -regexp $added {^clone_\d+_register_gates_}]] > 0} {
+        error "the tree builder changed the trunk net $net"
+    }
+}
+set_dont_touch [lmap net [$block getNets] { if {[regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]]} { $net getName } else { continue } }]
 
 # Long leaf wires
 # The droop and lock registers sit beside the generator, away from every cluster, and the builder
@@ -168,7 +280,7 @@ set split_buffers 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set long_wires 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match trunk_* [$net getName]]} continue
+        if {[$net getSigType] ne "CLOCK" || [regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [center $driver] driver_x driver_y
@@ -176,7 +288,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             if {![$iterm isInputSignal]} continue
             lassign [center $iterm] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) <= 100.0} continue
-            set pin [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
                 -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
                 -buffer_name clock_split_$split_buffers -net_name clock_split_${split_buffers}_clk
@@ -188,6 +300,163 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$long_wires == 0} break
 }
 puts "clock wire splits: $split_buffers"
+detailed_placement -max_displacement {200 100}
+
+# Balance of the register trees
+# The banks' flops and SRAM clock pins sit 175 to 215 ps behind their clock pin at SS (the bank's
+# routed tree), so every group of the top's registers is brought to the mean bank pin arrival plus
+# 195 ps, and never later. A group is a tree's ungated registers or one clock gate's registers. An
+# early group gets delay buffers in front of its root or its gate, 27 ps each on the estimate. A
+# gate whose registers are late is moved up one level of its tree, ahead of the buffer that drove it.
+set bank_sink_latency 195.0
+set balance_tolerance 12.0
+set delay_step 27.0
+proc clock_arrival {iterm} {
+    set pin [get_pins [pin_name $iterm]]
+    expr {max([get_property $pin arrival_max_rise], 0.0)}
+}
+proc mean {values} {
+    if {[llength $values] == 0} { return 0.0 }
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc register_clock_pins {net} {
+    # Ungated clock pins reached from a net through buffers, and the clock gates met on the way
+    set pins {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            # The tree builder's dummy loads drive nothing.
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lassign [register_clock_pins $output] below below_gates
+            set pins [concat $pins $below]
+            set gates [concat $gates $below_gates]
+        } elseif {[string match ICG* $master]} {
+            lappend gates $inst
+        } else {
+            lappend pins $iterm
+        }
+    }
+    list $pins $gates
+}
+proc insert_delay {entry count name} {
+    # The trunk's nets are dont_touch, so the buffers go in by the database.
+    global delay_master
+    lassign [center $entry] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set upper [$entry getNet]
+        set held [$upper isDoNotTouch]
+        $upper setDoNotTouch 0
+        $entry disconnect
+        $entry connect [add_buffer ${name}_$index $delay_master $x $y $upper]
+        $upper setDoNotTouch $held
+    }
+}
+proc remove_delay {entry} {
+    # Takes out the delay buffer just ahead of an entry pin, if there is one
+    global block
+    set driver [[$entry getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match register_delay_* [[$driver getInst] getName]]} { return 0 }
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    set lower [$entry getNet]
+    set held [$upper isDoNotTouch]
+    $upper setDoNotTouch 0
+    foreach iterm [$lower getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $upper
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lower
+    $upper setDoNotTouch $held
+    return 1
+}
+proc group_report {label pins} {
+    set arrivals [lmap iterm $pins { clock_arrival $iterm }]
+    set order [lsort -real -indices $arrivals]
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    puts [format "  %-44s %4d pins, %.1f to %.1f ps, mean %.1f ps, latest %s" $label [llength $pins] \
+        [lindex $arrivals $first] [lindex $arrivals $last] [mean $arrivals] [pin_name [lindex $pins $last]]]
+    mean $arrivals
+}
+# Arrivals are read without the SDC's derates, as insertion and skew are judged; the SDC is read
+# again after the balance.
+unset_timing_derate
+set balance_rounds 4
+set delay_groups 0
+for {set round 0} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set bank_arrivals [lmap bank [dict keys $bank_pins] { clock_arrival [dict get $bank_pins $bank] }]
+    set target [expr {[mean $bank_arrivals] + $bank_sink_latency}]
+    puts [format "balance round %d: bank pins %.1f to %.1f ps, target %.1f ps" $round \
+        [tcl::mathfunc::min {*}$bank_arrivals] [tcl::mathfunc::max {*}$bank_arrivals] $target]
+    set changes 0
+    dict for {region root_net} $region_roots {
+        set root [[$root_net getFirstOutput] getInst]
+        lassign [register_clock_pins $root_net] pins gates
+        set groups [list [list $region [$root findITerm A] $pins]]
+        set gated_groups {}
+        set gated_pins {}
+        if {[dict exists $gate_roots $region]} {
+            set gate_net [dict get $gate_roots $region]
+            lassign [register_clock_pins $gate_net] more_pins more_gates
+            set gates [concat $gates $more_gates]
+        }
+        foreach gate $gates {
+            lassign [register_clock_pins [[$gate findITerm GCLK] getNet]] gate_pins
+            if {[llength $gate_pins] == 0} continue
+            lappend gated_groups [list [$gate getName] [$gate findITerm CLK] $gate_pins]
+            set gated_pins [concat $gated_pins $gate_pins]
+        }
+        if {[dict exists $gate_roots $region]} {
+            lappend groups [list ${region}_gated [[[$gate_net getFirstOutput] getInst] findITerm A] $gated_pins]
+        }
+        set groups [concat $groups $gated_groups]
+        set region_changed 0
+        foreach group $groups {
+            lassign $group label entry group_pins
+            if {[llength $group_pins] == 0} continue
+            set group_mean [group_report $label $group_pins]
+            # The last round only reports.
+            if {$round == $balance_rounds} continue
+            set early [expr {$target - $group_mean}]
+            if {$early > $balance_tolerance} {
+                set count [expr {int(round($early / $delay_step))}]
+                if {$count > 0} {
+                    insert_delay $entry $count register_delay_[incr ::delay_groups]
+                    puts "    $count delay buffers ahead of [pin_name $entry]"
+                    incr changes
+                    incr region_changed
+                }
+            } elseif {$early < -$balance_tolerance} {
+                if {[remove_delay $entry]} {
+                    puts "    one delay buffer taken out ahead of [pin_name $entry]"
+                    incr changes
+                    incr region_changed
+                } elseif {![string match register_* [[$entry getInst] getName]]} {
+                    set driver [[$entry getNet] getFirstOutput]
+                    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+                    set upper [[[$driver getInst] findITerm A] getNet]
+                    if {[regexp {^(trunk_|register_feed_|register_branch_)} [$upper getName]]} continue
+                    $entry disconnect
+                    $entry connect $upper
+                    puts "    moved up to [$upper getName]"
+                    incr changes
+                }
+            }
+            # The roots' delays move the gates below them, so gates wait for the next round.
+            if {[string match ${region}* $label] && ![string match *.* $label] && $region_changed > 0} break
+        }
+    }
+    detailed_placement -max_displacement {200 100}
+    if {$changes == 0} break
+}
 
 # Forwarded clock from the leaf nearest its pin
 set link_pin [[$block findBTerm link_clk] getBBox]
