@@ -16,9 +16,15 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75
 
 # Global placement
 # The top's cells fill only a few percent of the strips and channels, so the target density keeps
-# each unit's logic together near its pins and bank columns.
+# each unit's logic together near its pins and bank columns. The middle of the south strip, where
+# both crossbars, the return arbiters and the bank hash meet, had the worst M2 and M4 tiles of the
+# placement's route (99.6% and 82.2% at 0.55, top_route_5) and most of the router's markers, so the
+# target is lower there and everywhere. Placing each unit's return column under its port span
+# instead took the strip's mean M2 and M4 use from 29.8% and 22.4% to 49.6% and 51.1%, and the
+# wire length from 1.91 to 2.93 m, because every bank's return data then crosses the whole strip
+# (top_place_12).
 remove_buffers
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.35 -pad_left 1 -pad_right 1
 set block [ord::get_db_block]
 
 # Scan chains 32 to 39
