@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 read_sdc constraints/l15_top.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 set block [ord::get_db_block]
 set_thread_count $threads

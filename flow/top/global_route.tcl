@@ -11,9 +11,11 @@ source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 
 # Global route
-# Signals on M2 to M7 and clocks on M4 to M7. M1 is left to the cells' pins, and nothing of the top
-# goes above M7, which the grid keeps for itself.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals on M2 to M7. M1 is left to the cells' pins, and nothing of the top goes above M7, which
+# the grid keeps for itself. Clock nets that drive no register, the trunk and the upper levels of
+# the trees, stay on M6 and M7: on M4 the trunk's feed had 18.8 ohm a micron extracted against 12 on
+# M6, and its five segments took 54 ps each (top_final_3).
+set_routing_layers -signal M2-M7 -clock M6-M7
 # The platform's 25% adjustment left the congestion rounds at 2.5 minutes each with no end in sight
 # (top_route_1). At 10%, ten rounds left 349 overflowing edges on M2, M4 and M6 for the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.1
@@ -26,6 +28,65 @@ set_global_routing_layer_adjustment M3 0.3
 
 source flow/top/bank_routing_view.tcl
 use_bank_routing_view {SS FF}
+
+# Trunk layers
+# Every trunk net must keep its rule and lie on M6 and M7 but for its pin stacks, or the stage
+# fails. The register trees' branches and feeds carry no rule and are only reported.
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]] && ![string match trunk_tap_* [$net getName]]} { lappend nets $net }
+    }
+    return $nets
+}
+proc trunk_layer_check {} {
+    set failed 0
+    foreach net [trunk_nets] {
+        set lengths {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+        }
+        set total 0
+        set low 0
+        dict for {layer length} $lengths {
+            incr total $length
+            if {$layer ni {M6 M7}} { incr low $length }
+        }
+        set rule [expr {[$net getNonDefaultRule] eq "NULL" ? "none" : [[$net getNonDefaultRule] getName]}]
+        set share [expr {$total > 0 ? double($low) / $total : 1.0}]
+        puts [format "trunk net %-32s rule %-5s guides %s, below M6 %.0f%%" [$net getName] $rule \
+            [join [lmap {layer length} $lengths { format "%s %.1f" $layer [ord::dbu_to_microns $length] }] ", "] [expr {100 * $share}]]
+        if {[string match trunk_* [$net getName]] && ($share > 0.1 || $rule eq "none")} { set failed 1 }
+    }
+    return $failed
+}
+
+# Trunk first
+# The trunk is routed alone, with every other net held back as special, so that no congestion
+# round can take its rule off: routed with the rest, the north spine lost its rule (GRT-0273) in
+# top_route_5 and again in top_route_6. Its guides are kept for the detailed router, which routes
+# it with its rule; the full route below routes it once more only for the timing estimate and
+# the other nets' capacity.
+set held {}
+set trunk [lmap net [trunk_nets] { $net getName }]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $trunk} continue
+    $net setSpecial
+    lappend held $net
+}
+global_route -verbose
+foreach net $held { $net clearSpecial }
+set trunk_guides {}
+foreach net [trunk_nets] {
+    dict set trunk_guides [$net getName] [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm]
+    }]
+}
+puts "trunk routed alone:"
+if {[trunk_layer_check]} { error "the trunk routed alone lies below M6 or has no rule" }
+
+# Every net
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -40,11 +101,38 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair
-# None here. At global route repair_timing made no progress in 15 minutes on 434 failing endpoints,
-# each move rerouting its nets, and the incremental route after a slew repair had not ended after 47
-# minutes (top_route_1), so every repair is left to the ECO on extracted parasitics.
+# Repair on the global route
+# Slew, setup and hold are repaired here, so that the ECO on the routed database gets only the last
+# few. The full repair on the routed database sent 2,636 nets back to the detailed router and left
+# 12,332 markers after its first round (top_final_3). scan_en is free, so the shift paths into the
+# scan inputs get their hold repair with the functional ones.
+set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
+global_route -start_incremental
+unset_case_analysis $constants
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $constants
+repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
 use_bank_abstract
+
+# The trunk's own guides and rule go back for the detailed router.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule trunk]
+foreach net [trunk_nets] {
+    $net clearGuides
+    foreach guide [dict get $trunk_guides [$net getName]] {
+        lassign $guide layer via_layer box terminal
+        [odb::dbGuide_create $net $layer $via_layer $box 0] setIsConnectedToTerm $terminal
+    }
+    if {[string match trunk_* [$net getName]]} { $net setNonDefaultRule $trunk_rule }
+}
+puts "trunk guides for the detailed router:"
+if {[trunk_layer_check]} {
+    write_db $::env(TOP_RESULTS)/global_route_failed.odb
+    error "a trunk net lies below M6 or lost its rule"
+}
 write_db $::env(TOP_RESULTS)/global_route.odb
 
 estimate_parasitics -global_routing

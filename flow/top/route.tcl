@@ -7,7 +7,7 @@ read_sdc constraints/l15_top.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set threads $::env(TOP_THREADS)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Detailed route
 # The rounds are cut at TOP_DRT_ITERS (24 by default), as the last violations are left to the ECO.
