@@ -10,6 +10,7 @@ export PDK_ROOT ?= /opt/pdk
 -include flow/top/top.mk
 -include model/murphi/murphi.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 .PHONY: help ci xcheck signoff
 
@@ -19,13 +20,15 @@ ci:
 xcheck:
 	tests/xcheck/run.sh
 
-# Both levels to GDS, the sign-off of each, then our own checks. Every step runs, and the target
-# fails if any of them failed; the bank's run must come first, since the top's levels check reads it.
+# Both levels to GDS, the hand-off views, the sign-off of each, then our own checks. Every step runs,
+# and the target fails if any of them failed. The views come before the sign-off, whose rebuilt items
+# compare them with the committed ones, and the bank's run before the top's, whose levels check reads it.
 signoff:
 	@failed=0; \
 	$(MAKE) bank-gds bank-abstract || failed=1; \
 	$(MAKE) top-gds || failed=1; \
 	$(MAKE) top-bumps-check || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	signoff run signoff/l15_bank.toml -j 8 || failed=1; \
 	signoff run signoff/l15_top.toml -j 8 || failed=1; \
 	for check in scan-shift utilization slvt keepout ir clock flat-timing; do \
@@ -38,3 +41,4 @@ help:
 	@echo "make model    Murphi protocol models (outside CI)"
 	@echo "make signoff  both levels to GDS, their sign-off and our own checks (hours)"
 	@echo "make bank-place, make top-place   a level through placement"
+	@echo "make handoff  the hand-off views from both levels' final databases, in build/handoff"

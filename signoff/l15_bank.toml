@@ -4,6 +4,7 @@ design = "designs/l15_bank.json"
 
 [vars]
 bank_build = "build/l15_bank"
+handoff = "build/handoff"
 
 [files]
 synth = "$bank_build/synth.v"
@@ -64,3 +65,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# Hand-off views, committed and built again by make handoff
+[[rebuilt]]
+committed = "views/l15_bank/l15_bank.lef"
+built = "$handoff/l15_bank.lef"
+
+[[rebuilt]]
+committed = "views/l15_bank/l15_bank_*.lib"
+built = "$handoff/l15_bank_*.lib"
+
+[[rebuilt]]
+committed = "views/l15_bank/l15_bank_budgets.csv"
+built = "$handoff/l15_bank_budgets.csv"

@@ -8,6 +8,7 @@ top_build = "build/l15_top"
 bank_abstract = "build/l15_bank/abstract"
 bank_gds = "build/l15_bank/final.gds"
 bank_report = "build/signoff/l15_bank/report.json"
+handoff = "build/handoff"
 
 [files]
 synth = "$top_build/synth.v"
@@ -98,3 +99,12 @@ reason = "scan data reaches a bank's chains only in shift mode, where test_clk c
 module = "l15_fill_buffer"
 text = ["default: begin"]
 reason = "each entry's state holds one of its six codes after reset, and no transition leads to codes 6 and 7"
+
+# Generator views as committed, against those that make handoff writes again from their script
+[[rebuilt]]
+committed = "macros/clkgen/clkgen.lef"
+built = "$handoff/clkgen.lef"
+
+[[rebuilt]]
+committed = "macros/clkgen/clkgen_*.lib"
+built = "$handoff/clkgen_*.lib"
