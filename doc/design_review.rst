@@ -209,3 +209,128 @@ Second review
        150 ps and hold against the next edge.
      - top constraints; bench ``test=droop``; flat hold at FF
      - bench passed; droop path +210 ps at placement (top_place_4); flat hold not run yet
+
+Clock plan review
+=================
+
+The revised clock plan (top floorplan, Clock plan, with the specification's Clocks section) was given
+with the requirements alone to a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 8 30 22 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - C1
+     - Read with the 5% late derate, 378.2 + 214.6 ps of insertion is 622.4 ps, over 595.
+     - high
+     - Insertion and skew are read without derates, which belong to the timing checks, and the
+       specification now says so. Without derates the trunk reaches the bank pins at 341.7 to 346.1 ps,
+       and the budget is 350 ps trunk, 220 ps bank, 25 ps margin.
+     - own flat clock check (nominal arrivals, one corner a session)
+     - placement estimate 561 ps at the latest bank sink (top_cts_9); routed layout not yet checked
+   * - C2
+     - A port register 55 ps after the 572.5 ps target reaches 627.5 ps, over 595, and two port
+       registers 110 ps apart break the 100 ps skew.
+     - high
+     - The top's registers get 25 ps of the skew budget around the banks' mean sink; the sign-off's
+       55 ps port skew is a separate, looser bound. Every group is balanced to the target, and the flat
+       check bounds the latest register at 595 ps.
+     - own flat clock check; sign-off clocks group
+     - 53 of 69 groups within 12 ps, registers at 468.7 to 580.4 ps on the placement estimate
+       (top_cts_9); open
+   * - C3
+     - Two stages of 175 um or more, each driving both directions, cover the 350 um from the common
+       point to each bank pin, so the trunk is about 50 ps above the wire's rate; the route to bank 3 is
+       680 um, not 818.
+     - medium
+     - A pair of buffers with tied inputs, one per direction, at each split; the text now names bank 7
+       alone for 818 um.
+     - tree stage, bank pin arrivals
+     - bank pins at 341.7 to 346.1 ps without derates (top_cts_9), from 359.1 to 363.5 ps
+   * - C4
+     - The north strip's feed puts two more input pins on the north spine than the south spine
+       carries, 6 to 9 ps by Elmore.
+     - medium
+     - The feed is buffered beside each north half spine's buffer; the measured spread stands against
+       the 20 ps share.
+     - tree stage, bank pin arrivals
+     - bank pins 341.7 to 346.1 ps without derates, the north row the later (top_cts_9)
+   * - C5
+     - A bank tree rebuilt faster leaves the top's target, a constant 195 ps after the pin, 20 ps
+       late, and the placement's ideal arrivals (230 + 220 ps) treat the bank's latest sink as its mean.
+     - medium
+     - The target is the bank pin plus the bank registers' mean arrival that its abstract step
+       measures (175.1 ps at SS, bank_route_8), to be taken again from any new bank tree. The
+       placement's arrivals are to follow the tree (345 and 520 ps) at the next placement.
+     - tree stage; placement estimate
+     - target done (top_cts_9); placement estimate open
+   * - C6
+     - "Most groups within 12 ps" bounds nothing, and a late ungated group has no remedy.
+     - medium
+     - The flat check bounds every sink; a late ungated tree would need its root moved or its tree
+       split.
+     - own flat clock check
+     - open, see C2
+   * - C7
+     - ``link_clk`` is joined to a leaf after the balance, and its port load slows that leaf's
+       registers by 11 to 22 ps.
+     - medium
+     - Measure its phase against the port registers on the routed layout (S3); a buffer of its own
+       off the leaf's parent net if it misses.
+     - S3 measurement on the extracted layout
+     - open
+   * - C8
+     - The specification still gave 790 um, 330 / 220 / 45 ps at 300 ps a millimetre, port registers
+       within 30 ps (5% is 55.6 ps) and the droop register at 450 ps.
+     - medium
+     - Specification, Clocks, rewritten from the revised plan.
+     - document
+     - done
+   * - C9
+     - The clock table gives ``core_clk`` to the top's registers in shift, while the mux passes
+       ``test_clk`` there.
+     - medium
+     - The shift mode's SDC defines both clocks at the mux; the table is to be reworded to say which
+       clock each sink sees in shift.
+     - sign-off timing in the shift mode; own scan shift simulation
+     - table open
+   * - C10
+     - The width rule is misstated: the width table is 1, 5, 9, 13 and 17 times the minimum, so 3 times
+       is illegal too and 5 times is legal.
+     - low
+     - Text corrected. A 5x trunk rests on whether extraction scales the resistance with width, which
+       is not yet checked.
+     - document; extraction of a 5x wire
+     - text done; extraction open
+   * - C11
+     - The larger buffers are slower for their intrinsic delay, not their input load (2.34 fF for all).
+     - low
+     - Text corrected.
+     - document
+     - done
+   * - C12
+     - ``INVx13`` is turned down for its slew without a stated limit.
+     - low
+     - The 60 ps clock-pin slew at TT is named as the bound.
+     - document
+     - done
+   * - C13
+     - The plan does not say that the 44 clock gates pass the clock in shift.
+     - low
+     - Every gate's test enable is ``scan_en``, which is high in shift; the scan shift simulation
+       shifts through all 40 chains, gated registers included.
+     - own scan shift simulation
+     - 40 of 40 chains on top_final_3 (checks_top3)
+   * - C14
+     - The bank is 1.41:1, where the requirements ask for near-square partitions.
+     - low
+     - None. In a 2.2:1 top, square banks leave no room for the strips, so 1.4:1 is the nearest to
+       square that the strips allow (R11).
+     - top floorplan
+     - no change

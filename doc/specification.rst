@@ -134,14 +134,17 @@ clock          source                  period      modes
 ``test_clk``   port                    10 ns       shift, selected by ``test_mode`` at the mux
 =============  ======================  ==========  ===========================================
 
-Insertion is at most 595 ps from ``u_clkgen/clk_out`` to every flop and SRAM clock pin at SS, and
-skew at most 100 ps. The shortest route from the generator to bank 7's clock pin is about 790 um. The
-budget is 330 ps for the mux and the top trunk to each bank's clock pin, 220 ps inside a bank, and 45 ps
-of margin. At about 300 ps a millimetre for SLVT clock buffers on double-width M6 and M7, 790 um takes
-240 ps of wire, which leaves 90 ps of the trunk's share for the mux and the final buffers. Skew is split
-as 40 ps inside a bank, 20 ps between the trunk's arrivals at the eight bank pins, and the top's own
-registers balanced to the banks' mean sink arrival. Port registers stay within 30 ps of their mean
-arrival (5% of the period on ASAP7), because the port budgets count from that mean.
+Insertion is at most 595 ps from ``u_clkgen/clk_out`` to every flop and SRAM clock pin at SS, and skew
+at most 100 ps. Both are read on the rising edge at each corner without derates, over every flop and
+SRAM clock pin of both levels, flat, and the same way inside a bank: insertion is the latest arrival of
+the late analysis, and skew is that less the earliest arrival of the early analysis. The derates belong
+to the timing checks. The shortest route from the mux to bank 7's clock pin is 818 um, and a repeated
+M6 wire of SLVT buffers is 340 ps a millimetre at SS at best, so the trunk takes about 280 ps of wire
+and 350 ps in all. The budget is 350 ps for the mux and the top trunk to each bank's clock pin, 220 ps
+inside a bank, and 25 ps of margin (top floorplan, Clock plan). Skew is split as 55 ps inside a bank,
+20 ps between the trunk's arrivals at the eight bank pins, and 25 ps for the top's own registers, which
+are balanced to the banks' mean sink arrival. Port registers stay within 55 ps of their mean arrival
+(5% of the period), because the port budgets count from that mean.
 
 ``link_clk`` leaves the block from a leaf of the balanced tree beside the south-west port registers,
 so the texture units and the L2 link run on ``core_clk`` with the phase that their port budgets assume.
@@ -154,7 +157,7 @@ Droop warning
 -------------
 
 The warning is valid 150 ps after a ``clk_out`` edge and may change at any time from the edge to then.
-The first droop register is therefore clocked from the balanced tree, about 450 ps after the edge, where
+The first droop register is therefore clocked from the balanced tree, about 520 ps after the edge, where
 the warning of that edge is settled, and it is timed as a capture on the same edge: setup from the
 150 ps, and hold against the change that can begin at the next ``clk_out`` edge. A register on an
 early tap would sample inside the changing window. That register drives the eight banks' boundary

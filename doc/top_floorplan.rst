@@ -85,9 +85,9 @@ ports                                  edge, layer   placement
                                                      from the keep-out to the east margin
 ``link_clk``                           south, M5     between the spans of units 3 and 4
 ``l2_*``                               north, M5     middle half of the edge
-``ref_clk``, ``test_clk``,             west, M4      just north of the keep-out, 0.96 um apart
-``cg_rst_n``, ``rst_n``, ``test_mode``,
-``scan_en``
+``ref_clk``, ``test_clk``              west, M4      just north of the keep-out, 0.96 um apart, with
+                                                     ``cg_rst_n``, ``rst_n``, ``test_mode`` and
+                                                     ``scan_en``
 ``scan_in``                            west, M4      spread over the rest of the west edge
 ``scan_out``                           east, M4      spread over the east edge
 =====================================  ============  =================================================
@@ -127,46 +127,108 @@ Clock plan
 
 ``core_clk`` starts at ``u_clkgen/clk_out`` and passes the test clock mux, which picks ``test_clk``
 when ``test_mode`` is high. Insertion from the generator pin to any flop or SRAM clock pin is at most
-595 ps at SS. The shortest route to bank 7's clock pin is about 790 um, so the budget is split as:
+595 ps at SS, and skew at most 100 ps. The trunk to the eight bank clock pins is our own, and the
+top's registers hang on sixteen local trees that start from the trunk beside the bank pins.
 
-================================================  ========
-part                                              budget
-================================================  ========
-mux and top trunk to every bank clock pin         330 ps
-inside a bank                                     220 ps
-margin                                            45 ps
-================================================  ========
+Trunk delay
+-----------
 
-The trunk is our own, built from SLVT clock buffers on double-width M6 and M7 (about 300 ps a
-millimetre at SS). It has two balanced spines fed from a common point near column channel 1: one
-along the south strip for the south row and one along the centre channel for the north row. Skew is
-at most 100 ps flat, of which 40 ps is inside a bank and 20 ps between the trunk's arrivals at the
-eight bank pins. The top's own registers are balanced to the banks' mean sink arrival, and port
-registers stay within 55 ps of their mean.
+The trunk's delay is set by its wire. The kit gives M6 at its minimum width 11.9 ohm and 0.176 fF a
+micron, M7 12.5 ohm and 0.147 fF, and M4 20.3 ohm, 1.7 times M6. M6 and M7 take no width that is an
+even multiple of the minimum (deck rule M6.W.3), and the extraction rules hold one width a layer, so
+the trunk is drawn at the minimum width with double spacing. One repeated segment was characterized
+at SS with ``scripts/trunk_segment.py``, a chain of nine SLVT repeaters, each driving a distributed
+M6 wire of the given length to the next:
 
-Before the tree exists, placement uses ideal clocks with the arrivals the tree will give
-(``flow/top/clock_estimate.tcl``): 450 ps at every flop of the top and at the ports, and 230 ps at the
-bank clock pins, which the bank's own 220 ps brings to the same 450 ps. The generator pin itself stays
-at 0, since the droop warning is launched there and captured by the first droop register on the
-balanced tree. That register must take the warning of the same edge, so the SDC checks its setup from
-the launching edge (multicycle 0), from 150 ps after the edge to the register's arrival. On the
-estimate this leaves 450 - 150 - 30 ps for the route and the register's setup.
+==============  =========  =========  =========  =========  =========
+repeater        100 um     150 um     200 um     250 um     300 um
+==============  =========  =========  =========  =========  =========
+``BUFx12f``     352 ps/mm  340 ps/mm  353 ps/mm  375 ps/mm  401 ps/mm
+``BUFx16f``     373 ps/mm  355 ps/mm  365 ps/mm  386 ps/mm  411 ps/mm
+``BUFx24``      419 ps/mm  390 ps/mm  394 ps/mm  411 ps/mm  434 ps/mm
+``INVx13``      324 ps/mm  345 ps/mm  380 ps/mm  409 ps/mm  450 ps/mm
+==============  =========  =========  =========  =========  =========
 
-The tree is built by ``flow/top/cts.tcl``. Every sink leaves the mux output, which then drives a
-feed of ``BUFx12f`` SLVT buffers, one beside the mux and one every 120 um or less, east along the
-south strip and north up column channel 1 to a common point midway between the two spines. From
-there one buffer drives each spine, each spine splits once between its row's west and east pairs of
-banks, and a tap buffer beside each bank's clock pin drives that pin alone, so every bank pin is the
-same wire length from the common point. The feed and the spines carry a rule of double width and
-spacing on M6 and M7, and the taps keep the default rule, since a double-width wire finds no access
-to the bank's clock pin on M5.
+``BUFx12f`` every 150 um is the fastest line, 340 ps a millimetre with 34 ps of slew. The larger
+buffers have the same input capacitance (2.34 fF) but a higher intrinsic delay, and ``INVx13`` saves
+13 ps over the whole route at 100 um, with 43 ps of slew there and 66 ps at 150 um, against the 60 ps
+that the clock pins may see at TT. The trunk therefore uses ``BUFx12f`` every 160 um or less, and at
+every split a pair of them with their inputs tied, one for each direction, since a buffer that drives
+both directions counts its wire twice. The plan's earlier 300 ps a millimetre assumed
+double-width wire, which the deck does not allow: the technology's width table for M6 and M7 is 1, 5,
+9, 13 and 17 times the minimum.
 
-The top's own 3,100 clock pins (flops and the 44 clock gates) hang on one tree
-rooted beside the common point, which the tree builder balances as a whole. ``link_clk`` is then
-joined to the leaf of that tree nearest its pin. The first droop register is on that tree too, and
-not on an earlier tap: with the same-edge capture its clock must arrive at least the 150 ps of the
-warning plus its route, setup and uncertainty after the generator's edge, and a tap near the
-generator comes about 70 ps after it.
+From the mux to the clock pin of bank 7 the shortest route is 818 um (the mux at (29, 38) um, bank
+7's pin at (674, 211) um), so the wire alone takes 818 x 0.34 = 278 ps, and every bank pin is given
+the same wire from the common point. With the mux and the tap beside each bank pin, the trunk
+reaches the bank pins at 341.7 to 346.1 ps on the placement estimate, read without derates
+(top_cts_9); with a single buffer driving both directions at each split it was 359.1 to 363.5 ps
+(top_cts_8). The budget is split again:
+
+================================================  ========  ================================
+part                                              budget    measured
+================================================  ========  ================================
+mux and top trunk to every bank clock pin         350 ps    341.7 to 346.1 ps (top_cts_9)
+inside a bank, to the latest flop or SRAM pin     220 ps    214.6 ps (bank_route_8)
+margin                                            25 ps
+================================================  ========  ================================
+
+Skew is read the same way at both levels, from the earliest arrival of the early analysis to the
+latest of the late one, both without derates, and split as 55 ps inside a bank, 20 ps between the
+trunk's arrivals at the eight bank pins and 25 ps for the top's registers, which are balanced to the
+banks' mean sink arrival. The bank's share was 40 ps, counted between late arrivals only; counted
+from the earliest early arrival the signed-off bank has 51.0 ps at SS and 44.7 ps at FF
+(bank_route_8). Port registers stay within 55 ps of their mean.
+
+Trunk
+-----
+
+The tree is built by ``flow/top/cts.tcl``. Every sink leaves the mux output, which then drives a feed
+east along the south strip and north up column channel 1 to a common point midway between the two
+spines: a buffer beside the mux and three stages of 153 um. There a pair of buffers, one for each
+spine, drives 69 um to the spine, where another pair splits it between its row's west and east pairs
+of banks, with a repeater midway. At the middle of each pair of banks a last pair drives the taps,
+and a tap buffer beside each bank's clock pin drives that pin alone, so every bank pin is the same
+wire length from the common point. The tap costs a stage, but without it the branch net would end on a
+register clock pin, and the global router puts such a net on the signal layers. The mux cell is
+swapped to SLVT, which takes its delay from 44 to 27 ps (top_route_5 and top_cts_5).
+
+The feed and the spines carry double spacing on M6 and M7, and the global route keeps clock nets that
+drive no register on M6 and M7: on M4 the old feed had 18.8 ohm a micron extracted and 54 ps a
+segment (top_final_3). The global-route stage routes the trunk first, alone, with every other net
+held back, and gives the detailed router those guides and the trunk's rule, since routed together
+with the rest the north spine lost its rule to congestion (GRT-0273) in top_route_5 and top_route_6.
+
+Register trees
+--------------
+
+The top's 3,100 flops and 44 clock gates hang on sixteen trees: the south strip cut in eight, two
+under each bank column, and the centre channel and the north strip in four each. Each tree's root
+sits beside its column's bank tap, on a branch buffer that hangs on the same half-spine net as the
+tap, so that every half spine has the same four loads and the bank pins arrive within 1.3 ps of each
+other (top_cts_7). The north strip's trees are fed up column channels 0 and 2 from the input of each
+north half spine's buffer, which keeps them as many stages from the trunk as the others. Each
+tree's clock gates have a root of their own beside the registers' root, because a gate and its tree
+put about 50 ps on its registers over the ungated ones of a shared tree (top_cts_6).
+
+After the tree builder, the registers are balanced to the mean bank pin arrival plus 175.1 ps, the
+mean clock arrival of the bank's registers at SS, from which the bank's port budgets count (its
+abstract step, bank_route_8). A group is a tree's ungated registers, its gated registers, or one
+gate's registers. An early group gets delay buffers (``BUFx4``, about 27 ps each) ahead of its root or
+gate, and a late gate moves up one level of its tree. Four rounds leave 53 of 69 groups within 12 ps
+of the target, and the top's registers at 468.7 to 580.4 ps on the placement estimate (top_cts_9).
+``link_clk`` is joined to the leaf nearest its pin.
+
+The droop warning is launched at the generator pin itself and captured by the first droop register
+on a balanced tree, about 520 ps after the edge. That register must take the warning of the same
+edge, so the SDC checks its setup from the launching edge (multicycle 0), from 150 ps after the edge
+to the register's arrival.
+
+Before the tree exists, placement uses ideal clocks (``flow/top/clock_estimate.tcl``): 450 ps at every
+flop of the top and at the ports, and 230 ps at the bank clock pins, which the bank's own 220 ps
+brings to the same 450 ps. The tree now gives about 345 ps at the bank pins and 520 ps at the top's
+registers, 175 ps later, so the estimate is to be brought to these at the next placement. The
+generator pin itself stays at 0.
 
 Power plan
 ==========

@@ -15,8 +15,8 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 
 # Trunk cells
-# A repeated M6 segment of BUFx12f SLVT takes 340 to 352 ps a millimetre at SS from 150 to 200 um,
-# and a branch point that drives two directions takes a BUFx16f (top floorplan, Clock plan).
+# A repeated M6 segment of BUFx12f SLVT takes 340 to 352 ps a millimetre at SS from 150 to 200 um
+# (top floorplan, Clock plan). The north strip's feed drives two directions and takes a BUFx16f.
 set line_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set branch_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
@@ -103,37 +103,43 @@ for {set stage 1} {$stage <= $feed_stages} {incr stage} {
         set x $x_common
         set y [expr {$feed_y + $distance - $east_run}]
     }
-    set master [expr {$stage == $feed_stages ? $branch_master : $line_master}]
-    set net [add_buffer trunk_feed_$stage $master $x $y $net]
+    if {$stage < $feed_stages} { set net [add_buffer trunk_feed_$stage $line_master $x $y $net] }
 }
-set feed_net $net
+# The last stage of the feed is a pair at the common point, one buffer for each spine, since one
+# buffer driving two directions counts its wire twice (clock plan review).
+set feed_nets {}
+foreach spine {south north} {
+    dict set feed_nets $spine [add_buffer trunk_feed_${feed_stages}_$spine $line_master $x_common $y_common $net]
+}
 puts [format "trunk feed: %.1f um in %d stages to (%.2f, %.2f)" $feed_length $feed_stages $x_common $y_common]
 
 # Spines
 # Each spine splits once between its row's west and east pairs of banks and once more at the
 # pins, so that every bank pin is the same wire length from the common point. A repeater midway
-# on each half keeps every segment under 100 um. The tap beside each bank pin costs a stage, but
-# without it the branch net would end on a register clock pin, and the global route puts such a net
-# on the signal layers.
+# on each half keeps every segment under 100 um. Every split is a pair of buffers with their inputs
+# tied, one for each direction. The tap beside each bank pin costs a stage, but without it the
+# branch net would end on a register clock pin, and the global route puts such a net on the signal
+# layers.
 set taps {}
 set branches {}
 set repeater_nets {}
 foreach spine {south north} y [list $y_south $y_north] first [list 0 4] {
-    set spine_net [add_buffer trunk_${spine} $branch_master $x_common $y $feed_net]
     foreach half {west east} pair [list [list $first [expr {$first + 1}]] [list [expr {$first + 2}] [expr {$first + 3}]]] {
+        set spine_net [add_buffer trunk_${spine}_$half $line_master $x_common $y [dict get $feed_nets $spine]]
         lassign [center [dict get $bank_pins [lindex $pair 0]]] xa
         lassign [center [dict get $bank_pins [lindex $pair 1]]] xb
         set half_x [expr {($xa + $xb) / 2}]
         set repeater_net [add_buffer trunk_${spine}_${half}_repeater $line_master [expr {($x_common + $half_x) / 2}] $y $spine_net]
-        set half_net [add_buffer trunk_${spine}_$half $branch_master $half_x $y $repeater_net]
         dict set repeater_nets ${spine}_$half $repeater_net
         foreach bank $pair {
             set pin [dict get $bank_pins $bank]
             lassign [center $pin] x
+            set side [expr {$x < $half_x ? "west" : "east"}]
+            set half_net [add_buffer trunk_${spine}_${half}_$side $line_master $half_x $y $repeater_net]
             set tap_net [add_buffer trunk_tap_$bank $line_master $x $y $half_net]
             $pin connect $tap_net
             dict set taps $bank [list $tap_net $x $y]
-            # The registers' branch beside each tap gives every half spine the same four loads.
+            # The registers' branch beside each tap gives every half spine's net the same two loads.
             dict set branches $bank [add_buffer register_branch_$bank $line_master $x [expr {$y - 1.5}] $half_net]
         }
     }
@@ -303,12 +309,13 @@ puts "clock wire splits: $split_buffers"
 detailed_placement -max_displacement {200 100}
 
 # Balance of the register trees
-# The banks' flops and SRAM clock pins sit 175 to 215 ps behind their clock pin at SS (the bank's
-# routed tree), so every group of the top's registers is brought to the mean bank pin arrival plus
-# 195 ps, and never later. A group is a tree's ungated registers or one clock gate's registers. An
-# early group gets delay buffers in front of its root or its gate, 27 ps each on the estimate. A
-# gate whose registers are late is moved up one level of its tree, ahead of the buffer that drove it.
-set bank_sink_latency 195.0
+# The banks' flops and SRAM clock pins sit 175 to 215 ps behind their clock pin at SS, 175.1 ps on
+# the mean (bank_route_8's abstract), so every group of the top's registers is brought to the mean
+# bank pin arrival plus that, and never later. A group is a tree's ungated registers or one clock
+# gate's registers. An early group gets delay buffers in front of its root or its gate, 27 ps each on
+# the estimate. A gate whose registers are late is moved up one level of its tree, ahead of the
+# buffer that drove it.
+set bank_sink_latency 175.1
 set balance_tolerance 12.0
 set delay_step 27.0
 proc clock_arrival {iterm} {
