@@ -41,3 +41,12 @@ bank_route_8,l15_bank,final,0.0073,0.000,0.0064,0,0,11529,28160,"bank_route_7's 
 top_final_3,l15_top,final,-0.0970,-10.039,-0.0327,,2451,,51149,"top_route_5 (r3d) without an ECO repair (the first ECO run copied the routed database: a variable clash with the SDC) to fill, extraction and GDS with bank_route_8 merged; TNS from the ECO's report before repair; full sign-off with --record (top_full_6, 2b61daf, 1 h 56 min): 22 passed; open routing 2,087 markers and 319 shorts, drc 1,324 markers in 569 windows, lvs 114 shorts, ir 1.794% and 1.706%, slack, clocks (port skew 86.0 ps), electrical (175 pins); flat insertion 752.0 ps and skew 200.8 ps at SS"
 top_final_3,l15_top,eco,,,,,12332,,,"the full ECO repair (88 slew buffers, 281 resized, 1,276 hold buffers; setup +0.005 ps and hold +5.0 ps on wire-load estimates for the new nets) sent 2,636 nets to the router; its first round took 81 min and left 12,332 markers; stopped"
 top_final_3_vt,l15_top,final,-0.0038,-0.004,-0.0327,,2451,,51149,"top_final_3 with the ECO's Vt mode (131195a): 289 Vt changes applied to the routed database with every wire kept; sign-off limited to slack, electrical, lvs and clocks (top_vt_1, --only): setup -3.8 ps at SS on one endpoint, output setup met, hold -32.7 ps at FF, 171 slew pins, 114 LVS shorts"
+top_cts_5,l15_top,cts,,,,,,,,"top_route_5's placement; trunk feed in three 153 um stages, SLVT mux, twelve register trees with roots on the half spines; bank pins 379.1 to 392.8 ps and registers 524 to 661 ps on the estimate with derates; delay buffers sized at 22 ps took 27"
+top_cts_6,l15_top,cts,,,,,,,,"each clock gate's registers a group of their own: gated registers 50 ps after the ungated of the same tree; gate roots of their own stopped the tree builder on the dont_touch trunk (ODB-0373)"
+top_cts_7,l15_top,cts,,,,,,,,"branch buffers beside every tap, south strip cut in eight trees; bank pins 376.9 to 378.2 ps with derates; north strip trees 60 to 90 ps late"
+top_cts_8,l15_top,cts,0.0052,0.000,0.0150,,,,,"north strip fed from the north half spines' buffer inputs; bank pins 359.1 to 363.5 ps without derates, 41 of 63 register groups within 12 ps of the target; 3,663 hold buffers; its global route (top_route_7) routed the trunk alone first"
+top_place_11,l15_top,global place,,,,,,,,"return columns in fences under their unit spans: inclusive regions ignored by the placer (0 to 240 of 1,050 cells inside), exclusive regions stalled at 36 to 87% overflow after 1,090 iterations; stopped"
+top_place_12,l15_top,place,-0.0195,-0.117,,,,187814,,"return columns moved into boxes under their unit spans after global placement: 14,390 repair buffers, wire 2.93 m against 1.91, south strip M2 and M4 mean 49.6% and 51.1%; dropped"
+top_place_13,l15_top,place,0.0152,0.000,,,,185472,,"target density 0.35 against 0.55: south strip worst M2 and M4 tiles 84.7% and 79.1% against 99.6% and 82.2%, north strip 64.3% and 78.5% against 71.8% and 79.9%"
+top_cts_9,l15_top,cts,0.0052,0.000,-0.0137,,,,,"top_place_13 with a pair of buffers at every split and the target from the bank registers' mean (175.1 ps): bank pins 341.7 to 346.1 ps without derates, registers 468.7 to 580.4 ps, 53 of 69 groups within 12 ps of 519.0 ps; 295 hold buffers"
+top_route_6,l15_top,global route,,,,,,,,"top_cts_5's tree routed with every net at once and clock layers M6 and M7: the north spine lost its rule to congestion again (GRT-0273); stopped in its congestion rounds after 65 min"

@@ -80,4 +80,4 @@ The latest top registers are behind the invalidate entry gates (``u_invalidate.e
 to ``[7]``), whose 53 registers each spread over the strip and the centre channel and reach 640 to
 645 ps, and the earliest are ungated registers of the south strip's column 1 at 517 ps, which a
 delay step of 27 ps could not reach from 17 ps early. The delay count is now rounded, not cut. The
-figures after the global route and on the extracted layout are in top_route_7.
+figures after the global route are in top_route_7 and top_route_8.

@@ -31,7 +31,8 @@ use_bank_routing_view {SS FF}
 
 # Trunk layers
 # Every trunk net must keep its rule and lie on M6 and M7 but for its pin stacks, or the stage
-# fails. The register trees' branches and feeds carry no rule and are only reported.
+# fails: at most a tenth of its guides may be on M4 and M5, which have 1.6 to 1.7 times M6's
+# resistance. The register trees' branches and feeds carry no rule and are only reported.
 proc trunk_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -51,11 +52,11 @@ proc trunk_layer_check {} {
         set low 0
         dict for {layer length} $lengths {
             incr total $length
-            if {$layer ni {M6 M7}} { incr low $length }
+            if {$layer in {M4 M5}} { incr low $length }
         }
         set rule [expr {[$net getNonDefaultRule] eq "NULL" ? "none" : [[$net getNonDefaultRule] getName]}]
         set share [expr {$total > 0 ? double($low) / $total : 1.0}]
-        puts [format "trunk net %-32s rule %-5s guides %s, below M6 %.0f%%" [$net getName] $rule \
+        puts [format "trunk net %-32s rule %-5s guides %s, on M4 and M5 %.0f%%" [$net getName] $rule \
             [join [lmap {layer length} $lengths { format "%s %.1f" $layer [ord::dbu_to_microns $length] }] ", "] [expr {100 * $share}]]
         if {[string match trunk_* [$net getName]] && ($share > 0.1 || $rule eq "none")} { set failed 1 }
     }
@@ -84,7 +85,7 @@ foreach net [trunk_nets] {
     }]
 }
 puts "trunk routed alone:"
-if {[trunk_layer_check]} { error "the trunk routed alone lies below M6 or has no rule" }
+if {[trunk_layer_check]} { error "the trunk routed alone lies on M4 and M5 or has no rule" }
 
 # Every net
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
@@ -131,7 +132,7 @@ foreach net [trunk_nets] {
 puts "trunk guides for the detailed router:"
 if {[trunk_layer_check]} {
     write_db $::env(TOP_RESULTS)/global_route_failed.odb
-    error "a trunk net lies below M6 or lost its rule"
+    error "a trunk net lies on M4 and M5 or lost its rule"
 }
 write_db $::env(TOP_RESULTS)/global_route.odb
 

@@ -10,7 +10,7 @@ set threads $::env(TOP_THREADS)
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Detailed route
-# The rounds are cut at TOP_DRT_ITERS (24 by default), as the last violations are left to the ECO.
+# The router runs to its own end, 64 rounds (TOP_DRT_ITERS), and stops earlier once it leaves no marker.
 set iters $::env(TOP_DRT_ITERS)
 set_thread_count $threads
 detailed_route -output_drc $::env(TOP_RESULTS)/route_drc.rpt -droute_end_iter $iters -verbose 1

@@ -9,7 +9,7 @@ TOP_BANK_LEF  ?= build/l15_bank/abstract/l15_bank.lef
 TOP_BANK_LIB  ?= build/l15_bank/abstract/l15_bank_SS.lib
 TOP_BANK_GDS  ?= build/l15_bank/final.gds
 # Detailed-route rounds and antenna repair rounds; with the thread count they are part of the route stage's key.
-TOP_DRT_ITERS      ?= 24
+TOP_DRT_ITERS      ?= 64
 TOP_ANTENNA_ROUNDS ?= 3
 # The ECO's mode: "vt" repairs setup by Vt changes alone, which keep every wire; "repair" repairs slew, setup and
 # hold and routes what changed, at most TOP_ECO_ROUTE_ITERS rounds; any other value copies the routed database.
