@@ -2,39 +2,206 @@
 Kuchipudi-L15 integration notes
 =================================
 
-These notes are for the chip team that places Kuchipudi-L15. The ports and their protocols are in
-the Kuchipudi-L15 interface. The views handed over are built by ``make views``.
+Kuchipudi-L15 is placed on the chip as one hard block, ``l15_top``, of 781.44 x 355.32 um. It holds
+the eight bank partitions, the top's own logic and the clock generator ``u_clkgen`` in its south-west
+corner. The block makes its own ``core_clk`` from the 100 MHz ``ref_clk`` and forwards it on
+``link_clk``, so the texture units on the south edge and the L2 link end on the north edge run on
+the block's clock. The ports and their protocols are specified in the Kuchipudi-L15 interface. These
+notes add what the chip team needs to place the block, to time it against its neighbours and to
+power it.
 
-Views
-=====
+Views handed over
+=================
 
-==================================  ==========================================================
-view                                contents
-==================================  ==========================================================
-``l15_top`` GDS                     the whole block with the eight banks and the generator
-``l15_top`` netlist and SDC         final netlist, constraints of both modes
-``l15_bank`` LEF and Liberty        the partition abstract, one Liberty per corner
-``l15_bank`` budgets                the partition's port budgets, in its sign-off configuration
-``clkgen`` LEF, Liberty, model      the generator views written by this project
-SPEF                                one per corner, for each level
-==================================  ==========================================================
+``make handoff`` (``flow/handoff.mk``) writes every view into ``build/handoff`` from the final
+databases of both levels. It reads the databases as they are and never rebuilds them, and each view
+that a tool session makes is made again only when its inputs change. The folder's README lists every
+file with its source and checksum. ``build/handoff_try`` holds such a folder, made from bank_route_8
+and top_final_3.
+
+================================================  ==========================================================
+file in ``build/handoff``                         contents
+================================================  ==========================================================
+``l15_top.gds``                                   the top's final GDS with the eight banks merged in, copied
+                                                  only if the bank cell has shapes and is placed eight times
+``l15_top.v``, ``l15_bank.v``                     final netlists of both levels
+``l15_top_func.sdc``, ``l15_top_shift.sdc``       the top's constraints, one file a mode
+``l15_bank_func.sdc``, ``l15_bank_shift.sdc``     the bank's constraints
+``l15_top_{SS,TT,FF}.spef``                       the top's parasitics, and the bank's in ``l15_bank_*.spef``
+``l15_bank.lef``                                  the partition abstract
+``l15_bank_{SS,TT,FF}.lib``                       its timing, one session a corner on its extracted layout
+``l15_bank_budgets.csv``, ``bank_budgets.rst``    the partition's port budgets as closed in the top
+``clkgen.lef``, ``clkgen_{ss,tt,ff}.lib``         the generator's abstract and timing, written again by
+                                                  ``macros/clkgen/make_views.tcl``
+``clkgen_model.v``, ``l15_clkgen_pkg.sv``         the generator's simulation model and its settings
+================================================  ==========================================================
+
+The three SPEF files of a level carry the same parasitics, because the kit has one set of extraction
+rules. The bank's LEF, Liberty and budgets are also committed in ``views/l15_bank`` (``make
+handoff-commit-views``), and the generator's views in ``macros/clkgen``, so that sign-off can
+compare the committed views with the ones just built. Every SDC sources the sign-off tool's
+``sdc.tcl`` for ``at_mean_arrival``, which places the port budgets at the mean clock arrival of the
+registers, so a chip-level timing run needs that file too.
+
+Figures in these notes
+======================
+
+The top is not signed off. Its best routed layout is top_final_3 (``build/l15_top_r3d_noeco``, on
+bank_route_8's views), whose sign-off run top_full_6 left routing, DRC, LVS, IR drop, slack, clocks
+and the electrical checks open, and these stand in ``signoff/pending``. Every figure below is from
+that layout and will move with the next one. The figures were measured by ``make clock-interface-report``
+(``scripts/clock_interface_report.tcl``), which reads the final database with the SPEF of the
+sign-off run, the bank's Liberty and the functional SDC in one openroad session a corner, and prints
+each item as one ``ITEM`` line. The logs of the run quoted here are in ``build/integ_report``:
+
+.. code-block:: text
+
+   make clock-interface-report TOP_BUILD=build/l15_top_r3d_noeco \
+     CHECK_TOP_SPEF=build/so_top_full_6/parasitics/%.spef CHECK_BANK_LIB=build/bank_view_r8/l15_bank_%.lib \
+     CHECK_BUILD=build/integ_report CHECK_IR_LOG=build/checks_top3/ir.log \
+     CHECK_KEEPOUT_LOG=build/checks_top3/keepout.log CHECK_THREADS=4
+
+The script fails with a ``FAIL`` line on a missing input or an item that it cannot find. It was seen
+to do so once with a SPEF that did not exist and once with an IR log that held no IR lines. Timing
+is read with the SDC's 5% derates and its uncertainty of 30 ps for setup and 8 ps for hold, and a
+clock arrival is the mean of its early and late arrival, as the port budgets count it.
 
 Clocks and resets
 =================
 
-The block makes its own ``core_clk`` from the 100 MHz ``ref_clk``. The texture units' port logic and the
-L2's link end must be clocked from ``link_clk``, whose edge at the port stands for the mean arrival of
-the block's port registers. Every functional port delay (450 ps on the texture ports, 500 ps on the
-invalidate ports, 600 ps on the L2 link) counts from that edge. While the generator is in reset or
-unlocked, ``link_clk`` runs at the reference frequency.
+==============  =====================================  ==========  =============================================
+clock           source                                 period      seen by the partners
+==============  =====================================  ==========  =============================================
+``ref_clk``     port, from the package                 10 ns       asynchronous to the core, generator only
+``core_clk``    ``u_clkgen/clk_out``, after the mux    1.111 ns    as ``link_clk``
+``link_clk``    a leaf of the balanced tree            1.111 ns    the clock of every functional port
+``test_clk``    port, selected by ``test_mode``        10 ns       scan shift only
+==============  =====================================  ==========  =============================================
 
-``rst_n`` resets the whole core clock domain, and the units' port logic and the L2 link end must be
-reset with it. It must also invalidate every line held in the texture units before they send a
-request, because the L1.5 forgets its sharer records. The minimum pulse widths are in the interface.
+The texture units' port logic and the L2's link end must be clocked from ``link_clk``. Its edge at
+the port stands for the mean clock arrival of the block's port registers, and every functional port
+delay counts from it. While the generator is in reset or unlocked, ``link_clk`` runs at the reference
+frequency, and every port transfer still takes one cycle of it.
 
-Generator settings are written with a command packet and are taken by the generator only when
-``cg_rst_n`` is released. Write them, wait for the acknowledge, and release ``cg_rst_n`` at least two
-reference cycles later.
+The phase of ``link_clk`` against the port registers (cases S3 and C7 of the Kuchipudi-L15 design
+review) is measured on top_final_3. The port registers are taken as the sign-off tool counts them: every top
+register at the far end of a path from a ``tu*`` or ``l2_*`` input, and every one at the start of a
+path to such an output. That gives 2,452 registers, the sign-off run's own count. The budgets' own
+reference is the register that the SDC's ``at_mean_arrival`` picks, the one nearest the mean arrival
+of all the top's registers.
+
+==========================================  ============  ============  ============
+top_final_3 (``build/integ_report``)        SS            TT            FF
+==========================================  ============  ============  ============
+``link_clk`` at its port                    651.1 ps      532.8 ps      471.0 ps
+port registers, mean                        626.6 ps      518.2 ps      462.4 ps
+phase, ``link_clk`` less the mean           +24.4 ps      +14.6 ps      +8.6 ps
+budget reference register                   628.3 ps      519.1 ps      462.8 ps
+port registers, widest from the mean        87.7 ps       77.0 ps       74.0 ps
+==========================================  ============  ============  ============
+
+The phase stays inside the 55 ps that port registers may lie from their mean, but the partners must
+count it. An edge at the port that comes 24.4 ps late at SS leaves a unit 24.4 ps less of its setup
+share on every input to the block. On an output of the block the same phase takes 8.6 ps at FF from
+the partner's hold. The spread of the port registers themselves (87.7 ps at SS) is over the 55 ps,
+as the sign-off run found (86.0 ps), and is open.
+
+The resets and their minimum low times are those of the Kuchipudi-L15 interface, section Resets:
+
+==============  ===================  ==================================================================
+reset           minimum low time     rule for the chip
+==============  ===================  ==================================================================
+``rst_n``       100 ns               asynchronous, active low. It must also reset the units' port logic
+                                     and the L2's link end, and every unit must invalidate every line
+                                     that it holds when ``rst_n`` is asserted, because the block forgets
+                                     its sharer records (review case S5). No port takes a transfer
+                                     until the banks have cleared their tags, 64 cycles after release.
+``cg_rst_n``    40 ns                asynchronous, active low, four reference cycles so that the
+                                     generator sees two edges in reset. The generator settings must be
+                                     written with a command packet, and the write acknowledged, at
+                                     least two reference cycles before release.
+==============  ===================  ==================================================================
+
+Port timing against link_clk
+============================
+
+The SDC times every functional port against the budget reference above, which stands for
+``link_clk`` at the port. The input delays are the longest time after the edge at which the
+partner's data may arrive, and the output delays the time that the partner keeps for itself before
+the next edge. Both have a minimum of 0 ps.
+
+=============================================  =====  ============  =============
+interface                                      bits   input delay   output delay
+=============================================  =====  ============  =============
+invalidate (``tu*_inv_*``)                     360    500 ps        500 ps
+texture request and return (other ``tu*``)     1504   450 ps        450 ps
+L2 link (``l2_*``)                             382    600 ps        600 ps
+=============================================  =====  ============  =============
+
+Worst slack of each check on top_final_3 (``build/integ_report``):
+
+============================  ==========  ==========  ==========
+interface and check           SS          TT          FF
+============================  ==========  ==========  ==========
+invalidate, input setup       71.5 ps     212.1 ps    269.1 ps
+invalidate, input hold        37.8 ps     8.6 ps      -22.3 ps
+invalidate, output setup      -112.5 ps   42.0 ps     138.7 ps
+invalidate, output hold       205.4 ps    137.2 ps    98.0 ps
+texture, input setup          -58.9 ps    119.3 ps    216.2 ps
+texture, input hold           -14.5 ps    -10.0 ps    -14.9 ps
+texture, output setup         -12.3 ps    136.8 ps    226.2 ps
+texture, output hold          76.6 ps     43.1 ps     23.4 ps
+L2, input setup               -49.0 ps    79.8 ps     147.8 ps
+L2, input hold                38.1 ps     3.7 ps      -29.8 ps
+L2, output setup              77.5 ps     191.4 ps    254.1 ps
+L2, output hold               173.0 ps    112.2 ps    73.7 ps
+============================  ==========  ==========  ==========
+
+The budgets stand, and the misses are the block's to close in its next layout. At SS the worst are
+``tu7_inv_addr[32]`` from the invalidate bus register, ``tu7_req_addr[15]`` into unit 7's bank
+hash and ``l2_cmd_data[60]`` into the miss buffers' hold. At FF the worst holds are
+``l2_fill_data[254]`` into the fill register, ``tu2_inv_ack`` and ``tu6_req_addr[23]``. The sign-off
+run gives the same output setup (-112.5 ps) and the same hold at SS (-14.5 ps), and -17.8 ps at TT
+where our session reads -10.0 ps.
+
+Pins, bumps and supplies
+========================
+
+The pin sides and layers are those of the Top floorplan, section Pins, and the CI floorplan check
+holds the placed pins to them:
+
+=====================================  ============  =================================================
+ports                                  edge, layer   placement
+=====================================  ============  =================================================
+``tu0_*`` to ``tu7_*``                 south, M5     one span per unit, west to east in unit order
+``link_clk``                           south, M5     between the spans of units 3 and 4 (x = 410.46 um
+                                                     in top_final_3)
+``l2_*``                               north, M5     middle half of the edge
+``ref_clk``, ``test_clk``, ``rst_n``,   west, M4      just north of the generator's keep-out
+``cg_rst_n``, ``test_mode``,
+``scan_en``
+``scan_in``                            west, M4      spread over the rest of the west edge
+``scan_out``                           east, M4      spread over the east edge
+=====================================  ============  =================================================
+
+The block is routed on M1 to M7, and its power comes in on an M8 and M9 mesh (Top floorplan, Power
+plan). Each core rail has bumps 50 um apart with 16 um pads, those of ``VSS`` offset by half a pitch
+in both directions, and no core bump lands over the generator's domain. The bump file is
+``signoff/l15_top_bumps.toml``, written by ``flow/top/bumps.tcl`` from the power grid, and it gives the
+points on the M9 straps under each pad, which the IR analysis takes as sources. The static IR limit
+is 2% on each rail, of which the block's top level keeps 1.5% and each partition 0.5%. The generator
+has its own pair, ``VDDCG`` and ``VSSCG``, at the core's nominal voltage, from one bump each above it,
+and its grid never touches the core's. Its figures are in the note below.
+
+Estimates
+=========
+
+The kit's SRAM views (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeregfile_64x64``) have a typical
+corner only. At SS and FF the SDC gives them twice the derate instead, 10% early and late. Every
+figure that rests on a path through an SRAM is therefore an estimate. These are the bank's Liberty
+views at SS and FF, its port budgets, and the block's internal worst paths. The figures in these
+notes are on the top's own registers, ports and generator pins, and no path among them passes an
+SRAM. They rest instead on the generator's views, which are the project's own.
 
 Obligations of the partners
 ===========================
@@ -43,11 +210,134 @@ Obligations of the partners
   line, and it keeps acknowledging while its return FIFO is full.
 * A texture unit sends return credits only after it first sees ``tuN_req_ready`` high after reset, and
   never holds more than 31 outstanding.
+* A texture unit invalidates every line that it holds when ``rst_n`` is asserted.
 * The L2 changes a line only after the block has acknowledged an invalidate of it, and answers every
   miss request with two beats against fill credits.
+* Both partners clock their port logic from ``link_clk`` and count its phase into their share of the
+  port budgets.
 
 Test
 ====
 
 Scan runs at 100 MHz on ``test_clk`` with ``test_mode`` and ``scan_en`` high. There are 40 chains between
 ``scan_in`` and ``scan_out`` of equal index. Chains 0 to 31 belong to the banks and 32 to 39 to the top.
+
+Note to the clocking team
+=========================
+
+This note gives the generator's pins as the top's layout presents them. It is measured on
+top_final_3 and will be measured again on the closed layout.
+
+Output clock
+------------
+
+``u_clkgen/clk_out`` drives one pin, input ``A1`` of the test clock mux ``u_clock.u_clock_mux.u_mux``
+(``AO22x2_ASAP7_75t_R``). The mux output drives the first trunk buffer ``trunk_feed_0``
+(``BUFx12f_ASAP7_75t_SL``) alone, 3.4 um away. The view allows 46.08 fF on ``clk_out``.
+
+==================================================  ==========  ==========  ==========
+top_final_3 (``build/integ_report``)                SS          TT          FF
+==================================================  ==========  ==========  ==========
+load on ``clk_out``, pin                            0.47 fF     0.51 fF     0.57 fF
+load on ``clk_out``, wire                           0.59 fF     0.59 fF     0.59 fF
+slew at ``clk_out`` and at the mux pin              24.3 ps     17.8 ps     14.5 ps
+mux delay, ``A1`` to ``Y``                          43.8 ps     30.1 ps     22.3 ps
+first trunk buffer, input pin                       2.34 fF     2.53 fF     2.83 fF
+mux output, wire                                    0.30 fF     0.30 fF     0.30 fF
+slew at the first trunk buffer                      28.9 ps     19.4 ps     14.9 ps
+==================================================  ==========  ==========  ==========
+
+Droop warning
+-------------
+
+``u_clkgen/droop`` drives the droop register ``u_clock.droop_sample`` (``SDFHx1_ASAP7_75t_R``) alone,
+6.9 um from the pin over 6.6 um of wire and no buffer. The register sits on the balanced tree, so it
+takes the warning of the same ``clk_out`` edge. The SDC checks its setup from that edge and its
+hold against the next one. The view's arc gives the warning at 146.0 ps after the edge at SS and
+42.5 ps at FF, with the 5% late derate. The margin at 150 ps puts the warning at the requirement's
+150 ps instead of the arc. The hold at 0 ps lets the warning change right at the next edge.
+
+==================================================  ==========  ==========  ==========
+top_final_3 (``build/integ_report``)                SS          TT          FF
+==================================================  ==========  ==========  ==========
+register clock, late arrival                        700.3 ps    578.8 ps    515.7 ps
+register clock, early arrival                       613.7 ps    508.2 ps    453.5 ps
+setup slack with the view's arc                     405.0 ps    374.0 ps    364.8 ps
+setup margin with the warning at 150 ps             401.0 ps    308.9 ps    257.3 ps
+hold slack with the view's arc                      529.4 ps    596.3 ps    621.6 ps
+hold slack with a change at 0 ps                    397.4 ps    519.7 ps    583.2 ps
+==================================================  ==========  ==========  ==========
+
+The hold check is met at every corner even with a change at 0 ps, so the design assumes no minimum
+change time. It needs only that the warning of an edge is valid 150 ps after that edge and stays so
+until the next edge. A stretched cycle moves the next edge later and only adds hold margin.
+
+Settings
+--------
+
+``u_clkgen/cfg`` is driven by 16 settings registers on ``core_clk``. The SDC bounds each path to one
+core cycle from the register's clock pin (``set_max_delay 1111 -ignore_clock_latency``), which also
+takes the view's 250 ps setup, and cuts its hold (``set_false_path -hold``). Setup and hold against
+``ref_clk`` are met by the reset sequence and not by timing. The settings are written, and the write
+acknowledged, at least two reference cycles (20 ns) before ``cg_rst_n`` is released, and the
+generator takes them at the first ``ref_clk`` edge after the release. The settings register changes
+only on a settings command or on ``rst_n``, which clears it to 0, so the hold is static as long as
+neither comes between the write and the rise of ``lock``.
+
+==================================================  ==========  ==========  ==========
+top_final_3 (``build/integ_report``)                SS          TT          FF
+==================================================  ==========  ==========  ==========
+slack of the one-cycle bound, at ``cfg[6]``         163.5 ps    334.1 ps    432.4 ps
+register to pin, worst path                         697.5 ps    526.9 ps    428.6 ps
+latest ``cfg`` change after the writing edge        1319.6 ps   1033.9 ps   875.6 ps
+setup margin against ``ref_clk``                    18.43 ns    18.72 ns    18.87 ns
+hold against ``ref_clk``                            static      static      static
+==================================================  ==========  ==========  ==========
+
+The setup margin is the 20 ns less the latest change and the 250 ps setup, so setup is met at every
+corner. The worst path crosses 568 um of wire, because its settings register is placed 555 um from
+``cfg[6]``.
+
+Lock and resets
+---------------
+
+``lock`` enters the two-stage synchronizer ``u_clock.u_lock_sync``. ``rst_n`` enters the reset
+synchronizer ``u_clock.u_reset_sync``, and ``cg_rst_n`` goes through one input buffer straight to
+``u_clkgen/rst_n``. Every first stage is an ``SDFHx1_ASAP7_75t_R``. The SDC bounds each route to one
+core cycle and cuts its hold.
+
+=====================  ====================  ========  ========  =======  ================  ===============
+route, top_final_3     first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
+=====================  ====================  ========  ========  =======  ================  ===============
+``u_clkgen/lock``      ``sync_first``        291.9 um  288.9 um  3        169.3, 113.1 ps   902.4 ps
+``rst_n`` port         ``sync_first``        85.7 um   85.3 um   1        52.6, 30.3 ps     1014.1 ps
+``cg_rst_n`` port      ``u_clkgen/rst_n``    23.5 um   23.0 um   1        28.7, 14.4 ps     832.3 ps
+=====================  ====================  ========  ========  =======  ================  ===============
+
+Distances run from pin to pin in a straight Manhattan line (``build/integ_report``). The lock
+synchronizer sits 292 um from the generator. Its first stage needs only the bound, because ``lock``
+is asynchronous, but the route is long for a synchronizer input. The view gives ``rst_n`` a setup
+of 250 ps and a hold of 80 ps against ``ref_clk``, while ``cg_rst_n`` is asynchronous at the block's
+port and the block adds no synchronizer. The clocking team must confirm that the generator
+synchronizes the release of ``rst_n`` inside. Otherwise the chip must release ``cg_rst_n`` in step
+with ``ref_clk``, with the 14.4 to 28.7 ps from the port to the pin counted in.
+
+Supply and keep-out
+-------------------
+
+==================  ===========================  ==============================  ===========================
+net                 pins on the net              bump, centre                    static IR drop at 3.0 mA
+==================  ===========================  ==============================  ===========================
+``VDDCG``           ``u_clkgen/VDDCG`` alone     (9.264, 19.064) um, over its    0.144% (1.010 mV), at most
+                                                 M9 strap at x = 8.464 to        1.5%
+                                                 10.064 um
+``VSSCG``           ``u_clkgen/VSSCG`` alone     (33.264, 19.064) um, over its   0.055% (0.385 mV), at most
+                                                 M9 strap at x = 32.464 to       1.5%
+                                                 34.064 um
+==================  ===========================  ==============================  ===========================
+
+The nets and bumps are read from top_final_3 and the bump file by the report. The IR drop is that
+of our own generator IR check on top_final_3 (``build/checks_top3``), which loads the generator
+with 3 mA at 0.7 V, and the report reads it from that check's log. The same check run found no cell
+in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 53,782 routed signal nets, only
+the nets of the generator's pins have shapes there on M1 to M7 (27 shapes).

@@ -63,3 +63,19 @@ check-flat-timing: $(CHECK_FLAT_INPUTS)
 	$(check_start) $(foreach mode,func shift,$(foreach corner,SS FF,$(call check_session,flat_$(mode)_$(corner),$(CHECK_FLAT) \
 	  SIGNOFF_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_TOP_SPEF=$(subst %,$(corner),$(CHECK_TOP_SPEF)) \
 	  CHECK_BANK_SPEF=$(subst %,$(corner),$(CHECK_BANK_SPEF)) $(CHECK_STA) scripts/check_flat_timing.tcl))) exit $$failed
+
+# Generator pins, resets, link_clk and port slacks for the integration notes, one corner a session. The
+# layout is read as it is and never rebuilt from here, so the database is no prerequisite.
+CHECK_REPORT_CORNERS ?= SS TT FF
+CHECK_BANK_LIB       ?= $(BANK_BUILD)/abstract/l15_bank_%.lib
+CHECK_IR_LOG         ?= $(CHECK_BUILD)/ir.log
+CHECK_KEEPOUT_LOG    ?= $(CHECK_BUILD)/keepout.log
+
+.PHONY: clock-interface-report
+
+clock-interface-report:
+	$(check_start) $(foreach corner,$(CHECK_REPORT_CORNERS),$(call check_session,clock_interface_$(corner),CHECK_CORNER=$(corner) \
+	  CHECK_TOP_ODB=$(CHECK_TOP_ODB) CHECK_TOP_SPEF=$(subst %,$(corner),$(CHECK_TOP_SPEF)) \
+	  CHECK_BANK_LIB=$(subst %,$(corner),$(CHECK_BANK_LIB)) CHECK_IR_LOG=$(CHECK_IR_LOG) CHECK_KEEPOUT_LOG=$(CHECK_KEEPOUT_LOG) \
+	  $(CHECK_OPENROAD) scripts/clock_interface_report.tcl)) \
+	  grep -h '^ITEM ' $(foreach corner,$(CHECK_REPORT_CORNERS),$(CHECK_BUILD)/clock_interface_$(corner).log); exit $$failed
