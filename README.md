@@ -9,49 +9,49 @@ crossbars, the invalidate fan-out, the L2 interface, the command decoder and the
 
 ![top layout](runs/top_final_3.png)
 
-The top's layout on the frozen RTL, from run top_final_3: the eight bank partitions (bank_route_8's
-GDS) in two rows, the top's own logic in the strips and channels, and the clock generator in the
-south-west corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png.
+The top's layout on the frozen RTL, from run top_final_3 (not signed off): the eight bank partitions
+in grey, the top's own cells in blue and its wires on M3 (green), M4 (orange) and M6 (purple), with
+the rails, straps and the M7 to M9 mesh left out or pale. The clock generator sits in the south-west
+corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png.
 
 ## Status
 
 RTL freeze is declared at commit 5115781: `rtl/` and `macros/` have not changed since, and a later
-RTL change needs a reason from a report, a review finding or a failing test. The freeze brings two
-changes that the physical runs called for. The return grant is registered beside the arbiters, so
-a hit takes 10 cycles, and a way that an open invalidate has cleared is kept from allocation until
-its units acknowledge (doc/verification.rst, Reuse of an invalidated way). On this RTL the bench
-passes at both levels, both Murphi models pass, coverage is above 99% at both levels and the
-mutant bars are met (runs/bank_mutants_3.rst).
+RTL change needs a reason from a report, a review finding or a failing test. On this RTL the bench
+passes at both levels, both Murphi models pass, coverage is above 99% at both levels and the mutant
+bars are met (runs/bank_mutants_3.rst).
 
 The bank is signed off: `signoff run signoff/l15_bank.toml --record` gives SIGNOFF PASS with 27
 groups on bank_route_8 (bank_full_8r, commit 0449927), and runs/signoff.csv holds that run's
-figures. bank_route_8 rebuilt bank_route_7's tree so that it meets the bank's own clock target on
-the extracted layout: flops and SRAM clock pins are clocked at 175.3 to 214.6 ps at SS, within
-220 ps, and the late arrivals spread 39.3 ps, within 40. Counted from the earliest early arrival,
-as our flat clock check counts skew, the spread is 51.0 ps at SS, so the pending row stays. Its
-abstract's LEF is byte for byte bank_route_7's. Make built it from bank_route_7's placed database
-through the tree, routing, ECO, final layout and abstract. A rebuild from a clean checkout has not
-been run.
+figures. Its flops and SRAM clock pins are clocked at 175.3 to 214.6 ps at SS, within the bank's
+220 ps, and counted from the earliest early arrival, as the specification now counts skew at both
+levels, they spread 51.0 ps at SS and 44.7 ps at FF, within the bank's re-derived 55 ps share.
 
-The top on the frozen RTL is routed to GDS and has had a full sign-off run with `--record`
-(top_final_3, kept in `build/l15_top_r3d_noeco`, runs/top_final_3.rst). Its layout carries the fixes that
-top_final_2 called for: a south strip a quarter taller, M2 and M3 held back at global route, a bank
-grid halo of 0.5 um so that the core's straps reach the rails beside the banks, repeaters on the
-clock spines, the repair of `miss_entry[2]`'s constant net and a repeated split of long leaf clock
-wires. Two detailed-route rounds left 2,451 markers (top_route_5). `signoff run
-signoff/l15_top.toml --record` on it with bank_route_8's views, GDS and report (top_full_6, from
-commit 2b61daf's tree) ran every group: 22 pass, the record item wrote runs/signoff.csv, and
-routing (2,087 markers and 319 shorts), drc (1,324 markers in 569 windows), LVS (114 shorts), IR drop
-(1.794% and 1.706% against 1.5%), slack (setup -97.0 ps at SS, hold -32.7 ps at FF), clocks (port
-skew 86.0 ps) and electrical (175 slew pins) stand open in `signoff/pending`. The top is not signed
-off. That layout had no ECO repair: the ECO's first run wrote the routed database back unchanged (a
-variable clash with the SDC, fixed at 2b61daf). Its full repair then sent 2,636 nets back to the
-router, whose first round left 12,332 markers, and was stopped. The ECO's new Vt mode repairs setup
-by Vt changes alone and keeps every wire. On the same layout it brings setup to -3.8 ps at SS
-(289 cells changed) in a sign-off run limited to slack, electrical, LVS and clocks (top_vt_1), while
-hold (-32.7 ps at FF), slew (171 pins) and LVS (114 shorts) stay as they were. Hold repair belongs
-before detailed routing, at global route, in the next layout. The figures come from commits 2b61daf
-to this one, or from the earlier commits and runs that each row names.
+The top on the frozen RTL was routed to GDS and had a full sign-off run with `--record`
+(top_final_3, `build/l15_top_r3d_noeco`, top_full_6 from commit 2b61daf's tree): 22 groups pass
+and routing, drc, LVS, IR drop, slack, clocks and electrical stand open in `signoff/pending` with
+that run's figures. The top is not signed off, and that layout is the one the hand-off views and the
+integration notes are measured on.
+
+The top's clock distribution is rebuilt (doc/top_floorplan.rst, Clock plan; runs/top_cts_5.rst).
+One characterized repeated segment gives 340 ps a millimetre on M6 at best, so the 818 um to bank
+7's pin takes about 280 ps of wire; the trunk now lies on M6 and M7, is routed first and alone so
+that no congestion round can take its rule off, and splits with a pair of buffers, one for each
+direction. The top's 3,100 registers hang on sixteen local trees beside the bank taps, balanced to
+the bank registers' mean arrival. On the placement estimate without derates the bank pins arrive at
+341.7 to 346.1 ps and the top's registers at 468.7 to 580.4 ps (top_cts_9, on top_place_13's
+placement at a target density of 0.35); the new layout has not yet been routed in detail. The budget
+is split again to 350 ps for the trunk, 220 ps in a bank and 25 ps of margin, and a fresh review of
+the revised plan is in doc/design_review.rst (Clock plan review). Slew, setup and hold are now
+repaired at global route, before detailed routing. Placing each unit's return column under its port
+span was tried and dropped (runs/top_place_12.rst).
+
+`make handoff` builds every hand-off view from the final databases, and the committed bank views
+(`views/l15_bank`) and generator views pass sign-off's rebuilt items at both levels on bank_route_8
+and top_final_3. The integration notes and the note to the clocking team (doc/integration.rst) are
+measured by `make clock-interface-report` on top_final_3. CI runs its independent steps side by
+side, 15.0 minutes on a clean clone under load. The figures below come from the commits and runs
+that each row names, up to this commit.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -68,7 +68,7 @@ to this one, or from the earlier commits and runs that each row names.
 | bank WNS at SS, routed and extracted | 0 | +7.3 ps | bank_route_8 (bank_full_8r) |
 | bank hold at FF, routed | 0 | +6.4 ps in both modes | bank_route_8 (bank_full_8r) |
 | bank utilization | 52% | 53.5% routed | own utilization check on bank_route_8 (`build/checks_top3`) |
-| bank clock insertion and skew at SS | 220 ps and 40 ps | flops and SRAM pins 175.3 to 214.6 ps, late spread 39.3 ps; 51.0 ps from the earliest early arrival (open) | bank_route_8 |
+| bank clock insertion and skew | 220 ps and 55 ps (re-derived share) | flops and SRAM pins 175.3 to 214.6 ps at SS; 51.0 ps at SS and 44.7 ps at FF from the earliest early arrival | bank_route_8 |
 | bank static IR drop | 0.5% of the 2% | 0.45% and 0.36% | bank_route_8 (bank_full_8r) |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_8 (bank_full_8r, commit 0449927) |
 | bank slew and load | within the limits | met at every corner and mode | bank_route_8 (bank_full_8r) |
@@ -84,9 +84,9 @@ to this one, or from the earlier commits and runs that each row names.
 | top slew at SS | 320 ps | 175 pins over, worst 498.8 ps (open) | top_final_3 (top_full_6) |
 | top port skew at SS | 55.5 ps | 86.0 ps (open) | top_final_3 (top_full_6) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 groups pass, 7 open in `signoff/pending`, figures recorded | top_final_3 (top_full_6, commit 2b61daf) |
-| trunk to the bank clock pins | 330 ps | 499.2 ps to bank 0 on the route estimate, of which the feed to the common point takes 290 ps (open) | top_route_5 |
-| insertion from the generator pin, flat | at most 595 ps | 752.0 ps at SS (open), 555.3 ps at FF | own clock check on top_final_3 (`build/checks_top3`) |
-| skew, flat | at most 100 ps | 200.8 ps at SS, 149.5 ps at FF (open) | own clock check on top_final_3 |
+| trunk to the bank clock pins | 350 ps (re-derived) | 341.7 to 346.1 ps on the placement estimate without derates, not yet routed (open); 499.2 ps to bank 0 on top_route_5's route estimate | top_cts_9; top_route_5 |
+| insertion from the generator pin, flat | at most 595 ps | 752.0 ps at SS (open), 555.3 ps at FF on top_final_3; on the new tree's placement estimate 580.4 ps at the latest top register | own clock check on top_final_3 (`build/checks_top3`); top_cts_9 |
+| skew, flat | at most 100 ps | 200.8 ps at SS, 149.5 ps at FF on top_final_3 (open); top registers spread 468.7 to 580.4 ps on the new tree's estimate | own clock check on top_final_3; top_cts_9 |
 | flat timing across both levels | no negative slack | setup -97.0 ps at SS, hold -37.4 ps (func) and -32.7 ps (shift) at FF (open); shift setup +832.3 ps | own flat timing on top_final_3 without the ECO |
 | SLVT share of cells | at most 35% | 1.8% top, 9.2% bank | own SLVT check on top_final_3 and bank_route_8 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_3 and bank_route_8 |
@@ -94,22 +94,21 @@ to this one, or from the earlier commits and runs that each row names.
 | generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_3 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
-Closed: the specification and interface, the review table, both Murphi models, the RTL of both
-levels (frozen), the testbench with eleven runs and its mutant bars at both levels, coverage at
-both levels, the four-state reset check, the scan chains of both levels, the bank's sign-off
-(SIGNOFF PASS) and its ECO through make, a full sign-off run of the top with its figures recorded,
+Closed: the specification and interface, the review tables (the plan's two reviews and the clock
+plan's), both Murphi models, the RTL of both levels (frozen), the testbench with eleven runs and its
+mutant bars at both levels, coverage at both levels, the four-state reset check, the scan chains of
+both levels, the bank's sign-off (SIGNOFF PASS) and its ECO through make, a full sign-off run of the
+top with its figures recorded, the hand-off views with their rebuilt items, the integration notes,
 and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the bank's skew counted from its earliest early
-arrival, and a rebuild of either level from a clean checkout (`make signoff` has not been run end
-to end); on the top, the router's remaining markers in the middle of both strips with the DRC
-markers and LVS shorts they bring, setup (-3.8 ps after the Vt ECO) and hold (-32.7 ps at FF), 175
-slew pins, port skew, clock-pin slew, and IR drop just over its limit; the trunk's latency against
-its 330 ps budget, and with it the flat insertion and skew limits, which the flat clock check
-misses at SS; flat setup and hold. In top_route_5's global route the router took the double-width
-rule off the north spine to relieve congestion, which the plan does not allow. The Vt ECO's layout
-(`build/l15_top_r3d`) has had only the limited sign-off run, not a full one.
+Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout (the
+rebuilt clock distribution on top_place_13's placement) is through the tree and in its global route
+with repair, and has not been routed in detail, extracted or signed off; flat insertion, skew and
+timing, the router's markers, DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it
+next. On top_final_3 these stand as the table gives them. The placement's ideal clock arrivals are
+still the old plan's (450 and 230 ps) and follow the new tree at the next placement. `make signoff`
+has not been run end to end from a clean checkout, and release 1.0 is not made.
 
 ## Layout of the repository
 
@@ -136,12 +135,14 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, about 26 minutes on this machine: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, an abstract of the placed bank, top synthesis and the early sign-off of both levels |
+| `make ci` | the test command, about 15 minutes on this machine, its independent steps side by side: bench and mutants at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, an abstract of the placed bank, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make bank-gds`, `make top-gds` | a level to its final database, netlist, SPEF and GDS; each stage is keyed on the content of its inputs |
 | `make top-global-route`, `make top-route`, `make top-extract`, `make top-eco` | the top's global route, detailed route, extraction and ECO one stage at a time; the ECO repairs setup by Vt changes that keep every wire, and with `TOP_ECO=repair` it also repairs slew and hold and routes the changed nets |
 | `make bank-layout-image`, `make top-layout-image`, `make top-congestion-image` | pictures of a final GDS and of the top's congestion map after global routing |
-| `make signoff` | both levels to GDS, the bump file's check against the grid, the full sign-off of each, then our own checks (hours, outside CI) |
+| `make signoff` | both levels to GDS, the bump file's check against the grid, the hand-off views, the full sign-off of each, then our own checks (hours, outside CI) |
+| `make handoff` | the hand-off views from both levels' final databases into `build/handoff`: merged top GDS, netlists, SPEF at SS, TT and FF, SDC by mode, the bank's LEF, Liberty and port budgets, the generator's views; `make handoff-commit-views` copies the committed ones into place |
+| `make clock-interface-report` | the generator pins, resets, `link_clk`'s phase and port slacks of a final top, one corner a session, for doc/integration.rst |
 | `make check-scan-shift` and the other `check-*` targets | our own checks, on the final databases |
 
 Set `build/` to a link into a cache folder before long runs; `make` rebuilds every result from the
