@@ -6,7 +6,7 @@ The plan was reviewed before any design work, and again later, by reviewers who 
 requirements and the plan. Each finding below is one they could show with a failing case. The table
 gives our fix and the bench run, model-check property or flow run that covers it, and whether that has
 passed yet. Bench runs are named by their plusargs, as the testbench prints them. The states
-are those of commit a050129 and the runs they name.
+are those of the runs they name.
 
 First review
 ============
@@ -106,23 +106,30 @@ First review
      - Strips sized from cut counts, top about 760 x 345 um, banks near 1.4:1, derived again from the
        first synthesis.
      - top floorplan and global-route congestion map
-     - the global router took M7 over the banks away with the bank's M6 obstruction; with a routing
-       view of the bank and crossing buffers, 349 overflowing edges on M2, M4 and M6 are left
-       (top_route_1); open until the detailed route
+     - with a routing view of the bank and crossing buffers, 44 overflowing edges were left on
+       top_route_5, and its two detailed-route rounds left 2,451 markers, most in the strips' middles
+       (top_final_3); a lower placement density takes the south strip's worst M2 tile from 99.6% to
+       84.7% (top_place_13); open until the detailed route
    * - R12
      - The route to bank 7's clock pin is at least 787 um, 350 to 420 ps of trunk in RVT or LVT,
        against 300 ps.
      - high
-     - SLVT trunk on double-width M6 and M7, split 330 ps trunk, 220 ps bank, 45 ps margin.
-     - own insertion and skew script after clock tree synthesis
-     - trunk built, bank pins at 345 to 351 ps at SS against 330 (top_cts_2); the global router took
-       the north spine's double-width rule off (top_route_1); flat script not yet run on a routed top
+     - SLVT ``BUFx12f`` trunk on M6 and M7 at minimum width with double spacing (double width is not
+       in the technology's width table), routed first and alone, a pair of buffers at every split;
+       split 350 ps trunk, 220 ps bank, 25 ps margin (Clock plan review).
+     - own insertion and skew script after clock tree synthesis and on the routed layout
+     - bank pins at 341.7 to 346.1 ps on the placement estimate without derates (top_cts_9); on
+       top_final_3, routed with the old trunk on M4, flat insertion 752.0 ps at SS; the new trunk not
+       yet routed in detail
    * - R13
      - 50 ps in a bank, 20 ps at the pins and 5% derates on 500 ps of separate path give 120 ps.
      - medium
-     - Skew judged on propagated arrivals at each corner with derates, in-bank skew at most 40 ps.
+     - Skew judged on propagated arrivals at each corner without derates, from the earliest early to
+       the latest late arrival at both levels; in-bank share 55 ps, 20 ps between bank pins, 25 ps for
+       the top's registers.
      - own skew script, flat
-     - in-bank skew 94 ps against 40 (bank_route_1); flat script not yet run on a routed top
+     - in-bank 51.0 ps at SS and 44.7 ps at FF (bank_route_8); flat 200.8 ps on top_final_3 (open);
+       the new tree not yet routed in detail
    * - R14
      - Landing registers at every column would be 8,704 flops, and the SRAM inputs need about 2,500
        hold buffers per bank as placed.
@@ -138,7 +145,9 @@ First review
      - Superseded by S6 below: the first register stays on the balanced tree and is timed as a
        same-edge capture.
      - bench figure ``droop_stall_cycles`` at most 3; flat hold at FF on the droop path
-     - bench passed, 3 cycles; flat hold not run yet
+     - bench passed, 3 cycles; on top_final_3 the droop register is clocked at 700.3 ps at SS and
+       515.7 ps at FF, with hold 397.4 ps at SS and 583.2 ps at FF for a change at 0 ps after the edge
+       (clock interface report)
    * - R16
      - The locked cell count of 48,000 lets synthesis reach twice the estimate.
      - medium
@@ -184,8 +193,10 @@ Second review
      - high
      - ``link_clk`` output from a leaf of the balanced tree beside the port registers, and the port
        delays are constrained from it.
-     - top constraints and the early sign-off run
-     - early sign-off passed (top_early_1); link_clk phase not measured until the tree is built
+     - top constraints and the early sign-off run; link_clk's phase on the routed layout
+     - early sign-off passed (top_early_1); on top_final_3 ``link_clk`` is 24.4 ps at SS, 14.6 ps at TT
+       and 8.6 ps at FF after the port registers' mean (clock interface report); the new tree not yet
+       routed
    * - S4
      - Bank 3 has hits queued for units 0 and 1, both arbiters grant it in one cycle, and its single
        return port cannot serve both.
@@ -208,7 +219,8 @@ Second review
      - The first droop register is on the balanced tree and is timed as a same-edge capture, setup from
        150 ps and hold against the next edge.
      - top constraints; bench ``test=droop``; flat hold at FF
-     - bench passed; droop path +210 ps at placement (top_place_4); flat hold not run yet
+     - bench passed; on top_final_3 setup 401.0 ps at SS from the 150 ps point and hold 583.2 ps at FF
+       for a change at the edge (clock interface report)
 
 Clock plan review
 =================
