@@ -42,3 +42,4 @@ help:
 	@echo "make signoff  both levels to GDS, their sign-off and our own checks (hours)"
 	@echo "make bank-place, make top-place   a level through placement"
 	@echo "make handoff  the hand-off views from both levels' final databases, in build/handoff"
+	@echo "make clock-interface-report   the generator pins, resets and link_clk of a final top, for the integration notes"
