@@ -107,16 +107,23 @@ report_worst_slack -min
 # few. The full repair on the routed database sent 2,636 nets back to the detailed router and left
 # 12,332 markers after its first round (top_final_3). scan_en is free, so the shift paths into the
 # scan inputs get their hold repair with the functional ones.
+# The resizer routes the nets it changes itself; the incremental route around each legalization
+# takes the nets that the legalizer moved. With the incremental route open over the repair as well,
+# the first repair made no progress in 17 minutes (top_route_7).
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
-global_route -start_incremental
 unset_case_analysis $constants
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+global_route -start_incremental
 detailed_placement -max_displacement {200 100}
-check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
+check_placement -verbose
 use_bank_abstract
 
 # The trunk's own guides and rule go back for the detailed router.
