@@ -31,7 +31,8 @@ the rule off the north spine again, which the restored guides and rule undo for 
    worst slack min -33.36
 
 The repair then made no progress in 17 minutes on its first step, slew repair, with the incremental
-route open over it. The run was stopped. The stage now follows the platform flow's order: the
-resizer routes the nets it changes itself, and the incremental route is opened only around each
-legalization. The path behind the -324.6 ps of setup on the estimate was not reported before the
+route open over it, and the run was stopped. The stage now follows the platform flow's order, in
+which the resizer routes the nets it changes itself and the incremental route is opened only around
+each legalization; on top_route_8 the slew repair again showed no progress in its first minutes, so
+the time lies in the repair on the route estimate itself, and that is open. The path behind the -324.6 ps of setup on the estimate was not reported before the
 stop; top_route_8 reports it on top_place_13's placement.

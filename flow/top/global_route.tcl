@@ -111,9 +111,8 @@ report_worst_slack -min
 # few. The full repair on the routed database sent 2,636 nets back to the detailed router and left
 # 12,332 markers after its first round (top_final_3). scan_en is free, so the shift paths into the
 # scan inputs get their hold repair with the functional ones.
-# The resizer routes the nets it changes itself; the incremental route around each legalization
-# takes the nets that the legalizer moved. With the incremental route open over the repair as well,
-# the first repair made no progress in 17 minutes (top_route_7).
+# The resizer routes the nets it changes itself, and the incremental route around each legalization
+# takes the nets that the legalizer moved, as in the platform flow.
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
 unset_case_analysis $constants
 repair_design -slew_margin 20 -cap_margin 20

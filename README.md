@@ -40,7 +40,8 @@ that no congestion round can take its rule off, and splits with a pair of buffer
 direction. The top's 3,100 registers hang on sixteen local trees beside the bank taps, balanced to
 the bank registers' mean arrival. On the placement estimate without derates the bank pins arrive at
 341.7 to 346.1 ps and the top's registers at 468.7 to 580.4 ps (top_cts_9, on top_place_13's
-placement at a target density of 0.35); the new layout has not yet been routed in detail. The budget
+placement at a target density of 0.35). Its global route left 259 overflowing edges, most on M6 in
+the centre channel at x = 300 to 400 um (top_route_8), so it has not been routed in detail. The budget
 is split again to 350 ps for the trunk, 220 ps in a bank and 25 ps of margin, and a fresh review of
 the revised plan is in doc/design_review.rst (Clock plan review). Slew, setup and hold are now
 repaired at global route, before detailed routing. Placing each unit's return column under its port
@@ -76,7 +77,7 @@ that each row names, up to this commit.
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
 | top WNS at SS, global-route estimate | 0 | -135.6 ps on the next layout, bank 0's miss valid into the first L2 buffer (open) | top_route_5 |
 | top hold at FF, global-route estimate | 0 | -34.6 ps (open) | top_route_5 |
-| top global-route overflow | none | 44 edges on the next layout (open) | top_route_5 |
+| top global-route overflow | none | 259 edges on the new layout, most on M6 in the centre channel (open); 44 on top_final_3's | top_route_8; top_route_5 |
 | top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open) | top_route_5, top_final_3 (top_full_6) |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
@@ -103,8 +104,9 @@ and our own checks for what the sign-off does not measure (scan shift, utilizati
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
 Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout (the
-rebuilt clock distribution on top_place_13's placement) is through the tree and in its global route
-with repair, and has not been routed in detail, extracted or signed off; flat insertion, skew and
+rebuilt clock distribution on top_place_13's placement) is through the tree and its global route,
+whose 259 overflowing edges in the centre channel must go before detailed routing; it has not been
+routed in detail, extracted or signed off; flat insertion, skew and
 timing, the router's markers, DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it
 next. On top_final_3 these stand as the table gives them. The placement's ideal clock arrivals are
 still the old plan's (450 and 230 ps) and follow the new tree at the next placement. `make signoff`
