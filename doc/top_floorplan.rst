@@ -9,9 +9,10 @@ every bank placed R0 from the same abstract. The clock generator ``u_clkgen`` si
 corner of the south strip with its pins facing north. The floorplan is built by
 ``flow/top/floorplan.tcl`` and checked by ``scripts/check_top_floorplan.tcl``.
 
-Until the bank flow delivers its placed abstract, the top is built on a stand-in abstract of the
-bank's planned size (180 x 128 um) with the bank's port list, made under ``build/top-flow`` and never
-committed. Every figure below that depends on the bank marks the run that made it.
+The top is built on the signed-off bank's abstract (bank_route_8, whose outline is bank_route_4's,
+176.958 x 125.55 um). The first floorplans used a stand-in abstract of the bank's planned size
+(180 x 128 um), and the outline table keeps that run beside the present one. Every figure below that
+depends on the bank marks the run that made it.
 
 Outline
 =======
@@ -51,16 +52,16 @@ south strip, and if it is narrower, the extra width is shared between the east a
 Bank origins sit on a 0.192 um grid (common to the M5 and M7 tracks), and the bank pitch is rounded
 down, so that no channel grows past 12 um.
 
-=====================  ============================  ==========================
-item                   target                        stand-in abstract (top_fp_1)
-=====================  ============================  ==========================
-die                    2.2:1                         762.240 x 346.680 um, 2.199:1
-south strip            56 um                         56.52 um
-north strip            16 um                         16.19 um
-column channels        at most 12 um                 12.000 um
-centre channel         at most 12 um                 11.968 um
-edge margins           3 um                          3 um
-=====================  ============================  ==========================
+===============  =================  =============================  ===========================================
+item             target             stand-in abstract (top_fp_1)   bank_route_4's (top_final_3)
+===============  =================  =============================  ===========================================
+die              2.2:1              762.240 x 346.680 um, 2.199:1  781.440 x 355.320 um, 2.199:1
+south strip      56 um, then 70 um  56.52 um                       70.15 um
+north strip      16 um              16.19 um                       16.15 um
+column channels  at most 12 um      12.000 um                      11.97 um
+centre channel   at most 12 um      11.968 um                      11.92 um
+edge margins     3 um               3 um                           3 um north and south, 18.8 um east and west
+===============  =================  =============================  ===========================================
 
 Clock generator and keep-out
 ============================
@@ -252,27 +253,29 @@ tag or sharer SRAM and 2.1 mW for the generator (3 mA at 0.7 V).
 Results
 =======
 
-The figures below rest on the stand-in bank abstract and on the kit's typical-only SRAM views inside
-the bank, so they are estimates. They come from top_place_4, after placement at SS with 5% derates
-and 30 ps of setup uncertainty, and the records in ``runs/`` give the tool's own lines.
+The figures below rest on the kit's typical-only SRAM views inside the bank, so the timing figures
+are estimates. top_place_13 is the present placement, at SS with 5% derates and 30 ps of setup
+uncertainty; top_final_3 is the last routed layout, on the placement of top_route_5 at a target
+density of 0.55 with the old clock trunk. The records in ``runs/`` give the tool's own lines.
 
-===============================  ===============================  ==========================
-item                             target                           top_place_4
-===============================  ===============================  ==========================
-WNS                              -55 ps at placement              -233.6 ps
-top cells as placed, no taps     18,000 estimate                  38,648
-SLVT share of cells              at most 35%                      3.9%
-global route overflow            none                             none
-south strip, M2 and M4 mean use                                   33% and 29%
-north strip, M2 and M4 mean use                                   26% and 30%
-===============================  ===============================  ==========================
+===============================  ===================  =====================  ======================
+item                             target               top_place_13           top_final_3
+===============================  ===================  =====================  ======================
+setup WNS at placement           better than -55 ps   +15.2 ps               +18.5 ps (top_route_5)
+top cells as routed, no taps     18,000 estimate                             51,149
+SLVT share of cells              at most 35%                                 1.8%
+global route overflow            none                 259 (top_route_8)      44 (top_route_5)
+south strip, M2 and M4 mean use                       29.7% and 23.9%        29.8% and 22.4%
+south strip, worst M2 tile                            84.7%                  99.6%
+north strip, M2 and M4 mean use                       30.8% and 35.2%        33.0% and 34.4%
+===============================  ===================  =====================  ======================
 
-The worst paths start at an input port or a bank output and end after a comparator or a counter in
-the same cycle (``l2_cmd_data`` into the miss buffers' head compare, ``tuN_inv_ready`` into the acknowledge
-count), so they are closed in the RTL and not by placement.
+The strip use is from each placement stage's own route. The present layout's global route overflows
+on M6 in the centre channel between x = 300 and 400 um, where bank 5's pins face the channel and the
+north spine runs west from the common point (top_route_8), and that is the next thing to solve.
 
-.. image:: ../runs/top_place_4.png
+.. image:: ../runs/top_final_3.png
    :width: 100%
 
-The picture is of top_place_4: banks in grey, the generator in brown inside its keep-out, cells in
-blue, flops in green and pins in red.
+The picture is of top_final_3: banks in grey, the top's cells in blue and its wires on M3, M4 and M6
+in green, orange and purple, with the rails, straps and the M7 to M9 mesh left out or pale.
