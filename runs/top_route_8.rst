@@ -5,7 +5,7 @@ top_route_8: global route of the rebuilt tree on top_place_13
 This is the new layout's global route: top_place_13's placement (target density 0.35), top_cts_9's
 tree (a pair of buffers at every split, sixteen register trees) and the new global-route stage, in
 ``build/l15_top_r6`` with four threads. The figures here are those of the route of every net, before
-its repair; the repair was still running when this record was written.
+its repair, which was stopped after 25 minutes without progress.
 
 The trunk alone routed in 8 s on M6 and M7, at most 4% of each trunk net's guides on M4 and M5. The
 route of every net took 1 h 23 min, three times top_route_7's on the denser placement, and ended
@@ -43,3 +43,25 @@ trunk's own rule and guides are restored after the route for the detailed router
 next step the trunk's nets are routed at the default rule in the route of every net, since they
 are there only for the estimate and the capacity (``build/l15_top_r6b``, running). Detailed routing
 waits for a global route without overflow.
+
+Repair
+======
+
+The repair's first step, slew repair on the route estimate, printed no progress line in 25 minutes.
+A stack sample of the running tool showed why: every repeater that the resizer adds has its wire
+parasitics brought up to date by routing the changed nets again, and each such route rebuilds the
+whole grid's usage:
+
+.. code-block:: text
+
+   #4  grt::Graph2D::rebuildUsedGrids()
+   #5  grt::FastRouteCore::run()
+   #7  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #8  est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+   #9  rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+   #10 rsz::RepairDesign::makeRepeater(...)
+
+The run was stopped. The stage now writes the route's parasitics to a SPEF and reads it back for
+the repair, as the ECO reads the extracted ones, inside one incremental route that takes every net
+the repair and the legalizer changed. That version has not run yet.
+

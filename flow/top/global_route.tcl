@@ -96,7 +96,7 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
 # when it is read, so it is read again on the global-route estimate.
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $::env(TOP_RESULTS)/global_route.spef
 read_sdc constraints/l15_top.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -110,20 +110,20 @@ report_worst_slack -min
 # Slew, setup and hold are repaired here, so that the ECO on the routed database gets only the last
 # few. The full repair on the routed database sent 2,636 nets back to the detailed router and left
 # 12,332 markers after its first round (top_final_3). scan_en is free, so the shift paths into the
-# scan inputs get their hold repair with the functional ones.
-# The resizer routes the nets it changes itself, and the incremental route around each legalization
-# takes the nets that the legalizer moved, as in the platform flow.
+# scan inputs get their hold repair with the functional ones. On the route estimate itself the
+# resizer routes every net it changes at once, and on this die each repeater ran the router again
+# over the whole grid (GlobalRouter::updateDirtyRoutes under RepairDesign::makeRepeater), so the slew
+# repair had made no progress after 25 minutes (top_route_8). The route's parasitics are therefore
+# read back as a SPEF, as the ECO reads the extracted ones, and one incremental route takes every net
+# that the repair and the legalizer changed.
+foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route.spef }
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
+global_route -start_incremental
 unset_case_analysis $constants
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants
-global_route -start_incremental
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_design.rpt
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
 check_placement -verbose
