@@ -43,8 +43,10 @@ the bank registers' mean arrival. On the placement estimate without derates the 
 placement at a target density of 0.35). Its global route left 259 overflowing edges, most on M6 in
 the centre channel at x = 300 to 400 um (top_route_8), so it has not been routed in detail. The budget
 is split again to 350 ps for the trunk, 220 ps in a bank and 25 ps of margin, and a fresh review of
-the revised plan is in doc/design_review.rst (Clock plan review). Slew, setup and hold are now
-repaired at global route, before detailed routing. Placing each unit's return column under its port
+the revised plan is in doc/design_review.rst (Clock plan review). The global-route stage now
+repairs slew, setup and hold before detailed routing; on the route estimate itself that repair
+stalled, because every repeater re-ran the router over the whole grid (top_route_8), so it now
+repairs on the route's parasitics read back as a SPEF, which has not run yet. Placing each unit's return column under its port
 span was tried and dropped (runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
