@@ -279,9 +279,9 @@ with the requirements alone to a reviewer who had no part in it.
      - medium
      - The target is the bank pin plus the bank registers' mean arrival that its abstract step
        measures (175.1 ps at SS, bank_route_8), to be taken again from any new bank tree. The
-       placement's arrivals are to follow the tree (345 and 520 ps) at the next placement.
+       placement's ideal arrivals follow the tree (345 and 520 ps).
      - tree stage; placement estimate
-     - target done (top_cts_9); placement estimate open
+     - target done (top_cts_9); the placement's arrivals changed after top_place_13, not yet placed
    * - C6
      - "Most groups within 12 ps" bounds nothing, and a late ungated group has no remedy.
      - medium

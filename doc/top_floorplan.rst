@@ -225,11 +225,10 @@ on a balanced tree, about 520 ps after the edge. That register must take the war
 edge, so the SDC checks its setup from the launching edge (multicycle 0), from 150 ps after the edge
 to the register's arrival.
 
-Before the tree exists, placement uses ideal clocks (``flow/top/clock_estimate.tcl``): 450 ps at every
-flop of the top and at the ports, and 230 ps at the bank clock pins, which the bank's own 220 ps
-brings to the same 450 ps. The tree now gives about 345 ps at the bank pins and 520 ps at the top's
-registers, 175 ps later, so the estimate is to be brought to these at the next placement. The
-generator pin itself stays at 0.
+Before the tree exists, placement uses ideal clocks with the arrivals that the tree gives
+(``flow/top/clock_estimate.tcl``): 345 ps at the bank clock pins and 520 ps at every flop of the top
+and at the ports, 175 ps later, the mean arrival of the bank's registers (top_cts_9). top_place_13 was
+placed with the earlier plan's 230 and 450 ps. The generator pin itself stays at 0.
 
 Power plan
 ==========

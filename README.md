@@ -110,8 +110,8 @@ rebuilt clock distribution on top_place_13's placement) is through the tree and 
 whose 259 overflowing edges in the centre channel must go before detailed routing; it has not been
 routed in detail, extracted or signed off; flat insertion, skew and
 timing, the router's markers, DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it
-next. On top_final_3 these stand as the table gives them. The placement's ideal clock arrivals are
-still the old plan's (450 and 230 ps) and follow the new tree at the next placement. `make signoff`
+next. On top_final_3 these stand as the table gives them. The placement's ideal clock arrivals now
+follow the new tree (345 and 520 ps); top_place_13 was placed with the old plan's. `make signoff`
 has not been run end to end from a clean checkout, and release 1.0 is not made.
 
 ## Layout of the repository
