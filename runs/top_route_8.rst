@@ -63,5 +63,8 @@ whole grid's usage:
 
 The run was stopped. The stage now writes the route's parasitics to a SPEF and reads it back for
 the repair, as the ECO reads the extracted ones, inside one incremental route that takes every net
-the repair and the legalizer changed. That version has not run yet.
+the repair and the legalizer changed. That version has not run on a global route yet. On top_cts_9's
+database with the placement estimate, the same steps kept the slacks exactly (setup +5.60 ps, hold
+-13.66 ps before and after reading the SPEF back), and hold repair then took 21 s for 303 buffers,
+leaving +15.01 ps. The estimate writes one SPEF a corner, ``NAME_SS.spef`` and ``NAME_FF.spef``.
 

@@ -116,7 +116,7 @@ report_worst_slack -min
 # repair had made no progress after 25 minutes (top_route_8). The route's parasitics are therefore
 # read back as a SPEF, as the ECO reads the extracted ones, and one incremental route takes every net
 # that the repair and the legalizer changed.
-foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route.spef }
+foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_$corner.spef }
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
 global_route -start_incremental
 unset_case_analysis $constants
