@@ -7,7 +7,9 @@ tree (a pair of buffers at every split, sixteen register trees) and the new glob
 ``build/l15_top_r6`` with four threads. The figures here are those of the route of every net, before
 its repair, which was stopped after 25 minutes without progress.
 
-The trunk alone routed in 8 s on M6 and M7, at most 4% of each trunk net's guides on M4 and M5. The
+The trunk alone routed in 8 s on M6 and M7, at most 4% of each trunk net's guides on M4 and M5.
+The east feed of the north strip's register trees, which carries no rule and is only reported, took
+M4 for 220 um of its run along the strip, and is to be checked on the routed layout. The
 route of every net took 1 h 23 min, three times top_route_7's on the denser placement, and ended
 with more overflow, most of it on M6:
 
