@@ -52,3 +52,4 @@ top_cts_9,l15_top,cts,0.0052,0.000,-0.0137,,,,,"top_place_13 with a pair of buff
 top_route_6,l15_top,global route,,,,,,,,"top_cts_5's tree routed with every net at once and clock layers M6 and M7: the north spine lost its rule to congestion again (GRT-0273); stopped in its congestion rounds after 65 min"
 top_route_7,l15_top,global route,-0.3246,-41.962,-0.0334,83,,,,"top_cts_8's tree; the trunk routed alone first on M6 and M7 (26 nets, rules kept), then every net in 34 min: 83 overflowing edges (M6 66, M7 9, M4 6, M2 2), the north spine's rule taken off again in the congestion rounds and restored from the trunk's own guides; repair with the incremental route open made no progress in 17 min; stopped before repair"
 top_route_8,l15_top,global route,-0.1802,-26.803,-0.0588,259,,,,"top_place_13 and top_cts_9; trunk alone on M6 and M7, then every net in 1 h 23 min: 259 overflowing edges (M6 201, M4 33, M2 16, M7 9), most in the centre channel at x = 300 to 400 um; 20 nets' rules taken off in the congestion rounds; figures before the stage's repair, which was running when recorded"
+top_route_8b,l15_top,global route,-0.4159,,-0.1112,557,,,,"top_route_8 with the trunk at the default rule in the route of every net: 1 h 14 min, 557 overflowing edges (M2 331, M6 185, M4 30, M7 11); dropped"

@@ -41,10 +41,11 @@ route time                         about 50 min    34 min          1 h 23 min
 =================================  ==============  ==============  ==============
 
 top_route_5's figures are after its repair-free stage, the others before the stage's repair. The
-trunk's own rule and guides are restored after the route for the detailed router either way. As a
-next step the trunk's nets are routed at the default rule in the route of every net, since they
-are there only for the estimate and the capacity (``build/l15_top_r6b``, running). Detailed routing
-waits for a global route without overflow.
+trunk's own rule and guides are restored after the route for the detailed router either way. A
+second run routed the trunk's nets at the default rule in the route of every net
+(``build/l15_top_r6b``): it took 1 h 14 min and left 557 overflowing edges (M2 331, M6 185, M4 30,
+M7 11), with -415.9 ps of setup and -111.2 ps of hold on the estimate, so the trunk keeps its rule
+there. Detailed routing waits for a global route without overflow.
 
 Repair
 ======

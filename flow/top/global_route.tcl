@@ -88,10 +88,9 @@ puts "trunk routed alone:"
 if {[trunk_layer_check]} { error "the trunk routed alone lies on M4 and M5 or has no rule" }
 
 # Every net
-# The trunk is routed here at the default rule, only for the timing estimate and the other nets'
-# capacity. With its rule, the congestion rounds took the rule off 20 nets, seven of them trunk
-# nets, one after another, and the route took 1 h 23 min (top_route_8).
-foreach net [trunk_nets] { $net setNonDefaultRule NULL }
+# The trunk is routed here again, with its rule, for the timing estimate and the other nets'
+# capacity. At the default rule the route left 557 overflowing edges against 259, and the estimate
+# -415.9 ps of setup against -180.2 (top_route_8).
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
