@@ -115,7 +115,19 @@ repair, and the long part of the net is then an ordinary net. This takes about 4
 A bank pin that faces the centre channel and talks to the far strip (the north row's request, return and
 invalidate pins, the south row's fill, miss and command pins) also gets a crossing buffer in that strip, right
 below or above the pin. Its wire then crosses the other row's bank in a straight line on M7, the only
-layer the top has over a bank. This takes about 1,200 cells.
+layer the top has over a bank. This takes about 1,800 cells.
+
+Both kinds need the bank pins' nets as synthesis left them. The placer's timing-driven rounds would
+otherwise keep the buffers they insert, and these sat beside the pins before the placement stage ran,
+so that the north row's return data lost its crossing buffers and ran along the centre channel to
+column channel 1 and down it (top_route_9). The rounds therefore only weight nets, and the placement
+stage buffers every net itself.
+
+A repair buffer whose ideal place lies over a bank is legalized to the nearest free site, which for
+one over a bank's east or west part is a column channel. Every such cell is therefore first moved to
+the bank's south or north edge at its own x, so that its wire crosses the bank on M7. It goes to the
+outer edge, in the south or north strip, when one of its nets reaches past it, and otherwise to the
+nearer edge (``flow/top/legalize.tcl``, at every legalization up to the global route).
 
 The global router takes away the layer above a macro's top obstruction, so with the bank's M6
 obstruction it sees no M7 over the banks and sends every crossing through the column channels. The

@@ -53,3 +53,15 @@ top_route_6,l15_top,global route,,,,,,,,"top_cts_5's tree routed with every net 
 top_route_7,l15_top,global route,-0.3246,-41.962,-0.0334,83,,,,"top_cts_8's tree; the trunk routed alone first on M6 and M7 (26 nets, rules kept), then every net in 34 min: 83 overflowing edges (M6 66, M7 9, M4 6, M2 2), the north spine's rule taken off again in the congestion rounds and restored from the trunk's own guides; repair with the incremental route open made no progress in 17 min; stopped before repair"
 top_route_8,l15_top,global route,-0.1802,-26.803,-0.0588,259,,,,"top_place_13 and top_cts_9; trunk alone on M6 and M7, then every net in 1 h 23 min: 259 overflowing edges (M6 201, M4 33, M2 16, M7 9), most in the centre channel at x = 300 to 400 um; 20 nets' rules taken off in the congestion rounds; figures before the stage's repair, which was running when recorded"
 top_route_8b,l15_top,global route,-0.4159,,-0.1112,557,,,,"top_route_8 with the trunk at the default rule in the route of every net: 1 h 14 min, 557 overflowing edges (M2 331, M6 185, M4 30, M7 11); dropped"
+top_place_14,l15_top,place,0.0134,0.000,,,,185476,,"top_place_13's global placement; a repair cell over a bank moved to the bank's nearer long edge before legalization: 2,444 cells moved"
+top_cts_10,l15_top,cts,0.0051,0.000,-0.0088,,,,,"top_place_14 with the tree of top_cts_9; centre channel cell area at x = 325 to 400 um 16 to 20% against 13 to 15%"
+top_route_9,l15_top,global route,-0.2272,-23.953,-0.0670,246,,,,"top_cts_10: 246 overflowing edges (M6 191, M4 25, M2 17, M7 13) in a stripe at x = 305 to 310 um across the centre channel; bank 5's return data on the placer's kept buffers without pin or crossing buffers; repair stalled in the router (ensureWireParasitic, updateDirtyRoutes); stopped"
+top_place_15,l15_top,place,0.0132,0.000,,,,185501,,"outer-edge rule and column channels closed to placement until the tree; stopped after placement once the kept buffers were found"
+top_place_16,l15_top,place,-0.0892,-0.225,,,,185476,,"outer-edge rule on top_place_13's global placement; stopped after placement once the kept buffers were found"
+top_place_17,l15_top,place,-0.0682,-0.704,,,,186760,,"placer's timing-driven rounds keep no buffers (-keep_resize_below_overflow 0) and outer-edge rule: 4,516 pin and 1,791 crossing buffers, 16,177 repair buffers"
+top_cts_11,l15_top,cts,-0.0528,-0.520,0.0150,,,,,"top_place_17 with the tree of top_cts_9: bank pins 342.1 to 346.2 ps, target 519.2 ps; worst path from the reset register"
+top_route_10,l15_top,global route,-0.2076,-33.408,-0.0551,47,,,,"top_cts_11: route of every net in 7 min 55 s, 47 overflowing edges (M6 38, M7 9) beside bank 1's miss pins; repair to -201.7 ps with 869 hold buffers, then the incremental route found congestion (GRT-0116) and the stage stopped"
+top_place_18,l15_top,place,-0.0708,-1.632,,,,186860,,"top_place_17 with the column channels closed to placement until the tree: centre channel at bank 1's pins 38% against 27%"
+top_cts_12,l15_top,cts,-0.1007,-3.272,0.0149,,,,,"top_place_18's tree"
+top_route_10b,l15_top,global route,-0.3237,-50.168,-0.0530,62,,,,"top_cts_12: 62 overflowing edges (M6 53, M7 9) in 15 min 11 s; stopped in its repair; column channels stay open"
+top_route_11,l15_top,global route,-0.2132,-11.060,-0.0073,0,,,,"top_cts_11 with the register and gate trees' upper nets free to use M4 and M5 in the route of every net and 30 congestion rounds: no overflow in 4 min 18 s, none after the repair's incremental route; 2,148 hold buffers; setup from the reset register's 35-buffer chain; detailed route started as a probe"

@@ -1,6 +1,7 @@
 # l15_top clock tree: our own trunk to the eight bank clock pins, then leaf trees for the top's registers
 
 source flow/top/corners.tcl
+source flow/top/legalize.tcl
 read_db $::env(TOP_RESULTS)/place.odb
 read_sdc constraints/l15_top.sdc
 source $platform/setRC.tcl
@@ -237,7 +238,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 
 # Leaf trees
 # The trunk's nets get dont_touch only after the leaf trees, since the tree builder stops on a
@@ -306,7 +307,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$long_wires == 0} break
 }
 puts "clock wire splits: $split_buffers"
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 
 # Balance of the register trees
 # The banks' flops and SRAM clock pins sit 175 to 215 ps behind their clock pin at SS, 175.1 ps on
@@ -461,7 +462,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
             if {[string match ${region}* $label] && ![string match *.* $label] && $region_changed > 0} break
         }
     }
-    detailed_placement -max_displacement {200 100}
+    legalize_off_banks
     if {$changes == 0} break
 }
 
@@ -489,7 +490,7 @@ foreach net [$block getNets] {
 $link_buffer connect $best
 puts [format "link_clk from leaf net %s, %.1f um from its pin" [$best getName] $best_distance]
 
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 write_db $::env(TOP_RESULTS)/cts_tree.odb
 
 # Timing after the tree
@@ -515,7 +516,7 @@ report_worst_slack -min
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 check_placement -verbose
 write_db $::env(TOP_RESULTS)/cts.odb
 

@@ -23,8 +23,12 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75
 # instead took the strip's mean M2 and M4 use from 29.8% and 22.4% to 49.6% and 51.1%, and the
 # wire length from 1.91 to 2.93 m, because every bank's return data then crosses the whole strip
 # (top_place_12).
+# The placer's timing-driven rounds keep the buffers they insert unless told otherwise. Kept, they
+# sat beside the bank pins before the placement stage could give those pins their pin and crossing
+# buffers, so the north row's return data ran along the centre channel to column channel 1 (top_cts_10).
+# The rounds only weight nets here, and the placement stage buffers every net.
 remove_buffers
-global_placement -timing_driven -routability_driven -density 0.35 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.35 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 set block [ord::get_db_block]
 
 # Scan chains 32 to 39

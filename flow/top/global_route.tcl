@@ -1,6 +1,7 @@
 # l15_top global route with repair on its estimate
 
 source flow/top/corners.tcl
+source flow/top/legalize.tcl
 read_db $::env(TOP_RESULTS)/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/l15_top.sdc
@@ -90,8 +91,13 @@ if {[trunk_layer_check]} { error "the trunk routed alone lies on M4 and M5 or ha
 # Every net
 # The trunk is routed here again, with its rule, for the timing estimate and the other nets'
 # capacity. At the default rule the route left 557 overflowing edges against 259, and the estimate
-# -415.9 ps of setup against -180.2 (top_route_8).
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
+# -415.9 ps of setup against -180.2 (top_route_8). The register and gate trees' upper nets may take
+# M4 and M5 here: held to M6 and M7 they left 47 overflowing edges beside bank 1's miss pins, where
+# a miss buffer's gated entries have their roots (top_route_10), and with M4 and 30 congestion rounds
+# allowed none were left, in 4 minutes (top_route_11).
+# The trunk keeps M6 and M7 through its own guides, restored below.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
 # when it is read, so it is read again on the global-route estimate.
@@ -114,7 +120,10 @@ report_worst_slack -min
 # over the whole grid (GlobalRouter::updateDirtyRoutes under RepairDesign::makeRepeater), so the slew
 # repair had made no progress after 25 minutes (top_route_8). The route's parasitics are therefore
 # read back as a SPEF, as the ECO reads the extracted ones, and one incremental route takes every net
-# that the repair and the legalizer changed.
+# that the repair and the legalizer changed. The estimator is first set back to placement, since
+# with the route as its source it still routed every changed net at once (top_route_9). Nets that
+# the repair changes therefore carry the placement estimate until the route is estimated again below.
+estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_$corner.spef }
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
 global_route -start_incremental
@@ -123,7 +132,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
 check_placement -verbose
 use_bank_abstract

@@ -1,6 +1,7 @@
 # l15_top placement repair: port and bank pin buffers, then design and timing repair
 
 source flow/top/views.tcl
+source flow/top/legalize.tcl
 read_db $::env(TOP_RESULTS)/global_place.odb
 read_sdc constraints/l15_top.sdc
 source flow/top/clock_estimate.tcl
@@ -182,15 +183,14 @@ repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants
 # Buffer removal is off, since it took away bank pin and crossing buffers and left their nets unrepairable.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-# A repair buffer can land over a bank, 60 um or more from the nearest row.
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 
 # Slew left by timing repair and legalization
 estimate_parasitics -placement
 unset_case_analysis $constants
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $constants
-detailed_placement -max_displacement {200 100}
+legalize_off_banks
 check_placement -verbose
 write_db $::env(TOP_RESULTS)/place.odb
 
