@@ -239,8 +239,8 @@ to the register's arrival.
 
 Before the tree exists, placement uses ideal clocks with the arrivals that the tree gives
 (``flow/top/clock_estimate.tcl``): 345 ps at the bank clock pins and 520 ps at every flop of the top
-and at the ports, 175 ps later, the mean arrival of the bank's registers (top_cts_9). top_place_13 was
-placed with the earlier plan's 230 and 450 ps. The generator pin itself stays at 0.
+and at the ports, 175 ps later, the mean arrival of the bank's registers (top_cts_9). Placements from
+top_place_17 on use these. The generator pin itself stays at 0.
 
 Power plan
 ==========
@@ -265,25 +265,28 @@ Results
 =======
 
 The figures below rest on the kit's typical-only SRAM views inside the bank, so the timing figures
-are estimates. top_place_13 is the present placement, at SS with 5% derates and 30 ps of setup
-uncertainty; top_final_3 is the last routed layout, on the placement of top_route_5 at a target
-density of 0.55 with the old clock trunk. The records in ``runs/`` give the tool's own lines.
+are estimates. top_place_21 is the present placement, at SS with 5% derates and 30 ps of setup
+uncertainty, and top_route_12 its global route; top_final_3 is the last routed layout, on the
+placement of top_route_5 at a target density of 0.55 with the old clock trunk. The records in
+``runs/`` give the tool's own lines.
 
 ===============================  ===================  =====================  ======================
-item                             target               top_place_13           top_final_3
+item                             target               top_place_21           top_final_3
 ===============================  ===================  =====================  ======================
-setup WNS at placement           better than -55 ps   +15.2 ps               +18.5 ps (top_route_5)
+setup WNS at placement           better than -55 ps   -50.5 ps               +18.5 ps (top_route_5)
+setup WNS at global route        0                    -124.4 ps              -135.6 ps (top_route_5)
 top cells as routed, no taps     18,000 estimate                             51,149
 SLVT share of cells              at most 35%                                 1.8%
-global route overflow            none                 259 (top_route_8)      44 (top_route_5)
-south strip, M2 and M4 mean use                       29.7% and 23.9%        29.8% and 22.4%
-south strip, worst M2 tile                            84.7%                  99.6%
-north strip, M2 and M4 mean use                       30.8% and 35.2%        33.0% and 34.4%
+global route overflow            none                 none (top_route_12)    44 (top_route_5)
+south strip, M2 and M4 mean use                       22.9% and 32.1%        29.8% and 22.4%
+south strip, worst M2 tile                            55.6%                  99.6%
+north strip, M2 and M4 mean use                       21.3% and 39.0%        33.0% and 34.4%
 ===============================  ===================  =====================  ======================
 
-The strip use is from each placement stage's own route. The present layout's global route overflows
-on M6 in the centre channel between x = 300 and 400 um, where bank 5's pins face the channel and the
-north spine runs west from the common point (top_route_8), and that is the next thing to solve.
+The strip use of top_place_21 is from the global-route stage's route after its repair, and that of
+top_final_3 from its placement stage's own route. Setup on the route estimate is the open item: the
+L2 command into the miss buffers' counters and pointers misses by 124.4 ps (runs/top_route_12.rst).
+The route's congestion map is ``runs/top_route_12_congestion.png``.
 
 .. image:: ../runs/top_final_3.png
    :width: 100%

@@ -65,3 +65,11 @@ top_place_18,l15_top,place,-0.0708,-1.632,,,,186860,,"top_place_17 with the colu
 top_cts_12,l15_top,cts,-0.1007,-3.272,0.0149,,,,,"top_place_18's tree"
 top_route_10b,l15_top,global route,-0.3237,-50.168,-0.0530,62,,,,"top_cts_12: 62 overflowing edges (M6 53, M7 9) in 15 min 11 s; stopped in its repair; column channels stay open"
 top_route_11,l15_top,global route,-0.2132,-11.060,-0.0073,0,,,,"top_cts_11 with the register and gate trees' upper nets free to use M4 and M5 in the route of every net and 30 congestion rounds: no overflow in 4 min 18 s, none after the repair's incremental route; 2,148 hold buffers; setup from the reset register's 35-buffer chain; detailed route started as a probe"
+top_place_19,l15_top,place,,,,,,,,"top_place_17's global placement with repair_design -buffer_gain 4.0: RSZ-0149 (deprecated) and EST-0104 (inconsistent parasitics state); failed"
+top_place_20,l15_top,place,-0.0742,-0.933,,,,,,"a buffer for each group of the reset nets' loads (17 group buffers): the reset's inverter sat in the north strip, 300 um from its register, so the reset went north and back south; stopped after placement"
+top_place_21,l15_top,place,-0.0505,,,,,,,"the reset's inverters moved to its register before grouping, 16 group buffers: reset paths off the worst list at placement; miss buffer 2's read pointer into the L2 request address worst"
+top_cts_13,l15_top,cts,-0.0518,,-0.0623,,,,,"top_place_21's tree; hold repair stopped early (RSZ-0064, 225 buffers) on the invalidate entries' scan inputs"
+top_route_12,l15_top,global route,-0.1244,-3.894,-0.0144,0,,,,"top_cts_13: no overflow in 3 min 53 s; after repair -124.4 ps (L2 command bit 63 into miss buffer 1's read pointer) and hold -14.4 ps, 2,187 hold buffers; reset's worst -90.6 ps"
+top_place_22,l15_top,place,-0.0562,,,,,187159,,"variant: a buffer for each group of the loads of every net with at least 8 loads over more than 300 um (735 nets, 1,692 buffers); not kept"
+top_cts_14,l15_top,cts,-0.0520,,-0.0625,,,,,"top_place_22's tree; hold repair stopped early as in top_cts_13 (222 buffers)"
+top_route_13,l15_top,global route,-0.1291,-3.250,-0.0143,0,,,,"top_cts_14: no overflow in 4 min 30 s; after repair -129.1 ps, the L2 command into the miss buffers' counters still worst; not kept"

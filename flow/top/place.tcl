@@ -171,6 +171,65 @@ foreach pin {droop lock} {
     }
 }
 
+# Reset tree
+# The top's reset register drives the reset logic of every top register, 344 gates over the whole die,
+# through a few inverters. The repair strung those nets' buffers along one Steiner tree, up to 30
+# deep, and the reset reached the invalidate acknowledge registers 213 ps late (top_route_11). Each net
+# of the reset's inverter and buffer tree with more than 16 loads therefore gets one buffer for each
+# group of its loads first, in bands of about 100 um across the south strip, the banks' rows with
+# their channels, and the north strip, and the repair buffers the net to those buffers. The placer
+# put the inverter that drives 436 of them in the north strip, 300 um from the register, so the reset
+# went north and back south (top_place_20); the tree's inverters and buffers are moved to the register.
+set reset_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set die_box [$block getDieArea]
+set band_width [expr {([$die_box xMax] - [$die_box xMin]) / 8}]
+set reset_register [$block findInst {u_clock.core_reset_q$_DFF_P_}]
+set reset_nets [list [[$reset_register findITerm QN] getNet]]
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+    foreach load [[lindex $reset_nets $index] getITerms] {
+        if {![$load isInputSignal] || ![regexp {^(INV|BUF)} [[[$load getInst] getMaster] getName]]} continue
+        [$load getInst] setLocation {*}[$reset_register getLocation]
+        foreach output [[$load getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend reset_nets [$output getNet] }
+        }
+    }
+}
+set reset_fanouts [lmap net $reset_nets { expr {[llength [$net getITerms]] - 1} }]
+set reset_buffers 0
+foreach reset_net $reset_nets {
+    set driver [$reset_net getFirstOutput]
+    if {[llength [$reset_net getITerms]] <= 17} continue
+    set reset_groups {}
+    foreach load [$reset_net getITerms] {
+        if {$load eq $driver} continue
+        lassign [[$load getInst] getLocation] x y
+        set row [expr {$y < $south_bottom ? 0 : ($y > $north_top ? 2 : 1)}]
+        dict lappend reset_groups [list [expr {int(($x - [$die_box xMin]) / $band_width)}] $row] [list $load $x $y]
+    }
+    dict for {group loads} $reset_groups {
+        if {[llength $loads] < 2} continue
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        set buffer [odb::dbInst_create $block $reset_master reset_buffer_$reset_buffers]
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block reset_buffer_${reset_buffers}_net]
+        foreach load $loads {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $group_net
+        }
+        [$buffer findITerm A] connect $reset_net
+        [$buffer findITerm Y] connect $group_net
+        incr reset_buffers
+    }
+}
+global_connect
+puts "reset tree: [llength $reset_nets] nets with fanouts $reset_fanouts, $reset_buffers group buffers"
+
 # Repair
 # Long crossbar and fan-out wires are buffered every 150 um at most before timing repair.
 # scan_en, test_mode and the banks' miss_entry[2] are constants under the SDC's case analysis, and

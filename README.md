@@ -12,7 +12,8 @@ crossbars, the invalidate fan-out, the L2 interface, the command decoder and the
 The top's layout on the frozen RTL, from run top_final_3 (not signed off): the eight bank partitions
 in grey, the top's own cells in blue and its wires on M3 (green), M4 (orange) and M6 (purple), with
 the rails, straps and the M7 to M9 mesh left out or pale. The clock generator sits in the south-west
-corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png.
+corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png, and
+that of the new layout, without overflow, in runs/top_route_12_congestion.png.
 
 ## Status
 
@@ -38,16 +39,25 @@ One characterized repeated segment gives 340 ps a millimetre on M6 at best, so t
 7's pin takes about 280 ps of wire; the trunk now lies on M6 and M7, is routed first and alone so
 that no congestion round can take its rule off, and splits with a pair of buffers, one for each
 direction. The top's 3,100 registers hang on sixteen local trees beside the bank taps, balanced to
-the bank registers' mean arrival. On the placement estimate without derates the bank pins arrive at
-341.7 to 346.1 ps and the top's registers at 468.7 to 580.4 ps (top_cts_9, on top_place_13's
-placement at a target density of 0.35). Its global route left 259 overflowing edges, most on M6 in
-the centre channel at x = 300 to 400 um (top_route_8), so it has not been routed in detail. The budget
-is split again to 350 ps for the trunk, 220 ps in a bank and 25 ps of margin, and a fresh review of
-the revised plan is in doc/design_review.rst (Clock plan review). The global-route stage now
-repairs slew, setup and hold before detailed routing; on the route estimate itself that repair
-stalled, because every repeater re-ran the router over the whole grid (top_route_8), so it now
-repairs on the route's parasitics read back as a SPEF, which has not run yet. Placing each unit's return column under its port
-span was tried and dropped (runs/top_place_12.rst).
+the bank registers' mean arrival, and on the placement estimate without derates the bank pins arrive
+at 342.1 to 346.2 ps (top_cts_11). The budget is split again to 350 ps for the trunk, 220 ps in a
+bank and 25 ps of margin, and a fresh review of the revised plan is in doc/design_review.rst (Clock
+plan review).
+
+The new layout's global route has no overflow (top_route_11, top_route_12; runs/top_route_9.rst and
+runs/top_route_12.rst). The centre channel's 259 overflowing edges of top_route_8 came from the
+global placer's timing-driven buffers, which it kept beside the bank pins, so that the north row's
+return data got no crossing buffers and ran along the centre channel; the placer now keeps none,
+repair cells over a bank go to its edge rather than into a column channel, and the register trees'
+upper nets may use M4. The global-route stage now repairs slew, setup and hold on the route's
+parasitics in 20 minutes. Setup is not yet within reach of a detailed route: on the route estimate it
+is -213.2 ps from the reset register's 30-deep buffer chain (top_route_11), -124.4 ps with a reset
+tree built by the placement stage, where bit 63 of the L2 command into the miss buffers' pointers is
+now worst (top_route_12). A tree for every net whose loads spread over more than 300 um was tried
+and not kept, since it left the worst path where it was (top_route_13). A detailed route of
+top_route_11 was started as a probe of the new tree on routed wires and had not finished at this
+commit. Placing each unit's return column under its port span was tried and dropped
+(runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
 (`views/l15_bank`) and generator views pass sign-off's rebuilt items at both levels on bank_route_8
@@ -77,9 +87,9 @@ that each row names, up to this commit.
 | bank slew and load | within the limits | met at every corner and mode | bank_route_8 (bank_full_8r) |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
-| top WNS at SS, global-route estimate | 0 | -135.6 ps on the next layout, bank 0's miss valid into the first L2 buffer (open) | top_route_5 |
-| top hold at FF, global-route estimate | 0 | -34.6 ps (open) | top_route_5 |
-| top global-route overflow | none | 259 edges on the new layout, most on M6 in the centre channel (open); 44 on top_final_3's | top_route_8; top_route_5 |
+| top WNS at SS, global-route estimate | 0 | -124.4 ps after the stage's repair, the L2 command into miss buffer 1's read pointer (open) | top_route_12 |
+| top hold at FF, global-route estimate | 0 | -14.4 ps after the stage's repair (open) | top_route_12 |
+| top global-route overflow | none | none, before and after the stage's repair | top_route_11, top_route_12 |
 | top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open) | top_route_5, top_final_3 (top_full_6) |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
@@ -87,7 +97,7 @@ that each row names, up to this commit.
 | top slew at SS | 320 ps | 175 pins over, worst 498.8 ps (open) | top_final_3 (top_full_6) |
 | top port skew at SS | 55.5 ps | 86.0 ps (open) | top_final_3 (top_full_6) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 groups pass, 7 open in `signoff/pending`, figures recorded | top_final_3 (top_full_6, commit 2b61daf) |
-| trunk to the bank clock pins | 350 ps (re-derived) | 341.7 to 346.1 ps on the placement estimate without derates, not yet routed (open); 499.2 ps to bank 0 on top_route_5's route estimate | top_cts_9; top_route_5 |
+| trunk to the bank clock pins | 350 ps (re-derived) | 342.1 to 346.2 ps on the placement estimate without derates, not yet routed (open); 499.2 ps to bank 0 on top_route_5's route estimate | top_cts_11; top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 752.0 ps at SS (open), 555.3 ps at FF on top_final_3; on the new tree's placement estimate 580.4 ps at the latest top register | own clock check on top_final_3 (`build/checks_top3`); top_cts_9 |
 | skew, flat | at most 100 ps | 200.8 ps at SS, 149.5 ps at FF on top_final_3 (open); top registers spread 468.7 to 580.4 ps on the new tree's estimate | own clock check on top_final_3; top_cts_9 |
 | flat timing across both levels | no negative slack | setup -97.0 ps at SS, hold -37.4 ps (func) and -32.7 ps (shift) at FF (open); shift setup +832.3 ps | own flat timing on top_final_3 without the ECO |
@@ -106,13 +116,12 @@ and our own checks for what the sign-off does not measure (scan shift, utilizati
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
 Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout (the
-rebuilt clock distribution on top_place_13's placement) is through the tree and its global route,
-whose 259 overflowing edges in the centre channel must go before detailed routing; it has not been
-routed in detail, extracted or signed off; flat insertion, skew and
-timing, the router's markers, DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it
-next. On top_final_3 these stand as the table gives them. The placement's ideal clock arrivals now
-follow the new tree (345 and 520 ps); top_place_13 was placed with the old plan's. `make signoff`
-has not been run end to end from a clean checkout, and release 1.0 is not made.
+rebuilt clock distribution, top_place_21's placement with the reset tree) is through the tree and a
+global route without overflow, but misses setup by 124.4 ps on the route estimate, so it has not been
+routed in detail, extracted or signed off; flat insertion, skew and timing, the router's markers,
+DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it once setup is within reach.
+On top_final_3 these stand as the table gives them. `make signoff` has not been run end to end from
+a clean checkout, and release 1.0 is not made.
 
 ## Layout of the repository
 
