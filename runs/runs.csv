@@ -64,7 +64,7 @@ top_route_10,l15_top,global route,-0.2076,-33.408,-0.0551,47,,,,"top_cts_11: rou
 top_place_18,l15_top,place,-0.0708,-1.632,,,,186860,,"top_place_17 with the column channels closed to placement until the tree: centre channel at bank 1's pins 38% against 27%"
 top_cts_12,l15_top,cts,-0.1007,-3.272,0.0149,,,,,"top_place_18's tree"
 top_route_10b,l15_top,global route,-0.3237,-50.168,-0.0530,62,,,,"top_cts_12: 62 overflowing edges (M6 53, M7 9) in 15 min 11 s; stopped in its repair; column channels stay open"
-top_route_11,l15_top,global route,-0.2132,-11.060,-0.0073,0,,,,"top_cts_11 with the register and gate trees' upper nets free to use M4 and M5 in the route of every net and 30 congestion rounds: no overflow in 4 min 18 s, none after the repair's incremental route; 2,148 hold buffers; setup from the reset register's 35-buffer chain; detailed route started as a probe"
+top_route_11,l15_top,global route,-0.2132,-11.060,-0.0073,0,,,,"top_cts_11 with the register and gate trees' upper nets free to use M4 and M5 in the route of every net and 30 congestion rounds: no overflow in 4 min 18 s, none after the repair's incremental route; 2,148 hold buffers; setup from the reset register's 35-buffer chain; detailed route started as a probe: its first iteration left 21,339 violations in 1 h 29 min at eight threads, stopped in the second"
 top_place_19,l15_top,place,,,,,,,,"top_place_17's global placement with repair_design -buffer_gain 4.0: RSZ-0149 (deprecated) and EST-0104 (inconsistent parasitics state); failed"
 top_place_20,l15_top,place,-0.0742,-0.933,,,,,,"a buffer for each group of the reset nets' loads (17 group buffers): the reset's inverter sat in the north strip, 300 um from its register, so the reset went north and back south; stopped after placement"
 top_place_21,l15_top,place,-0.0505,,,,,,,"the reset's inverters moved to its register before grouping, 16 group buffers: reset paths off the worst list at placement; miss buffer 2's read pointer into the L2 request address worst"
@@ -73,3 +73,5 @@ top_route_12,l15_top,global route,-0.1244,-3.894,-0.0144,0,,,,"top_cts_13: no ov
 top_place_22,l15_top,place,-0.0562,,,,,187159,,"variant: a buffer for each group of the loads of every net with at least 8 loads over more than 300 um (735 nets, 1,692 buffers); not kept"
 top_cts_14,l15_top,cts,-0.0520,,-0.0625,,,,,"top_place_22's tree; hold repair stopped early as in top_cts_13 (222 buffers)"
 top_route_13,l15_top,global route,-0.1291,-3.250,-0.0143,0,,,,"top_cts_14: no overflow in 4 min 30 s; after repair -129.1 ps, the L2 command into the miss buffers' counters still worst; not kept"
+top_place_23,l15_top,place,-0.0660,,,,,,,"variant: a buffer for each group of the loads of every net with at least 4 loads over more than 250 um (1,083 nets, 2,096 buffers); not kept"
+top_route_14,l15_top,global route,-0.1418,-4.638,-0.0026,0,,,,"top_place_23's tree and route: no overflow; after repair -141.8 ps, L2 command bit 63 into miss buffer 1's read pointer; not kept"

@@ -66,7 +66,17 @@ The broadcast trees took the total negative slack from -3.89 to -3.25 ns but lef
 where it was (-129.1 ps against -124.4), still the L2 command into the miss buffers' counters and
 pointers: the decoded command leaves an OR4 and passes five repeaters with two loads each, a net
 of fewer than 8 loads that the grouping does not reach. The flow keeps the reset tree alone
-(top_place_21), and the 1,692 extra buffers are not taken.
+(top_place_21), and the 1,692 extra buffers are not taken. A second variant that grouped every net
+with at least 4 loads over more than 250 um (1,083 nets, 2,096 group buffers, top_place_23) was
+worse: -66.0 ps at placement and -141.8 ps after the global-route repair, with the same worst paths
+(top_route_14).
+
+The L2 command paths run from the command pins on the north edge at x = 575 um to the command
+decode at (436, 346) um and on to the miss buffers' counters and read pointers, which the placer
+gathered round the die's centre: buffers 0, 2, 3 and 7 in column channel 1 between banks 5 and 6
+(x = 388 to 394 um, y = 263 to 322 um), buffer 1 in the centre channel and buffers 4 to 6 in the
+north strip. The decoded hold reaches them over repeaters some 25 um apart down the column
+channel (top_route_13).
 
 Open
 ====

@@ -115,4 +115,14 @@ against top_place_13's +15.2 ps shows that the placement stage's own buffering i
 the placer's kept buffers were.
 
 A detailed route of top_route_11 was started at eight threads as a probe of the rebuilt tree and
-placement on routed wires, with the setup miss known.
+placement on routed wires, with the setup miss known (``build/l15_top_r8c``). Its first iteration
+took 1 h 29 min and left 21,339 violations; the second had 15,040 at 30% after 27 minutes, and the
+run was stopped there to free the machine for the setup runs, so it gave no routed database:
+
+.. code-block:: text
+
+       Completing 100% with 17034 violations.
+       elapsed time = 01:29:27, memory = 19843.75 (MB).
+   [INFO DRT-0199]   Number of violations = 21339.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 15040 violations.

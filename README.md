@@ -55,8 +55,9 @@ is -213.2 ps from the reset register's 30-deep buffer chain (top_route_11), -124
 tree built by the placement stage, where bit 63 of the L2 command into the miss buffers' pointers is
 now worst (top_route_12). A tree for every net whose loads spread over more than 300 um was tried
 and not kept, since it left the worst path where it was (top_route_13). A detailed route of
-top_route_11 was started as a probe of the new tree on routed wires and had not finished at this
-commit. Placing each unit's return column under its port span was tried and dropped
+top_route_11 was started as a probe of the new tree on routed wires and stopped in its second
+iteration, to free the machine for the setup runs: its first iteration took 1 h 29 min at eight
+threads and left 21,339 violations, and the second had 15,040 at 30%. Placing each unit's return column under its port span was tried and dropped
 (runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
