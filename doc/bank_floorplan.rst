@@ -24,8 +24,8 @@ buffers and the clock tree are allowed 10% over the scan netlist's cell area. Th
 computes the outline from the netlist each time, so it follows the RTL.
 
 The shape is set by the top. Its two rows of four banks, with 3 um edge margins, three 12 um column
-channels, the 12 um centre channel and the 56 um south and 16 um north strips (Top floorplan,
-Outline), make a top of::
+channels, the 12 um centre channel and the 56 um south and 16 um north strips of the plan (Top
+floorplan, Outline, where both strips have since grown by a quarter), make a top of::
 
     width  = 2 x 3 + 4 W + 3 x 12       = 4 W + 42
     height = 2 x 3 + 56 + 16 + 2 H + 12 = 2 H + 90

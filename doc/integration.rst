@@ -2,7 +2,8 @@
 Kuchipudi-L15 integration notes
 =================================
 
-Kuchipudi-L15 is placed on the chip as one hard block, ``l15_top``, of 781.44 x 355.32 um. It holds
+Kuchipudi-L15 is placed on the chip as one hard block, ``l15_top``, of 781.44 x 355.32 um as handed
+over from top_final_3; the present floorplan is 790.08 x 359.37 um (Top floorplan, Outline). It holds
 the eight bank partitions, the top's own logic and the clock generator ``u_clkgen`` in its south-west
 corner. The block makes its own ``core_clk`` from the 100 MHz ``ref_clk`` and forwards it on
 ``link_clk``, so the texture units on the south edge and the L2 link end on the north edge run on

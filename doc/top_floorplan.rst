@@ -38,13 +38,19 @@ detailed router left most of its markers there (top_final_1). The south strip th
 quarter more than its cut count, 70 um, and the global route keeps half of M2 and 30% of M3 for the
 cells (top_route_4).
 
+The north strip holds the L2 interface and the command decoder as well (L2 strip, below). At its cut
+count of 16 um the global route left 21 edges overflowing across it, at x = 286 and 307 um, where the
+miss buffers' address inputs from the western banks meet the fill broadcast (top_route_18). It
+therefore gets a quarter more than its cut count too, 20 um (top_place_28).
+
 The outline follows from the bank's size ``W x H``, 12 um channels and 3 um edge margins::
 
     width  = 2 x 3 + 4 W + 3 x 12
-    height = 2 x 3 + 70 + 16 + 2 H + 12
+    height = 2 x 3 + 70 + 20 + 2 H + 12
 
-With the bank of bank_route_4 (176.958 x 125.55 um) the height is 355.3 um and 2.2:1 asks for
-781.4 um, so the extra width goes to the east and west margins (about 19 um each).
+With the bank of bank_route_4 (176.958 x 125.55 um) the height is 359.4 um and 2.2:1 asks for
+790.1 um, so the extra width goes to the east and west margins (about 23 um each). The die is
+283,931 um2, within the specification's 285,000. With the 16 um north strip it was 781.4 x 355.3 um.
 
 With the planned 180 x 128 um bank this is 762 x 346 um, or 2.20:1. The script derives the outline
 again from whatever abstract it reads. If the result is wider than 2.2:1, the extra height goes to the
@@ -52,16 +58,18 @@ south strip, and if it is narrower, the extra width is shared between the east a
 Bank origins sit on a 0.192 um grid (common to the M5 and M7 tracks), and the bank pitch is rounded
 down, so that no channel grows past 12 um.
 
-===============  =================  =============================  ===========================================
-item             target             stand-in abstract (top_fp_1)   bank_route_4's (top_final_3)
-===============  =================  =============================  ===========================================
-die              2.2:1              762.240 x 346.680 um, 2.199:1  781.440 x 355.320 um, 2.199:1
-south strip      56 um, then 70 um  56.52 um                       70.15 um
-north strip      16 um              16.19 um                       16.15 um
-column channels  at most 12 um      12.000 um                      11.97 um
-centre channel   at most 12 um      11.968 um                      11.92 um
-edge margins     3 um               3 um                           3 um north and south, 18.8 um east and west
-===============  =================  =============================  ===========================================
+===============  =================  =============================  =============================  =============================
+item             target             stand-in abstract (top_fp_1)   bank_route_4's (top_final_3)   north strip 20 um (top_place_28)
+===============  =================  =============================  =============================  =============================
+die              2.2:1              762.240 x 346.680 um, 2.199:1  781.440 x 355.320 um, 2.199:1  790.080 x 359.370 um, 2.199:1
+die area         at most 285,000    264,253 um2                    277,661 um2                    283,931 um2
+south strip      56 um, then 70 um  56.52 um                       70.15 um                       70.15 um
+north strip      16 um, then 20 um  16.19 um                       16.15 um                       20.20 um
+column channels  at most 12 um      12.000 um                      11.97 um                       11.97 um
+centre channel   at most 12 um      11.968 um                      11.92 um                       11.922 um
+edge margins     3 um               3 um                           3 um north and south,          3 um north and south,
+                                                                   18.8 um east and west          about 23 um east and west
+===============  =================  =============================  =============================  =============================
 
 Clock generator and keep-out
 ============================
@@ -128,6 +136,26 @@ one over a bank's east or west part is a column channel. Every such cell is ther
 the bank's south or north edge at its own x, so that its wire crosses the bank on M7. It goes to the
 outer edge, in the south or north strip, when one of its nets reaches past it, and otherwise to the
 nearer edge (``flow/top/legalize.tcl``, at every legalization up to the global route).
+
+L2 strip
+--------
+
+The architecture puts the L2 port registers, the fill broadcast, the miss arbiter and the command
+decoder in the north strip. The global placer put the arbiter and four miss buffers' control in
+column channel 1 and one buffer in the centre channel instead: those sites lie at the same wire
+length from the L2 ports and the banks' miss pins, at a lower density, and the hold decoded from the
+L2 command port then crossed about 200 ps of repeaters to reach the buffers' pops (top_route_12).
+The global placement therefore fences the L2 interface, the command decoder and every unnamed gate
+that drives only them (about 5,100 cells) into the north strip under the span of the L2 ports, and
+releases the fence before the placement stage, so that repair and tree buffers on their nets may sit
+anywhere (``flow/top/regions.tcl``). Held through every stage, in the strip's upper 10 um, the fence
+raised the strip's worst M2 and M4 tiles from 63 and 74% to 77 and 84% and the route of every net
+did not converge (top_route_15). With it, setup at placement went from -50.5 to -0.9 ps
+(top_place_21, top_place_26).
+
+The top's reset register, whose nets reach every top register's reset logic, sits at the die's
+centre, where the centre channel crosses column channel 1, rather than beside the generator, and the
+placement stage builds its nets' trees from there.
 
 The global router takes away the layer above a macro's top obstruction, so with the bank's M6
 obstruction it sees no M7 over the banks and sends every crossing through the column channels. The
@@ -232,6 +260,15 @@ gate, and a late gate moves up one level of its tree. Four rounds leave 53 of 69
 of the target, and the top's registers at 468.7 to 580.4 ps on the placement estimate (top_cts_9).
 ``link_clk`` is joined to the leaf nearest its pin.
 
+The tree builder clones a gate root whose gates lie far apart, and a clock gate whose registers do.
+A root's clone is moved beside its original on the half spine, where the long-wire split reaches its
+wire: left where the builder put it, it hung 417 ps of wire on the half spine's net on the placement
+estimate (top_cts_18). A gate that still drives more than eight registers directly gets a ``BUFx8``
+for each 40 um square of them, and since every gate is an ``ICGx1``, one whose loads lie more than
+20 um away gets a ``BUFx12f`` beside it. These buffers and the long-wire splits are made in the
+database: the resizer's ``insert_buffer`` finds no pin whose name has an escaped bracket, and so had
+left the invalidate entries' and the miss buffers' gated registers without them (top_cts_20).
+
 The droop warning is launched at the generator pin itself and captured by the first droop register
 on a balanced tree, about 520 ps after the edge. That register must take the warning of the same
 edge, so the SDC checks its setup from the launching edge (multicycle 0), from 150 ps after the edge
@@ -265,28 +302,31 @@ Results
 =======
 
 The figures below rest on the kit's typical-only SRAM views inside the bank, so the timing figures
-are estimates. top_place_21 is the present placement, at SS with 5% derates and 30 ps of setup
-uncertainty, and top_route_12 its global route; top_final_3 is the last routed layout, on the
-placement of top_route_5 at a target density of 0.55 with the old clock trunk. The records in
-``runs/`` give the tool's own lines.
+are estimates. top_place_28 is the present placement, on the 20 um north strip, at SS with 5%
+derates and 30 ps of setup uncertainty, and top_route_20 its global route; top_final_3 is the last
+routed layout, on the placement of top_route_5 at a target density of 0.55 with the old clock trunk.
+The records in ``runs/`` give the tool's own lines.
 
 ===============================  ===================  =====================  ======================
-item                             target               top_place_21           top_final_3
+item                             target               top_place_28           top_final_3
 ===============================  ===================  =====================  ======================
-setup WNS at placement           better than -55 ps   -50.5 ps               +18.5 ps (top_route_5)
-setup WNS at global route        0                    -124.4 ps              -135.6 ps (top_route_5)
+setup WNS at placement           better than -55 ps   -28.4 ps               +18.5 ps (top_route_5)
+setup WNS at global route        0                    -87.2 ps               -135.6 ps (top_route_5)
 top cells as routed, no taps     18,000 estimate                             51,149
 SLVT share of cells              at most 35%                                 1.8%
-global route overflow            none                 none (top_route_12)    44 (top_route_5)
-south strip, M2 and M4 mean use                       22.9% and 32.1%        29.8% and 22.4%
-south strip, worst M2 tile                            55.6%                  99.6%
-north strip, M2 and M4 mean use                       21.3% and 39.0%        33.0% and 34.4%
+global route overflow            none                 none (top_route_20)    44 (top_route_5)
+south strip, M2 and M4 mean use                       20.5% and 32.2%        29.8% and 22.4%
+south strip, worst M2 tile                            52.7%                  99.6%
+north strip, M2 and M4 mean use                       21.3% and 39.5%        33.0% and 34.4%
 ===============================  ===================  =====================  ======================
 
-The strip use of top_place_21 is from the global-route stage's route after its repair, and that of
+The strip use of top_place_28 is from the global-route stage's route after its repair, and that of
 top_final_3 from its placement stage's own route. Setup on the route estimate is the open item: the
-L2 command into the miss buffers' counters and pointers misses by 124.4 ps (runs/top_route_12.rst).
-The route's congestion map is ``runs/top_route_12_congestion.png``.
+L2 command into the miss buffers' hold copies and counters misses by 87.2 ps, 100 ps of it because
+those registers are clocked before the mean arrival from which the input budget counts, on the
+global-route estimate (runs/top_route_18.rst). The route's congestion map after the repair is
+``runs/top_route_20_congestion.png``: the worst tiles are M4 in the north strip above banks 5 and 6
+and in the middle of the south strip, 79.9% and 77.1% used at worst (top_route_20).
 
 .. image:: ../runs/top_final_3.png
    :width: 100%

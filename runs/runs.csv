@@ -75,3 +75,20 @@ top_cts_14,l15_top,cts,-0.0520,,-0.0625,,,,,"top_place_22's tree; hold repair st
 top_route_13,l15_top,global route,-0.1291,-3.250,-0.0143,0,,,,"top_cts_14: no overflow in 4 min 30 s; after repair -129.1 ps, the L2 command into the miss buffers' counters still worst; not kept"
 top_place_23,l15_top,place,-0.0660,,,,,,,"variant: a buffer for each group of the loads of every net with at least 4 loads over more than 250 um (1,083 nets, 2,096 buffers); not kept"
 top_route_14,l15_top,global route,-0.1418,-4.638,-0.0026,0,,,,"top_place_23's tree and route: no overflow; after repair -141.8 ps, L2 command bit 63 into miss buffer 1's read pointer; not kept"
+top_place_24,l15_top,place,-0.0291,-0.779,,,,,,"the L2 interface, the command decoder and the gates that drive only them (5,453 cells) fenced into the north strip's upper 10 um for every stage; the reset register at the die's centre, its own inverters kept out of the groups"
+top_cts_15,l15_top,cts,-0.0638,,0.0150,,,,,"top_place_24's tree; hold met with 3,842 buffers"
+top_route_15,l15_top,global route,,,,,,,,"top_cts_15: the route of every net did not converge (GRT-0273 on a north-strip tree net after 30 extra rounds, 30 more begun); stopped"
+top_cts_16,l15_top,cts,-0.0638,,0.0150,,,,,"top_cts_15 with a buffer beside each clock gate whose loads lie over 20 um away; none made (insert_buffer finds no pin whose name has an escaped bracket), every figure as top_cts_15"
+top_place_25,l15_top,place,-0.0532,-1.476,,,,,,"variant of top_place_24: BUFx12f LVT bank output pin and crossing buffers, no buffer below BUFx8 in the first electrical repair; not kept"
+top_cts_17,l15_top,cts,-0.1139,,0.0150,,,,,"top_place_25's tree; route top_route_17 stopped in its extra rounds like top_route_15"
+top_place_26,l15_top,place,-0.0009,-0.002,,,,,,"the L2 fence over the strip's full height, for the global placement only (released before the repair)"
+top_cts_18,l15_top,cts,0.0052,,-0.2123,,,,,"top_place_26's tree; hold repair stopped early (RSZ-0064, 113 buffers) at a cloned clock gate with 42 registers and no tree, behind a gate root clone 417 ps of wire away"
+top_route_18,l15_top,global route,-0.0132,,,21,,,,"top_cts_18: 21 overflowing edges after 42 min (north strip, x = 286 and 307 um); the repair ended at -13.2 ps; stopped in the incremental route after it"
+top_place_27,l15_top,place,-0.0009,-0.002,,,,,,"top_place_26 with the bank pin, crossing and reset buffers dont_touch and buffer removal allowed; the tree stage failed (RSZ-3009, top_cts_19); not kept"
+top_cts_20,l15_top,cts,0.0052,,-0.0893,,,,,"top_place_26 with gate root clones moved beside their originals, BUFx8 under a gate with more than 8 registers per 40 um square, gate buffers and clock splits made in the database"
+top_route_19,l15_top,global route,-0.0023,,,9,,,,"top_cts_20: 9 overflowing edges after 41 min; the repair ended at -2.3 ps"
+top_place_28,l15_top,place,-0.0284,-0.028,,,,,283931,"top_cts_20's flow on a 20 um north strip: die 790.080 x 359.370 um"
+top_cts_21,l15_top,cts,-0.0136,,-0.0972,,,,,"top_place_28's tree; hold repair stopped early (105 buffers)"
+top_route_20,l15_top,global route,-0.0872,-2.288,-0.0688,0,,,,"top_cts_21: no overflow in 3 min 4 s; repair ended at -51.8 ps; after the incremental route -87.2 ps, L2 command bit 62 into the hold copies (registers 100 ps before the mean arrival that the input budget counts from); hold repair inserted none"
+top_route_21,l15_top,global route,-0.0920,-3.024,0.0032,0,,,,"top_route_20's stage with setup margin 10 ps, every endpoint, 100 passes: worse; 1,298 hold buffers, hold met; not kept"
+top_route_12,l15_top,detailed route,,,,,8294,,,"probe at eight threads, stopped at 40% of its first iteration (8,294 violations) to free the machine for top_place_28"

@@ -48,8 +48,8 @@ setup and hold after the tree      -52.8, +15.0      -51.8, -62.3      -52.0, -6
 overflowing edges                  0                 0                 0
 route of every net                 4 min 18 s        3 min 53 s        4 min 30 s
 setup and hold before repair       -217.7, -115.9    -224.8, -160.5    -203.5, -113.6
-setup and hold after repair        -213.2, -7.3      -124.4, -14.4     RESULT13
-hold buffers at global route       2,148             2,187             HOLD13
+setup and hold after repair        -213.2, -7.3      -124.4, -14.4     -129.1, -14.3
+hold buffers at global route       2,148             2,187             2,283
 =================================  ================  ================  ================
 
 With the reset tree the worst path after repair is the L2 command's bit 63 into miss buffer 1's read

@@ -43,6 +43,18 @@ proc add_buffer {name master x y input} {
     return $output
 }
 
+# A buffer for some loads of a net, by the database: the resizer's insert_buffer finds no pin whose
+# name has an escaped bracket, and so missed the gated registers' clock pins.
+proc buffer_loads {name master_name x y net loads} {
+    global db
+    set output [add_buffer $name [$db findMaster $master_name] $x $y $net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
 proc center {iterm} {
     set box [$iterm getBBox]
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -276,6 +288,85 @@ dict for {net loads} [trunk_loads] {
 }
 set_dont_touch [lmap net [$block getNets] { if {[regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]]} { $net getName } else { continue } }]
 
+# Clones of gate roots and of gates
+# The builder's clone of a gate root sat where its cloned gates were, up to 417 ps of wire away on
+# the half spine's net, which no later repair may touch, and the cloned gate itself drove its 42
+# registers without a tree (u_invalidate.entry_register[0], top_cts_18). A root's clone is therefore
+# moved beside its original on the half spine, where the long-wire split below reaches its wire, and
+# a gate that still drives more than eight register clock pins gets buffers of its own.
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(register_gates_.*)$} [$inst getName]]} continue
+    set original [$block findInst [regsub {^clone_\d+_} [$inst getName] ""]]
+    if {$original eq "NULL"} continue
+    $inst setLocation {*}[$original getLocation]
+    puts "gate root clone [$inst getName] moved beside [$original getName]"
+}
+set bare_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { incr sinks } 
+    }
+    if {$sinks > 8} { lappend bare_gates [$net getName] }
+}
+# The tree builder cannot be run a second time in a session (CTS-0065), so such a gate's registers
+# are cut into squares of 40 um, each square's pins get a BUFx8 at their centre, and the gate
+# drives those buffers.
+set bare_buffers 0
+foreach net_name $bare_gates {
+    set net [$block findNet $net_name]
+    set squares {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [center $iterm] x y
+        dict lappend squares "[expr {int($x / 40.0)}] [expr {int($y / 40.0)}]" $iterm
+    }
+    dict for {square iterms} $squares {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $iterms {
+            lassign [center $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $iterms]
+        buffer_loads gate_tree_$bare_buffers BUFx8_ASAP7_75t_SL [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net $iterms
+        incr bare_buffers
+    }
+}
+puts "gates without a tree: [llength $bare_gates], $bare_buffers buffers under them"
+
+# Clock gate outputs
+# Every clock gate is an ICGx1. The tree builder put a gate's root buffer at its registers, and two
+# gates drove 79 and 128 um of wire to it, 348 ps of slew at SS on the global-route estimate, so that
+# their registers were clocked 300 ps late (u_invalidate.entry_register[6], top_route_12). A gate
+# whose loads lie more than 20 um away gets a BUFx12f beside it, which drives them all.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [center $output] gate_x gate_y
+    set pins {}
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        lappend pins [pin_name $iterm]
+        lappend loads $iterm
+        lassign [center $iterm] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > 20.0} { set far 1 }
+    }
+    if {!$far} continue
+    buffer_loads gate_buffer_$gate_buffers BUFx12f_ASAP7_75t_SL $gate_x $gate_y $net $loads
+    incr gate_buffers
+}
+puts "clock gate buffers: $gate_buffers"
+
 # Long leaf wires
 # The droop and lock registers sit beside the generator, away from every cluster, and the builder
 # reached them with a wire of 328 ps of slew here and 648 ps on the global-route estimate
@@ -295,11 +386,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             if {![$iterm isInputSignal]} continue
             lassign [center $iterm] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) <= 100.0} continue
-            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
-                -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-                -buffer_name clock_split_$split_buffers -net_name clock_split_${split_buffers}_clk
-            [$iterm getNet] setSigType CLOCK
+            buffer_loads clock_split_$split_buffers BUFx12f_ASAP7_75t_SL [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net [list $iterm]
             incr split_buffers
             incr long_wires
         }

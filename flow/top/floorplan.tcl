@@ -49,7 +49,11 @@ set south_strip [expr {ceil(1770 / $tracks_per_um)}]
 # arbiters and both crossbars' cells take tracks of their own, and most detailed-route markers lay
 # there (top_final_1), so the south strip gets a quarter more than its cut count.
 set south_strip [expr {ceil(1.25 * $south_strip)}]
-set north_strip [expr {ceil(500 / $tracks_per_um)}]
+# The north strip holds the L2 interface and the command decoder, which the global placement keeps
+# under the L2 ports (flow/top/regions.tcl). At its cut count of 16 um, the global route left 21
+# edges overflowing on M6 and M4 across it at x = 286 and 307 um, where the miss buffers' data meets
+# the fill broadcast (top_route_18), so it too gets a quarter more than its cut count.
+set north_strip [expr {ceil(1.25 * ceil(500 / $tracks_per_um))}]
 set channel 12.0
 set margin 3.0
 

@@ -4,6 +4,7 @@ source flow/top/views.tcl
 read_db $::env(TOP_RESULTS)/pdn.odb
 read_sdc constraints/l15_top.sdc
 source flow/top/clock_estimate.tcl
+source flow/top/regions.tcl
 source $platform/setRC.tcl
 
 # The platform's signal estimate averages M2 to M7, but every wire that crosses the top is long and
@@ -28,7 +29,9 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75
 # buffers, so the north row's return data ran along the centre channel to column channel 1 (top_cts_10).
 # The rounds only weight nets here, and the placement stage buffers every net.
 remove_buffers
+l2_strip_fence
 global_placement -timing_driven -routability_driven -density 0.35 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+l2_strip_release
 set block [ord::get_db_block]
 
 # Scan chains 32 to 39

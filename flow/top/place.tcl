@@ -180,15 +180,22 @@ foreach pin {droop lock} {
 # their channels, and the north strip, and the repair buffers the net to those buffers. The placer
 # put the inverter that drives 436 of them in the north strip, 300 um from the register, so the reset
 # went north and back south (top_place_20); the tree's inverters and buffers are moved to the register.
+# The register itself sat beside the generator in the south-west corner, so its nets spanned the die
+# from one end, and the tree's first group buffer fed an inverter moved back to the register, 78 ps of
+# wire away (top_route_12). The register now sits at the die's centre, where the centre channel
+# crosses column channel 1, and its own inverters and buffers stay on its net, out of the groups.
 set reset_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set die_box [$block getDieArea]
 set band_width [expr {([$die_box xMax] - [$die_box xMin]) / 8}]
 set reset_register [$block findInst {u_clock.core_reset_q$_DFF_P_}]
+$reset_register setLocation [expr {([$die_box xMin] + [$die_box xMax]) / 2}] [expr {($south_top + $north_bottom) / 2}]
 set reset_nets [list [[$reset_register findITerm QN] getNet]]
+set reset_tree {}
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {
     foreach load [[lindex $reset_nets $index] getITerms] {
         if {![$load isInputSignal] || ![regexp {^(INV|BUF)} [[[$load getInst] getMaster] getName]]} continue
         [$load getInst] setLocation {*}[$reset_register getLocation]
+        lappend reset_tree [$load getInst]
         foreach output [[$load getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend reset_nets [$output getNet] }
         }
@@ -201,7 +208,7 @@ foreach reset_net $reset_nets {
     if {[llength [$reset_net getITerms]] <= 17} continue
     set reset_groups {}
     foreach load [$reset_net getITerms] {
-        if {$load eq $driver} continue
+        if {$load eq $driver || [$load getInst] in $reset_tree} continue
         lassign [[$load getInst] getLocation] x y
         set row [expr {$y < $south_bottom ? 0 : ($y > $north_top ? 2 : 1)}]
         dict lappend reset_groups [list [expr {int(($x - [$die_box xMin]) / $band_width)}] $row] [list $load $x $y]

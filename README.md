@@ -13,7 +13,7 @@ The top's layout on the frozen RTL, from run top_final_3 (not signed off): the e
 in grey, the top's own cells in blue and its wires on M3 (green), M4 (orange) and M6 (purple), with
 the rails, straps and the M7 to M9 mesh left out or pale. The clock generator sits in the south-west
 corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png, and
-that of the new layout, without overflow, in runs/top_route_12_congestion.png.
+that of the new layout, without overflow, in runs/top_route_20_congestion.png.
 
 ## Status
 
@@ -44,21 +44,23 @@ at 342.1 to 346.2 ps (top_cts_11). The budget is split again to 350 ps for the t
 bank and 25 ps of margin, and a fresh review of the revised plan is in doc/design_review.rst (Clock
 plan review).
 
-The new layout's global route has no overflow (top_route_11, top_route_12; runs/top_route_9.rst and
-runs/top_route_12.rst). The centre channel's 259 overflowing edges of top_route_8 came from the
-global placer's timing-driven buffers, which it kept beside the bank pins, so that the north row's
-return data got no crossing buffers and ran along the centre channel; the placer now keeps none,
-repair cells over a bank go to its edge rather than into a column channel, and the register trees'
-upper nets may use M4. The global-route stage now repairs slew, setup and hold on the route's
-parasitics in 20 minutes. Setup is not yet within reach of a detailed route: on the route estimate it
-is -213.2 ps from the reset register's 30-deep buffer chain (top_route_11), -124.4 ps with a reset
-tree built by the placement stage, where bit 63 of the L2 command into the miss buffers' pointers is
-now worst (top_route_12). A tree for every net whose loads spread over more than 300 um was tried
-and not kept, since it left the worst path where it was (top_route_13). A detailed route of
-top_route_11 was started as a probe of the new tree on routed wires and stopped in its second
-iteration, to free the machine for the setup runs: its first iteration took 1 h 29 min at eight
-threads and left 21,339 violations, and the second had 15,040 at 30%. Placing each unit's return column under its port span was tried and dropped
-(runs/top_place_12.rst).
+The new layout's global route has no overflow (top_route_11, top_route_12, top_route_20;
+runs/top_route_9.rst, runs/top_route_12.rst and runs/top_route_18.rst). The centre channel's 259
+overflowing edges of top_route_8 came from the global placer's timing-driven buffers, which it kept
+beside the bank pins; the placer now keeps none, repair cells over a bank go to its edge rather than
+into a column channel, and the register trees' upper nets may use M4. The global placement now fences
+the L2 interface and the command decoder into the north strip under the L2 ports, as the
+architecture places them, and releases the fence before the repair; the reset register sits at the
+die's centre; and the north strip is 20 um high, a quarter more than its cut count, since at 16 um
+the strip overflowed with the L2 logic in it (die 790.080 x 359.370 um, 283,931 um2). The tree
+stage now buffers the clock gates' loads itself, since the resizer's `insert_buffer` had silently
+skipped every pin whose name has an escaped bracket. Setup at placement went from -50.5 to -28.4 ps
+and at the global route from -124.4 to -87.2 ps (top_place_21 and top_route_12 against top_place_28
+and top_route_20), still short of the 20 ps at which a detailed route should start: on the route
+estimate the L2 command's registers are clocked 100 ps before the mean register arrival from which
+the input budget counts. Detailed routes of top_route_11 and top_route_12 were begun as probes and
+stopped (runs/top_route_9.rst, runs/top_route_18.rst). Placing each unit's return column under its
+port span was tried and dropped (runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
 (`views/l15_bank`) and generator views pass sign-off's rebuilt items at both levels on bank_route_8
@@ -87,10 +89,11 @@ that each row names, up to this commit.
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_8 (bank_full_8r, commit 0449927) |
 | bank slew and load | within the limits | met at every corner and mode | bank_route_8 (bank_full_8r) |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
-| top WNS at SS, placed / after the tree | better than -55 ps / 0 | +23.2 ps / +4.3 ps | top_place_10 / top_cts_4 |
-| top WNS at SS, global-route estimate | 0 | -124.4 ps after the stage's repair, the L2 command into miss buffer 1's read pointer (open) | top_route_12 |
-| top hold at FF, global-route estimate | 0 | -14.4 ps after the stage's repair (open) | top_route_12 |
-| top global-route overflow | none | none, before and after the stage's repair | top_route_11, top_route_12 |
+| top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -13.6 ps (open) | top_place_28 / top_cts_21 |
+| top die area | at most 285,000 um2 | 283,931 um2, 790.080 x 359.370 um (2.199:1) | top_place_28 |
+| top WNS at SS, global-route estimate | 0 | -87.2 ps after the stage, the L2 command into the miss buffers' hold copies (open) | top_route_20 |
+| top hold at FF, global-route estimate | 0 | -68.8 ps after the stage, its hold repair inserted none (open) | top_route_20 |
+| top global-route overflow | none | none, before and after the stage's repair | top_route_20 |
 | top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open) | top_route_5, top_final_3 (top_full_6) |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
@@ -117,9 +120,9 @@ and our own checks for what the sign-off does not measure (scan shift, utilizati
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
 Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout (the
-rebuilt clock distribution, top_place_21's placement with the reset tree) is through the tree and a
-global route without overflow, but misses setup by 124.4 ps on the route estimate, so it has not been
-routed in detail, extracted or signed off; flat insertion, skew and timing, the router's markers,
+rebuilt clock distribution, the L2 strip, the 20 um north strip, top_place_28) is through the tree
+and a global route without overflow, but misses setup by 87.2 ps and hold by 68.8 ps on the route
+estimate, so it has not been routed in detail, extracted or signed off; flat insertion, skew and timing, the router's markers,
 DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it once setup is within reach.
 On top_final_3 these stand as the table gives them. `make signoff` has not been run end to end from
 a clean checkout, and release 1.0 is not made.
