@@ -86,7 +86,7 @@ top_cts_18,l15_top,cts,0.0052,,-0.2123,,,,,"top_place_26's tree; hold repair sto
 top_route_18,l15_top,global route,-0.0132,,,21,,,,"top_cts_18: 21 overflowing edges after 42 min (north strip, x = 286 and 307 um); the repair ended at -13.2 ps; stopped in the incremental route after it"
 top_place_27,l15_top,place,-0.0009,-0.002,,,,,,"top_place_26 with the bank pin, crossing and reset buffers dont_touch and buffer removal allowed; the tree stage failed (RSZ-3009, top_cts_19); not kept"
 top_cts_20,l15_top,cts,0.0052,,-0.0893,,,,,"top_place_26 with gate root clones moved beside their originals, BUFx8 under a gate with more than 8 registers per 40 um square, gate buffers and clock splits made in the database"
-top_route_19,l15_top,global route,-0.0023,,,9,,,,"top_cts_20: 9 overflowing edges after 41 min; the repair ended at -2.3 ps"
+top_route_19,l15_top,global route,-0.0023,,,9,,,,"top_cts_20: 9 overflowing edges after 41 min; the repair ended at -2.3 ps; stopped in the incremental route after it"
 top_place_28,l15_top,place,-0.0284,-0.028,,,,,283931,"top_cts_20's flow on a 20 um north strip: die 790.080 x 359.370 um"
 top_cts_21,l15_top,cts,-0.0136,,-0.0972,,,,,"top_place_28's tree; hold repair stopped early (105 buffers)"
 top_route_20,l15_top,global route,-0.0872,-2.288,-0.0688,0,,,,"top_cts_21: no overflow in 3 min 4 s; repair ended at -51.8 ps; after the incremental route -87.2 ps, L2 command bit 62 into the hold copies (registers 100 ps before the mean arrival that the input budget counts from); hold repair inserted none"

@@ -86,12 +86,14 @@ route of every net          stopped       stopped       42 min 17 s   -         
 overflowing edges           not 0         not 0         21            -             9             0
 setup before the repair     -             -             -212.2 ps     -             -154.4 ps     -165.7 ps
 setup at the repair's end   -             -             -13.2 ps      -             -2.3 ps       -51.8 ps
-setup after the stage       -             -             stopped       -             ROUTE19       -87.2 ps
-hold after the stage        -             -             stopped       -             HOLD19        -68.8 ps
+setup after the stage       -             -             stopped       -             stopped       -87.2 ps
+hold after the stage        -             -             stopped       -             stopped       -68.8 ps
 ==========================  ============  ============  ============  ============  ============  ============
 
 "Setup at the repair's end" is the resizer's own last figure; "after the stage" is the stage's report
-after the incremental route that follows the repair and the hold repair.
+after the incremental route that follows the repair and the hold repair. top_route_18 and
+top_route_19 were stopped in that incremental route, which had not ended after about half an
+hour, once top_route_20 had shown that the 20 um strip routes without overflow.
 
 With the fence held through every stage (top_place_24, top_place_25) the route of every net did not
 converge: after 30 extra rounds it took the trunk's rule off a north-strip tree net (GRT-0273) and
