@@ -92,3 +92,7 @@ top_cts_21,l15_top,cts,-0.0136,,-0.0972,,,,,"top_place_28's tree; hold repair st
 top_route_20,l15_top,global route,-0.0872,-2.288,-0.0688,0,,,,"top_cts_21: no overflow in 3 min 4 s; repair ended at -51.8 ps; after the incremental route -87.2 ps, L2 command bit 62 into the hold copies (registers 100 ps before the mean arrival that the input budget counts from); hold repair inserted none"
 top_route_21,l15_top,global route,-0.0920,-3.024,0.0032,0,,,,"top_route_20's stage with setup margin 10 ps, every endpoint, 100 passes: worse; 1,298 hold buffers, hold met; not kept"
 top_route_12,l15_top,detailed route,,,,,8294,,,"probe at eight threads, stopped at 40% of its first iteration (8,294 violations) to free the machine for top_place_28"
+top_cts_22,l15_top,cts,-0.0136,,,,,,,"top_place_28's tree without the tree stage's hold repair"
+top_route_22,l15_top,global route,-0.0790,-2.934,-0.1484,0,,,,"top_cts_22: no overflow; hold -148.4 ps with 229 hold buffers; not kept"
+top_cts_23,l15_top,cts,-0.0094,,-0.1324,,,,,"top_place_28's tree with its wires estimated on M4 to M7 instead of M6 and M7; hold repair stopped early (12 buffers)"
+top_route_23,l15_top,global route,-0.0758,-3.904,-0.1954,0,,,,"top_cts_23: no overflow; hold -195.4 ps with one hold buffer; not kept"

@@ -1,5 +1,5 @@
 =====================================================================
-top_route_15 to 20: the L2 strip, the reset register and gated trees
+top_route_15 to 23: the L2 strip, the reset register and gated trees
 =====================================================================
 
 top_route_12 missed setup by 124.4 ps on its estimate, with the L2 command's bit 63 into the miss
@@ -17,8 +17,8 @@ the reset register into ``u_invalidate.ack_q``                          10      
 the miss buffers' hold copies into ``u_l2.request_address_q``           9          -84.0        -0.27
 ======================================================================  =========  ===========  ==========
 
-Every run below but the last two started from bank_route_8's views in a folder of its own with four
-threads; the runs' flow copies differ only as the table says.
+Every run below started from bank_route_8's views in a folder of its own with four threads, and the
+runs' flow copies differ only as the tables say.
 
 Causes
 ======
@@ -130,8 +130,13 @@ The hold repair of top_route_20 inserted no buffer and stopped (RSZ-0064), with 
 margin of 10 ps, every violating endpoint and up to 100 passes: the repair ended at -64.3 ps and the
 stage at -92.0 ps (-3.02 ns), so the stock effort is kept; its hold repair inserted 1,298 buffers and
 met hold (+3.2 ps). Why the same call inserts none in one run and 1,298 in the next was not found.
-top_route_22 runs the tree without its hold repair, to see what the tree stage's padding costs at
-the global route.
+Two tree-stage variants on top_place_28 were judged at the global route and not kept:
+
+- Without the tree stage's hold repair (top_cts_22, top_route_22): -79.0 ps and -2.93 ns after the
+  stage against -87.2 ps and -2.29 ns, and hold -148.4 ps with 229 hold buffers.
+- With the tree's wires estimated on M4 to M7 instead of M6 and M7 (top_cts_23, top_route_23), so
+  that the balance sees more of the leaf wires' resistance: -75.8 ps and -3.90 ns, and hold
+  -195.4 ps with one hold buffer.
 
 Repair buffer probe
 ===================
