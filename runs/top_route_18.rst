@@ -138,6 +138,30 @@ Two tree-stage variants on top_place_28 were judged at the global route and not 
   that the balance sees more of the leaf wires' resistance: -75.8 ps and -3.90 ns, and hold
   -195.4 ps with one hold buffer.
 
+Clock arrivals on the two estimates
+===================================
+
+To see how far the tree's balance holds on routed wires, the clock arrival of every one of the top's
+5,223 register clock pins of top_route_20's database was read at SS with the SDC's derates, once on
+the tree stage's placement estimate (clock wires at M6 and M7's resistance) and once on a fresh
+global route of every net, and averaged by tree:
+
+===============================================  =====  ==================  =====================
+registers                                        pins   placement estimate  global-route estimate
+===============================================  =====  ==================  =====================
+all                                              5,223  553.9 ps            689.0 ps
+the earliest tree, ``register_root_south_3w``    59     534.4 ps            659.0 ps
+the texture ports' registers                     848    552.6 ps            675.7 ps
+the L2 interface's gated registers               768    567.3 ps            728.9 ps
+the command decoder's gated registers            46     612.6 ps            815.4 ps
+the clock interface's gated registers            16     605.1 ps            822.4 ps
+===============================================  =====  ==================  =====================
+
+Every tree grows on the route, by 114 to 217 ps, the gated trees of the north strip and the
+generator's corner most, so a balance made on the placement estimate leaves about 175 ps between the
+trees' means on the route. The next
+step is to balance on the global route's estimate.
+
 Repair buffer probe
 ===================
 

@@ -58,7 +58,8 @@ skipped every pin whose name has an escaped bracket. Setup at placement went fro
 and at the global route from -124.4 to -87.2 ps (top_place_21 and top_route_12 against top_place_28
 and top_route_20), still short of the 20 ps at which a detailed route should start: on the route
 estimate the L2 command's registers are clocked 100 ps before the mean register arrival from which
-the input budget counts. Detailed routes of top_route_11 and top_route_12 were begun as probes and
+the input budget counts, and the register trees, balanced on the placement estimate, grow by 114 to
+217 ps on the route, so that their means spread by about 175 ps there. Detailed routes of top_route_11 and top_route_12 were begun as probes and
 stopped (runs/top_route_9.rst, runs/top_route_18.rst). Placing each unit's return column under its
 port span was tried and dropped (runs/top_place_12.rst).
 
