@@ -269,6 +269,45 @@ for each 40 um square of them, and since every gate is an ``ICGx1``, one whose l
 database: the resizer's ``insert_buffer`` finds no pin whose name has an escaped bracket, and so had
 left the invalidate entries' and the miss buffers' gated registers without them (top_cts_20).
 
+Each clock gate sits with its registers. The placer puts a gate where its enable logic is, and a
+gate's registers may lie in two strips: an invalidate entry's gate sat in the centre channel with its
+registers between the south strip and the centre channel, and drove 128 um of wire at 354 ps of
+slew on the global-route estimate (top_route_20). Before the trees are built, each gate's registers
+are split by the regions of the register trees; the gate keeps the region with the most of them,
+every other region gets a copy of the gate on the same clock, enable and test inputs (20 copies),
+and each gate is placed on the register clock pin nearest its own registers' centroid
+(runs/top_route_24.rst).
+
+The tree builder moves each root that it is given towards the middle of its tree: the north
+strip's roots of columns 1 and 2, placed beside their half's feed, stood 121.9 to 141.4 um from it
+afterwards (top_cts_29, which placed them as top_cts_28), and the feed's wire to the north_1 root
+took 45.4 ps at 153 ps of slew on the global route (top_route_30). A driver of its own beside the feed for each moved root was tried; it spread the
+leaves over 86 ps against 56 and left setup at -66.4 ps against -48.4 (top_route_31), and was not
+kept.
+
+The balance above is made on the placement estimate, with the tree's wires at M6 and M7's
+resistance. On the global route the trees came 114 to 217 ps later, unevenly (top_route_20), so the
+global-route stage balances once more on the route's own estimate
+(``flow/top/route_balance.tcl``): every net that drives register clock pins is a leaf; a leaf more
+than 10 ps early on the mean arrival of all register clock pins gets ``BUFx4`` delay buffers ahead
+of its driver, up to six, and a root whose registers are late loses one of the tree stage's delay
+buffers, in three rounds with an incremental route each. The leaf means then spread over 52 to
+56 ps, against 252 ps with the gates where the placer put them (top_route_24, top_route_28 to 30).
+
+Hold is repaired only in the global-route stage, on the route's estimate. The tree stage's own
+hold repair, on the placement estimate, had put up to 132 ps of hold buffers on paths that the
+route then made critical, and kept them there with a setup margin of 250 ps (top_route_29). After
+the resizer's hold repair, an endpoint that it cannot mend, because its driver also drives paths
+that miss setup, gets a chain of ``BUFx2`` at its own pin where its setup slack allows
+(``flow/top/hold_pad.tcl``).
+
+The global-route stage estimates the trunk on the route of every net, where it may take M4 and M5,
+while the detailed router gets the trunk's own route on M6 and M7: the bank pins arrive at 343.8 to
+347.6 ps without derates on the trunk's own route and at 442.7 to 455.7 ps on the route of every
+net (top_route_30's database). So that stage's figures carry about 100 ps of trunk delay that the
+detailed route will not have; it is common to every register, but port paths and flat insertion
+read worse for it.
+
 The droop warning is launched at the generator pin itself and captured by the first droop register
 on a balanced tree, about 520 ps after the edge. That register must take the warning of the same
 edge, so the SDC checks its setup from the launching edge (multicycle 0), from 150 ps after the edge
@@ -303,30 +342,36 @@ Results
 
 The figures below rest on the kit's typical-only SRAM views inside the bank, so the timing figures
 are estimates. top_place_28 is the present placement, on the 20 um north strip, at SS with 5%
-derates and 30 ps of setup uncertainty, and top_route_20 its global route; top_final_3 is the last
-routed layout, on the placement of top_route_5 at a target density of 0.55 with the old clock trunk.
-The records in ``runs/`` give the tool's own lines.
+derates and 30 ps of setup uncertainty, and top_route_30 its global route with the present tree
+stage (top_cts_28); top_final_3 is the last routed layout, on the placement of top_route_5 at a
+target density of 0.55 with the old clock trunk. The records in ``runs/`` give the tool's own lines.
 
-===============================  ===================  =====================  ======================
-item                             target               top_place_28           top_final_3
-===============================  ===================  =====================  ======================
-setup WNS at placement           better than -55 ps   -28.4 ps               +18.5 ps (top_route_5)
-setup WNS at global route        0                    -87.2 ps               -135.6 ps (top_route_5)
-top cells as routed, no taps     18,000 estimate                             51,149
-SLVT share of cells              at most 35%                                 1.8%
-global route overflow            none                 none (top_route_20)    44 (top_route_5)
-south strip, M2 and M4 mean use                       20.5% and 32.2%        29.8% and 22.4%
-south strip, worst M2 tile                            52.7%                  99.6%
-north strip, M2 and M4 mean use                       21.3% and 39.5%        33.0% and 34.4%
-===============================  ===================  =====================  ======================
+===============================  ===================  ==============================  ======================
+item                             target               top_place_28, top_route_30      top_final_3
+===============================  ===================  ==============================  ======================
+setup WNS at placement           better than -55 ps   -28.4 ps                        +18.5 ps (top_route_5)
+setup WNS after the tree         0                    -7.0 ps (top_cts_28)
+setup WNS at global route        0                    -48.4 ps, TNS -0.83 ns          -135.6 ps (top_route_5)
+hold WNS at global route         0                    +5.5 ps                         -34.6 ps (top_route_5)
+register leaf means, route       within port skew     629.3 to 685.0 ps
+top cells as routed, no taps     18,000 estimate                                      51,149
+SLVT share of cells              at most 35%                                          1.8%
+global route overflow            none                 none                            44 (top_route_5)
+south strip, M2 and M4 mean use                       20.5% and 32.5%                 29.8% and 22.4%
+south strip, worst M2 tile                            52.4%                           99.6%
+north strip, M2 and M4 mean use                       21.7% and 39.7%                 33.0% and 34.4%
+===============================  ===================  ==============================  ======================
 
-The strip use of top_place_28 is from the global-route stage's route after its repair, and that of
-top_final_3 from its placement stage's own route. Setup on the route estimate is the open item: the
-L2 command into the miss buffers' hold copies and counters misses by 87.2 ps, 100 ps of it because
-those registers are clocked before the mean arrival from which the input budget counts, on the
-global-route estimate (runs/top_route_18.rst). The route's congestion map after the repair is
-``runs/top_route_20_congestion.png``: the worst tiles are M4 in the north strip above banks 5 and 6
-and in the middle of the south strip, 79.9% and 77.1% used at worst (top_route_20).
+The strip use of top_route_30 is from the global-route stage's route after its repair, and that of
+top_final_3 from its placement stage's own route. The register leaf means are the route balance's,
+without derates. Setup on the route estimate is the open item: the L2 command into the miss
+buffers' counters, read pointers and hold copies misses by up to 48.4 ps, where the input budget's
+reference register takes the late derate and the capture register the early one, 76 ps apart at
+SS (runs/top_route_24.rst). These figures carry about 100 ps of trunk delay that the detailed route
+will not have (Register trees, above). The route's congestion map after the repair is
+``runs/top_route_30_congestion.png``: the worst tiles are M4 above the north row at x = 480 um
+(83.9%) and in the north strip at x = 300 um (78.6%), and M4 in the middle of the south strip
+(77.8%) (top_route_30).
 
 .. image:: ../runs/top_final_3.png
    :width: 100%

@@ -96,3 +96,18 @@ top_cts_22,l15_top,cts,-0.0136,,,,,,,"top_place_28's tree without the tree stage
 top_route_22,l15_top,global route,-0.0790,-2.934,-0.1484,0,,,,"top_cts_22: no overflow; hold -148.4 ps with 229 hold buffers; not kept"
 top_cts_23,l15_top,cts,-0.0094,,-0.1324,,,,,"top_place_28's tree with its wires estimated on M4 to M7 instead of M6 and M7; hold repair stopped early (12 buffers)"
 top_route_23,l15_top,global route,-0.0758,-3.904,-0.1954,0,,,,"top_cts_23: no overflow; hold -195.4 ps with one hold buffer; not kept"
+top_route_20,l15_top,detailed route,,,,,22624,,,"probe at eight threads on top_route_20's database: first iteration 1 h 35 min, 22,624 violations, peak 22.5 GB; stopped at 10% of the second"
+top_route_24,l15_top,global route,-0.0810,-2.280,0.0053,0,,,,"top_cts_21 with the route balance (204 delay buffers): leaf means 611.3-863.4 to 635.1-863.4 ps; tree-stage hold buffers on the L2 command's path; 1,706 hold buffers"
+top_cts_24,l15_top,cts,-0.0039,,-0.0403,,,,,"clock gates local to their registers' regions (44 moved, 20 copies), but the copies had no clock"
+top_route_25,l15_top,global route,-0.0671,-1.478,-0.0477,0,,,,"top_cts_24: not valid, the gate copies and their registers had no clock (3,024 delay buffers on those leaves)"
+top_cts_25,l15_top,cts,-0.0026,,-0.0513,,,,,"copies clocked; tree-stage hold repair with a setup margin of 100 ps (100 buffers)"
+top_route_26,l15_top,global route,-0.0753,-3.872,-0.0998,0,,,,"top_cts_25 with the route balance: leaf means 637.0-716.8 ps; hold left at u_command.opcode[3] (7 buffers)"
+top_route_27,l15_top,global route,-0.0662,-3.205,-0.0149,0,,,,"top_cts_25 with hold pads and the roots' delay removal: 40 pads, 17 endpoints left"
+top_cts_26,l15_top,cts,-0.0076,,-0.0390,,,,,"as top_cts_25 with the north roots placed beside their feeds; the tree builder moved them"
+top_route_28,l15_top,global route,-0.0790,-2.371,0.0143,0,,,,"top_cts_26: leaf means 629.6-681.6 ps; hold met; tree-stage hold buffers on the L2 command's path (112 ps)"
+top_cts_27,l15_top,cts,-0.0070,,-0.0411,,,,,"as top_cts_26 with the tree-stage hold repair at a setup margin of 250 ps (83 buffers)"
+top_route_29,l15_top,global route,-0.0701,-2.630,-0.0085,0,,,,"top_cts_27: not kept"
+top_cts_28,l15_top,cts,-0.0070,,-0.0716,,,,,"as top_cts_26 without the tree-stage hold repair"
+top_route_30,l15_top,global route,-0.0484,-0.832,0.0055,0,,,,"top_cts_28: hold repaired on the route (137 buffers, 926 pads); L2 command into the miss buffers worst"
+top_cts_29,l15_top,cts,0.0009,,-0.0843,,,,,"as top_cts_28 with a BUFx12f beside the trunk driver of each of the 21 roots that the tree builder had moved 21.6 to 141.4 um"
+top_route_31,l15_top,global route,-0.0664,-1.917,0.0006,0,,,,"top_cts_29: leaf means 613.1-699.5 ps, wider than top_route_30's; not kept"

@@ -55,6 +55,10 @@ proc buffer_loads {name master_name x y net loads} {
     return $output
 }
 
+proc mean {values} {
+    if {[llength $values] == 0} { return 0.0 }
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
 proc center {iterm} {
     set box [$iterm getBBox]
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -198,6 +202,91 @@ proc sink_region {iterm} {
     }
     return centre_$column
 }
+# Clock gates beside their registers
+# The placer puts a clock gate where its enable logic is, and a gate's registers may lie in two
+# strips: u_invalidate.entry_register[6]'s gate sat in the centre channel with its 50 registers
+# between the south strip and the centre channel (y = 62 to 208 um), its output buffer was
+# legalized off the bank into the south strip, and the gate's output wire took 164 ps at 354 ps of
+# slew on the global-route estimate; the settings registers' gate drove registers 300 um apart along
+# the north strip (top_route_20). So each gate's registers are split by the regions of the register
+# trees below, the gate keeps the region with the most of them, every other region gets a copy of
+# the gate on the same clock, enable and test inputs, and each gate goes onto the register clock pin
+# nearest its own registers' centroid. A gated clock wire is then local to one region; the enables
+# are data nets, which the repair may buffer.
+proc nearest_to_centroid {iterms} {
+    set points [lmap iterm $iterms { center $iterm }]
+    set mean_x [mean [lmap point $points { lindex $point 0 }]]
+    set mean_y [mean [lmap point $points { lindex $point 1 }]]
+    set best ""
+    set best_distance 1e9
+    foreach point $points {
+        lassign $point x y
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+proc place_centered {inst point} {
+    set master [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+}
+set gate_copies 0
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set by_region {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { dict lappend by_region [sink_region $iterm] $iterm }
+    }
+    if {[dict size $by_region] == 0} continue
+    set regions [lsort -decreasing -integer -index 0 [lmap region [dict keys $by_region] { list [llength [dict get $by_region $region]] $region }]]
+    set first 1
+    foreach item $regions {
+        lassign $item count region
+        set loads [dict get $by_region $region]
+        if {$first} {
+            lassign [center [$inst findITerm GCLK]] gate_x gate_y
+            set point [nearest_to_centroid $loads]
+            lassign $point x y
+            if {abs($x - $gate_x) + abs($y - $gate_y) > 10.0} {
+                place_centered $inst $point
+                incr moved_gates
+                puts [format "clock gate %s moved %.1f um to its %d registers in %s" [$inst getName] \
+                    [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $count $region]
+            }
+            set first 0
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] gate_copy_$gate_copies]
+        # The gates' clock pins have left the mux's net already; the copy's joins its region's gate
+        # root below, with the other top clock pins.
+        lappend top_sinks [$copy findITerm CLK]
+        foreach iterm [$inst getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+        }
+        set output [odb::dbNet_create $block gate_copy_${gate_copies}_clk]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        place_centered $copy [nearest_to_centroid $loads]
+        $copy setPlacementStatus PLACED
+        puts [format "clock gate %s copied as gate_copy_%d for its %d registers in %s" [$inst getName] $gate_copies $count $region]
+        incr gate_copies
+    }
+}
+puts "clock gates moved to their registers: $moved_gates, copies for other regions: $gate_copies"
+
 set region_sinks {}
 foreach iterm $top_sinks { dict lappend region_sinks [sink_region $iterm] $iterm }
 
@@ -220,6 +309,13 @@ dict for {region sinks} $region_sinks {
         }
         set input [dict get $north_feeds $half]
         set root_y [expr {$north_row_top + 4.0}]
+        # The north strip's roots are placed beside their half's feed. At the bank's tap, 100 um
+        # from the feed, the feed's BUFx16f drove four roots over 200 um of wire, which on the
+        # global route reached the north_2 root's delay buffer at 261 ps of slew and 86 ps of wire
+        # (top_route_26). The tree builder still moves each root towards the middle of its tree,
+        # the north_1 and north_2 roots 121.9 to 141.4 um (top_cts_29); a driver for each moved
+        # root beside its feed spread the leaves more and was not kept (top_route_31).
+        set tap_x [expr {[lindex $column_edges [expr {$half eq "west" ? 0 : 2}]] + ($column % 2 == 0 ? -4.0 : 4.0)}]
     } else {
         set input [dict get $branches $bank]
         set root_y [expr {$tap_y - 3.0}]
@@ -301,6 +397,7 @@ foreach inst [$block getInsts] {
     $inst setLocation {*}[$original getLocation]
     puts "gate root clone [$inst getName] moved beside [$original getName]"
 }
+
 set bare_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -409,10 +506,6 @@ set delay_step 27.0
 proc clock_arrival {iterm} {
     set pin [get_pins [pin_name $iterm]]
     expr {max([get_property $pin arrival_max_rise], 0.0)}
-}
-proc mean {values} {
-    if {[llength $values] == 0} { return 0.0 }
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 proc register_clock_pins {net} {
     # Ungated clock pins reached from a net through buffers, and the clock gates met on the way
@@ -602,7 +695,13 @@ report_worst_slack -min
 # Repair after the tree
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 15
+# Hold is not repaired in this stage. Its repair, on the placement estimate, put hold buffers on
+# paths that the global route then made critical, where setup comes 60 to 150 ps worse and the clock
+# arrivals move: the L2 command's path into the miss buffers' hold copies carried 132 ps of them and
+# missed setup by 81 ps on the route (top_route_24); with the repair held to a setup margin of 100 or
+# 250 ps the same path still carried 112 ps (top_route_28, top_route_29). Without it the global-route
+# stage, which repairs hold on the route's own estimate, ended at -48.4 ps of setup and +5.5 ps of
+# hold against -70.1 and -8.5 ps with the 250 ps margin (top_route_30, top_route_29).
 legalize_off_banks
 check_placement -verbose
 write_db $::env(TOP_RESULTS)/cts.odb

@@ -99,6 +99,10 @@ if {[trunk_layer_check]} { error "the trunk routed alone lies on M4 and M5 or ha
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(TOP_RESULTS)/route_congestion.rpt -verbose
 
+# The register trees' leaves are balanced again on this route (flow/top/route_balance.tcl).
+source flow/top/route_balance.tcl
+balance_on_route
+
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
 # when it is read, so it is read again on the global-route estimate.
 estimate_parasitics -global_routing -spef_file $::env(TOP_RESULTS)/global_route.spef
@@ -132,6 +136,8 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+source flow/top/hold_pad.tcl
+pad_hold 15 3
 legalize_off_banks
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
 check_placement -verbose

@@ -33,7 +33,7 @@ TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/view
 TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb flow/top/global_place.tcl flow/top/regions.tcl flow/top/views.tcl flow/top/clock_estimate.tcl constraints/l15_top.sdc
 TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top/legalize.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
 TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/legalize.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/legalize.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/route_balance.tcl flow/top/hold_pad.tcl flow/top/legalize.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
 TOP_INPUTS_extract   = $(TOP_BUILD)/route.odb flow/top/extract.tcl flow/top/corners.tcl $(TOP_VIEWS)

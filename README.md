@@ -13,7 +13,7 @@ The top's layout on the frozen RTL, from run top_final_3 (not signed off): the e
 in grey, the top's own cells in blue and its wires on M3 (green), M4 (orange) and M6 (purple), with
 the rails, straps and the M7 to M9 mesh left out or pale. The clock generator sits in the south-west
 corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png, and
-that of the new layout, without overflow, in runs/top_route_20_congestion.png.
+that of the new layout, without overflow, in runs/top_route_30_congestion.png.
 
 ## Status
 
@@ -54,13 +54,23 @@ architecture places them, and releases the fence before the repair; the reset re
 die's centre; and the north strip is 20 um high, a quarter more than its cut count, since at 16 um
 the strip overflowed with the L2 logic in it (die 790.080 x 359.370 um, 283,931 um2). The tree
 stage now buffers the clock gates' loads itself, since the resizer's `insert_buffer` had silently
-skipped every pin whose name has an escaped bracket. Setup at placement went from -50.5 to -28.4 ps
-and at the global route from -124.4 to -87.2 ps (top_place_21 and top_route_12 against top_place_28
-and top_route_20), still short of the 20 ps at which a detailed route should start: on the route
-estimate the L2 command's registers are clocked 100 ps before the mean register arrival from which
-the input budget counts, and the register trees, balanced on the placement estimate, grow by 114 to
-217 ps on the route, so that their means spread by about 175 ps there. Detailed routes of top_route_11 and top_route_12 were begun as probes and
-stopped (runs/top_route_9.rst, runs/top_route_18.rst). Placing each unit's return column under its
+skipped every pin whose name has an escaped bracket. Each clock gate now sits with its registers,
+with a copy for each further register tree that its registers reach (20 copies); the global-route
+stage balances the register trees' leaves again on the route's own estimate
+(`flow/top/route_balance.tcl`), since the trees came 114 to 217 ps later there than on the
+placement estimate; hold is repaired only in that stage, since the tree stage's hold buffers,
+placed on the placement estimate, lay on the paths that the route made critical; and an endpoint
+that the resizer's hold repair cannot reach gets buffers at its own pin (`flow/top/hold_pad.tcl`).
+Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83 ns) and hold from -68.8
+to +5.5 ps, and the register leaves' means now spread 56 ps there (top_route_20 against
+top_route_30, runs/top_route_24.rst). That is still short of the 20 ps at which a detailed route
+should start: the worst paths are the L2 command into the miss buffers, where the input budget's
+reference register takes the late derate and the capture register the early one. The stage's
+estimate puts about 100 ps more on the trunk than its own route, which the detailed router follows,
+gives it (343.8 to 347.6 ps at the bank pins without derates on the trunk's own route). Detailed
+routes of top_route_11, top_route_12 and top_route_20 were begun as probes and stopped; the last
+left 22,624 violations after its first iteration of 1 h 35 min (runs/top_route_9.rst,
+runs/top_route_18.rst, runs/top_route_24.rst). Placing each unit's return column under its
 port span was tried and dropped (runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
@@ -90,19 +100,20 @@ that each row names, up to this commit.
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_8 (bank_full_8r, commit 0449927) |
 | bank slew and load | within the limits | met at every corner and mode | bank_route_8 (bank_full_8r) |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
-| top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -13.6 ps (open) | top_place_28 / top_cts_21 |
+| top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -7.0 ps (open) | top_place_28 / top_cts_28 |
 | top die area | at most 285,000 um2 | 283,931 um2, 790.080 x 359.370 um (2.199:1) | top_place_28 |
-| top WNS at SS, global-route estimate | 0 | -87.2 ps after the stage, the L2 command into the miss buffers' hold copies (open) | top_route_20 |
-| top hold at FF, global-route estimate | 0 | -68.8 ps after the stage, its hold repair inserted none (open) | top_route_20 |
-| top global-route overflow | none | none, before and after the stage's repair | top_route_20 |
-| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open) | top_route_5, top_final_3 (top_full_6) |
+| top WNS at SS, global-route estimate | 0 | -48.4 ps after the stage (TNS -0.83 ns), the L2 command into the miss buffers (open) | top_route_30 |
+| top hold at SS and FF, global-route estimate | 0 | +5.5 ps after the stage | top_route_30 |
+| top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30 |
+| top global-route overflow | none | none, before and after the stage's repair | top_route_30 |
+| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 after the first iteration (probe, stopped) | top_route_5, top_final_3 (top_full_6); top_route_20 |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -97.0 ps and -32.7 ps without the ECO (open); -3.8 ps and -32.7 ps after the ECO's Vt mode (open) | top_final_3 (top_full_6; `--only` run top_vt_1) |
 | top slew at SS | 320 ps | 175 pins over, worst 498.8 ps (open) | top_final_3 (top_full_6) |
 | top port skew at SS | 55.5 ps | 86.0 ps (open) | top_final_3 (top_full_6) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 groups pass, 7 open in `signoff/pending`, figures recorded | top_final_3 (top_full_6, commit 2b61daf) |
-| trunk to the bank clock pins | 350 ps (re-derived) | 342.1 to 346.2 ps on the placement estimate without derates, not yet routed (open); 499.2 ps to bank 0 on top_route_5's route estimate | top_cts_11; top_route_5 |
+| trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 752.0 ps at SS (open), 555.3 ps at FF on top_final_3; on the new tree's placement estimate 580.4 ps at the latest top register | own clock check on top_final_3 (`build/checks_top3`); top_cts_9 |
 | skew, flat | at most 100 ps | 200.8 ps at SS, 149.5 ps at FF on top_final_3 (open); top registers spread 468.7 to 580.4 ps on the new tree's estimate | own clock check on top_final_3; top_cts_9 |
 | flat timing across both levels | no negative slack | setup -97.0 ps at SS, hold -37.4 ps (func) and -32.7 ps (shift) at FF (open); shift setup +832.3 ps | own flat timing on top_final_3 without the ECO |
@@ -122,8 +133,8 @@ keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to
 
 Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout (the
 rebuilt clock distribution, the L2 strip, the 20 um north strip, top_place_28) is through the tree
-and a global route without overflow, but misses setup by 87.2 ps and hold by 68.8 ps on the route
-estimate, so it has not been routed in detail, extracted or signed off; flat insertion, skew and timing, the router's markers,
+and a global route without overflow, but misses setup by 48.4 ps on the route estimate
+(top_route_30), so it has not been routed to the end, extracted or signed off; flat insertion, skew and timing, the router's markers,
 DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it once setup is within reach.
 On top_final_3 these stand as the table gives them. `make signoff` has not been run end to end from
 a clean checkout, and release 1.0 is not made.
