@@ -162,6 +162,13 @@ Read by run:
   builder had moved 21.6 to 141.4 um spread the leaf means over 86 ps against 56 and left setup at
   -66.4 ps; not kept.
 
+top_route_27 to 31 made the pads with the timer's ``make_instance``. Run again in a test session on
+top_route_30's database, that command crashed (a segmentation fault in ``dbNetwork::libertyCell``),
+so the pads are now made in the database, with the same netlist edits, and named past any pad that
+the database holds already; the test session then padded 1,510 endpoints in its first round and
+ended normally. top_route_30's flow is otherwise that of commit 02056b7, comments aside; the
+committed pads have not yet run in a full stage.
+
 Hold after the stage on top_route_20 was read in the last record as the repair stopping early. The
 resizer's tables do not show that plainly: on top_route_27 it counted 904 endpoints and a hold TNS
 of -9,173 ps before its first pass and -387 ps after one buffer, and the count read just after it

@@ -4,12 +4,12 @@
 # the same input buffer as the L2 command's long paths into the miss buffers' hold copies, which miss
 # setup, so that a buffer after that driver would delay those too. A pad in front of the endpoint's
 # own pin delays that endpoint alone. So every endpoint still short of the hold margin whose own
-# setup slack can take the pad gets a chain of buffers at its pin, made by the timer's netlist
-# commands, since the resizer's insert_buffer finds no pin whose name has an escaped bracket
-# (RSZ-3015). Each round measures again on the timer. The resizer cannot run after the pads in this
-# session: its next repair stopped with EST-0104 ("inconsistent parasitics state"), with the pads made
-# by the database and by the timer's commands alike, so the pads come last, and the stage's own
-# estimate after the incremental route counts them. An endpoint whose setup slack cannot take a pad
+# setup slack can take the pad gets a chain of buffers at its pin, made in the database, since the
+# resizer's insert_buffer finds no pin whose name has an escaped bracket (RSZ-3015). Each round
+# measures again on the timer. The resizer cannot run after the pads in this session: its next
+# repair stopped with EST-0104 ("inconsistent parasitics state"), with the pads made by the database
+# and by the timer's commands alike, so the pads come last, and the stage's own estimate after the
+# incremental route counts them. An endpoint whose setup slack cannot take a pad
 # is reported and left.
 
 set hold_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -20,34 +20,36 @@ set hold_pad_step 30.0
 set hold_pad_setup_cost 40.0
 set hold_pad_most 3
 
-# The pad goes in through the timer's own netlist commands.
+# The pad is made in the database, as the tree stage makes its clock buffers. Made with the timer's
+# make_instance instead, a test session on top_route_30's database crashed in it (a segmentation
+# fault in dbNetwork::libertyCell).
 proc hp_pad {iterm count} {
     global hold_pad_master
     set block [ord::get_db_block]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 - [$hold_pad_master getWidth] / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2 - [$hold_pad_master getHeight] / 2}]
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set net [get_nets -of_objects $pin]
-    # The cell is in every corner's library; the first serves to make it.
-    set lib_cell [lindex [get_lib_cells */[$hold_pad_master getName]] 0]
-    disconnect_pin $net $pin
+    set net [$iterm getNet]
+    $iterm disconnect
     for {set index 0} {$index < $count} {incr index} {
-        set name hold_pad_[incr ::hold_pads]
-        make_instance $name $lib_cell
-        set inst [$block findInst $name]
+        # A name that the database does not hold yet, since an earlier stage may have made pads
+        set name hold_pad_[incr ::hold_pad_serial]
+        while {[$block findInst $name] ne "NULL"} { set name hold_pad_[incr ::hold_pad_serial] }
+        incr ::hold_pads
+        set inst [odb::dbInst_create $block $hold_pad_master $name]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        connect_pin $net [get_pins $name/A]
-        set net [make_net ${name}_net]
-        connect_pin $net [get_pins $name/Y]
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm Y] connect $net
     }
-    connect_pin $net $pin
+    $iterm connect $net
 }
 
 proc pad_hold {margin rounds} {
     global hold_pad_step hold_pad_setup_cost hold_pad_most
     set ::hold_pads 0
+    if {![info exists ::hold_pad_serial]} { set ::hold_pad_serial 0 }
     for {set round 0} {$round < $rounds} {incr round} {
         # The path ends die with the next timing update, which a pin's setup slack or a change to
         # the netlist starts, so they are read out first.
@@ -67,9 +69,6 @@ proc pad_hold {margin rounds} {
                 continue
             }
             set count [expr {min($hold_pad_most, int(ceil(($margin - $slack) / $hold_pad_step)))}]
-            if {![string is double -strict $setup]} {
-                error "hold pad: no setup slack at [get_full_name $pin]"
-            }
             if {$setup < $count * $hold_pad_setup_cost} {
                 lappend left [format "%s (hold %.1f ps, setup %.1f ps)" [get_full_name $pin] $slack $setup]
                 continue
