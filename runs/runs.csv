@@ -111,3 +111,7 @@ top_cts_28,l15_top,cts,-0.0070,,-0.0716,,,,,"as top_cts_26 without the tree-stag
 top_route_30,l15_top,global route,-0.0484,-0.832,0.0055,0,,,,"top_cts_28: hold repaired on the route (137 buffers, 926 pads); L2 command into the miss buffers worst"
 top_cts_29,l15_top,cts,0.0009,,-0.0843,,,,,"as top_cts_28 with a BUFx12f beside the trunk driver of each of the 21 roots that the tree builder had moved 21.6 to 141.4 um"
 top_route_31,l15_top,global route,-0.0664,-1.917,0.0006,0,,,,"top_cts_29: leaf means 613.1-699.5 ps, wider than top_route_30's; not kept"
+top_route_32,l15_top,global route,-0.0484,-0.832,0.0055,0,,,,"top_route_30's stage again on top_cts_28 with the pads made in the database (commit 0b6b6ef): the same figures"
+top_place_29,l15_top,place,-0.0205,-0.020,,,,,,"floorplan with the L2 command ports in the middle of the link (x = 357 to 423 um); not kept"
+top_cts_30,l15_top,cts,0.0058,,-0.0978,,,,,"top_place_29's tree with top_cts_28's flow"
+top_route_33,l15_top,global route,-0.0416,-2.149,-0.0112,0,,,,"top_cts_30: command argument into bank 3 worst; TNS and hold worse than top_route_30; not kept"

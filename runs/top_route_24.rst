@@ -1,5 +1,5 @@
 ==================================================================
-top_route_24 to 31: balance on the route, local clock gates, hold
+top_route_24 to 33: balance on the route, local clock gates, hold
 ==================================================================
 
 top_route_20 missed setup by 87.2 ps after its global-route stage, and left -68.8 ps of hold. Its clock arrivals by tree (runs/top_route_18.rst) showed every register tree 114 to
@@ -166,14 +166,42 @@ top_route_27 to 31 made the pads with the timer's ``make_instance``. Run again i
 top_route_30's database, that command crashed (a segmentation fault in ``dbNetwork::libertyCell``),
 so the pads are now made in the database, with the same netlist edits, and named past any pad that
 the database holds already; the test session then padded 1,510 endpoints in its first round and
-ended normally. top_route_30's flow is otherwise that of commit 02056b7, comments aside; the
-committed pads have not yet run in a full stage.
+ended normally. top_route_32 ran top_route_30's stage again on top_cts_28 with the committed pads
+(commit 0b6b6ef, ``build/l15_top_r33``) and gave the same figures: -48.36 ps and -831.80 ps of
+setup, +5.53 ps of hold, 137 hold buffers and 926 pads.
 
 Hold after the stage on top_route_20 was read in the last record as the repair stopping early. The
 resizer's tables do not show that plainly: on top_route_27 it counted 904 endpoints and a hold TNS
 of -9,173 ps before its first pass and -387 ps after one buffer, and the count read just after it
 was 13 endpoints under the margin. What it leaves are endpoints that its buffers after a shared
 driver cannot mend; why its first count is that high was not found.
+
+The L2 command ports in the middle of the link
+==============================================
+
+On top_route_30 the L2 command's ports lay at the east end of the link (x = 515 to 581 um), and
+its worst path, into miss buffer 5's counter at x = 325 um, passed six repeaters after the decode
+gate. A floorplan with the command's 67 ports between the two halves of the fill data
+(x = 357 to 423 um, about the middle of the miss buffers) was run from synthesis with top_cts_28's
+flow (top_place_29, top_cts_30, top_route_33, ``build/l15_top_r32``):
+
+=============================  ===============  =================
+figure                         top_route_30     top_route_33
+=============================  ===============  =================
+setup WNS at placement         -28.4 ps         -20.5 ps
+setup WNS after the tree       -7.0 ps          +5.8 ps
+setup after the stage          -48.4 ps         -41.6 ps
+setup TNS after the stage      -0.83 ns         -2.15 ns
+hold after the stage           +5.5 ps          -11.2 ps
+hold buffers, pads             137, 926         212, 994
+=============================  ===============  =================
+
+The L2 command into the miss buffers left the ten worst paths. The command decoder's argument
+registers, which the placer took along with the ports, into bank 3's command pins became worst
+(-41.6 ps), then bank 4 into the return crossbar's arbiter and unit 0's port into the invalidate
+bus register; the fill ids, moved east, missed hold into the fill valid registers (-11.2 ps, 8
+endpoints that the pads could not take). The worst slack gains 6.8 ps and the total loses 1.3 ns,
+so the floorplan is not kept.
 
 The trunk on the route of every net
 ===================================

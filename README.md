@@ -65,7 +65,9 @@ Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83 ns) an
 to +5.5 ps, and the register leaves' means now spread 56 ps there (top_route_20 against
 top_route_30, runs/top_route_24.rst). That is still short of the 20 ps at which a detailed route
 should start: the worst paths are the L2 command into the miss buffers, where the input budget's
-reference register takes the late derate and the capture register the early one. The stage's
+reference register takes the late derate and the capture register the early one; moving the L2
+command's ports to the middle of the link gained 6.8 ps there and lost 1.3 ns of the total, and
+was not kept (top_route_33). The stage's
 estimate puts about 100 ps more on the trunk than its own route, which the detailed router follows,
 gives it (343.8 to 347.6 ps at the bank pins without derates on the trunk's own route). Detailed
 routes of top_route_11, top_route_12 and top_route_20 were begun as probes and stopped; the last
