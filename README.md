@@ -44,8 +44,9 @@ at 342.1 to 346.2 ps (top_cts_11). The budget is split again to 350 ps for the t
 bank and 25 ps of margin, and a fresh review of the revised plan is in doc/design_review.rst (Clock
 plan review).
 
-The new layout's global route has no overflow (top_route_11, top_route_12, top_route_20;
-runs/top_route_9.rst, runs/top_route_12.rst and runs/top_route_18.rst). The centre channel's 259
+The new layout's global route has no overflow (top_route_11, top_route_12, top_route_20,
+top_route_30; runs/top_route_9.rst, runs/top_route_12.rst, runs/top_route_18.rst and
+runs/top_route_24.rst). The centre channel's 259
 overflowing edges of top_route_8 came from the global placer's timing-driven buffers, which it kept
 beside the bank pins; the placer now keeps none, repair cells over a bank go to its edge rather than
 into a column channel, and the register trees' upper nets may use M4. The global placement now fences
@@ -67,9 +68,8 @@ top_route_30, runs/top_route_24.rst). That is still short of the 20 ps at which 
 should start: the worst paths are the L2 command into the miss buffers, where the input budget's
 reference register takes the late derate and the capture register the early one; moving the L2
 command's ports to the middle of the link gained 6.8 ps there and lost 1.3 ns of the total, and
-was not kept (top_route_33). The stage's
-estimate puts about 100 ps more on the trunk than its own route, which the detailed router follows,
-gives it (343.8 to 347.6 ps at the bank pins without derates on the trunk's own route). Detailed
+was not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own
+route, which the detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the trunk's own route). Detailed
 routes of top_route_11, top_route_12 and top_route_20 were begun as probes and stopped; the last
 left 22,624 violations after its first iteration of 1 h 35 min (runs/top_route_9.rst,
 runs/top_route_18.rst, runs/top_route_24.rst). Placing each unit's return column under its
