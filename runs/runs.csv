@@ -115,3 +115,7 @@ top_route_32,l15_top,global route,-0.0484,-0.832,0.0055,0,,,,"top_route_30's sta
 top_place_29,l15_top,place,-0.0205,-0.020,,,,,,"floorplan with the L2 command ports in the middle of the link (x = 357 to 423 um); not kept"
 top_cts_30,l15_top,cts,0.0058,,-0.0978,,,,,"top_place_29's tree with top_cts_28's flow"
 top_route_33,l15_top,global route,-0.0416,-2.149,-0.0112,0,,,,"top_cts_30: command argument into bank 3 worst; TNS and hold worse than top_route_30; not kept"
+top_route_34,l15_top,route,,,,,20955,,,"detailed route of top_route_30 at 8 threads: 20,955 violations after the first iteration (1 h 34 min); stopped in the second for top_route_38"
+top_route_35,l15_top,global route,-0.0419,-0.699,0.0055,0,,,,"top_cts_28 with a setup repair after the hold pads"
+top_route_36,l15_top,global route,-0.0366,-0.370,0.0119,0,,,,"as top_route_35 with a second repair on the repaired route's estimate"
+top_route_37,l15_top,global route,-0.0206,-0.090,0.0153,0,,,,"as top_route_36 with the repair buffer chains on the 300 worst paths taken out first (407 buffers)"

@@ -130,7 +130,11 @@ report_worst_slack -min
 estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_$corner.spef }
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
+source flow/top/buffer_chains.tcl
+set chain_nets [remove_buffer_chains 3 300]
 global_route -start_incremental
+reroute_nets $chain_nets
+repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 unset_case_analysis $constants
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants
@@ -138,8 +142,30 @@ repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_pa
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 source flow/top/hold_pad.tcl
 pad_hold 15 3
+# The hold buffers and pads cost setup, which the repair takes back here (6.5 ps, top_route_35).
+repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 legalize_off_banks
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair.rpt
+
+# Second repair on the repaired route
+# The nets that the first repair changed carried the placement estimate, which read setup 28 ps better
+# than the route then gave (-20.5 against -48.4 ps, top_route_30), so the repair runs once more on the
+# route's estimate of the repaired netlist, with the reference register picked again.
+estimate_parasitics -global_routing -spef_file $::env(TOP_RESULTS)/global_route_repair.spef
+read_sdc constraints/l15_top.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+estimate_parasitics -placement
+foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_repair_$corner.spef }
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+pad_hold 15 3
+legalize_off_banks
+global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair_2.rpt
 check_placement -verbose
 use_bank_abstract
 

@@ -5,6 +5,8 @@
 
 TOP_BUILD     ?= build/l15_top
 TOP_THREADS   ?= 4
+# The detailed router's stages run at their own pinned count, since its first iteration took 1 h 35 min at 8 threads.
+TOP_ROUTE_THREADS ?= 8
 TOP_BANK_LEF  ?= build/l15_bank/abstract/l15_bank.lef
 TOP_BANK_LIB  ?= build/l15_bank/abstract/l15_bank_SS.lib
 TOP_BANK_GDS  ?= build/l15_bank/final.gds
@@ -33,13 +35,13 @@ TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/view
 TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb flow/top/global_place.tcl flow/top/regions.tcl flow/top/views.tcl flow/top/clock_estimate.tcl constraints/l15_top.sdc
 TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top/legalize.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
 TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/legalize.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/route_balance.tcl flow/top/hold_pad.tcl flow/top/legalize.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/route_balance.tcl flow/top/buffer_chains.tcl flow/top/hold_pad.tcl flow/top/legalize.tcl flow/top/bank_routing_view.tcl flow/top/congestion.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_SETTINGS_route   = threads=$(TOP_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
+TOP_SETTINGS_route   = threads=$(TOP_ROUTE_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
 TOP_INPUTS_extract   = $(TOP_BUILD)/route.odb flow/top/extract.tcl flow/top/corners.tcl $(TOP_VIEWS)
 TOP_SETTINGS_extract = threads=$(TOP_THREADS)
 TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_SETTINGS_eco     = threads=$(TOP_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
+TOP_SETTINGS_eco     = threads=$(TOP_ROUTE_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-extract top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
@@ -100,14 +102,14 @@ $(TOP_BUILD)/global_route.odb: $(TOP_KEYS)/global_route.key
 	$(TOP_OPENROAD) flow/top/global_route.tcl > $(TOP_BUILD)/global_route.log 2>&1 || { tail -30 $(TOP_BUILD)/global_route.log; exit 1; }
 
 $(TOP_BUILD)/route.odb: $(TOP_KEYS)/route.key
-	TOP_THREADS=$(TOP_THREADS) TOP_DRT_ITERS=$(TOP_DRT_ITERS) TOP_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+	TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_DRT_ITERS=$(TOP_DRT_ITERS) TOP_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
 
 # Extraction of the routed database, for the ECO's repair
 $(TOP_BUILD)/route.spef: $(TOP_KEYS)/extract.key
 	$(TOP_OPENROAD) flow/top/extract.tcl > $(TOP_BUILD)/extract.log 2>&1 || { tail -30 $(TOP_BUILD)/extract.log; exit 1; }
 
 $(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
-	TOP_ECO=$(TOP_ECO) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+	TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO=$(TOP_ECO) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key

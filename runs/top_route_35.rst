@@ -1,0 +1,96 @@
+======================================================================
+top_route_34 to 38: buffer chains, a second repair, the detailed route
+======================================================================
+
+top_route_30 left -48.4 ps of setup after its global-route stage (runs/top_route_24.rst). Its
+worst paths were read again on its log and on fresh sessions of its database, and three changes to
+the stage were judged on top_cts_28's tree (``build/l15_top_r30``), each in a folder of its own,
+with four threads and bank_route_8's views. The detailed route of top_route_30 was started first,
+at eight threads, and stopped for the route of the best of these.
+
+Causes
+======
+
+- Chains of repair buffers. The placement stage's slew repair buffers a net along its Steiner
+  tree, one buffer every few taps, so a signal that fans out along a strip passes a chain of them.
+  On top_route_30 the L2 command's hold decode (``_36390_``, an OR4 at x = 503.8 um) reached miss
+  buffer 5's counter at x = 324.9 um through six buffers 35 um apart (``wire39005`` to
+  ``load_slew39000``), 185 ps from the decode's output to the last of them. Bank 4's miss push into
+  the miss buffer's address select passed eight slew buffers of seven or eight loads each, 264 ps
+  (top_route_35's report). The timing repair does not undo these, since its buffer removal stays
+  off (in the placement stage it took away the bank pin and crossing buffers).
+- The estimate inside the repair. The stage repairs on the route's parasitics read back as a SPEF,
+  and every net that the repair changes carries the placement estimate until the route is estimated
+  again. On top_route_30 the repair ended at -20.5 ps on its own view, and the route's estimate after
+  the stage read -48.4 ps.
+- The hold buffers and pads come after the setup repair, with no setup repair behind them.
+
+Changes
+=======
+
+==============  =========================================================================================
+change          where
+==============  =========================================================================================
+setup again     flow/top/global_route.tcl: a setup repair after the hold pads (top_route_35)
+second repair   flow/top/global_route.tcl: after the incremental route, the route is estimated and written
+                as a SPEF again, the SDC is read again (the input budgets' reference register is picked on
+                the new estimate), and setup, hold and the pads are repaired once more in a second
+                incremental route (top_route_36)
+buffer chains   flow/top/buffer_chains.tcl: on the 300 worst failing setup paths, every run of three or more
+                consecutive repair buffers (``wire``, ``load_slew``, ``rebuffer``, ``split``) is taken out
+                before the repair, which then buffers those nets again, setup first (top_route_37)
+==============  =========================================================================================
+
+Results
+=======
+
+Global-route stage, on the route's own estimate at SS and FF with derates. Every run had no
+overflow on the route of every net and after the repair, and kept the trunk on M6 and M7.
+
+=============  ============================  ==================  ===========  =======================
+run            flow                          after the stage     hold after   hold buffers, pads
+=============  ============================  ==================  ===========  =======================
+top_route_30   committed at e02adf8          -48.4 ps, -0.83 ns  +5.5 ps      137, 926
+top_route_35   setup again                   -41.9 ps, -0.70 ns  +5.5 ps      137, 926
+top_route_36   as top_route_35, second       -36.6 ps, -0.37 ns  +11.9 ps     137 and 5, 926
+               repair
+top_route_37   as top_route_36, buffer       -20.6 ps, -0.09 ns  +15.3 ps     15 and 7, 930
+               chains
+=============  ============================  ==================  ===========  =======================
+
+Read by run:
+
+- top_route_35: the repair after the pads resized one cell and added one buffer, and gained 6.5 ps.
+  The worst path stayed the L2 command into miss buffer 5's counter, through the same six buffers.
+- top_route_36: the second repair began at -41.9 ps on the route's estimate, ended at -24.9 ps on
+  its own view, and the route's estimate after it read -36.6 ps. The gap between the repair's view
+  and the route shrank from 28 to 12 ps.
+- top_route_37: 407 chain buffers came out on the 300 worst paths, which took the stage's reading
+  before the repair from -152.7 to -96.5 ps and its failing endpoints from 359 to 196. The first
+  setup pass after the removal then ended at -434.6 ps on its own view; the slew repair after it
+  (594 buffers in 234 nets) and the next setup pass brought it to +5.1 ps. Why that first pass went
+  so far wrong was not found. The resizer's hold repair needed 15 buffers against 137.
+
+A trial before top_route_37, in a fresh session on top_route_35's database (placement estimate on
+the stage's repaired nets, so its figures are not the stage's), took out 141 chain buffers on the
+300 worst paths: -59.1 to -38.0 ps, and after the setup repair, the slew repair and a second setup
+repair +5.3 ps, with -43.7 ps of hold left for a hold repair that the trial did not run.
+
+Two attempts of top_route_37 stopped. In the first the chains were removed inside the router's
+incremental mode, and ``remove_buffers`` crashed in ``GlobalRouter::removeNet`` under
+``dbNet::mergeNet``; the chains now come out before the incremental route starts, and each net that
+remains is reconnected at one pin, which the router counts as a change. The second stopped on a
+wrong method name in that procedure.
+
+top_route_37 is the first global route of this floorplan within about 20 ps of setup. Its worst
+paths are still the L2 command's.
+
+Detailed routes
+===============
+
+- top_route_34, the detailed route of top_route_30 at eight threads (``build/l15_top_r34``): its
+  first iteration left 20,955 violations in 1 h 34 min (22.2 GB at most), against 22,624 for
+  top_route_20; in the second iteration it read 14,896 at 20%. It was stopped there, so that
+  top_route_37 could be routed.
+- top_route_38, the detailed route of top_route_37 at eight threads (``build/l15_top_r38``), was
+  started with the committed route stage.

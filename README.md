@@ -64,15 +64,21 @@ placed on the placement estimate, lay on the paths that the route made critical;
 that the resizer's hold repair cannot reach gets buffers at its own pin (`flow/top/hold_pad.tcl`).
 Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83 ns) and hold from -68.8
 to +5.5 ps, and the register leaves' means now spread 56 ps there (top_route_20 against
-top_route_30, runs/top_route_24.rst). That is still short of the 20 ps at which a detailed route
-should start: the worst paths are the L2 command into the miss buffers, where the input budget's
-reference register takes the late derate and the capture register the early one; moving the L2
-command's ports to the middle of the link gained 6.8 ps there and lost 1.3 ns of the total, and
-was not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own
-route, which the detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the trunk's own route). Detailed
-routes of top_route_11, top_route_12 and top_route_20 were begun as probes and stopped; the last
-left 22,624 violations after its first iteration of 1 h 35 min (runs/top_route_9.rst,
-runs/top_route_18.rst, runs/top_route_24.rst). Placing each unit's return column under its
+top_route_30, runs/top_route_24.rst). The stage now also takes the chains of repair buffers off the
+worst paths before its repair (`flow/top/buffer_chains.tcl`), repairs setup again after the hold
+pads, and repairs once more on the repaired route's own estimate, which gives -20.6 ps of setup
+(TNS -0.09 ns) and +15.3 ps of hold (top_route_37, runs/top_route_35.rst), about the 20 ps at which
+a detailed route should start. The worst paths are still the L2 command into the miss buffers,
+where the input budget's reference register takes the late derate and the capture register the
+early one; moving the L2 command's ports to the middle of the link was tried on top_route_30's flow
+and not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which the
+detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
+trunk's own route). The detailed route of top_route_37 (top_route_38) has been started; no routed
+database of this floorplan exists yet. Detailed
+routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and
+stopped; the last two left 22,624 and 20,955 violations after their first iteration of about
+1 h 35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst,
+runs/top_route_35.rst). Placing each unit's return column under its
 port span was tried and dropped (runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
@@ -104,11 +110,11 @@ that each row names, up to this commit.
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -7.0 ps (open) | top_place_28 / top_cts_28 |
 | top die area | at most 285,000 um2 | 283,931 um2, 790.080 x 359.370 um (2.199:1) | top_place_28 |
-| top WNS at SS, global-route estimate | 0 | -48.4 ps after the stage (TNS -0.83 ns), the L2 command into the miss buffers (open) | top_route_30 |
-| top hold at SS and FF, global-route estimate | 0 | +5.5 ps after the stage | top_route_30 |
-| top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30 |
-| top global-route overflow | none | none, before and after the stage's repair | top_route_30 |
-| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 after the first iteration (probe, stopped) | top_route_5, top_final_3 (top_full_6); top_route_20 |
+| top WNS at SS, global-route estimate | 0 | -20.6 ps after the stage (TNS -0.09 ns), the L2 command into the miss buffers (open) | top_route_37 |
+| top hold at SS and FF, global-route estimate | 0 | +15.3 ps after the stage | top_route_37 |
+| top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_37 |
+| top global-route overflow | none | none, before and after the stage's repair | top_route_37 |
+| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 and 20,955 after the first iteration (probes, stopped) | top_route_5, top_final_3 (top_full_6); top_route_20, top_route_34 |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -97.0 ps and -32.7 ps without the ECO (open); -3.8 ps and -32.7 ps after the ECO's Vt mode (open) | top_final_3 (top_full_6; `--only` run top_vt_1) |
