@@ -305,11 +305,12 @@ The placement stage's slew repair buffers a long net along its Steiner tree, so 
 out along a strip passes a chain of buffers a few taps apart. The L2 command's hold decode passed
 six of them, 35 um apart, on its 180 um to the miss buffers (185 ps), and bank 4's miss push eight.
 Before its repair the global-route stage therefore takes every run of three or more repair buffers
-off the 300 worst failing paths (``flow/top/buffer_chains.tcl``, 407 buffers), and the repair
-buffers those nets again. The repair then runs a second time on the route's estimate of the
-repaired netlist, since the nets that the first repair changes carry the placement estimate, which
-read setup 28 ps better than the route. Setup after the stage went from -48.4 to -20.6 ps and hold
-from +5.5 to +15.3 ps (top_route_30 against top_route_37, runs/top_route_35.rst).
+off the 300 worst failing paths (``flow/top/buffer_chains.tcl``, 407 buffers), and the slew and
+timing repairs buffer those nets again. The repair then runs a second time on the route's estimate
+of the repaired netlist, since the nets that the first repair changes carry the placement estimate,
+which read setup 28 ps better than the route on top_route_30 and 90 ps better once the chains were
+out. Setup after the stage went from -48.4 to -16.0 ps and hold from +5.5 to +14.4 ps, with 27 hold
+pads against 926 (top_route_30 against top_route_40, runs/top_route_35.rst).
 
 The global-route stage estimates the trunk on the route of every net, where it may take M4 and M5,
 while the detailed router gets the trunk's own route on M6 and M7: the bank pins arrive at 343.8 to
@@ -352,30 +353,31 @@ Results
 
 The figures below rest on the kit's typical-only SRAM views inside the bank, so the timing figures
 are estimates. top_place_28 is the present placement, on the 20 um north strip, at SS with 5%
-derates and 30 ps of setup uncertainty, and top_route_37 its global route with the present tree
+derates and 30 ps of setup uncertainty, and top_route_40 its global route with the present tree
 stage (top_cts_28) and route stage; top_final_3 is the last routed layout, on the placement of top_route_5 at a
 target density of 0.55 with the old clock trunk. The records in ``runs/`` give the tool's own lines.
 
 ===============================  ===================  ==============================  ======================
-item                             target               top_place_28, top_route_37      top_final_3
+item                             target               top_place_28, top_route_40      top_final_3
 ===============================  ===================  ==============================  ======================
 setup WNS at placement           better than -55 ps   -28.4 ps                        +18.5 ps (top_route_5)
 setup WNS after the tree         0                    -7.0 ps (top_cts_28)
-setup WNS at global route        0                    -20.6 ps, TNS -0.09 ns          -135.6 ps (top_route_5)
-hold WNS at global route         0                    +15.3 ps                        -34.6 ps (top_route_5)
+setup WNS at global route        0                    -16.0 ps, TNS -0.10 ns          -135.6 ps (top_route_5)
+hold WNS at global route         0                    +14.4 ps                        -34.6 ps (top_route_5)
 register leaf means, route       within port skew     629.3 to 685.0 ps
 top cells as routed, no taps     18,000 estimate                                      51,149
 SLVT share of cells              at most 35%                                          1.8%
 global route overflow            none                 none                            44 (top_route_5)
 south strip, M2 and M4 mean use                       20.4% and 32.3%                 29.8% and 22.4%
 south strip, worst M2 tile                            52.2%                           99.6%
-north strip, M2 and M4 mean use                       21.6% and 39.6%                 33.0% and 34.4%
+north strip, M2 and M4 mean use                       21.5% and 39.4%                 33.0% and 34.4%
 ===============================  ===================  ==============================  ======================
 
-The strip use of top_route_37 is from the global-route stage's route after its repair, and that of
+The strip use of top_route_40 is from the global-route stage's route after its repair, and that of
 top_final_3 from its placement stage's own route. The register leaf means are the route balance's,
-without derates. Setup on the route estimate is the open item: the L2 command into the miss
-buffers' counters, read pointers and hold copies misses by up to 20.6 ps, where the input budget's
+without derates. Setup on the route estimate is the open item: a miss buffer's read pointer into
+the L2 request registers misses by up to 16.0 ps, and the L2 command into the miss buffers'
+counters by up to 15.0 ps, where the input budget's
 reference register takes the late derate and the capture register the early one, 76 ps apart at
 SS (runs/top_route_24.rst, runs/top_route_35.rst). These figures carry about 100 ps of trunk delay that the detailed route
 will not have (Register trees, above). The route's congestion map after the repair is

@@ -119,3 +119,6 @@ top_route_34,l15_top,route,,,,,20955,,,"detailed route of top_route_30 at 8 thre
 top_route_35,l15_top,global route,-0.0419,-0.699,0.0055,0,,,,"top_cts_28 with a setup repair after the hold pads"
 top_route_36,l15_top,global route,-0.0366,-0.370,0.0119,0,,,,"as top_route_35 with a second repair on the repaired route's estimate"
 top_route_37,l15_top,global route,-0.0206,-0.090,0.0153,0,,,,"as top_route_36 with the repair buffer chains on the 300 worst paths taken out first (407 buffers)"
+top_route_38,l15_top,route,,,,,,,,"detailed route of top_route_37 at 8 threads: 11,197 violations at half of the first iteration (51 min); stopped for top_route_41"
+top_route_39,l15_top,global route,-0.0225,-0.116,0.0153,0,,,,"as top_route_37 with a third repair: no gain; not kept"
+top_route_40,l15_top,global route,-0.0160,-0.097,0.0144,0,,,,"as top_route_37 with the slew repair first after the chain removal: 87 hold buffers and 27 pads against 15 and 930; committed"

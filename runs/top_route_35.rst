@@ -1,5 +1,5 @@
 ======================================================================
-top_route_34 to 38: buffer chains, a second repair, the detailed route
+top_route_34 to 41: buffer chains, a second repair, the detailed route
 ======================================================================
 
 top_route_30 left -48.4 ps of setup after its global-route stage (runs/top_route_24.rst). Its
@@ -39,6 +39,9 @@ second repair   flow/top/global_route.tcl: after the incremental route, the rout
 buffer chains   flow/top/buffer_chains.tcl: on the 300 worst failing setup paths, every run of three or more
                 consecutive repair buffers (``wire``, ``load_slew``, ``rebuffer``, ``split``) is taken out
                 before the repair, which then buffers those nets again, setup first (top_route_37)
+third repair    as the second, once more (top_route_39)
+slew first      the buffer chains as in top_route_37, with the slew repair and not a setup pass first
+                after their removal (top_route_40)
 ==============  =========================================================================================
 
 Results
@@ -56,6 +59,9 @@ top_route_36   as top_route_35, second       -36.6 ps, -0.37 ns  +11.9 ps     13
                repair
 top_route_37   as top_route_36, buffer       -20.6 ps, -0.09 ns  +15.3 ps     15 and 7, 930
                chains
+top_route_39   as top_route_37, third        -22.5 ps, -0.12 ns  +15.3 ps     15, 7 and 3, 930
+               repair
+top_route_40   as top_route_37, slew first   -16.0 ps, -0.10 ns  +14.4 ps     87 and 4, 27
 =============  ============================  ==================  ===========  =======================
 
 Read by run:
@@ -82,8 +88,17 @@ incremental mode, and ``remove_buffers`` crashed in ``GlobalRouter::removeNet`` 
 remains is reconnected at one pin, which the router counts as a change. The second stopped on a
 wrong method name in that procedure.
 
-top_route_37 is the first global route of this floorplan within about 20 ps of setup. Its worst
-paths are still the L2 command's.
+- top_route_39: a third repair gave nothing more (-22.5 ps against -20.6 after the second), so what
+  is left after the second is not the repair's estimate.
+- top_route_40: without the setup pass between the removal and the slew repair, the first repair's
+  own view ended at +3.4 ps and the route's estimate after it read -87.2 ps (the unbuffered long
+  nets carried the placement estimate); the second repair then took it to -16.0 ps. The resizer's
+  hold repair needed 87 buffers and the pads 27, against 15 and 930 in top_route_37, whose first
+  setup pass had sized 668 cells up. This is the committed stage.
+
+top_route_37 and top_route_40 are the first global routes of this floorplan within about 20 ps of
+setup. Their worst paths are a miss buffer's read pointer into the L2 request registers and the
+L2 command into the miss buffers and the arbiter's priority mask.
 
 Detailed routes
 ===============
@@ -92,5 +107,7 @@ Detailed routes
   first iteration left 20,955 violations in 1 h 34 min (22.2 GB at most), against 22,624 for
   top_route_20; in the second iteration it read 14,896 at 20%. It was stopped there, so that
   top_route_37 could be routed.
-- top_route_38, the detailed route of top_route_37 at eight threads (``build/l15_top_r38``), was
+- top_route_38, the detailed route of top_route_37 at eight threads (``build/l15_top_r38``), read
+  11,197 violations at half of its first iteration after 51 min, and was stopped for top_route_40's.
+- top_route_41, the detailed route of top_route_40 at eight threads (``build/l15_top_r41``), was
   started with the committed route stage.

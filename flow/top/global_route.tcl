@@ -134,7 +134,6 @@ source flow/top/buffer_chains.tcl
 set chain_nets [remove_buffer_chains 3 300]
 global_route -start_incremental
 reroute_nets $chain_nets
-repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 unset_case_analysis $constants
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $constants

@@ -66,14 +66,14 @@ Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83 ns) an
 to +5.5 ps, and the register leaves' means now spread 56 ps there (top_route_20 against
 top_route_30, runs/top_route_24.rst). The stage now also takes the chains of repair buffers off the
 worst paths before its repair (`flow/top/buffer_chains.tcl`), repairs setup again after the hold
-pads, and repairs once more on the repaired route's own estimate, which gives -20.6 ps of setup
-(TNS -0.09 ns) and +15.3 ps of hold (top_route_37, runs/top_route_35.rst), about the 20 ps at which
-a detailed route should start. The worst paths are still the L2 command into the miss buffers,
-where the input budget's reference register takes the late derate and the capture register the
+pads, and repairs once more on the repaired route's own estimate, which gives -16.0 ps of setup
+(TNS -0.10 ns) and +14.4 ps of hold (top_route_40, runs/top_route_35.rst), within the 20 ps at which
+a detailed route should start. The worst paths are a miss buffer's read pointer into the L2 request
+registers and the L2 command into the miss buffers, where the input budget's reference register takes the late derate and the capture register the
 early one; moving the L2 command's ports to the middle of the link was tried on top_route_30's flow
 and not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which the
 detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
-trunk's own route). The detailed route of top_route_37 (top_route_38) has been started; no routed
+trunk's own route). The detailed route of top_route_40 (top_route_41) has been started; no routed
 database of this floorplan exists yet. Detailed
 routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and
 stopped; the last two left 22,624 and 20,955 violations after their first iteration of about
@@ -110,10 +110,10 @@ that each row names, up to this commit.
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -7.0 ps (open) | top_place_28 / top_cts_28 |
 | top die area | at most 285,000 um2 | 283,931 um2, 790.080 x 359.370 um (2.199:1) | top_place_28 |
-| top WNS at SS, global-route estimate | 0 | -20.6 ps after the stage (TNS -0.09 ns), the L2 command into the miss buffers (open) | top_route_37 |
-| top hold at SS and FF, global-route estimate | 0 | +15.3 ps after the stage | top_route_37 |
-| top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_37 |
-| top global-route overflow | none | none, before and after the stage's repair | top_route_37 |
+| top WNS at SS, global-route estimate | 0 | -16.0 ps after the stage (TNS -0.10 ns), a miss buffer's read pointer into the L2 request registers and the L2 command into the miss buffers (open) | top_route_40 |
+| top hold at SS and FF, global-route estimate | 0 | +14.4 ps after the stage | top_route_40 |
+| top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_40 |
+| top global-route overflow | none | none, before and after the stage's repair | top_route_40 |
 | top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 and 20,955 after the first iteration (probes, stopped) | top_route_5, top_final_3 (top_full_6); top_route_20, top_route_34 |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
