@@ -111,3 +111,27 @@ Detailed routes
   11,197 violations at half of its first iteration after 51 min, and was stopped for top_route_40's.
 - top_route_41, the detailed route of top_route_40 at eight threads (``build/l15_top_r41``), was
   started with the committed route stage.
+
+Static IR drop, estimated before the route
+==========================================
+
+The sign-off's IR check needs routed nets, so it cannot judge a global route. As a probe, the
+resizer's power and the grid's analysis (``analyze_power_grid``) were run at SS (0.63 V) on
+top_route_40's database, and, for comparison, on top_final_3's final database with its SPEF: input
+activity 0.1 (``set_power_activity -input -activity 0.1``), each bank at 29.08 mW (its own sign-off
+figure, bank_full_8r) by ``psm::set_inst_power``, M8 and M9 at the extraction rules' resistance,
+and the analysis's own bump array (``set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size
+16``) in place of the sign-off's feed points. top_route_40's signal wires carry the placement
+estimate.
+
+===============  ==============  ===================  ======================================
+layout           VDD drop        VSS drop             worst place
+===============  ==============  ===================  ======================================
+top_final_3      1.13% (1.794%)  1.40% (1.706%)       VDD (386.4, 73.2) um, VSS (291.2, 338.0)
+top_route_40     0.65%           0.97%                VDD at the banks' pins, VSS (669.1, 337.5)
+===============  ==============  ===================  ======================================
+
+The sign-off's figures for top_final_3 are in parentheses. Scaled by the ratio between the two on
+top_final_3, top_route_40 would read about 1.0% and 1.2% against the 1.5% limit. This is an
+estimate by another method, not a sign-off figure; the grid is unchanged until a routed layout is
+judged.
