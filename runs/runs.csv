@@ -122,3 +122,6 @@ top_route_37,l15_top,global route,-0.0206,-0.090,0.0153,0,,,,"as top_route_36 wi
 top_route_38,l15_top,route,,,,,,,,"detailed route of top_route_37 at 8 threads: 11,197 violations at half of the first iteration (51 min); stopped for top_route_41"
 top_route_39,l15_top,global route,-0.0225,-0.116,0.0153,0,,,,"as top_route_37 with a third repair: no gain; not kept"
 top_route_40,l15_top,global route,-0.0160,-0.097,0.0144,0,,,,"as top_route_37 with the slew repair first after the chain removal: 87 hold buffers and 27 pads against 15 and 930; committed"
+top_route_42,l15_top,global route,-0.0691,-0.581,0.0152,0,,,,"as top_route_40 with the chains taken out again in the second repair; not kept"
+top_route_43,l15_top,global route,-0.0255,-0.114,0.0152,0,,,,"as top_route_42 with a third repair; not kept"
+top_route_44,l15_top,global route,-0.0225,-0.087,0.0055,0,,,,"as top_route_40 with the repaired nets' placement estimate on M2 and M3; 920 pads; not kept"

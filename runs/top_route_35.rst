@@ -1,5 +1,5 @@
 ======================================================================
-top_route_34 to 41: buffer chains, a second repair, the detailed route
+top_route_34 to 44: buffer chains, a second repair, the detailed route
 ======================================================================
 
 top_route_30 left -48.4 ps of setup after its global-route stage (runs/top_route_24.rst). Its
@@ -42,6 +42,10 @@ buffer chains   flow/top/buffer_chains.tcl: on the 300 worst failing setup paths
 third repair    as the second, once more (top_route_39)
 slew first      the buffer chains as in top_route_37, with the slew repair and not a setup pass first
                 after their removal (top_route_40)
+chains again    as top_route_40, with the chains taken out and the slew repaired again in the second repair
+                (top_route_42), and with a third repair after that (top_route_43)
+M2 and M3       as top_route_40, with the placement estimate of the nets that a repair changes on M2 and
+                M3 (``set_wire_rc -signal -layers {M2 M3}``) in place of the platform's (top_route_44)
 ==============  =========================================================================================
 
 Results
@@ -62,6 +66,9 @@ top_route_37   as top_route_36, buffer       -20.6 ps, -0.09 ns  +15.3 ps     15
 top_route_39   as top_route_37, third        -22.5 ps, -0.12 ns  +15.3 ps     15, 7 and 3, 930
                repair
 top_route_40   as top_route_37, slew first   -16.0 ps, -0.10 ns  +14.4 ps     87 and 4, 27
+top_route_42   chains again                  -69.1 ps, -0.58 ns  +15.2 ps     87 and 8, 27
+top_route_43   chains again, third repair    -25.5 ps, -0.11 ns  +15.2 ps     87, 8 and 1, 27
+top_route_44   M2 and M3                     -22.5 ps, -0.09 ns  +5.5 ps      91 and 5, 920
 =============  ============================  ==================  ===========  =======================
 
 Read by run:
@@ -95,6 +102,16 @@ wrong method name in that procedure.
   nets carried the placement estimate); the second repair then took it to -16.0 ps. The resizer's
   hold repair needed 87 buffers and the pads 27, against 15 and 930 in top_route_37, whose first
   setup pass had sized 668 cells up. This is the committed stage.
+- top_route_42 and 43: the slew repair that follows the removal strings new chains (top_route_40's
+  worst path, from miss buffer 2's read pointer, passes five buffers of that repair in a row, then
+  four). Taking them out again in the second repair left 74 buffers' nets on the placement estimate
+  with no repair on the route after it (-69.1 ps); a third repair brought that to -25.5 ps, worse
+  than top_route_40. Not kept.
+- top_route_44: on top_route_40's database that worst path reads +34.4 ps with the platform's
+  placement estimate, +72.8 ps on M4 to M7, +15.0 ps on M2 to M4 and -35.0 ps on M2 and M3, against
+  -16.0 ps on the route, so the estimate of the repaired nets is optimistic. With M2 and M3 the first
+  repair's result on the route came to -47.4 ps against -87.2, but the stage ended at -22.5 ps with
+  920 pads. Not kept.
 
 top_route_37 and top_route_40 are the first global routes of this floorplan within about 20 ps of
 setup. Their worst paths are a miss buffer's read pointer into the L2 request registers and the

@@ -74,7 +74,9 @@ early one; moving the L2 command's ports to the middle of the link was tried on 
 and not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which the
 detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
 trunk's own route). The detailed route of top_route_40 (top_route_41) has been started; no routed
-database of this floorplan exists yet. Detailed
+database of this floorplan exists yet. A static IR estimate of top_route_40 by the grid analysis,
+not the sign-off's, reads 0.65% and 0.97% against 1.13% and 1.40% on top_final_3 by the same method
+(runs/top_route_35.rst). Detailed
 routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and
 stopped; the last two left 22,624 and 20,955 violations after their first iteration of about
 1 h 35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst,
