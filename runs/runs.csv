@@ -125,3 +125,4 @@ top_route_40,l15_top,global route,-0.0160,-0.097,0.0144,0,,,,"as top_route_37 wi
 top_route_42,l15_top,global route,-0.0691,-0.581,0.0152,0,,,,"as top_route_40 with the chains taken out again in the second repair; not kept"
 top_route_43,l15_top,global route,-0.0255,-0.114,0.0152,0,,,,"as top_route_42 with a third repair; not kept"
 top_route_44,l15_top,global route,-0.0225,-0.087,0.0055,0,,,,"as top_route_40 with the repaired nets' placement estimate on M2 and M3; 920 pads; not kept"
+top_route_41,l15_top,route,,,,,20705,,,"detailed route of top_route_40 at 8 threads: 20,705 violations after the first iteration (1 h 26 min); still routing at the commit that adds this row"

@@ -126,8 +126,11 @@ Detailed routes
   top_route_37 could be routed.
 - top_route_38, the detailed route of top_route_37 at eight threads (``build/l15_top_r38``), read
   11,197 violations at half of its first iteration after 51 min, and was stopped for top_route_40's.
-- top_route_41, the detailed route of top_route_40 at eight threads (``build/l15_top_r41``), was
-  started with the committed route stage.
+- top_route_41, the detailed route of top_route_40 at eight threads (``build/l15_top_r41``), with the
+  committed route stage: its first iteration left 20,705 violations in 1 h 26 min (22.3 GB at most),
+  most of them end-of-line keep-outs on M2 (4,125) and shorts on M2, M4, M6 and M7 (1,034, 988,
+  846 and 946). It was still routing when this record was written; the extraction, the ECO and the
+  final stage are queued behind it.
 
 Static IR drop, estimated before the route
 ==========================================

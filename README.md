@@ -73,8 +73,9 @@ registers and the L2 command into the miss buffers, where the input budget's ref
 early one; moving the L2 command's ports to the middle of the link was tried on top_route_30's flow
 and not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which the
 detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
-trunk's own route). The detailed route of top_route_40 (top_route_41) has been started; no routed
-database of this floorplan exists yet. A static IR estimate of top_route_40 by the grid analysis,
+trunk's own route). The detailed route of top_route_40 (top_route_41) left 20,705 violations after its
+first iteration and was still routing at this commit; no routed database of this floorplan exists
+yet. A static IR estimate of top_route_40 by the grid analysis,
 not the sign-off's, reads 0.65% and 0.97% against 1.13% and 1.40% on top_final_3 by the same method
 (runs/top_route_35.rst). Detailed
 routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and
@@ -116,7 +117,7 @@ that each row names, up to this commit.
 | top hold at SS and FF, global-route estimate | 0 | +14.4 ps after the stage | top_route_40 |
 | top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_40 |
 | top global-route overflow | none | none, before and after the stage's repair | top_route_40 |
-| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 and 20,955 after the first iteration (probes, stopped) | top_route_5, top_final_3 (top_full_6); top_route_20, top_route_34 |
+| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 and 20,955 after the first iteration (probes, stopped) and 20,705 (top_route_41, running) | top_route_5, top_final_3 (top_full_6); top_route_20, top_route_34, top_route_41 |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -97.0 ps and -32.7 ps without the ECO (open); -3.8 ps and -32.7 ps after the ECO's Vt mode (open) | top_final_3 (top_full_6; `--only` run top_vt_1) |
