@@ -67,18 +67,19 @@ trap stop_jobs INT TERM
 # Bank flow through global placement, with its constraint, macro and supply checks, then the placed
 # bank against the floorplan and scan targets and the early sign-off of both levels. The early bank
 # run needs only the global placement, so it runs beside the rest of this chain on fewer cores.
+# CI's bank stages run at six threads, for time: they are checked against their targets, not signed off.
 bank_chain() {
-  step bank_flow make bank-ci
+  step bank_flow make bank-ci BANK_THREADS=6
   [ -f build/l15_bank/global_place.odb ] || return 0
 
   step bank_early signoff_partial "$out/bank_early.signoff" signoff/l15_bank.toml \
     --early build/l15_bank/global_place.odb --out "$out/signoff_bank_early" -j 4 &
   local early=$!
-  step bank_place make bank-check
+  step bank_place make bank-check BANK_THREADS=6
 
   # The routed bank's abstract takes the whole bank flow, so CI writes one from the placed bank.
   local placed=build/l15_bank/abstract_placed
-  step bank_abstract make bank-abstract-placed
+  step bank_abstract make bank-abstract-placed BANK_THREADS=6
   step top_synth make top-synth TOP_BANK_LEF=$placed/l15_bank.lef TOP_BANK_LIB=$placed/l15_bank_SS.lib
   if [ -f build/l15_top/synth.v ]; then
     step top_early signoff_partial "$out/top_early.signoff" signoff/l15_top.toml -D bank_abstract=$placed \

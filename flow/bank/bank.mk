@@ -4,7 +4,9 @@
 # rewritten only when one of them changes, so a stage runs again only when an input has really changed.
 
 BANK_BUILD    ?= build/l15_bank
-BANK_THREADS  ?= 6
+# The signed-off bank (bank_route_8) was built at two threads, and the router's and the repair's results
+# depend on the count, so a build from an empty folder at this count gives that bank again.
+BANK_THREADS  ?= 2
 BANK_OPENROAD  = BANK_BUILD=$(BANK_BUILD) openroad -no_splash -exit -threads $(BANK_THREADS)
 BANK_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/bank/config.mk \
                  WORK_HOME=$(BANK_BUILD)/orfs NUM_CORES=$(BANK_THREADS)
