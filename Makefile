@@ -23,14 +23,16 @@ xcheck:
 # Both levels to GDS, the hand-off views, the sign-off of each, then our own checks. Every step runs,
 # and the target fails if any of them failed. The views come before the sign-off, whose rebuilt items
 # compare them with the committed ones, and the bank's run before the top's, whose levels check reads it.
+# SIGNOFF_ARGS goes to both runs, for example --record to write their figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	@failed=0; \
 	$(MAKE) bank-gds bank-abstract || failed=1; \
 	$(MAKE) top-gds || failed=1; \
 	$(MAKE) top-bumps-check || failed=1; \
 	$(MAKE) handoff || failed=1; \
-	signoff run signoff/l15_bank.toml -j 8 || failed=1; \
-	signoff run signoff/l15_top.toml -j 8 || failed=1; \
+	signoff run signoff/l15_bank.toml -j 8 $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/l15_top.toml -j 8 $(SIGNOFF_ARGS) || failed=1; \
 	for check in scan-shift utilization slvt keepout ir clock flat-timing; do \
 	  $(MAKE) check-$$check || failed=1; \
 	done; \
