@@ -200,7 +200,9 @@ set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*
 }]
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set sram_buffer [$db findMaster [lindex $clock_buffers 1]]
-foreach inst [lsort -unique [lmap iterm $sram_clock_pins { $iterm getInst }]] {
+# The SRAMs are taken in the order of their names: a list of database handles sorts by their addresses, which change
+# with the environment, and each tap loads the tree for the next SRAM's choice.
+foreach inst [lmap name [lsort -unique [lmap iterm $sram_clock_pins { [$iterm getInst] getName }]] { $block findInst $name }] {
   set pins [lmap iterm $sram_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
   lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""

@@ -253,7 +253,8 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { lappend changed $net }
   }
 }
-set changed [lsort -unique [concat $changed $rerouted]]
+# By name, since handles sort by address, which changes with the environment.
+set changed [lmap name [lsort -unique [lmap net [concat $changed $rerouted] { $net getName }]] { $block findNet $name }]
 puts "ECO round $round: [llength $changed] nets to route again"
 clear_wires $changed
 global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt

@@ -159,7 +159,8 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { lappend changed $net }
     }
 }
-set changed [lsort -unique $changed]
+# By name, since handles sort by address, which changes with the environment.
+set changed [lmap name [lsort -unique [lmap net $changed { $net getName }]] { $block findNet $name }]
 puts "ECO: [llength $changed] nets to route again"
 clear_wires $changed
 global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt

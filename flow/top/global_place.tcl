@@ -82,7 +82,8 @@ for {set band 0} {$band < $chains} {incr band} {
 }
 
 # The tie cells that held scan_out low in the RTL drive nothing now.
-foreach tie_net [lsort -unique $tie_nets] {
+# By name, since handles sort by address, which changes with the environment.
+foreach tie_net [lmap name [lsort -unique [lmap net $tie_nets { $net getName }]] { $block findNet $name }] {
     if {[llength [$tie_net getBTerms]] > 0} continue
     foreach iterm [$tie_net getITerms] {
         if {[$iterm isOutputSignal] && [llength [$tie_net getITerms]] == 1} {
