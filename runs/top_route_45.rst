@@ -1,0 +1,79 @@
+==========================================================================
+top_route_45: top_route_40 routed to the end, extracted, its ECO and checks
+==========================================================================
+
+The detailed route of top_route_40's global route (runs/top_route_35.rst) ran to the router's own end
+in ``build/l15_top_r45``, with the committed route stage at eight threads, 64 rounds at most and three
+antenna rounds, on bank_route_8's views. top_route_41, the same route, had been stopped by the end of
+a session in its second iteration; its first iteration left the same 20,705 violations as this one.
+Extraction, the ECO in its Vt mode and the final stage followed with the same settings as make's
+(``TOP_ECO=vt``). The layout is in runs/top_route_45.png, and the congestion map of its global route in
+runs/top_route_40_congestion.png.
+
+Detailed route
+==============
+
+==========  ===================  ===========  ==============
+iteration   violations after it  wall time    peak memory
+==========  ===================  ===========  ==============
+0           20,705               1 h 18 min   22.4 GB
+1           3,175                1 h 39 min   23.5 GB
+2           2,083                24 min       23.5 GB
+3           122                  13 min       23.5 GB
+4           35                   3 min        23.5 GB
+5           0                    1 min        23.5 GB
+==========  ===================  ===========  ==============
+
+The router stopped by itself with no violation after its sixth iteration, in 3 h 38 min (3 h 44 min for
+the stage, 24.1 GB resident at most). The antenna check found no net and no pin over its ratio, so no
+repair round ran. This is the first route of the top that leaves no marker; top_route_5 (top_final_3)
+was stopped after two rounds with 2,451.
+
+ECO
+===
+
+The ECO reads the routed database with its extracted SPEF and the bank's abstract. Its own report,
+at SS and FF with derates:
+
+=====================  ===================  ===================
+figure                 before the ECO       after the Vt mode
+=====================  ===================  ===================
+setup at SS            -97.7 ps, -3.28 ns   -17.3 ps, -0.042 ns
+hold                   -15.2 ps             -15.2 ps
+slew and load          88 pins over         86 pins over
+=====================  ===================  ===================
+
+134 cells changed their Vt and no cell changed its layout, so every wire was kept (``ECO apply: 134 of
+134 changes of master applied``). Setup went from -16.0 ps on the global route's estimate to -97.7 ps
+on the extracted route: the routed wires of the long strip nets are longer and slower than the
+estimate, which is the gap the Vt mode was kept for.
+
+Own checks
+==========
+
+Run on this layout's final database, netlist and SPEF with bank_route_8's final netlist and SPEF
+inside (``make check-clock check-flat-timing check-utilization check-slvt check-keepout check-ir`` with
+``CHECK_TOP_*`` and ``CHECK_BANK_*`` set to the two folders, ``build/checks_top45``):
+
+=============================  ==================  ==========================================================
+check                          limit               result
+=============================  ==================  ==========================================================
+flat insertion at SS           595 ps              522.9 ps at ``u_l2.grant_q[6]`` (pass)
+flat skew at SS                100 ps              92.4 ps, from 430.5 ps at the request crossbar's column 6 (pass)
+flat insertion and skew at FF  595 ps and 100 ps   395.6 ps and 78.4 ps (pass)
+flat setup, func, SS           0                   -23.3 ps at ``u_bank3/u_boundary.fill_data_q[4]``, 10 endpoints,
+                                                   TNS -84.8 ps (fail)
+flat hold, func, FF            0                   -4.1 ps at ``u_l2.buffer[7].u_buffer.entry[0].data_q[22]/SI``,
+                                                   2 endpoints (fail)
+flat setup, shift, SS          0                   +830.4 ps (pass)
+SLVT share                     35%                 top 4.4%, bank 9.2% (pass)
+bank utilization               52% +/- 3           53.5% (pass); top 67.7% with the macros (reported)
+keep-out                       no cell, no shape   no cell; only the generator's own 31 nets (pass)
+=============================  ==================  ==========================================================
+
+The flat clock targets are met for the first time: top_final_3 read 752.0 ps and 200.8 ps at SS. The
+worst flat setup path runs from the L2 interface's ``fill_data_q[4]`` (clocked at 512.3 ps on the north
+strip's west register tree) to bank 3 through three wire buffers (125, 78 and 127 ps), a crossing
+buffer (BUFx4, 153.3 ps into 43.8 fF with a 150.8 ps slew) and the bank's pin buffer (182.6 ps on that
+slew), and then through four buffers of the bank's own input path (146 ps), which the bank's hold
+budget put there. The Vt mode cannot size the crossing buffer, since sizing changes its layout.

@@ -7,13 +7,14 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![top layout](runs/top_final_3.png)
+![top layout](runs/top_route_45.png)
 
-The top's layout on the frozen RTL, from run top_final_3 (not signed off): the eight bank partitions
-in grey, the top's own cells in blue and its wires on M3 (green), M4 (orange) and M6 (purple), with
-the rails, straps and the M7 to M9 mesh left out or pale. The clock generator sits in the south-west
-corner. The congestion map of this layout at global route is in runs/top_route_5_congestion.png, and
-that of the new layout, without overflow, in runs/top_route_30_congestion.png.
+The top's layout on the frozen RTL, from run top_route_45 (routed without a marker, not signed off):
+the eight bank partitions in grey, the top's own cells in blue and its wires on M3 (green), M4
+(orange) and M6 (purple), with the rails, straps and the M7 to M9 mesh left out or pale. The texture
+units' crossbars fill the south strip, the L2 interface the north strip, and the clock generator
+sits in the south-west corner. The congestion map of its global route, without overflow, is in
+runs/top_route_40_congestion.png.
 
 ## Status
 
@@ -73,15 +74,7 @@ registers and the L2 command into the miss buffers, where the input budget's ref
 early one; moving the L2 command's ports to the middle of the link was tried on top_route_30's flow
 and not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which the
 detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
-trunk's own route). The detailed route of top_route_40 (top_route_41) left 20,705 violations after its
-first iteration and was still routing at this commit; no routed database of this floorplan exists
-yet. A static IR estimate of top_route_40 by the grid analysis,
-not the sign-off's, reads 0.65% and 0.97% against 1.13% and 1.40% on top_final_3 by the same method
-(runs/top_route_35.rst). Detailed
-routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and
-stopped; the last two left 22,624 and 20,955 violations after their first iteration of about
-1 h 35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst,
-runs/top_route_35.rst). Placing each unit's return column under its
+trunk's own route). The detailed route of top_route_40 ran to the router's own end: no violation after six iterations in 3 h 38 min at eight threads, and no antenna repair (top_route_45, runs/top_route_45.rst), the first route of the top that leaves no marker. On its extracted layout and the top's own view, setup read -97.7 ps before the ECO and -17.3 ps after the ECO's Vt mode (134 cells, every wire kept), hold -15.2 ps, and 86 pins stay over their slew limit. With bank_route_8 inside, flat insertion is 522.9 ps and skew 92.4 ps at SS (395.6 and 78.4 ps at FF), within 595 and 100 ps for the first time; flat setup misses by 23.3 ps on 10 endpoints, the L2 fill data into bank 3 through a small crossing buffer and the bank's input hold buffers, and flat hold by 4.1 ps on 2. Detailed routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and stopped; the last two left 22,624 and 20,955 violations after their first iteration of about 1 h 35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst, runs/top_route_35.rst). Placing each unit's return column under its
 port span was tried and dropped (runs/top_place_12.rst).
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
