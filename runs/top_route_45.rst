@@ -1,6 +1,6 @@
-==========================================================================
+===========================================================================
 top_route_45: top_route_40 routed to the end, extracted, its ECO and checks
-==========================================================================
+===========================================================================
 
 The detailed route of top_route_40's global route (runs/top_route_35.rst) ran to the router's own end
 in ``build/l15_top_r45``, with the committed route stage at eight threads, 64 rounds at most and three
