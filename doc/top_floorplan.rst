@@ -354,24 +354,30 @@ Results
 The figures below rest on the kit's typical-only SRAM views inside the bank, so the timing figures
 are estimates. top_place_28 is the present placement, on the 20 um north strip, at SS with 5%
 derates and 30 ps of setup uncertainty, and top_route_40 its global route with the present tree
-stage (top_cts_28) and route stage; top_final_3 is the last routed layout, on the placement of top_route_5 at a
-target density of 0.55 with the old clock trunk. The records in ``runs/`` give the tool's own lines.
+stage (top_cts_28) and route stage; top_final_3 is the earlier routed layout, on the placement of top_route_5 at a
+target density of 0.55 with the old clock trunk, and top_route_45 is top_route_40 routed to the end,
+extracted, and through the ECO's Vt mode, with its flat figures from the own clock check
+(runs/top_route_45.rst). The records in ``runs/`` give the tool's own lines.
 
-===============================  ===================  ==============================  ======================
-item                             target               top_place_28, top_route_40      top_final_3
-===============================  ===================  ==============================  ======================
+===============================  ===================  ==============================  ========================  ==============================
+item                             target               top_place_28, top_route_40      top_final_3               top_route_45, routed
+===============================  ===================  ==============================  ========================  ==============================
 setup WNS at placement           better than -55 ps   -28.4 ps                        +18.5 ps (top_route_5)
 setup WNS after the tree         0                    -7.0 ps (top_cts_28)
 setup WNS at global route        0                    -16.0 ps, TNS -0.10 ns          -135.6 ps (top_route_5)
 hold WNS at global route         0                    +14.4 ps                        -34.6 ps (top_route_5)
 register leaf means, route       within port skew     629.3 to 685.0 ps
 top cells as routed, no taps     18,000 estimate                                      51,149
-SLVT share of cells              at most 35%                                          1.8%
+SLVT share of cells              at most 35%                                          1.8%                      4.4%
 global route overflow            none                 none                            44 (top_route_5)
 south strip, M2 and M4 mean use                       20.4% and 32.3%                 29.8% and 22.4%
 south strip, worst M2 tile                            52.2%                           99.6%
 north strip, M2 and M4 mean use                       21.5% and 39.4%                 33.0% and 34.4%
-===============================  ===================  ==============================  ======================
+router violations                none                                                 2,451 (top_route_5)       0 after six iterations
+setup WNS, extracted, SS         0                                                    -97.0 ps                  -97.7 ps; -17.3 ps after Vt
+hold WNS, extracted              0                                                    -32.7 ps                  -15.2 ps
+flat insertion and skew, SS      595 ps and 100 ps                                    752.0 and 200.8 ps        522.9 and 92.4 ps
+===============================  ===================  ==============================  ========================  ==============================
 
 The strip use of top_route_40 is from the global-route stage's route after its repair, and that of
 top_final_3 from its placement stage's own route. The register leaf means are the route balance's,
@@ -385,8 +391,8 @@ will not have (Register trees, above). The route's congestion map after the repa
 (83.9%) and in the north strip at x = 300 um (78.6%), and M4 in the middle of the south strip
 (77.8%) (top_route_30).
 
-.. image:: ../runs/top_final_3.png
+.. image:: ../runs/top_route_45.png
    :width: 100%
 
-The picture is of top_final_3: banks in grey, the top's cells in blue and its wires on M3, M4 and M6
+The picture is of top_route_45: banks in grey, the top's cells in blue and its wires on M3, M4 and M6
 in green, orange and purple, with the rails, straps and the M7 to M9 mesh left out or pale.

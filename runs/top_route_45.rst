@@ -66,6 +66,8 @@ flat setup, func, SS           0                   -23.3 ps at ``u_bank3/u_bound
 flat hold, func, FF            0                   -4.1 ps at ``u_l2.buffer[7].u_buffer.entry[0].data_q[22]/SI``,
                                                    2 endpoints (fail)
 flat setup, shift, SS          0                   +830.4 ps (pass)
+flat hold, shift, FF           0                   +4.6 ps (pass)
+generator rail IR drop         1.5%                VDDCG 0.144%, VSSCG 0.055% (pass)
 SLVT share                     35%                 top 4.4%, bank 9.2% (pass)
 bank utilization               52% +/- 3           53.5% (pass); top 67.7% with the macros (reported)
 keep-out                       no cell, no shape   no cell; only the generator's own 31 nets (pass)
@@ -77,3 +79,28 @@ strip's west register tree) to bank 3 through three wire buffers (125, 78 and 12
 buffer (BUFx4, 153.3 ps into 43.8 fF with a 150.8 ps slew) and the bank's pin buffer (182.6 ps on that
 slew), and then through four buffers of the bank's own input path (146 ps), which the bank's hold
 budget put there. The Vt mode cannot size the crossing buffer, since sizing changes its layout.
+
+Worst paths on the route
+========================
+
+The eight worst setup paths at SS on the routed and extracted database before the ECO (a session of
+its own on ``route.odb`` and ``route.spef``, with each stage's net read for its pins' span) fall into
+three groups:
+
+- Bank 1's ``miss_valid`` into the miss buffers' match registers (-97.7 ps and -77.0 ps). After the
+  crossing buffer the net passes seven slew buffers in series (``wire46239`` to ``load_slew46226``),
+  each driving six to nine loads within 14 um, about 35 ps each: a chain that the global-route
+  stage's slew repair strung along the net's Steiner tree after the chains were taken out, as on
+  top_route_40's global route.
+- Bank 4's return data into the return crossbar's lane 1 (-96.8 ps and -57.7 ps). The bank sits at
+  x = 101 um and lane 1's registers at x = 191 um, but the lane's column select sits at x = 458 um,
+  so the data crosses the south strip east through four 100 um wire stages and comes back west through
+  six 42 um stages.
+- Miss buffer 3's read pointer into the L2 request registers (-84.8 ps to -62.8 ps), over wires of
+  78 to 128 um along the north strip.
+
+On the global route's estimate no path of the stage was worse than -16.0 ps, so each of these is
+42 to 82 ps slower on the extracted route. The estimate of long wires at the global-route stage
+is optimistic against the extraction, as the layer probe of runs/top_route_35.rst showed on one
+path; calibrating it per layer against the extracted SPEF of this route is the next step, before
+the repair margins are set.

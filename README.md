@@ -47,35 +47,52 @@ plan review).
 
 The new layout's global route has no overflow (top_route_11, top_route_12, top_route_20,
 top_route_30; runs/top_route_9.rst, runs/top_route_12.rst, runs/top_route_18.rst and
-runs/top_route_24.rst). The centre channel's 259
-overflowing edges of top_route_8 came from the global placer's timing-driven buffers, which it kept
-beside the bank pins; the placer now keeps none, repair cells over a bank go to its edge rather than
-into a column channel, and the register trees' upper nets may use M4. The global placement now fences
-the L2 interface and the command decoder into the north strip under the L2 ports, as the
-architecture places them, and releases the fence before the repair; the reset register sits at the
-die's centre; and the north strip is 20 um high, a quarter more than its cut count, since at 16 um
-the strip overflowed with the L2 logic in it (die 790.080 x 359.370 um, 283,931 um2). The tree
-stage now buffers the clock gates' loads itself, since the resizer's `insert_buffer` had silently
-skipped every pin whose name has an escaped bracket. Each clock gate now sits with its registers,
-with a copy for each further register tree that its registers reach (20 copies); the global-route
-stage balances the register trees' leaves again on the route's own estimate
-(`flow/top/route_balance.tcl`), since the trees came 114 to 217 ps later there than on the
-placement estimate; hold is repaired only in that stage, since the tree stage's hold buffers,
-placed on the placement estimate, lay on the paths that the route made critical; and an endpoint
-that the resizer's hold repair cannot reach gets buffers at its own pin (`flow/top/hold_pad.tcl`).
-Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83 ns) and hold from -68.8
-to +5.5 ps, and the register leaves' means now spread 56 ps there (top_route_20 against
-top_route_30, runs/top_route_24.rst). The stage now also takes the chains of repair buffers off the
-worst paths before its repair (`flow/top/buffer_chains.tcl`), repairs setup again after the hold
-pads, and repairs once more on the repaired route's own estimate, which gives -16.0 ps of setup
-(TNS -0.10 ns) and +14.4 ps of hold (top_route_40, runs/top_route_35.rst), within the 20 ps at which
-a detailed route should start. The worst paths are a miss buffer's read pointer into the L2 request
-registers and the L2 command into the miss buffers, where the input budget's reference register takes the late derate and the capture register the
-early one; moving the L2 command's ports to the middle of the link was tried on top_route_30's flow
-and not kept (top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which the
-detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
-trunk's own route). The detailed route of top_route_40 ran to the router's own end: no violation after six iterations in 3 h 38 min at eight threads, and no antenna repair (top_route_45, runs/top_route_45.rst), the first route of the top that leaves no marker. On its extracted layout and the top's own view, setup read -97.7 ps before the ECO and -17.3 ps after the ECO's Vt mode (134 cells, every wire kept), hold -15.2 ps, and 86 pins stay over their slew limit. With bank_route_8 inside, flat insertion is 522.9 ps and skew 92.4 ps at SS (395.6 and 78.4 ps at FF), within 595 and 100 ps for the first time; flat setup misses by 23.3 ps on 10 endpoints, the L2 fill data into bank 3 through a small crossing buffer and the bank's input hold buffers, and flat hold by 4.1 ps on 2. Detailed routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes and stopped; the last two left 22,624 and 20,955 violations after their first iteration of about 1 h 35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst, runs/top_route_35.rst). Placing each unit's return column under its
-port span was tried and dropped (runs/top_place_12.rst).
+runs/top_route_24.rst). The centre channel's 259 overflowing edges of top_route_8 came from the
+global placer's timing-driven buffers, which it kept beside the bank pins; the placer now keeps
+none, repair cells over a bank go to its edge rather than into a column channel, and the register
+trees' upper nets may use M4. The global placement now fences the L2 interface and the command
+decoder into the north strip under the L2 ports, as the architecture places them, and releases the
+fence before the repair; the reset register sits at the die's centre; and the north strip is 20 um
+high, a quarter more than its cut count, since at 16 um the strip overflowed with the L2 logic in it
+(die 790.080 x 359.370 um, 283,931 um2). The tree stage now buffers the clock gates' loads itself,
+since the resizer's `insert_buffer` had silently skipped every pin whose name has an escaped
+bracket. Each clock gate now sits with its registers, with a copy for each further register tree
+that its registers reach (20 copies); the global-route stage balances the register trees' leaves
+again on the route's own estimate (`flow/top/route_balance.tcl`), since the trees came 114 to 217 ps
+later there than on the placement estimate; hold is repaired only in that stage, since the tree
+stage's hold buffers, placed on the placement estimate, lay on the paths that the route made
+critical; and an endpoint that the resizer's hold repair cannot reach gets buffers at its own pin
+(`flow/top/hold_pad.tcl`). Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83
+ns) and hold from -68.8 to +5.5 ps, and the register leaves' means now spread 56 ps there
+(top_route_20 against top_route_30, runs/top_route_24.rst). The stage now also takes the chains of
+repair buffers off the worst paths before its repair (`flow/top/buffer_chains.tcl`), repairs setup
+again after the hold pads, and repairs once more on the repaired route's own estimate, which gives
+-16.0 ps of setup (TNS -0.10 ns) and +14.4 ps of hold (top_route_40, runs/top_route_35.rst), within
+the 20 ps at which a detailed route should start. The worst paths are a miss buffer's read pointer
+into the L2 request registers and the L2 command into the miss buffers, where the input budget's
+reference register takes the late derate and the capture register the early one; moving the L2
+command's ports to the middle of the link was tried on top_route_30's flow and not kept
+(top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which
+the detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
+trunk's own route). The detailed route of top_route_40 ran to the router's own end: no violation
+after six iterations in 3 h 38 min at eight threads, and no antenna repair (top_route_45,
+runs/top_route_45.rst), the first route of the top that leaves no marker. On its extracted layout
+and the top's own view, setup read -97.7 ps before the ECO and -17.3 ps after the ECO's Vt mode (134
+cells, every wire kept), hold -15.2 ps, and 86 pins stay over their slew limit. With bank_route_8
+inside, flat insertion is 522.9 ps and skew 92.4 ps at SS (395.6 and 78.4 ps at FF), within 595 and
+100 ps for the first time; flat setup misses by 23.3 ps on 10 endpoints, the L2 fill data into bank
+3 through a small crossing buffer and the bank's input hold buffers, and flat hold by 4.1 ps on 2.
+Detailed routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes
+and stopped; the last two left 22,624 and 20,955 violations after their first iteration of about 1 h
+35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst, runs/top_route_35.rst).
+Placing each unit's return column under its port span was tried and dropped (runs/top_place_12.rst).
+
+Make rebuilds both levels from an empty folder: from synthesis to the global route, the top came out
+equal to top_route_40 file for file in 54 minutes, and the bank equal to bank_route_8 through its
+tree at two threads, now make's default for the bank (runs/rebuild_1.rst). Under a plain
+environment the bank's tree took its SRAMs in another order, since a list of database handles was
+sorted by address; such lists are now sorted by name, and the tree then comes out the same in both
+environments, though no longer equal to bank_route_8's.
 
 `make handoff` builds every hand-off view from the final databases, and the committed bank views
 (`views/l15_bank`) and generator views pass sign-off's rebuilt items at both levels on bank_route_8
@@ -110,21 +127,21 @@ that each row names, up to this commit.
 | top hold at SS and FF, global-route estimate | 0 | +14.4 ps after the stage | top_route_40 |
 | top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_40 |
 | top global-route overflow | none | none, before and after the stage's repair | top_route_40 |
-| top router violations | none | 2,451 after two rounds; in sign-off's count 2,087 markers and 319 shorts (open); on the present floorplan 22,624 and 20,955 after the first iteration (probes, stopped) and 20,705 (top_route_41, running) | top_route_5, top_final_3 (top_full_6); top_route_20, top_route_34, top_route_41 |
+| top router violations | none | none after six iterations, no antenna repair (closed on this layout) | top_route_45 |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
 | top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
-| top WNS at SS and hold at FF, routed and extracted | 0 | -97.0 ps and -32.7 ps without the ECO (open); -3.8 ps and -32.7 ps after the ECO's Vt mode (open) | top_final_3 (top_full_6; `--only` run top_vt_1) |
+| top WNS at SS and hold at FF, routed and extracted | 0 | -97.7 ps before the ECO, -17.3 ps after its Vt mode (134 cells); hold -15.2 ps (open) | top_route_45 (the ECO's report) |
 | top slew at SS | 320 ps | 175 pins over, worst 498.8 ps (open) | top_final_3 (top_full_6) |
 | top port skew at SS | 55.5 ps | 86.0 ps (open) | top_final_3 (top_full_6) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 groups pass, 7 open in `signoff/pending`, figures recorded | top_final_3 (top_full_6, commit 2b61daf) |
 | trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
-| insertion from the generator pin, flat | at most 595 ps | 752.0 ps at SS (open), 555.3 ps at FF on top_final_3; on the new tree's placement estimate 580.4 ps at the latest top register | own clock check on top_final_3 (`build/checks_top3`); top_cts_9 |
-| skew, flat | at most 100 ps | 200.8 ps at SS, 149.5 ps at FF on top_final_3 (open); top registers spread 468.7 to 580.4 ps on the new tree's estimate | own clock check on top_final_3; top_cts_9 |
-| flat timing across both levels | no negative slack | setup -97.0 ps at SS, hold -37.4 ps (func) and -32.7 ps (shift) at FF (open); shift setup +832.3 ps | own flat timing on top_final_3 without the ECO |
-| SLVT share of cells | at most 35% | 1.8% top, 9.2% bank | own SLVT check on top_final_3 and bank_route_8 |
+| insertion from the generator pin, flat | at most 595 ps | 522.9 ps at SS, 395.6 ps at FF (met) | own clock check on top_route_45 (`build/checks_top45`) |
+| skew, flat | at most 100 ps | 92.4 ps at SS, 78.4 ps at FF (met) | own clock check on top_route_45 |
+| flat timing across both levels | no negative slack | setup -23.3 ps at SS (func, 10 endpoints), hold -4.1 ps at FF (func, 2 endpoints) (open); shift setup +830.4 ps and hold +4.6 ps (met) | own flat timing on top_route_45 after the ECO's Vt mode |
+| SLVT share of cells | at most 35% | 4.4% top, 9.2% bank | own SLVT check on top_route_45 and bank_route_8 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_3 and bank_route_8 |
 | top static IR drop | 1.5% | VDD 1.794%, VSS 1.706% at leaf clock buffers in the centre channel (open) | top_final_3 (top_full_6) |
-| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_final_3 |
+| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_route_45 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
 Closed: the specification and interface, the review tables (the plan's two reviews and the clock
@@ -135,13 +152,15 @@ top with its figures recorded, the hand-off views with their rebuilt items, the 
 and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout (the
-rebuilt clock distribution, the L2 strip, the 20 um north strip, top_place_28) is through the tree
-and a global route without overflow, but misses setup by 48.4 ps on the route estimate
-(top_route_30), so it has not been routed to the end, extracted or signed off; flat insertion, skew and timing, the router's markers,
-DRC, LVS, IR drop, slew, port skew and clock-pin slew are judged on it once setup is within reach.
-On top_final_3 these stand as the table gives them. `make signoff` has not been run end to end from
-a clean checkout, and release 1.0 is not made.
+Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout
+(top_route_45) routes without a marker and meets the flat insertion and skew, but misses setup by
+17.3 ps on the top's view after the ECO's Vt mode (23.3 ps flat), hold by 15.2 ps (4.1 ps flat), and
+leaves 86 pins over their slew limit; the causes are read in runs/top_route_45.rst. Its full
+sign-off run is in progress at this commit (top_full_7). A rebuild from an empty folder showed that
+the bank's tree depended on the session's memory layout; that is mended (runs/rebuild_1.rst), so
+bank_route_8 and top_route_45 are not what make builds from this commit, and both levels are to be
+built again from an empty folder and signed off. `make signoff` has not been run end to end from a
+clean checkout, and release 1.0 is not made.
 
 ## Layout of the repository
 
