@@ -129,18 +129,18 @@ that each row names, up to this commit.
 | top global-route overflow | none | none, before and after the stage's repair | top_route_40 |
 | top router violations | none | none after six iterations, no antenna repair (closed on this layout) | top_route_45 |
 | top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
-| top LVS | no short or open | 114 shorts, one of them VDD to VSS (open) | top_final_3 (top_full_6) |
+| top LVS | no short or open | passes (the sign-off's trace of metal and vias to the cells' pins) | top_route_45 (top_full_7, in progress at this commit) |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -97.7 ps before the ECO, -17.3 ps after its Vt mode (134 cells); hold -15.2 ps (open) | top_route_45 (the ECO's report) |
-| top slew at SS | 320 ps | 175 pins over, worst 498.8 ps (open) | top_final_3 (top_full_6) |
-| top port skew at SS | 55.5 ps | 86.0 ps (open) | top_final_3 (top_full_6) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 groups pass, 7 open in `signoff/pending`, figures recorded | top_final_3 (top_full_6, commit 2b61daf) |
+| top slew at SS | 320 ps | 86 pins over, worst 401.0 ps (open) | top_route_45 (top_full_7) |
+| top port skew at SS | 55.5 ps | passes; clock-pin slew 157.0 ps at TT against 60 on 44 of 5,223 pins (open) | top_route_45 (top_full_7) |
+| top sign-off | SIGNOFF PASS | in progress at this commit: lvs, ir and routing pass; slack, electrical and clocks open; drc not yet ended. Before: SIGNOFF OPEN with 22 groups passing | top_route_45 (top_full_7); top_final_3 (top_full_6, commit 2b61daf) |
 | trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 522.9 ps at SS, 395.6 ps at FF (met) | own clock check on top_route_45 (`build/checks_top45`) |
 | skew, flat | at most 100 ps | 92.4 ps at SS, 78.4 ps at FF (met) | own clock check on top_route_45 |
 | flat timing across both levels | no negative slack | setup -23.3 ps at SS (func, 10 endpoints), hold -4.1 ps at FF (func, 2 endpoints) (open); shift setup +830.4 ps and hold +4.6 ps (met) | own flat timing on top_route_45 after the ECO's Vt mode |
 | SLVT share of cells | at most 35% | 4.4% top, 9.2% bank | own SLVT check on top_route_45 and bank_route_8 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_3 and bank_route_8 |
-| top static IR drop | 1.5% | VDD 1.794%, VSS 1.706% at leaf clock buffers in the centre channel (open) | top_final_3 (top_full_6) |
+| top static IR drop | 1.5% | passes | top_route_45 (top_full_7) |
 | generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_route_45 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
