@@ -104,3 +104,26 @@ On the global route's estimate no path of the stage was worse than -16.0 ps, so 
 is optimistic against the extraction, as the layer probe of runs/top_route_35.rst showed on one
 path; calibrating it per layer against the extracted SPEF of this route is the next step, before
 the repair margins are set.
+
+Estimate against extraction
+===========================
+
+A comparison of every net's total wire capacitance and resistance between the global-route stage's
+estimate (``global_route_repair_SS.spef``, written before the stage's second repair, in the rebuild
+of top_route_40, ``build/l15_top_mk``) and this route's extraction (``route.spef``), over the 54,472
+nets in both (a script of the session, not committed):
+
+=========================  ======  =========================  =========================
+estimated capacitance      nets    extracted / estimated C    extracted / estimated R
+=========================  ======  =========================  =========================
+below 2 fF                 32,545  0.67 median, 1.00 at p90   0.73 median, 0.95 at p90
+2 to 5 fF                  4,366   0.95, 1.15                 0.86, 1.01
+5 to 10 fF                 5,019   0.98, 1.19                 0.85, 1.02
+10 to 20 fF                6,344   1.05, 1.26                 0.89, 1.03
+20 to 40 fF                6,191   1.12, 1.53                 0.96, 1.02
+=========================  ======  =========================  =========================
+
+The estimate is close in resistance but short in the capacitance of long nets, by 12% at the median
+and 53% at the 90th percentile of the longest class. Our reading, not yet tested, is the coupling of
+wires packed into the strips, which a capacitance per layer and micron cannot follow. Nets that the second repair changed
+carry that repair's own estimate and are not in this comparison.
