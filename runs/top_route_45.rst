@@ -127,3 +127,11 @@ The estimate is close in resistance but short in the capacitance of long nets, b
 and 53% at the 90th percentile of the longest class. Our reading, not yet tested, is the coupling of
 wires packed into the strips, which a capacitance per layer and micron cannot follow. Nets that the second repair changed
 carry that repair's own estimate and are not in this comparison.
+
+A trial on this reading (top_route_47, not kept): the global-route stage of top_route_40 again on
+top_cts_28's tree, with the capacitance of M2 to M7 raised by a fifth for the stage's estimates only.
+Before its repair the stage read -257.5 ps of setup, and after it -71.8 ps (TNS -2.16 ns) with hold
+at +15.2 ps and no overflow, with 1,264 slew buffers in the first repair. If the raised estimate
+stood for the route, the route would still miss by about 70 ps, since the long wires come from where
+the cells sit (the return data's detour to x = 458 um, the L2 interface's spread along the north
+strip), which no repair at this stage moves. The flow keeps the platform's estimate.
