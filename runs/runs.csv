@@ -128,3 +128,4 @@ top_route_44,l15_top,global route,-0.0225,-0.087,0.0055,0,,,,"as top_route_40 wi
 top_route_41,l15_top,route,,,,,20705,,,"detailed route of top_route_40 at 8 threads: 20,705 violations after the first iteration (1 h 26 min); stopped by the end of its session in the second iteration"
 top_route_45,l15_top,final,-0.0173,-0.042,-0.0152,,0,,,"top_route_40 routed to the router's end at 8 threads: 20,705, 3,175, 2,083, 122, 35 and 0 violations in six iterations (3 h 38 min, 23.5 GB), no antenna repair; ECO Vt mode: setup -97.7 ps (TNS -3.28 ns) to -17.3 ps with 134 Vt changes, hold -15.2 ps, 86 slew pins over; own checks: flat insertion 522.9 ps and skew 92.4 ps at SS (pass), flat setup -23.3 ps and hold -4.1 ps (fail)"
 top_route_47,l15_top,global route,-0.0718,-2.163,0.0152,0,,,,"as top_route_40 with the M2 to M7 capacitance raised by a fifth for the stage's estimates (the long nets' extracted capacitance on top_route_45 is 12% over the estimate at the median, 53% at p90): -257.5 ps before the repair; not kept"
+top_route_46,l15_top,eco,,,,,,,,"the ECO's repair mode on top_route_45's route at 4 threads: 122 slew buffers, 118 Vt changes, 17 hold buffers, 275 nets to route again; killed once by the memory limit beside the sign-off, then stopped in the router's first iteration (whole die, under a tenth after 25 min); no result"

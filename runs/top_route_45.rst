@@ -48,6 +48,14 @@ slew and load          88 pins over         86 pins over
 on the extracted route: the routed wires of the long strip nets are longer and slower than the
 estimate, which is the gap the Vt mode was kept for.
 
+The ECO's repair mode was tried on the same routed database (top_route_46, ``build/l15_top_r46``,
+four threads). On its own view it inserted 122 slew buffers in 131 nets, changed the Vt of 118 cells
+for setup (+0.5 ps after, on the placement estimate of the nets it changed) and inserted 17 hold
+buffers (-19.2 ps to +6.1 ps, with ``scan_en`` free), leaving 275 nets to route again. Its first run
+was killed by the machine's memory limit while the sign-off ran beside it (11.1 GB resident); the
+second was stopped in the router's first iteration, which works over the whole die and had not
+reached a tenth of it after 25 minutes. No routed result of this mode exists.
+
 Own checks
 ==========
 
