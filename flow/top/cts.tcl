@@ -22,7 +22,9 @@ set line_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set branch_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
-set trunk_spacing 160.0
+# The feed's segments of 154 um reached the next feed buffer at 65 to 81 ps of slew at TT on top_route_45's
+# extraction, against sign-off's 60 ps on every clock pin, so the feed takes a buffer every 110 um or less.
+set feed_spacing 110.0
 set mux [$block findInst u_clock.u_clock_mux.u_mux]
 set clock_root [[$mux findITerm Y] getNet]
 
@@ -103,13 +105,13 @@ set y_common [expr {($y_south + $y_north) / 2}]
 
 # Feed from the mux to the common point
 # It runs east along the south strip just above the mux and then north up column channel 1, with a
-# buffer beside the mux, which is a weak driver, and one every 160 um or less after it.
+# buffer beside the mux, which is a weak driver, and one every 110 um or less after it.
 lassign [center [$mux findITerm Y]] mux_x mux_y
 set feed_y [expr {$mux_y + 3.0}]
 set east_run [expr {$x_common - $mux_x}]
 set north_run [expr {$y_common - $feed_y}]
 set feed_length [expr {$east_run + $north_run}]
-set feed_stages [expr {int(ceil($feed_length / $trunk_spacing))}]
+set feed_stages [expr {int(ceil($feed_length / $feed_spacing))}]
 set net [add_buffer trunk_feed_0 $line_master $mux_x $feed_y $clock_root]
 for {set stage 1} {$stage <= $feed_stages} {incr stage} {
     set distance [expr {$feed_length * $stage / $feed_stages}]
@@ -492,6 +494,116 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "clock wire splits: $split_buffers"
 legalize_off_banks
+
+# Clock-pin slew after legalization
+# Sign-off holds every clock pin to 60 ps of slew at TT. On top_route_45, routed and extracted, 102
+# clock pins were over it on the route's own extraction, in three kinds (runs/top_route_48.rst):
+# - The builder's upper nets: clknet_0_register_root_south_0e_clk, one BUFx12f, drove its tree's
+#   sixteen leaf buffers over up to 56 um, 145 ps at TT. Such a net of buffers and gates that spans
+#   more than split_span, with eight loads or more, gets one more level: its loads are cut at their
+#   median x and y, and each quarter of two loads or more gets a BUFx12f at its centroid.
+# - Leaves whose buffer the legalizer took away from its registers: the centre_2 tree's leaf
+#   buffers were placed over bank 2 at the column channel and legalized to the bank's north edge,
+#   127 um from their registers at the channel's south end, 159 ps (legalize.tcl now takes a clock
+#   buffer to the nearest of the bank's four edges).
+# - Any load still farther than split_reach from its driver: the far loads are taken in squares of
+#   40 um, each square's loads get a BUFx12f at their centroid, or a single load one midway, and the
+#   pass repeats after legalization.
+# The trunk and the north strip's feeds are left alone: a buffer on a feed makes its trees later,
+# and a late tree cannot be made earlier by the balance below (the north trees came 70 to 96 ps
+# after the target with their feeds split, top_route_48).
+set split_span 50.0
+set split_reach 50.0
+proc clock_split_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+proc clock_split_net {net loads name} {
+    # The trunk's nets may be dont_touch already.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set points [lmap iterm $loads { center $iterm }]
+    set x [mean [lmap point $points { lindex $point 0 }]]
+    set y [mean [lmap point $points { lindex $point 1 }]]
+    buffer_loads $name BUFx12f_ASAP7_75t_SL $x $y $net $loads
+    $net setDoNotTouch $held
+}
+set slew_splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+        if {[$net getSigType] ne "CLOCK" || [regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        lassign [center $driver] driver_x driver_y
+        set loads [clock_split_loads $net]
+        if {[llength $loads] == 0} continue
+        set all_buffers 1
+        foreach iterm $loads {
+            if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { set all_buffers 0; break }
+        }
+        if {$all_buffers && [llength $loads] >= 8} {
+            set xs [lmap iterm $loads { lindex [center $iterm] 0 }]
+            set ys [lmap iterm $loads { lindex [center $iterm] 1 }]
+            set span [expr {max([tcl::mathfunc::max {*}$xs], $driver_x) - min([tcl::mathfunc::min {*}$xs], $driver_x) +
+                            max([tcl::mathfunc::max {*}$ys], $driver_y) - min([tcl::mathfunc::min {*}$ys], $driver_y)}]
+            if {$span > $split_span} {
+                set median_x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+                set median_y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+                set quarters {}
+                foreach iterm $loads {
+                    lassign [center $iterm] x y
+                    dict lappend quarters "[expr {$x >= $median_x}] [expr {$y >= $median_y}]" $iterm
+                }
+                # A quarter with a single load keeps it on the net, since a buffer for one load adds a level
+                # and shortens no wire.
+                set shared [dict filter $quarters script {quarter members} { expr {[llength $members] > 1} }]
+                if {[dict size $quarters] > 1 && [dict size $shared] > 0} {
+                    dict for {quarter members} $shared {
+                        clock_split_net $net $members clock_level_$slew_splits
+                        incr slew_splits
+                    }
+                    puts [format "clock net %s: %d loads over %.1f um, one more level in %d quarters" \
+                        [$net getName] [llength $loads] $span [dict size $quarters]]
+                    incr changed
+                    continue
+                }
+            }
+        }
+        set reach $split_reach
+        set squares {}
+        foreach iterm $loads {
+            lassign [center $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+            dict lappend squares "[expr {int($x / 40.0)}] [expr {int($y / 40.0)}]" $iterm
+        }
+        dict for {square members} $squares {
+            if {[llength $members] == 1} {
+                lassign [center [lindex $members 0]] x y
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                buffer_loads clock_level_$slew_splits BUFx12f_ASAP7_75t_SL [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net $members
+                $net setDoNotTouch $held
+            } else {
+                clock_split_net $net $members clock_level_$slew_splits
+            }
+            incr slew_splits
+            incr changed
+        }
+        if {[dict size $squares] > 0} {
+            puts [format "clock net %s: %d of %d loads farther than %.0f um from the driver at (%.1f, %.1f), %d buffers" \
+                [$net getName] [llength [concat {*}[dict values $squares]]] [llength $loads] $reach $driver_x $driver_y [dict size $squares]]
+        }
+    }
+    legalize_off_banks
+    puts "clock-pin slew pass $pass: $changed nets split"
+    if {$changed == 0} break
+}
+puts "clock-pin slew splits: $slew_splits buffers"
 
 # Balance of the register trees
 # The banks' flops and SRAM clock pins sit 175 to 215 ps behind their clock pin at SS, 175.1 ps on

@@ -194,8 +194,19 @@ set link_x [expr {floor(($south_start + 4 * $unit_span - 0.3) / 0.048) * 0.048 +
 place_on_edge link_clk south $link_x 0
 
 # L2 link over the middle half of the north edge
-set l2_ports [port_names {l2_req_valid l2_req_addr l2_req_id l2_req_ready l2_fill_valid l2_fill_id
-    l2_fill_beat l2_fill_data l2_fill_credit l2_cmd_valid l2_cmd_data l2_cmd_ready l2_cmd_ack}]
+# The fill's control, the miss request and the command sit in the middle of the span, with the
+# fill data's two halves on either side. With the request at the west end (x = 198 to 246 um) the
+# request registers stood there, 200 um of wire from the east miss buffers, whose read pointers'
+# path into request_id_q was top_route_45's worst setup path (-17.3 ps after the ECO); the command
+# at the east end fed every miss buffer's count from one side (l2_cmd_data[60], -15.0 ps on the
+# global route's estimate). With the fill's control at the west end, its path from l2_fill_id to
+# the east banks' fill_valid registers became the worst (top_route_50). Each fill data bit goes to
+# all eight banks, so the data's place along the span matters little.
+set fill_data [port_names l2_fill_data]
+set l2_ports [concat [lrange $fill_data 0 127] \
+    [port_names {l2_fill_valid l2_fill_id l2_fill_beat l2_req_valid l2_req_addr l2_req_id l2_req_ready
+        l2_cmd_valid l2_cmd_data l2_cmd_ready l2_cmd_ack l2_fill_credit}] \
+    [lrange $fill_data 128 end]]
 set l2_step [expr {floor($die_width / 2 / [llength $l2_ports] / 0.048) * 0.048}]
 place_on_edge $l2_ports north [expr {floor($die_width / 4 / 0.048) * 0.048 + 0.012}] $l2_step
 

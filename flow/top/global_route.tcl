@@ -9,6 +9,12 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
+# M7 runs over the banks between their own top layers and the grid's M8 straps, where top_route_45's
+# extraction gave its crossing nets 22% more capacitance than this stage's estimate at the median and
+# 71% at the 90th percentile (2,045 nets; the platform's M7 figure is the lowest of all its layers).
+# The estimate takes the capacitance per micron 40% higher on M7, so that the repair sizes the
+# crossings for the route they get.
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance [expr {1.47030E-01 * 1.4}]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 
 # Global route
@@ -127,6 +133,18 @@ report_worst_slack -min
 # that the repair and the legalizer changed. The estimator is first set back to placement, since
 # with the route as its source it still routed every changed net at once (top_route_9). Nets that
 # the repair changes therefore carry the placement estimate until the route is estimated again below.
+# Margins for the detailed route
+# Routed and extracted, top_route_45 read hold 29.6 ps worse than this stage's estimate on its worst
+# endpoint (+14.4 against -15.2 ps at SS, tu2_req_addr[3] into port 2's skid register, whose gated
+# clock came later on the routed leaves), and 86 pins over the slew limit that the estimate had
+# under it with 20% to spare; long nets there carried 12% more capacitance extracted than estimated
+# at the median and 53% at the 90th percentile (runs/top_route_45.rst). Slew and capacitance are
+# therefore repaired with 35% to spare. Hold is repaired to 15 ps by the resizer and padded to 30 ps
+# at every endpoint whose setup slack can take it: with the resizer's own margin at 30 ps, its hold
+# buffers filled the L2 fill's input paths, twelve on l2_fill_id[5], and setup on the estimate went
+# from -16.0 to -51.2 ps (top_route_50).
+set route_hold_margin 30
+set route_slew_margin 35
 estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_$corner.spef }
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
@@ -135,12 +153,12 @@ set chain_nets [remove_buffer_chains 3 300]
 global_route -start_incremental
 reroute_nets $chain_nets
 unset_case_analysis $constants
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $constants
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 source flow/top/hold_pad.tcl
-pad_hold 15 3
+pad_hold $route_hold_margin 3
 # The hold buffers and pads cost setup, which the repair takes back here (6.5 ps, top_route_35).
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 legalize_off_banks
@@ -162,7 +180,7 @@ foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_ro
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-pad_hold 15 3
+pad_hold $route_hold_margin 3
 legalize_off_banks
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair_2.rpt
 check_placement -verbose

@@ -25,6 +25,18 @@ proc reaches_outside {inst box outward} {
     return 0
 }
 
+# A buffer or inverter that drives a clock net below the trunk: a leaf or branch of a register tree
+proc clock_tree_buffer {inst} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return 0 }
+        return [expr {![regexp {^(trunk_|register_feed_|register_branch_)} [$net getName]]}]
+    }
+    return 0
+}
+
 proc legalize_off_banks {} {
     set block [ord::get_db_block]
     set banks {}
@@ -35,6 +47,7 @@ proc legalize_off_banks {} {
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
     set moved 0
     set outer 0
+    set clock_buffers 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
@@ -43,6 +56,28 @@ proc legalize_off_banks {} {
         set center_y [expr {$y + [$master getHeight] / 2}]
         foreach box $banks {
             if {$center_x <= [$box xMin] || $center_x >= [$box xMax] || $center_y <= [$box yMin] || $center_y >= [$box yMax]} continue
+            if {[clock_tree_buffer $inst]} {
+                # A clock tree buffer drives a leaf or a branch of its own tree, not a wire across the bank,
+                # and its loads lie beside it: it goes to the nearest of the bank's four edges.
+                set to_west [expr {$center_x - [$box xMin]}]
+                set to_east [expr {[$box xMax] - $center_x}]
+                set to_south [expr {$center_y - [$box yMin]}]
+                set to_north [expr {[$box yMax] - $center_y}]
+                set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+                if {$nearest == $to_west} {
+                    set x [expr {[$box xMin] - [$master getWidth]}]
+                } elseif {$nearest == $to_east} {
+                    set x [$box xMax]
+                } elseif {$nearest == $to_south} {
+                    set y [expr {[$box yMin] - [$master getHeight]}]
+                } else {
+                    set y [$box yMax]
+                }
+                $inst setLocation $x $y
+                incr moved
+                incr clock_buffers
+                break
+            }
             set outward [expr {[$box yMax] < $middle ? "south" : "north"}]
             if {[reaches_outside $inst $box $outward]} {
                 set side $outward
@@ -60,6 +95,6 @@ proc legalize_off_banks {} {
             break
         }
     }
-    puts "cells moved off the banks to their edges: $moved, $outer of them to the outer edge"
+    puts "cells moved off the banks to their edges: $moved, $outer of them to the outer edge, $clock_buffers clock tree buffers to the nearest edge"
     detailed_placement -max_displacement {200 100}
 }
