@@ -177,7 +177,9 @@ ports                                  edge, layer   placement
 ``tu0_*`` to ``tu7_*``                 south, M5     one span per unit, west to east in unit order
 ``link_clk``                           south, M5     between the spans of units 3 and 4 (x = 410.46 um
                                                      in top_final_3)
-``l2_*``                               north, M5     middle half of the edge
+``l2_*``                               north, M5     middle half of the edge: fill data 0 to 127, the
+                                                     fill's control, the request, the command, the
+                                                     fill credit, fill data 128 to 255
 ``ref_clk``, ``test_clk``, ``rst_n``,   west, M4      just north of the generator's keep-out
 ``cg_rst_n``, ``test_mode``,
 ``scan_en``

@@ -93,7 +93,9 @@ ports                                  edge, layer   placement
 ``tu0_*`` to ``tu7_*``                 south, M5     one span per unit, west to east in unit order,
                                                      from the keep-out to the east margin
 ``link_clk``                           south, M5     between the spans of units 3 and 4
-``l2_*``                               north, M5     middle half of the edge
+``l2_*``                               north, M5     middle half of the edge: fill data 0 to 127, the
+                                                     fill's control, the request, the command, the
+                                                     fill credit, fill data 128 to 255
 ``ref_clk``, ``test_clk``              west, M4      just north of the keep-out, 0.96 um apart, with
                                                      ``cg_rst_n``, ``rst_n``, ``test_mode`` and
                                                      ``scan_en``
@@ -104,6 +106,14 @@ ports                                  edge, layer   placement
 Inside a unit's span the ports follow the interface order (request, return, invalidate) at a whole
 number of M5 tracks apart, 0.384 um on the stand-in run. All pins are placed by query from the port
 names, so a changed port list moves them without an edit.
+
+Along the L2 span, the fill's control, the miss request and the command stand in the middle, with the
+fill data's halves on either side. The miss buffers spread over the middle of the north strip, and the
+request registers and the command decode stand beside their pins: with the request at the west end
+of the span, the path from the east miss buffers' read pointers into the request registers was the
+worst setup path of top_route_45, and with the fill's control at the west end the fill id's path into
+the east banks' fill registers became the worst of top_route_50 (runs/top_route_48.rst). Each fill
+data bit goes to all eight banks, so the data's place along the span matters little.
 
 Scan chains and bank pins
 =========================
@@ -193,7 +203,8 @@ repeater        100 um     150 um     200 um     250 um     300 um
 ``BUFx12f`` every 150 um is the fastest line, 340 ps a millimetre with 34 ps of slew. The larger
 buffers have the same input capacitance (2.34 fF) but a higher intrinsic delay, and ``INVx13`` saves
 13 ps over the whole route at 100 um, with 43 ps of slew there and 66 ps at 150 um, against the 60 ps
-that the clock pins may see at TT. The trunk therefore uses ``BUFx12f`` every 160 um or less, and at
+that the clock pins may see at TT. The trunk therefore uses ``BUFx12f`` every 160 um or less on the
+spines and every 110 um or less on the feed, and at
 every split a pair of them with their inputs tied, one for each direction, since a buffer that drives
 both directions counts its wire twice. The plan's earlier 300 ps a millimetre assumed
 double-width wire, which the deck does not allow: the technology's width table for M6 and M7 is 1, 5,
@@ -226,7 +237,10 @@ Trunk
 
 The tree is built by ``flow/top/cts.tcl``. Every sink leaves the mux output, which then drives a feed
 east along the south strip and north up column channel 1 to a common point midway between the two
-spines: a buffer beside the mux and three stages of 153 um. There a pair of buffers, one for each
+spines: a buffer beside the mux and four stages of 93 um. The feed had three stages of 155 um until
+top_route_48, whose predecessor's extraction reached the next feed buffer at 65 to 81 ps of slew at
+TT, over the clock pins' 60 ps; five stages cost 8.5 ps at the bank pins on the placement estimate
+(352 to 356 ps against 343 to 348, runs/top_route_48.rst). There a pair of buffers, one for each
 spine, drives 69 um to the spine, where another pair splits it between its row's west and east pairs
 of banks, with a repeater midway. At the middle of each pair of banks a last pair drives the taps,
 and a tap buffer beside each bank's clock pin drives that pin alone, so every bank pin is the same
@@ -278,6 +292,18 @@ every other region gets a copy of the gate on the same clock, enable and test in
 and each gate is placed on the register clock pin nearest its own registers' centroid
 (runs/top_route_24.rst).
 
+After the long-wire splits and their legalization, two passes hold the clock pins' slew. A net of
+clock buffers and gates with eight loads or more that spans more than 50 um gets one more level: its
+loads are cut at their median x and y, and each quarter of two loads or more gets a ``BUFx12f`` at its
+centroid. Any load farther than 50 um from its driver is then buffered, the far loads in squares of
+40 um, and the passes repeat after each legalization until none is left (four passes, 95 buffers,
+top_route_50). The trunk and the north strip's feeds are left alone, since a buffer on a feed makes
+its trees later than the target, and the balance cannot make a tree earlier: with the feeds split,
+the north trees came 70 to 96 ps late (top_route_48). On top_route_45's extraction, 102 clock pins
+had been over 60 ps at TT, of the builder's upper nets driving sixteen leaf buffers with no level
+between (145 ps) and of leaf buffers left 120 to 131 um from their registers (159 ps). A legalized
+clock buffer goes to the nearest of a bank's four edges, not to its long edges as other cells do.
+
 The tree builder moves each root that it is given towards the middle of its tree: the north
 strip's roots of columns 1 and 2, placed beside their half's feed, stood 121.9 to 141.4 um from it
 afterwards (top_cts_29, which placed them as top_cts_28), and the feed's wire to the north_1 root
@@ -311,6 +337,15 @@ of the repaired netlist, since the nets that the first repair changes carry the 
 which read setup 28 ps better than the route on top_route_30 and 90 ps better once the chains were
 out. Setup after the stage went from -48.4 to -16.0 ps and hold from +5.5 to +14.4 ps, with 27 hold
 pads against 926 (top_route_30 against top_route_40, runs/top_route_35.rst).
+
+The detailed route of top_route_40 (top_route_45) read setup 82 ps worse and hold 30 ps worse than the
+stage's estimate, and 86 pins over the slew limit that the estimate had under it with 20% to spare.
+Its crossing nets, on M7 over the banks between the bank's top layer and the grid's M8 straps, carry
+22% more capacitance extracted than estimated at the median and 71% at the 90th percentile. The
+stage therefore estimates M7 at 1.4 times the platform's capacitance, repairs slew and load with 35%
+to spare, and pads hold to 30 ps where an endpoint's setup slack can take it, after the resizer's
+repair to 15 ps. A resizer margin of 30 ps filled the L2 fill's input paths with hold buffers, twelve
+on ``l2_fill_id[5]``, and cost 35 ps of setup on the estimate (top_route_50, runs/top_route_48.rst).
 
 The global-route stage estimates the trunk on the route of every net, where it may take M4 and M5,
 while the detailed router gets the trunk's own route on M6 and M7: the bank pins arrive at 343.8 to

@@ -129,3 +129,7 @@ top_route_41,l15_top,route,,,,,20705,,,"detailed route of top_route_40 at 8 thre
 top_route_45,l15_top,final,-0.0173,-0.042,-0.0152,,0,,,"top_route_40 routed to the router's end at 8 threads: 20,705, 3,175, 2,083, 122, 35 and 0 violations in six iterations (3 h 38 min, 23.5 GB), no antenna repair; ECO Vt mode: setup -97.7 ps (TNS -3.28 ns) to -17.3 ps with 134 Vt changes, hold -15.2 ps, 86 slew pins over; own checks: flat insertion 522.9 ps and skew 92.4 ps at SS (pass), flat setup -23.3 ps and hold -4.1 ps (fail)"
 top_route_47,l15_top,global route,-0.0718,-2.163,0.0152,0,,,,"as top_route_40 with the M2 to M7 capacitance raised by a fifth for the stage's estimates (the long nets' extracted capacitance on top_route_45 is 12% over the estimate at the median, 53% at p90): -257.5 ps before the repair; not kept"
 top_route_46,l15_top,eco,,,,,,,,"the ECO's repair mode on top_route_45's route at 4 threads: 122 slew buffers, 118 Vt changes, 17 hold buffers, 275 nets to route again; killed once by the memory limit beside the sign-off, then stopped in the router's first iteration (whole die, under a tenth after 25 min); no result"
+top_route_48,l15_top,global route,-0.0691,-1.481,-0.0084,0,,,,"tree stage: feed every 110 um, clock nets of buffers over 50 um given a level, loads over 50 um from their driver buffered (north feeds too); global route with hold margin 30 ps and slew margin 35%: clock pins over 60 ps on the estimate 189 to 82, but the north trees 70 to 96 ps late; not kept"
+top_route_49,l15_top,eco,-0.0172,-0.022,-0.0152,,,,,"the ECO's Vt mode on top_route_45's route with the scan flops' Vt free: -17.2 ps against -17.3; not kept"
+top_route_50,l15_top,global route,-0.0512,-0.856,0.0286,0,,,,"from the floorplan: L2 request and command pins in the middle of the span, the tree passes refined (feeds left alone, eight loads at least), M7 capacitance x1.4 on the estimate, hold margin 30 ps: 817 hold buffers and 1,159 pads, twelve on l2_fill_id[5], worst path; not kept"
+bank_route_9,l15_bank,final,0.0058,,0.0060,,,,,"the bank from an empty folder under a plain environment at two threads (rebuild_2), SRAM taps in name order; sign-off without hand-off views (so_bank_1): 28 groups pass, rebuilt fails for the missing views; LEF equal to the committed, Liberty views committed from this build"
