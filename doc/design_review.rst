@@ -109,7 +109,9 @@ First review
      - with a routing view of the bank and crossing buffers, 44 overflowing edges were left on
        top_route_5, and its two detailed-route rounds left 2,451 markers, most in the strips' middles
        (top_final_3); a lower placement density takes the south strip's worst M2 tile from 99.6% to
-       84.7% (top_place_13); open until the detailed route
+       84.7% (top_place_13); with the strips resized and the crossbars spread, top_route_40's global
+       route has no overflow and its detailed route ended with no marker after six iterations
+       (top_route_45); the sign-off's DRC on that layout has not been run to its end (open)
    * - R12
      - The route to bank 7's clock pin is at least 787 um, 350 to 420 ps of trunk in RVT or LVT,
        against 300 ps.
@@ -119,8 +121,9 @@ First review
        split 350 ps trunk, 220 ps bank, 25 ps margin (Clock plan review).
      - own insertion and skew script after clock tree synthesis and on the routed layout
      - bank pins at 341.7 to 346.1 ps on the placement estimate without derates (top_cts_9); on
-       top_final_3, routed with the old trunk on M4, flat insertion 752.0 ps at SS; the new trunk not
-       yet routed in detail
+       top_final_3, routed with the old trunk on M4, flat insertion 752.0 ps at SS; with the new trunk
+       routed and extracted, flat insertion 522.9 ps at SS and 395.6 ps at FF (top_route_45, own clock
+       check), met
    * - R13
      - 50 ps in a bank, 20 ps at the pins and 5% derates on 500 ps of separate path give 120 ps.
      - medium
@@ -128,8 +131,9 @@ First review
        the latest late arrival at both levels; in-bank share 55 ps, 20 ps between bank pins, 25 ps for
        the top's registers.
      - own skew script, flat
-     - in-bank 51.0 ps at SS and 44.7 ps at FF (bank_route_8); flat 200.8 ps on top_final_3 (open);
-       the new tree not yet routed in detail
+     - in-bank 51.0 ps at SS and 44.7 ps at FF (bank_route_8); flat 200.8 ps on top_final_3; with the
+       new tree routed and extracted, flat 92.4 ps at SS and 78.4 ps at FF (top_route_45, own clock
+       check), met
    * - R14
      - Landing registers at every column would be 8,704 flops, and the SRAM inputs need about 2,500
        hold buffers per bank as placed.
@@ -145,9 +149,9 @@ First review
      - Superseded by S6 below: the first register stays on the balanced tree and is timed as a
        same-edge capture.
      - bench figure ``droop_stall_cycles`` at most 3; flat hold at FF on the droop path
-     - bench passed, 3 cycles; on top_final_3 the droop register is clocked at 700.3 ps at SS and
-       515.7 ps at FF, with hold 397.4 ps at SS and 583.2 ps at FF for a change at 0 ps after the edge
-       (clock interface report)
+     - bench passed, 3 cycles; on top_route_45, routed and extracted, the droop register is clocked
+       at 514.7 ps at SS and 368.3 ps at FF (late), with hold 587.9 ps at SS and 734.5 ps at FF for a
+       change at 0 ps after the edge (clock interface report; top_final_3: 700.3 and 515.7 ps)
    * - R16
      - The locked cell count of 48,000 lets synthesis reach twice the estimate.
      - medium
@@ -194,9 +198,9 @@ Second review
      - ``link_clk`` output from a leaf of the balanced tree beside the port registers, and the port
        delays are constrained from it.
      - top constraints and the early sign-off run; link_clk's phase on the routed layout
-     - early sign-off passed (top_early_1); on top_final_3 ``link_clk`` is 24.4 ps at SS, 14.6 ps at TT
-       and 8.6 ps at FF after the port registers' mean (clock interface report); the new tree not yet
-       routed
+     - early sign-off passed (top_early_1); on top_route_45, routed and extracted, ``link_clk`` is
+       28.3 ps at SS, 19.5 ps at TT and 14.2 ps at FF after the port registers' mean (clock interface
+       report; top_final_3: 24.4, 14.6 and 8.6 ps); that layout is not signed off
    * - S4
      - Bank 3 has hits queued for units 0 and 1, both arbiters grant it in one cycle, and its single
        return port cannot serve both.
@@ -219,8 +223,9 @@ Second review
      - The first droop register is on the balanced tree and is timed as a same-edge capture, setup from
        150 ps and hold against the next edge.
      - top constraints; bench ``test=droop``; flat hold at FF
-     - bench passed; on top_final_3 setup 401.0 ps at SS from the 150 ps point and hold 583.2 ps at FF
-       for a change at the edge (clock interface report)
+     - bench passed; on top_route_45, routed and extracted, setup 230.8 ps at SS, 163.9 ps at TT and
+       124.7 ps at FF from the 150 ps point, and hold 587.9, 684.1 and 734.5 ps for a change at the
+       edge (clock interface report; top_final_3: setup 401.0 ps at SS, hold 583.2 ps at FF)
 
 Clock plan review
 =================
@@ -245,7 +250,8 @@ with the requirements alone to a reviewer who had no part in it.
        specification now says so. Without derates the trunk reaches the bank pins at 341.7 to 346.1 ps,
        and the budget is 350 ps trunk, 220 ps bank, 25 ps margin.
      - own flat clock check (nominal arrivals, one corner a session)
-     - placement estimate 561 ps at the latest bank sink (top_cts_9); routed layout not yet checked
+     - placement estimate 561 ps at the latest bank sink (top_cts_9); routed and extracted, 522.9 ps
+       at SS to the latest sink of either level (top_route_45, own flat clock check), met
    * - C2
      - A port register 55 ps after the 572.5 ps target reaches 627.5 ps, over 595, and two port
        registers 110 ps apart break the 100 ps skew.
@@ -255,7 +261,8 @@ with the requirements alone to a reviewer who had no part in it.
        check bounds the latest register at 595 ps.
      - own flat clock check; sign-off clocks group
      - 53 of 69 groups within 12 ps, registers at 468.7 to 580.4 ps on the placement estimate
-       (top_cts_9); open
+       (top_cts_9); routed and extracted, flat insertion 522.9 ps and skew 92.4 ps at SS, and the
+       sign-off's port skew passes (top_route_45, top_full_7), met on that layout
    * - C3
      - Two stages of 175 um or more, each driving both directions, cover the 350 um from the common
        point to each bank pin, so the trunk is about 50 ps above the wire's rate; the route to bank 3 is
@@ -296,7 +303,9 @@ with the requirements alone to a reviewer who had no part in it.
      - Measure its phase against the port registers on the routed layout (S3); a buffer of its own
        off the leaf's parent net if it misses.
      - S3 measurement on the extracted layout
-     - open
+     - 28.3 ps at SS, 19.5 ps at TT and 14.2 ps at FF after the port registers' mean on top_route_45
+       (clock interface report); the integration notes give the port timing against ``link_clk``
+       with this phase; no buffer added
    * - C8
      - The specification still gave 790 um, 330 / 220 / 45 ps at 300 ps a millimetre, port registers
        within 30 ps (5% is 55.6 ps) and the droop register at 450 ps.
