@@ -296,8 +296,14 @@ After the long-wire splits and their legalization, two passes hold the clock pin
 clock buffers and gates with eight loads or more that spans more than 50 um gets one more level: its
 loads are cut at their median x and y, and each quarter of two loads or more gets a ``BUFx12f`` at its
 centroid. Any load farther than 50 um from its driver is then buffered, the far loads in squares of
-40 um, and the passes repeat after each legalization until none is left (four passes, 95 buffers,
-top_route_50). The trunk and the north strip's feeds are left alone, since a buffer on a feed makes
+40 um, and the passes repeat after each legalization until none is left. A load that is its net's
+only one is a segment like the trunk's and may lie 100 um away, and a buffer whose loads lie mostly
+far from it is moved to their centroid instead, since splitting the long-wire splits' one-load
+segments again strung chains of buffers on the centre trees (top_route_51). A register in a column
+channel joins the tree of the strip or channel nearer along the channel: on the centre trees, whose
+roots stand in the centre channel, return lane 4's arbiter at the channel's south end came 120 ps
+after its tree's mean (top_route_52). The passes then end in two rounds with 66 buffers, and the
+widest tree spreads 82 ps on the placement estimate (top_route_53). The trunk and the north strip's feeds are left alone, since a buffer on a feed makes
 its trees later than the target, and the balance cannot make a tree earlier: with the feeds split,
 the north trees came 70 to 96 ps late (top_route_48). On top_route_45's extraction, 102 clock pins
 had been over 60 ps at TT, of the builder's upper nets driving sixteen leaf buffers with no level
@@ -342,10 +348,12 @@ The detailed route of top_route_40 (top_route_45) read setup 82 ps worse and hol
 stage's estimate, and 86 pins over the slew limit that the estimate had under it with 20% to spare.
 Its crossing nets, on M7 over the banks between the bank's top layer and the grid's M8 straps, carry
 22% more capacitance extracted than estimated at the median and 71% at the 90th percentile. The
-stage therefore estimates M7 at 1.4 times the platform's capacitance, repairs slew and load with 35%
-to spare, and pads hold to 30 ps where an endpoint's setup slack can take it, after the resizer's
-repair to 15 ps. A resizer margin of 30 ps filled the L2 fill's input paths with hold buffers, twelve
-on ``l2_fill_id[5]``, and cost 35 ps of setup on the estimate (top_route_50, runs/top_route_48.rst).
+stage therefore estimates M7 at 1.4 times the platform's capacitance and pads hold to 30 ps where an
+endpoint's setup slack can take it, after the resizer's repair to 15 ps. A resizer margin of 30 ps
+filled the L2 fill's input paths with hold buffers, twelve on ``l2_fill_id[5]``, and cost 35 ps of
+setup on the estimate (top_route_50); a slew margin of 35% strung the command's argument bits through
+chains of up to twelve buffers on their way to the banks (top_route_54), so slew keeps its 20%
+(runs/top_route_48.rst).
 
 The global-route stage estimates the trunk on the route of every net, where it may take M4 and M5,
 while the detailed router gets the trunk's own route on M6 and M7: the bank pins arrive at 343.8 to

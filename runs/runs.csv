@@ -133,3 +133,7 @@ top_route_48,l15_top,global route,-0.0691,-1.481,-0.0084,0,,,,"tree stage: feed 
 top_route_49,l15_top,eco,-0.0172,-0.022,-0.0152,,,,,"the ECO's Vt mode on top_route_45's route with the scan flops' Vt free: -17.2 ps against -17.3; not kept"
 top_route_50,l15_top,global route,-0.0512,-0.856,0.0286,0,,,,"from the floorplan: L2 request and command pins in the middle of the span, the tree passes refined (feeds left alone, eight loads at least), M7 capacitance x1.4 on the estimate, hold margin 30 ps: 817 hold buffers and 1,159 pads, twelve on l2_fill_id[5], worst path; not kept"
 bank_route_9,l15_bank,final,0.0058,,0.0060,,,,,"the bank from an empty folder under a plain environment at two threads (rebuild_2), SRAM taps in name order; sign-off without hand-off views (so_bank_1): 28 groups pass, rebuilt fails for the missing views; LEF equal to the committed, Liberty views committed from this build"
+top_route_51,l15_top,global route,-0.0507,-0.358,0.0233,0,,,,"as top_route_50 with the fill's control in the middle of the L2 span, hold to 15 ps by the resizer and pads to 30 ps where setup allows (4,933 pads): tree passes did not converge (chains of one-load buffers, centre_1 tree 416 to 676 ps); committed at 42c30cc, whose rebuild_2 top stopped at the resizer's buffer cap (RSZ-0060)"
+top_route_52,l15_top,cts,,,,,,,,"tree passes: one-load segments to 100 um, a mostly-far driver moved to its loads: 133 buffers, converged; centre_1 tree still 439 to 647 ps (lane 4 arbiter in column channel 2 on the centre tree)"
+top_route_53,l15_top,global route,,,,,,,,"column-channel registers join the nearer strip's tree: 66 buffers in two passes, widest tree 82.2 ps (north_1); global route stopped at the resizer's buffer cap (RSZ-0060, 3,326 hold buffers)"
+top_route_54,l15_top,global route,-0.0755,-0.502,0.0177,0,,,,"as top_route_53 with the hold buffer cap at a tenth: 3,848 hold buffers, 4,997 pads; worst u_command.argument[12] into bank 3 through twelve BUFx3 of the slew repair (margin 35%); committed with the slew margin back at 20%"

@@ -105,4 +105,60 @@ and the command, and hold repaired to 15 ps by the resizer, as before, then padd
 endpoints whose setup slack can take it (the pads take none from an endpoint with less than 40 ps
 of setup slack).
 
-Its global route had not ended when this record was first written; the flow at this commit is top_route_51's.
+The tree passes did not converge: 62, 43, 36 and 24 nets in four passes, 206 buffers. The long-wire
+split before them gives each register farther than 100 um from its leaf buffer a buffer of its own
+midway (13 of them on the centre_1 tree's leaf at (307, 200) um), and the passes then split each of
+those one-load segments again at 50 um, so chains of one-load buffers grew by a stage a pass. The
+centre_1 tree's registers spread from 416.2 to 675.5 ps on the placement estimate (top_route_50:
+498.2 to 594.8 ps), past the 595 ps of flat insertion.
+
+On the global route's estimate, with the M7 capacitance and margins of top_route_50:
+
+=======================================  ==============  ==============  ==============
+figure, global route's estimate, SS      top_route_40    top_route_50    top_route_51
+=======================================  ==============  ==============  ==============
+setup before the stage's repair          -152.7 ps       -167.1 ps       -107.6 ps
+hold before the stage's repair           -123.0 ps       -112.5 ps       -144.4 ps
+setup after the stage                    -16.0 ps        -51.2 ps        -50.7 ps
+TNS after the stage                      -0.097 ns       -0.856 ns       -0.358 ns
+hold after the stage                     +14.4 ps        +28.6 ps        +23.3 ps
+slew buffers (first repair)              618 in 243      2,003 in 965    2,096 in 931
+hold buffers (first repair)              87              817             3,012
+hold pads (both repairs)                 27              1,159           4,933
+=======================================  ==============  ==============  ==============
+
+The worst path is now one of the command's arguments into bank 3 over the north row (-50.7 ps, the
+next at -21.4 ps); the L2 request path is at -16.8 ps, the fill id's path is gone from the list.
+
+The flow of commit 42c30cc is this one. Its build from an empty folder on bank_route_9 (rebuild_2)
+stopped in the global-route stage: the resizer's first hold repair reached its cap of a twentieth of
+the cells after 3,332 buffers (RSZ-0060).
+
+top_route_52 to top_route_54: the tree passes without chains, column-channel registers
+======================================================================================
+
+top_route_52 (the tree stage alone, from top_route_51's placement): a net's single load may lie
+100 um from its driver, as a trunk segment does, and a buffer whose loads lie mostly farther than
+50 um is moved to their centroid instead of being split. The passes ended in four rounds (52, 31, 11
+and 0 nets, 133 buffers, two drivers moved), and the centre_2 tree's spread fell from 92.4 to 49.2 ps,
+but the centre_1 tree's registers still spread from 438.9 to 646.5 ps: return lane 4's arbiter
+registers, at the south end of column channel 2 (y = 73 to 97 um), hung on that tree's leaves in the
+centre channel 100 to 200 um away, and its latest came 120 ps after the tree's mean.
+
+top_route_53: a register in a column channel now joins the tree of the strip or channel nearer along
+the channel (the middle of the bank rows, not their edges, divides them). The centre trees keep 12,
+17, 3 and 2 registers, the passes end in two rounds with 66 buffers, and the widest tree, north_1,
+spreads 82.2 ps, the same as before these changes; the centre_1 tree 27.6 ps. Its global route
+stopped at the resizer's buffer cap, as rebuild_2's had (3,326 hold buffers, RSZ-0060).
+
+top_route_54: as top_route_53 with the cap at a tenth of the cells. 3,848 hold buffers and 4,997 pads
+in the first repair; after the stage setup -75.5 ps (TNS -0.50 ns) and hold +17.7 ps. The worst path
+is ``u_command.argument[12]`` into bank 3: a chain of twelve ``BUFx3`` of the slew repair along the
+north strip (about 300 ps), five ``BUFx16f`` on the long net, then the crossing over bank 7; the next
+are other argument bits into bank 3 (-26.9 to -16.2 ps) and the L2 request path (-17.3 ps).
+
+The flow committed with this part of the record is top_route_54's with the slew margin back at 20%:
+top_route_40, at 20%, had no such chain among its worst paths, though its pins stood elsewhere, so
+the chains are taken to come from the 35% margin, which was not proved; the M7 capacitance now covers
+the crossings that had most of top_route_45's slew misses. That combination was not run on its own
+before rebuild_2's top was started on it.

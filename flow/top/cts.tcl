@@ -191,15 +191,21 @@ foreach bank {0 1 2} {
     set west [um [[[$block findInst u_bank[expr {$bank + 1}]] getBBox] xMin]]
     lappend column_edges [expr {($east + $west) / 2}]
 }
+# A register in a column channel joins the tree of the strip or channel that is nearer along the
+# channel: the centre trees' roots stand in the centre channel, and return lane 4's arbiter, at the
+# south end of column channel 2 (y = 73 to 97 um), hung on the centre_1 tree's leaves 100 to 200 um
+# away, which came 120 ps after its tree's mean (top_route_52).
+set south_row_middle [expr {([um [[[$block findInst u_bank0] getBBox] yMin]] + [um [[[$block findInst u_bank0] getBBox] yMax]]) / 2}]
+set north_row_middle [expr {([um [[[$block findInst u_bank4] getBBox] yMin]] + [um [[[$block findInst u_bank4] getBBox] yMax]]) / 2}]
 proc sink_region {iterm} {
     # The south strip holds most registers, so each of its columns is cut in a west and an east tree.
-    global south_row_bottom north_row_top column_edges taps
+    global south_row_middle north_row_middle column_edges taps
     lassign [center $iterm] x y
     set column 0
     foreach edge $column_edges { if {$x > $edge} { incr column } }
-    if {$y < $south_row_bottom} {
+    if {$y < $south_row_middle} {
         return south_$column[expr {$x < [lindex [dict get $taps $column] 1] ? "w" : "e"}]
-    } elseif {$y > $north_row_top} {
+    } elseif {$y > $north_row_middle} {
         return north_$column
     }
     return centre_$column
@@ -514,6 +520,8 @@ legalize_off_banks
 # after the target with their feeds split, top_route_48).
 set split_span 50.0
 set split_reach 50.0
+set segment_reach 100.0
+set moved_drivers 0
 proc clock_split_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -574,12 +582,30 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 }
             }
         }
-        set reach $split_reach
+        # A single load is a segment like the trunk's, good for 100 um; the long-wire splits above leave
+        # such segments, and splitting them again strung chains of one-load buffers (top_route_51).
+        set reach [expr {[llength $loads] == 1 ? $segment_reach : $split_reach}]
+        set far {}
         set squares {}
         foreach iterm $loads {
             lassign [center $iterm] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+            lappend far $iterm
             dict lappend squares "[expr {int($x / 40.0)}] [expr {int($y / 40.0)}]" $iterm
+        }
+        # A buffer whose loads lie mostly far from it is moved to their centroid instead, which adds no
+        # level: the legalizer had left the centre_2 tree's leaf buffers 120 to 131 um from their
+        # registers (top_route_45).
+        set driver_inst [$driver getInst]
+        if {[llength $loads] > 1 && 2 * [llength $far] > [llength $loads] &&
+            [string match BUF* [[$driver_inst getMaster] getName]] && ![$driver_inst isFixed]} {
+            set points [lmap iterm $loads { center $iterm }]
+            place_centered $driver_inst [list [mean [lmap point $points { lindex $point 0 }]] [mean [lmap point $points { lindex $point 1 }]]]
+            puts [format "clock net %s: %d of %d loads farther than %.0f um, driver moved from (%.1f, %.1f) to their centroid" \
+                [$net getName] [llength $far] [llength $loads] $reach $driver_x $driver_y]
+            incr moved_drivers
+            incr changed
+            continue
         }
         dict for {square members} $squares {
             if {[llength $members] == 1} {
@@ -603,7 +629,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     puts "clock-pin slew pass $pass: $changed nets split"
     if {$changed == 0} break
 }
-puts "clock-pin slew splits: $slew_splits buffers"
+puts "clock-pin slew splits: $slew_splits buffers, $moved_drivers drivers moved"
 
 # Balance of the register trees
 # The banks' flops and SRAM clock pins sit 175 to 215 ps behind their clock pin at SS, 175.1 ps on

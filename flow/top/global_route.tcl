@@ -138,13 +138,16 @@ report_worst_slack -min
 # endpoint (+14.4 against -15.2 ps at SS, tu2_req_addr[3] into port 2's skid register, whose gated
 # clock came later on the routed leaves), and 86 pins over the slew limit that the estimate had
 # under it with 20% to spare; long nets there carried 12% more capacitance extracted than estimated
-# at the median and 53% at the 90th percentile (runs/top_route_45.rst). Slew and capacitance are
-# therefore repaired with 35% to spare. Hold is repaired to 15 ps by the resizer and padded to 30 ps
-# at every endpoint whose setup slack can take it: with the resizer's own margin at 30 ps, its hold
-# buffers filled the L2 fill's input paths, twelve on l2_fill_id[5], and setup on the estimate went
-# from -16.0 to -51.2 ps (top_route_50).
+# at the median and 53% at the 90th percentile (runs/top_route_45.rst); most of those pins are at the
+# far ends of M7 crossings, whose capacitance the estimate now raises (above). Slew and capacitance
+# keep 20% to spare: with 35% the command's argument bits ran along the north strip through chains of
+# up to twelve BUFx3 on their way to the banks, -75.5 ps into bank 3 on the estimate (top_route_54). Hold is repaired to 15 ps by the resizer and padded to 30 ps at every endpoint whose
+# setup slack can take it: with the resizer's own margin at 30 ps, its hold buffers filled the L2
+# fill's input paths, twelve on l2_fill_id[5], and setup on the estimate went from -16.0 to -51.2 ps
+# (top_route_50). The resizer may add up to a tenth of the cells as hold buffers: at a twentieth, the
+# first repair stopped after 3,326 (RSZ-0060, top_route_53).
 set route_hold_margin 30
-set route_slew_margin 35
+set route_slew_margin 20
 estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_$corner.spef }
 set constants [concat [get_ports test_mode] [get_pins {u_bank*/miss_entry[2]}]]
@@ -156,7 +159,7 @@ unset_case_analysis $constants
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $constants
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 source flow/top/hold_pad.tcl
 pad_hold $route_hold_margin 3
 # The hold buffers and pads cost setup, which the repair takes back here (6.5 ps, top_route_35).
@@ -179,7 +182,7 @@ estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $::env(TOP_RESULTS)/global_route_repair_$corner.spef }
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal -max_passes 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 pad_hold $route_hold_margin 3
 legalize_off_banks
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/route_congestion_repair_2.rpt
