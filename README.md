@@ -23,83 +23,47 @@ RTL change needs a reason from a report, a review finding or a failing test. On 
 passes at both levels, both Murphi models pass, coverage is above 99% at both levels and the mutant
 bars are met (runs/bank_mutants_3.rst).
 
-The bank is signed off: `signoff run signoff/l15_bank.toml --record` gives SIGNOFF PASS with 27
-groups on bank_route_8 (bank_full_8r, commit 0449927), and runs/signoff.csv holds that run's
-figures. Its flops and SRAM clock pins are clocked at 175.3 to 214.6 ps at SS, within the bank's
-220 ps, and counted from the earliest early arrival, as the specification now counts skew at both
-levels, they spread 51.0 ps at SS and 44.7 ps at FF, within the bank's re-derived 55 ps share.
+The bank is signed off on bank_route_8: `signoff run signoff/l15_bank.toml --record` gives SIGNOFF
+PASS with 27 groups (bank_full_8r, commit 0449927), and runs/signoff.csv holds that run's figures.
+Built again from an empty folder under a plain environment (bank_route_9, runs/rebuild_2.rst), with
+its SRAM taps in name order, the bank's `--record` run at commit 42c30cc passes the lock and 28 groups;
+rebuilt fails only for the port budget file, which comes from the top's final database. The committed
+Liberty views are now bank_route_9's, and its LEF is byte for byte the committed one.
 
-The top on the frozen RTL was routed to GDS and had a full sign-off run with `--record`
-(top_final_3, `build/l15_top_r3d_noeco`, top_full_6 from commit 2b61daf's tree): 22 groups pass
-and routing, drc, LVS, IR drop, slack, clocks and electrical stand open in `signoff/pending` with
-that run's figures. The top is not signed off, and that layout is the one the hand-off views and the
-integration notes are measured on.
+The top is not signed off. Its best routed layout is top_route_45 (runs/top_route_45.rst): the router
+ended with no marker, and the sign-off run on it (top_full_7) passes lvs, ir and routing. After the
+ECO's Vt mode it misses setup by 17.3 ps on five L2 endpoints, hold by 15.2 ps on three port
+endpoints, and leaves 86 pins over the slew limit and 44 clock pins over 60 ps at TT; its flat
+insertion (522.9 ps) and skew (92.4 ps) meet the 595 and 100 ps limits, and flat setup misses by
+23.3 ps. Its DRC was not run to its end. The review tables are brought up to this layout (R11, R12,
+R13, R15, S3, S6 and the clock plan review), with `link_clk` 28.3 ps after the port registers' mean at
+SS and the droop register 230.8 ps clear of setup from the 150 ps point.
 
-The top's clock distribution is rebuilt (doc/top_floorplan.rst, Clock plan; runs/top_cts_5.rst).
-One characterized repeated segment gives 340 ps a millimetre on M6 at best, so the 818 um to bank
-7's pin takes about 280 ps of wire; the trunk now lies on M6 and M7, is routed first and alone so
-that no congestion round can take its rule off, and splits with a pair of buffers, one for each
-direction. The top's 3,100 registers hang on sixteen local trees beside the bank taps, balanced to
-the bank registers' mean arrival, and on the placement estimate without derates the bank pins arrive
-at 342.1 to 346.2 ps (top_cts_11). The budget is split again to 350 ps for the trunk, 220 ps in a
-bank and 25 ps of margin, and a fresh review of the revised plan is in doc/design_review.rst (Clock
-plan review).
+The flow at this commit answers what top_route_45 showed, each change judged at global route
+(runs/top_route_48.rst, top_route_48 to top_route_54): the tree stage gives a clock net of buffers
+that spans more than 50 um one more level and buffers loads farther than 50 um from their driver, a
+register in a column channel joins the nearer strip's tree, and the trunk's feed takes a buffer every
+110 um (clock pins over 60 ps on the estimate fell from 189 to 82 in top_route_48); the L2 fill's
+control, the request and the command stand in the middle of the north span, which took the L2
+request path off the top of the list; the global route's estimate takes M7's capacitance 1.4 times
+the platform's, after the crossing nets over the banks carried 22 to 71% more extracted than
+estimated; and hold is padded to 30 ps where setup allows, since the route read hold 30 ps worse
+than the estimate. On that estimate the stage now ends at -75.5 ps of setup and +17.7 ps of hold
+(top_route_54), against -16.0 and +14.4 ps on the platform's RC (top_route_40); the new estimate is
+the more pessimistic, and how it compares with the extraction is what the route in progress will
+show. The ECO's Vt mode with the flops' Vt free gave nothing on top_route_45 (top_route_49).
 
-The new layout's global route has no overflow (top_route_11, top_route_12, top_route_20,
-top_route_30; runs/top_route_9.rst, runs/top_route_12.rst, runs/top_route_18.rst and
-runs/top_route_24.rst). The centre channel's 259 overflowing edges of top_route_8 came from the
-global placer's timing-driven buffers, which it kept beside the bank pins; the placer now keeps
-none, repair cells over a bank go to its edge rather than into a column channel, and the register
-trees' upper nets may use M4. The global placement now fences the L2 interface and the command
-decoder into the north strip under the L2 ports, as the architecture places them, and releases the
-fence before the repair; the reset register sits at the die's centre; and the north strip is 20 um
-high, a quarter more than its cut count, since at 16 um the strip overflowed with the L2 logic in it
-(die 790.080 x 359.370 um, 283,931 um2). The tree stage now buffers the clock gates' loads itself,
-since the resizer's `insert_buffer` had silently skipped every pin whose name has an escaped
-bracket. Each clock gate now sits with its registers, with a copy for each further register tree
-that its registers reach (20 copies); the global-route stage balances the register trees' leaves
-again on the route's own estimate (`flow/top/route_balance.tcl`), since the trees came 114 to 217 ps
-later there than on the placement estimate; hold is repaired only in that stage, since the tree
-stage's hold buffers, placed on the placement estimate, lay on the paths that the route made
-critical; and an endpoint that the resizer's hold repair cannot reach gets buffers at its own pin
-(`flow/top/hold_pad.tcl`). Setup at the global route went from -87.2 to -48.4 ps (TNS -2.29 to -0.83
-ns) and hold from -68.8 to +5.5 ps, and the register leaves' means now spread 56 ps there
-(top_route_20 against top_route_30, runs/top_route_24.rst). The stage now also takes the chains of
-repair buffers off the worst paths before its repair (`flow/top/buffer_chains.tcl`), repairs setup
-again after the hold pads, and repairs once more on the repaired route's own estimate, which gives
--16.0 ps of setup (TNS -0.10 ns) and +14.4 ps of hold (top_route_40, runs/top_route_35.rst), within
-the 20 ps at which a detailed route should start. The worst paths are a miss buffer's read pointer
-into the L2 request registers and the L2 command into the miss buffers, where the input budget's
-reference register takes the late derate and the capture register the early one; moving the L2
-command's ports to the middle of the link was tried on top_route_30's flow and not kept
-(top_route_33). The stage's estimate puts about 100 ps more on the trunk than its own route, which
-the detailed router follows, gives it (343.8 to 347.6 ps at the bank pins without derates on the
-trunk's own route). The detailed route of top_route_40 ran to the router's own end: no violation
-after six iterations in 3 h 38 min at eight threads, and no antenna repair (top_route_45,
-runs/top_route_45.rst), the first route of the top that leaves no marker. On its extracted layout
-and the top's own view, setup read -97.7 ps before the ECO and -17.3 ps after the ECO's Vt mode (134
-cells, every wire kept), hold -15.2 ps, and 86 pins stay over their slew limit. With bank_route_8
-inside, flat insertion is 522.9 ps and skew 92.4 ps at SS (395.6 and 78.4 ps at FF), within 595 and
-100 ps for the first time; flat setup misses by 23.3 ps on 10 endpoints, the L2 fill data into bank
-3 through a small crossing buffer and the bank's input hold buffers, and flat hold by 4.1 ps on 2.
-Detailed routes of top_route_11, top_route_12, top_route_20 and top_route_30 were begun as probes
-and stopped; the last two left 22,624 and 20,955 violations after their first iteration of about 1 h
-35 min (runs/top_route_9.rst, runs/top_route_18.rst, runs/top_route_24.rst, runs/top_route_35.rst).
-Placing each unit's return column under its port span was tried and dropped (runs/top_place_12.rst).
+`make signoff SIGNOFF_ARGS=--record` runs from an empty folder in a clean clone (rebuild_2): the bank
+is done; the top at this flow's commit (9cd3226) is in its tree and global-route stages, with the
+detailed route, ECO, final stage, hand-off views, both sign-off runs and our own checks to follow.
+Its first attempt, at 42c30cc, stopped in the global route at the resizer's hold buffer cap
+(RSZ-0060), which is now a tenth of the cells.
 
-Make rebuilds both levels from an empty folder: from synthesis to the global route, the top came out
-equal to top_route_40 file for file in 54 minutes, and the bank equal to bank_route_8 through its
-tree at two threads, now make's default for the bank (runs/rebuild_1.rst). Under a plain
-environment the bank's tree took its SRAMs in another order, since a list of database handles was
-sorted by address; such lists are now sorted by name, and the tree then comes out the same in both
-environments, though no longer equal to bank_route_8's.
-
-`make handoff` builds every hand-off view from the final databases, and the committed bank views
-(`views/l15_bank`) and generator views pass sign-off's rebuilt items at both levels on bank_route_8
-and top_final_3. The integration notes and the note to the clocking team (doc/integration.rst) are
-measured by `make clock-interface-report` on top_final_3. CI runs its independent steps side by
-side, 15.0 minutes on a clean clone under load. The figures below come from the commits and runs
-that each row names, up to this commit.
+`make handoff` builds every hand-off view from the final databases. The integration notes and the
+note to the clocking team (doc/integration.rst) are measured on top_final_3, with the L2 pin order
+now given as this floorplan places it. CI runs its independent steps side by side: 770 s on a clean
+clone at commit 79739d7. The figures below come from the commits and runs that each row names, up
+to this commit.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -113,27 +77,27 @@ that each row names, up to this commit.
 | bank cells synthesized | at most 1.5 x 48,000 | 22,569 | bank_route_8 (bank_full_8r) |
 | bank netlist against its RTL | proved equal | passes | bank_route_8 (bank_full_8r) |
 | bank cells as routed | plan 24,000 | 28,154 | bank_route_8 (bank_full_8r) |
-| bank WNS at SS, routed and extracted | 0 | +7.3 ps | bank_route_8 (bank_full_8r) |
-| bank hold at FF, routed | 0 | +6.4 ps in both modes | bank_route_8 (bank_full_8r) |
+| bank WNS at SS, routed and extracted | 0 | +7.3 ps (bank_route_9: +5.8 ps) | bank_route_8 (bank_full_8r); bank_route_9 (rebuild_2) |
+| bank hold at FF, routed | 0 | +6.4 ps in both modes (bank_route_9: +6.0 ps) | bank_route_8 (bank_full_8r); bank_route_9 (rebuild_2) |
 | bank utilization | 52% | 53.5% routed | own utilization check on bank_route_8 (`build/checks_top3`) |
 | bank clock insertion and skew | 220 ps and 55 ps (re-derived share) | flops and SRAM pins 175.3 to 214.6 ps at SS; 51.0 ps at SS and 44.7 ps at FF from the earliest early arrival | bank_route_8 |
 | bank static IR drop | 0.5% of the 2% | 0.45% and 0.36% | bank_route_8 (bank_full_8r) |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups | bank_route_8 (bank_full_8r, commit 0449927) |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups, on bank_route_8; on bank_route_9, built from an empty folder, 28 groups and the lock pass and rebuilt fails only for the budget file that the top's final database gives (open) | bank_route_8 (bank_full_8r, commit 0449927); bank_route_9 (rebuild_2, commit 42c30cc) |
 | bank slew and load | within the limits | met at every corner and mode | bank_route_8 (bank_full_8r) |
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -7.0 ps (open) | top_place_28 / top_cts_28 |
 | top die area | at most 285,000 um2 | 283,931 um2, 790.080 x 359.370 um (2.199:1) | top_place_28 |
-| top WNS at SS, global-route estimate | 0 | -16.0 ps after the stage (TNS -0.10 ns), a miss buffer's read pointer into the L2 request registers and the L2 command into the miss buffers (open) | top_route_40 |
-| top hold at SS and FF, global-route estimate | 0 | +14.4 ps after the stage | top_route_40 |
+| top WNS at SS, global-route estimate | 0 | -16.0 ps after the stage on the platform's RC (top_route_40); -75.5 ps (TNS -0.50 ns) with M7 at 1.4 times its capacitance, worst the command's argument bits into bank 3 through a slew repair chain (top_route_54) (open) | top_route_40; top_route_54 |
+| top hold at SS and FF, global-route estimate | 0 | +14.4 ps (top_route_40); +17.7 ps with pads to 30 ps (top_route_54) | top_route_40; top_route_54 |
 | top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_40 |
 | top global-route overflow | none | none, before and after the stage's repair | top_route_40 |
 | top router violations | none | none after six iterations, no antenna repair (closed on this layout) | top_route_45 |
-| top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open) | top_final_3 (top_full_6) |
-| top LVS | no short or open | passes (the sign-off's trace of metal and vias to the cells' pins) | top_route_45 (top_full_7, in progress at this commit) |
+| top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open); top_route_45's not run to its end | top_final_3 (top_full_6) |
+| top LVS | no short or open | passes (the sign-off's trace of metal and vias to the cells' pins) | top_route_45 (top_full_7) |
 | top WNS at SS and hold at FF, routed and extracted | 0 | -97.7 ps before the ECO, -17.3 ps after its Vt mode (134 cells); hold -15.2 ps (open) | top_route_45 (the ECO's report) |
 | top slew at SS | 320 ps | 86 pins over, worst 401.0 ps (open) | top_route_45 (top_full_7) |
-| top port skew at SS | 55.5 ps | passes; clock-pin slew 157.0 ps at TT against 60 on 44 of 5,223 pins (open) | top_route_45 (top_full_7) |
-| top sign-off | SIGNOFF PASS | in progress at this commit: lvs, ir and routing pass; slack, electrical and clocks open; drc not yet ended. Before: SIGNOFF OPEN with 22 groups passing | top_route_45 (top_full_7); top_final_3 (top_full_6, commit 2b61daf) |
+| top port skew at SS | 55.5 ps | passes; clock-pin slew 157.0 ps at TT against 60 on 44 of 5,223 pins (open); on the global route's estimate 189 clock pins over 60 ps at SS on top_route_40's tree and 82 with the tree stage's slew passes (top_route_48) | top_route_45 (top_full_7); top_route_48 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on top_route_45: lvs, ir and routing pass; slack, electrical and clocks open; drc did not report before the run ended. Before: SIGNOFF OPEN with 22 groups passing on top_final_3 | top_route_45 (top_full_7, commit 6563879's pending rows); top_final_3 (top_full_6, commit 2b61daf) |
 | trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 522.9 ps at SS, 395.6 ps at FF (met) | own clock check on top_route_45 (`build/checks_top45`) |
 | skew, flat | at most 100 ps | 92.4 ps at SS, 78.4 ps at FF (met) | own clock check on top_route_45 |
@@ -152,15 +116,15 @@ top with its figures recorded, the hand-off views with their rebuilt items, the 
 and our own checks for what the sign-off does not measure (scan shift, utilization, SLVT share,
 keep-out, generator IR drop, flat insertion and skew, flat timing), each seen to fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the top is not signed off. Its new layout
-(top_route_45) routes without a marker and meets the flat insertion and skew, but misses setup by
-17.3 ps on the top's view after the ECO's Vt mode (23.3 ps flat), hold by 15.2 ps (4.1 ps flat), and
-leaves 86 pins over their slew limit; the causes are read in runs/top_route_45.rst. Its full
-sign-off run is in progress at this commit (top_full_7). A rebuild from an empty folder showed that
-the bank's tree depended on the session's memory layout; that is mended (runs/rebuild_1.rst), so
-bank_route_8 and top_route_45 are not what make builds from this commit, and both levels are to be
-built again from an empty folder and signed off. `make signoff` has not been run end to end from a
-clean checkout, and release 1.0 is not made.
+Open, with each sign-off miss in `signoff/pending`: the top is not signed off. On top_route_45 it
+misses setup by 17.3 ps on the top's view after the ECO's Vt mode (23.3 ps flat), hold by 15.2 ps
+(4.1 ps flat), leaves 86 pins over their slew limit and 44 clock pins over 60 ps at TT, and its DRC
+has not been run to its end. The flow's answers to these are judged only at global route so far; the
+build from an empty folder at this commit (rebuild_2) is to route, extract and sign off both levels,
+and its own checks then judge flat timing, insertion and skew. The bank's `--record` run on
+bank_route_9 waits for the top's budget file. The abstract's setup arcs read about 20 ps better than
+flat timing on the bank inputs that the bank pads for hold (u_bank3's fill data on top_route_45),
+which no flow margin covers yet. Release 1.0 is not made.
 
 ## Layout of the repository
 
