@@ -47,20 +47,21 @@ registers, so a chip-level timing run needs that file too.
 Figures in these notes
 ======================
 
-The top is not signed off. Its best routed layout is top_final_3 (``build/l15_top_r3d_noeco``, on
-bank_route_8's views), whose sign-off run top_full_6 left routing, DRC, LVS, IR drop, slack, clocks
-and the electrical checks open, and these stand in ``signoff/pending``. Every figure below is from
-that layout and will move with the next one. The figures were measured by ``make clock-interface-report``
-(``scripts/clock_interface_report.tcl``), which reads the final database with the SPEF of the
-sign-off run, the bank's Liberty and the functional SDC in one openroad session a corner, and prints
-each item as one ``ITEM`` line. The logs of the run quoted here are in ``build/integ_report``:
+The top is not signed off. Its best routed layout is top_route_45 (``build/l15_top_r45``, on
+bank_route_8's views): routed with no marker, and its sign-off run top_full_7 passes LVS, IR drop and
+routing and leaves slack, clocks and the electrical checks open, which stand in ``signoff/pending``;
+its DRC was not run to its end. Every figure below is from that layout after the ECO's Vt mode and
+will move with the next one; the hand-off views in ``build/handoff_try`` are still top_final_3's. The
+figures were measured by ``make clock-interface-report`` (``scripts/clock_interface_report.tcl``),
+which reads the final database with a SPEF, the bank's Liberty and the functional SDC in one
+openroad session a corner, and prints each item as one ``ITEM`` line. This run read the flow's own
+extraction of the final layout (``final.spef``), and its logs are in ``build/checks_top45``:
 
 .. code-block:: text
 
-   make clock-interface-report TOP_BUILD=build/l15_top_r3d_noeco \
-     CHECK_TOP_SPEF=build/so_top_full_6/parasitics/%.spef CHECK_BANK_LIB=build/bank_view_r8/l15_bank_%.lib \
-     CHECK_BUILD=build/integ_report CHECK_IR_LOG=build/checks_top3/ir.log \
-     CHECK_KEEPOUT_LOG=build/checks_top3/keepout.log CHECK_THREADS=4
+   make clock-interface-report CHECK_BUILD=build/checks_top45 \
+     CHECK_TOP_ODB=build/l15_top_r45/final.odb CHECK_TOP_SPEF=build/l15_top_r45/final.spef \
+     CHECK_BANK_LIB=build/bank_view_r8/l15_bank_%.lib CHECK_THREADS=2
 
 The script fails with a ``FAIL`` line on a missing input or an item that it cannot find. It was seen
 to do so once with a SPEF that did not exist and once with an IR log that held no IR lines. Timing
@@ -85,27 +86,27 @@ delay counts from it. While the generator is in reset or unlocked, ``link_clk`` 
 frequency, and every port transfer still takes one cycle of it.
 
 The phase of ``link_clk`` against the port registers (cases S3 and C7 of the Kuchipudi-L15 design
-review) is measured on top_final_3. The port registers are taken as the sign-off tool counts them: every top
+review) is measured on top_route_45. The port registers are taken as the sign-off tool counts them: every top
 register at the far end of a path from a ``tu*`` or ``l2_*`` input, and every one at the start of a
 path to such an output. That gives 2,452 registers, the sign-off run's own count. The budgets' own
 reference is the register that the SDC's ``at_mean_arrival`` picks, the one nearest the mean arrival
 of all the top's registers.
 
 ==========================================  ============  ============  ============
-top_final_3 (``build/integ_report``)        SS            TT            FF
+top_route_45 (``build/checks_top45``)       SS            TT            FF
 ==========================================  ============  ============  ============
-``link_clk`` at its port                    651.1 ps      532.8 ps      471.0 ps
-port registers, mean                        626.6 ps      518.2 ps      462.4 ps
-phase, ``link_clk`` less the mean           +24.4 ps      +14.6 ps      +8.6 ps
-budget reference register                   628.3 ps      519.1 ps      462.8 ps
-port registers, widest from the mean        87.7 ps       77.0 ps       74.0 ps
+``link_clk`` at its port                    519.5 ps      420.1 ps      367.9 ps
+port registers, mean                        491.2 ps      400.6 ps      353.7 ps
+phase, ``link_clk`` less the mean           +28.3 ps      +19.5 ps      +14.2 ps
+budget reference register                   491.6 ps      401.1 ps      354.1 ps
+port registers, widest from the mean        29.3 ps       23.8 ps       30.0 ps
 ==========================================  ============  ============  ============
 
 The phase stays inside the 55 ps that port registers may lie from their mean, but the partners must
-count it. An edge at the port that comes 24.4 ps late at SS leaves a unit 24.4 ps less of its setup
-share on every input to the block. On an output of the block the same phase takes 8.6 ps at FF from
-the partner's hold. The spread of the port registers themselves (87.7 ps at SS) is over the 55 ps,
-as the sign-off run found (86.0 ps), and is open.
+count it. An edge at the port that comes 28.3 ps late at SS leaves a unit 28.3 ps less of its setup
+share on every input to the block. On an output of the block the same phase takes 14.2 ps at FF from
+the partner's hold. The port registers themselves lie within 30.0 ps of their mean, inside the
+55 ps; on top_final_3 they spread to 87.7 ps.
 
 The resets and their minimum low times are those of the Kuchipudi-L15 interface, section Resets:
 
@@ -139,31 +140,30 @@ texture request and return (other ``tu*``)     1504   450 ps        450 ps
 L2 link (``l2_*``)                             382    600 ps        600 ps
 =============================================  =====  ============  =============
 
-Worst slack of each check on top_final_3 (``build/integ_report``):
+Worst slack of each check on top_route_45 (``build/checks_top45``):
 
 ============================  ==========  ==========  ==========
 interface and check           SS          TT          FF
 ============================  ==========  ==========  ==========
-invalidate, input setup       71.5 ps     212.1 ps    269.1 ps
-invalidate, input hold        37.8 ps     8.6 ps      -22.3 ps
-invalidate, output setup      -112.5 ps   42.0 ps     138.7 ps
-invalidate, output hold       205.4 ps    137.2 ps    98.0 ps
-texture, input setup          -58.9 ps    119.3 ps    216.2 ps
-texture, input hold           -14.5 ps    -10.0 ps    -14.9 ps
-texture, output setup         -12.3 ps    136.8 ps    226.2 ps
-texture, output hold          76.6 ps     43.1 ps     23.4 ps
-L2, input setup               -49.0 ps    79.8 ps     147.8 ps
-L2, input hold                38.1 ps     3.7 ps      -29.8 ps
-L2, output setup              77.5 ps     191.4 ps    254.1 ps
-L2, output hold               173.0 ps    112.2 ps    73.7 ps
+invalidate, input setup       94.3 ps     230.6 ps    289.6 ps
+invalidate, input hold        34.6 ps     22.2 ps     10.6 ps
+invalidate, output setup      2.8 ps      116.0 ps    191.8 ps
+invalidate, output hold       154.0 ps    104.4 ps    75.7 ps
+texture, input setup          8.7 ps      162.3 ps    248.6 ps
+texture, input hold           -12.2 ps    -4.3 ps     -4.2 ps
+texture, output setup         74.6 ps     201.7 ps    282.9 ps
+texture, output hold          89.7 ps     60.7 ps     41.0 ps
+L2, input setup               -14.1 ps    104.5 ps    161.5 ps
+L2, input hold                86.7 ps     50.1 ps     22.6 ps
+L2, output setup              186.3 ps    266.2 ps    309.0 ps
+L2, output hold               130.2 ps    104.5 ps    78.2 ps
 ============================  ==========  ==========  ==========
 
-The budgets stand, and the misses are the block's to close in its next layout. At SS the worst are
-``tu7_inv_addr[32]`` from the invalidate bus register, ``tu7_req_addr[15]`` into unit 7's bank
-hash and ``l2_cmd_data[60]`` into the miss buffers' hold. At FF the worst holds are
-``l2_fill_data[254]`` into the fill register, ``tu2_inv_ack`` and ``tu6_req_addr[23]``. The sign-off
-run gives the same output setup (-112.5 ps) and the same hold at SS (-14.5 ps), and -17.8 ps at TT
-where our session reads -10.0 ps.
+The budgets stand, and the misses are the block's to close in its next layout: at SS
+``l2_cmd_data[61]`` into a miss buffer's count (setup), and at every corner ``tu2_req_addr[3]`` into
+port 2's skid register (hold). The sign-off run on the same layout gives the same hold at SS
+(-12.2 ps), -4.3 ps at TT and -4.2 ps at FF (top_full_7). top_final_3's worst were -112.5 ps on the
+invalidate outputs and -29.8 ps of L2 input hold at FF.
 
 Pins, bumps and supplies
 ========================
@@ -229,25 +229,25 @@ Note to the clocking team
 =========================
 
 This note gives the generator's pins as the top's layout presents them. It is measured on
-top_final_3 and will be measured again on the closed layout.
+top_route_45 (``build/checks_top45``) and will be measured again on the closed layout.
 
 Output clock
 ------------
 
 ``u_clkgen/clk_out`` drives one pin, input ``A1`` of the test clock mux ``u_clock.u_clock_mux.u_mux``
-(``AO22x2_ASAP7_75t_R``). The mux output drives the first trunk buffer ``trunk_feed_0``
+(``AO22x2_ASAP7_75t_SL``). The mux output drives the first trunk buffer ``trunk_feed_0``
 (``BUFx12f_ASAP7_75t_SL``) alone, 3.4 um away. The view allows 46.08 fF on ``clk_out``.
 
 ==================================================  ==========  ==========  ==========
-top_final_3 (``build/integ_report``)                SS          TT          FF
+top_route_45 (``build/checks_top45``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-load on ``clk_out``, pin                            0.47 fF     0.51 fF     0.57 fF
-load on ``clk_out``, wire                           0.59 fF     0.59 fF     0.59 fF
-slew at ``clk_out`` and at the mux pin              24.3 ps     17.8 ps     14.5 ps
-mux delay, ``A1`` to ``Y``                          43.8 ps     30.1 ps     22.3 ps
+load on ``clk_out``, pin                            0.52 fF     0.56 fF     0.64 fF
+load on ``clk_out``, wire                           0.61 fF     0.61 fF     0.61 fF
+slew at ``clk_out`` and at the mux pin              24.5 ps     17.9 ps     14.6 ps
+mux delay, ``A1`` to ``Y``                          26.6 ps     19.8 ps     16.0 ps
 first trunk buffer, input pin                       2.34 fF     2.53 fF     2.83 fF
 mux output, wire                                    0.30 fF     0.30 fF     0.30 fF
-slew at the first trunk buffer                      28.9 ps     19.4 ps     14.9 ps
+slew at the first trunk buffer                      22.5 ps     15.8 ps     12.9 ps
 ==================================================  ==========  ==========  ==========
 
 Droop warning
@@ -261,14 +261,14 @@ hold against the next one. The view's arc gives the warning at 146.0 ps after th
 150 ps instead of the arc. The hold at 0 ps lets the warning change right at the next edge.
 
 ==================================================  ==========  ==========  ==========
-top_final_3 (``build/integ_report``)                SS          TT          FF
+top_route_45 (``build/checks_top45``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-register clock, late arrival                        700.3 ps    578.8 ps    515.7 ps
-register clock, early arrival                       613.7 ps    508.2 ps    453.5 ps
-setup slack with the view's arc                     405.0 ps    374.0 ps    364.8 ps
-setup margin with the warning at 150 ps             401.0 ps    308.9 ps    257.3 ps
-hold slack with the view's arc                      529.4 ps    596.3 ps    621.6 ps
-hold slack with a change at 0 ps                    397.4 ps    519.7 ps    583.2 ps
+register clock, late arrival                        514.7 ps    418.6 ps    368.3 ps
+register clock, early arrival                       450.6 ps    367.4 ps    323.6 ps
+setup slack with the view's arc                     234.8 ps    229.1 ps    232.2 ps
+setup margin with the warning at 150 ps             230.8 ps    163.9 ps    124.7 ps
+hold slack with the view's arc                      719.8 ps    760.8 ps    772.9 ps
+hold slack with a change at 0 ps                    587.9 ps    684.1 ps    734.5 ps
 ==================================================  ==========  ==========  ==========
 
 The hold check is met at every corner even with a change at 0 ps, so the design assumes no minimum
@@ -288,17 +288,17 @@ only on a settings command or on ``rst_n``, which clears it to 0, so the hold is
 neither comes between the write and the rise of ``lock``.
 
 ==================================================  ==========  ==========  ==========
-top_final_3 (``build/integ_report``)                SS          TT          FF
+top_route_45 (``build/checks_top45``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-slack of the one-cycle bound, at ``cfg[6]``         163.5 ps    334.1 ps    432.4 ps
-register to pin, worst path                         697.5 ps    526.9 ps    428.6 ps
-latest ``cfg`` change after the writing edge        1319.6 ps   1033.9 ps   875.6 ps
-setup margin against ``ref_clk``                    18.43 ns    18.72 ns    18.87 ns
+slack of the one-cycle bound, at ``cfg[6]``         135.5 ps    294.7 ps    390.6 ps
+register to pin, worst path                         725.5 ps    566.3 ps    470.4 ps
+latest ``cfg`` change after the writing edge        1243.1 ps   992.9 ps    849.4 ps
+setup margin against ``ref_clk``                    18.51 ns    18.76 ns    18.90 ns
 hold against ``ref_clk``                            static      static      static
 ==================================================  ==========  ==========  ==========
 
 The setup margin is the 20 ns less the latest change and the 250 ps setup, so setup is met at every
-corner. The worst path crosses 568 um of wire, because its settings register is placed 555 um from
+corner. The worst path crosses 728 um of wire, because its settings register is placed 700 um from
 ``cfg[6]``.
 
 Lock and resets
@@ -310,20 +310,21 @@ synchronizer ``u_clock.u_reset_sync``, and ``cg_rst_n`` goes through one input b
 core cycle and cuts its hold.
 
 =====================  ====================  ========  ========  =======  ================  ===============
-route, top_final_3     first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
+route, top_route_45    first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
 =====================  ====================  ========  ========  =======  ================  ===============
-``u_clkgen/lock``      ``sync_first``        291.9 um  288.9 um  3        169.3, 113.1 ps   902.4 ps
-``rst_n`` port         ``sync_first``        85.7 um   85.3 um   1        52.6, 30.3 ps     1014.1 ps
-``cg_rst_n`` port      ``u_clkgen/rst_n``    23.5 um   23.0 um   1        28.7, 14.4 ps     832.3 ps
+``u_clkgen/lock``      ``sync_first``        6.6 um    6.3 um    0        0.1, 0.1 ps       1076.9 ps
+``rst_n`` port         ``sync_first``        90.6 um   90.2 um   1        61.9, 35.4 ps     996.8 ps
+``cg_rst_n`` port      ``u_clkgen/rst_n``    23.5 um   23.0 um   1        30.6, 15.4 ps     830.4 ps
 =====================  ====================  ========  ========  =======  ================  ===============
 
-Distances run from pin to pin in a straight Manhattan line (``build/integ_report``). The lock
-synchronizer sits 292 um from the generator. Its first stage needs only the bound, because ``lock``
-is asynchronous, but the route is long for a synchronizer input. The view gives ``rst_n`` a setup
+Distances run from pin to pin in a straight Manhattan line (``build/checks_top45``). The lock
+synchronizer sits beside the generator's pin, since the placement stage moves whatever the droop and
+lock pins drive just north of the keep-out (on top_final_3 it stood 292 um away). Its first stage
+needs only the bound, because ``lock`` is asynchronous. The view gives ``rst_n`` a setup
 of 250 ps and a hold of 80 ps against ``ref_clk``, while ``cg_rst_n`` is asynchronous at the block's
 port and the block adds no synchronizer. The clocking team must confirm that the generator
 synchronizes the release of ``rst_n`` inside. Otherwise the chip must release ``cg_rst_n`` in step
-with ``ref_clk``, with the 14.4 to 28.7 ps from the port to the pin counted in.
+with ``ref_clk``, with the 15.4 to 30.6 ps from the port to the pin counted in.
 
 Supply and keep-out
 -------------------
@@ -339,8 +340,8 @@ net                 pins on the net              bump, centre                   
                                                  34.064 um
 ==================  ===========================  ==============================  ===========================
 
-The nets and bumps are read from top_final_3 and the bump file by the report. The IR drop is that
-of our own generator IR check on top_final_3 (``build/checks_top3``), which loads the generator
+The nets and bumps are read from top_route_45 and the bump file by the report. The IR drop is that
+of our own generator IR check on top_route_45 (``build/checks_top45``), which loads the generator
 with 3 mA at 0.7 V, and the report reads it from that check's log. The same check run found no cell
-in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 53,782 routed signal nets, only
-the nets of the generator's pins have shapes there on M1 to M7 (27 shapes).
+in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 56,476 routed signal nets, only
+the nets of the generator's pins have shapes there on M1 to M7 (31 shapes).
