@@ -61,4 +61,6 @@ to, and the top's sign-off failed for want of its final database.
 
 At commit 9cd3226 (top_route_54's flow with the slew margin at 20%) the top runs again from its tree
 stage (``make top-global-route``, then ``make signoff SIGNOFF_ARGS=--record``): the detailed route, the ECO, the final stage, the hand-off views, both sign-off runs with
-``--record`` and our own checks. It was running when this record was written.
+``--record`` and our own checks. Its global route (top_route_55, runs/top_route_48.rst) ended at
+-20.6 ps of setup and +19.6 ps of hold on the stage's estimate with no overflow, and its detailed
+route was running when this record was written.

@@ -162,3 +162,35 @@ top_route_40, at 20%, had no such chain among its worst paths, though its pins s
 the chains are taken to come from the 35% margin, which was not proved; the M7 capacitance now covers
 the crossings that had most of top_route_45's slew misses. That combination was not run on its own
 before rebuild_2's top was started on it.
+
+top_route_55: this flow from an empty folder, on bank_route_9
+=============================================================
+
+rebuild_2's top at commit 9cd3226 (``make top-global-route`` in the clean clone, bank_route_9's
+abstract): the tree passes ended in two rounds with 65 buffers and no driver moved, and the widest
+tree, north_1, spreads 81.5 ps on the placement estimate; the bank pins arrive at 352.1 to 356.2 ps
+against the target of 529.2 ps. The global route has no overflow (15.65% of the resources used). The
+stage's first repair inserted 1,035 slew buffers in 336 nets and one hold buffer, and padded 4,554
+endpoints; the second 2 hold buffers and 30 pads.
+
+=======================================  ==============  ==============  ==============
+figure, global route's estimate, SS      top_route_40    top_route_54    top_route_55
+=======================================  ==============  ==============  ==============
+setup before the stage's repair          -152.7 ps       -149.4 ps       -219.5 ps
+setup after the stage                    -16.0 ps        -75.5 ps        -20.6 ps
+TNS after the stage                      -0.097 ns       -0.502 ns       -0.151 ns
+hold after the stage                     +14.4 ps        +17.7 ps        +19.6 ps
+clock pins over 60 ps (first repair)     189             not read        53
+=======================================  ==============  ==============  ==============
+
+Its worst paths are the command's arguments into banks 3 and 2 (-20.6 to -8.7 ps), the L2 request
+path (-10.5 ps) and the banks' returns into lanes 3 and 4's arbiters (-8.3 to -5.8 ps), 15 endpoints
+in all. Of the 53 clock pins over 60 ps on this estimate, 26 are the trunk's, whose estimate on the
+route of every net carries about 100 ps that its own route does not; the north feeds still reach the
+north trees' gate roots and first delay buffers over 100 to 165 um (116 to 157 ps here), and one
+north leaf has 8 pins over. Its detailed route started at 22:39 under ``make signoff``.
+
+top_route_56 (stopped): top_route_53's tree with this flow and ``repair_design -buffer_gain 4`` in the
+global-route stage's first repair: 8,009 buffers in 32,136 nets and -149.8 ps after that repair; the
+run was stopped there.
+

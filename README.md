@@ -48,14 +48,15 @@ control, the request and the command stand in the middle of the north span, whic
 request path off the top of the list; the global route's estimate takes M7's capacitance 1.4 times
 the platform's, after the crossing nets over the banks carried 22 to 71% more extracted than
 estimated; and hold is padded to 30 ps where setup allows, since the route read hold 30 ps worse
-than the estimate. On that estimate the stage now ends at -75.5 ps of setup and +17.7 ps of hold
-(top_route_54), against -16.0 and +14.4 ps on the platform's RC (top_route_40); the new estimate is
-the more pessimistic, and how it compares with the extraction is what the route in progress will
-show. The ECO's Vt mode with the flops' Vt free gave nothing on top_route_45 (top_route_49).
+than the estimate. Built from an empty folder on bank_route_9, the stage ends at -20.6 ps of setup (TNS -0.15 ns) and
++19.6 ps of hold on its estimate, with no overflow (top_route_55), against -16.0 and +14.4 ps on the
+platform's RC (top_route_40); the new estimate is the more pessimistic, and how it compares with the
+extraction is what the route in progress will show. The ECO's Vt mode with the flops' Vt free gave nothing on top_route_45 (top_route_49).
 
 `make signoff SIGNOFF_ARGS=--record` runs from an empty folder in a clean clone (rebuild_2): the bank
-is done; the top at this flow's commit (9cd3226) is in its tree and global-route stages, with the
-detailed route, ECO, final stage, hand-off views, both sign-off runs and our own checks to follow.
+is done; the top at this flow's commit (9cd3226) has passed its tree and global-route stages
+(top_route_55) and is in its detailed route, with the ECO, final stage, hand-off views, both sign-off
+runs and our own checks to follow.
 Its first attempt, at 42c30cc, stopped in the global route at the resizer's hold buffer cap
 (RSZ-0060), which is now a tenth of the cells.
 
@@ -87,8 +88,8 @@ to this commit.
 | top cells synthesized | at most 1.5 x 36,000 | 27,955 | top_place_10 |
 | top WNS at SS, placed / after the tree | better than -55 ps / 0 | -28.4 ps / -7.0 ps (open) | top_place_28 / top_cts_28 |
 | top die area | at most 285,000 um2 | 283,931 um2, 790.080 x 359.370 um (2.199:1) | top_place_28 |
-| top WNS at SS, global-route estimate | 0 | -16.0 ps after the stage on the platform's RC (top_route_40); -75.5 ps (TNS -0.50 ns) with M7 at 1.4 times its capacitance, worst the command's argument bits into bank 3 through a slew repair chain (top_route_54) (open) | top_route_40; top_route_54 |
-| top hold at SS and FF, global-route estimate | 0 | +14.4 ps (top_route_40); +17.7 ps with pads to 30 ps (top_route_54) | top_route_40; top_route_54 |
+| top WNS at SS, global-route estimate | 0 | -16.0 ps after the stage on the platform's RC (top_route_40); -20.6 ps (TNS -0.15 ns) with M7 at 1.4 times its capacitance, worst the command's arguments into banks 3 and 2 (open) | top_route_40; top_route_55 (rebuild_2, commit 9cd3226) |
+| top hold at SS and FF, global-route estimate | 0 | +14.4 ps (top_route_40); +19.6 ps with pads to 30 ps (top_route_55) | top_route_40; top_route_55 |
 | top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_40 |
 | top global-route overflow | none | none, before and after the stage's repair | top_route_40 |
 | top router violations | none | none after six iterations, no antenna repair (closed on this layout) | top_route_45 |
