@@ -194,3 +194,12 @@ top_route_56 (stopped): top_route_53's tree with this flow and ``repair_design -
 global-route stage's first repair: 8,009 buffers in 32,136 nets and -149.8 ps after that repair; the
 run was stopped there.
 
+top_route_57 (not kept): top_route_51's placement with this flow and the tree stage's first delay
+buffer of each group placed midway between its driver and the group's entry, in a copy of the
+flow, to cut the north feeds' long wires. The passes ended as top_route_53's (66 buffers, north_1
+82.2 ps). On the global route's estimate the delay buffers' inputs on the north feeds came down to
+50 um, but the gate roots, which take no delay buffer, still stand 147 and 164 um from their feeds
+(154 and 132 ps), 22 clock pins off the trunk stay over 60 ps (top_route_55: 18), and setup ended at
+-62.4 ps, the command's arguments into bank 3 again the worst. Not committed: the build from an empty
+folder was by then routing with the committed tree stage.
+
