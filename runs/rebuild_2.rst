@@ -6,7 +6,7 @@ A clean clone of the repository with an empty build folder of its own, under a p
 (``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and an empty HOME), at make's pinned
 thread counts: two for the bank, four for the top's stages and eight for its detailed route and ECO.
 The bank was built first (``make bank-gds bank-abstract``), from commit 46dc03d's flow, whose bank
-stages are unchanged since; a session's end stopped it once in its ECO, and make took it up again
+stages are unchanged since; it was stopped once in its ECO, and make took it up again
 from the routed database by the stages' content keys. The top then runs under ``make signoff
 SIGNOFF_ARGS=--record`` from commit 42c30cc, with the flow of top_route_51, and then from commit
 9cd3226 (runs/top_route_48.rst).

@@ -98,7 +98,7 @@ to this commit.
 | top WNS at SS and hold at FF, routed and extracted | 0 | -97.7 ps before the ECO, -17.3 ps after its Vt mode (134 cells); hold -15.2 ps (open) | top_route_45 (the ECO's report) |
 | top slew at SS | 320 ps | 86 pins over, worst 401.0 ps (open) | top_route_45 (top_full_7) |
 | top port skew at SS | 55.5 ps | passes; clock-pin slew 157.0 ps at TT against 60 on 44 of 5,223 pins (open); on the global route's estimate 189 clock pins over 60 ps at SS on top_route_40's tree and 82 with the tree stage's slew passes (top_route_48) | top_route_45 (top_full_7); top_route_48 |
-| top sign-off | SIGNOFF PASS | no verdict on top_route_45, whose run ended with its session before drc reported: lvs, ir and routing pass; slack, electrical and clocks open. Before: SIGNOFF OPEN with 22 groups passing on top_final_3 | top_route_45 (top_full_7, commit 6563879's pending rows); top_final_3 (top_full_6, commit 2b61daf) |
+| top sign-off | SIGNOFF PASS | no verdict on top_route_45, whose run was stopped before drc reported: lvs, ir and routing pass; slack, electrical and clocks open. Before: SIGNOFF OPEN with 22 groups passing on top_final_3 | top_route_45 (top_full_7, commit 6563879's pending rows); top_final_3 (top_full_6, commit 2b61daf) |
 | trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 522.9 ps at SS, 395.6 ps at FF (met) | own clock check on top_route_45 (`build/checks_top45`) |
 | skew, flat | at most 100 ps | 92.4 ps at SS, 78.4 ps at FF (met) | own clock check on top_route_45 |
