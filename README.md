@@ -62,8 +62,8 @@ Its first attempt, at 42c30cc, stopped in the global route at the resizer's hold
 
 `make handoff` builds every hand-off view from the final databases. The integration notes and the
 note to the clocking team (doc/integration.rst) are measured on top_final_3, with the L2 pin order
-now given as this floorplan places it. CI runs its independent steps side by side: 770 s on a clean
-clone at commit 79739d7. The figures below come from the commits and runs that each row names, up
+now given as this floorplan places it. CI runs its independent steps side by side: 888 s on a clean
+clone at commit 7c9baf9. The figures below come from the commits and runs that each row names, up
 to this commit.
 
 | target | limit | measured | run |
