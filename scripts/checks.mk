@@ -67,7 +67,7 @@ check-flat-timing: $(CHECK_FLAT_INPUTS)
 # Generator pins, resets, link_clk and port slacks for the integration notes, one corner a session. The
 # layout is read as it is and never rebuilt from here, so the database is no prerequisite.
 CHECK_REPORT_CORNERS ?= SS TT FF
-CHECK_BANK_LIB       ?= $(BANK_BUILD)/abstract/l15_bank_%.lib
+CHECK_BANK_LIB       ?= views/l15_bank/l15_bank_%.lib
 CHECK_IR_LOG         ?= $(CHECK_BUILD)/ir.log
 CHECK_KEEPOUT_LOG    ?= $(CHECK_BUILD)/keepout.log
 

@@ -7,8 +7,11 @@ TOP_BUILD     ?= build/l15_top
 TOP_THREADS   ?= 4
 # The detailed router's stages run at their own pinned count, since its first iteration took 1 h 35 min at 8 threads.
 TOP_ROUTE_THREADS ?= 8
-TOP_BANK_LEF  ?= build/l15_bank/abstract/l15_bank.lef
-TOP_BANK_LIB  ?= build/l15_bank/abstract/l15_bank_SS.lib
+# The top is built on the bank's committed hand-off views, whose Liberty is written one corner a session
+# on that corner's extraction; the bank's sign-off holds them equal to the views of its own build. Only
+# the final stage waits for the bank's layout.
+TOP_BANK_LEF  ?= views/l15_bank/l15_bank.lef
+TOP_BANK_LIB  ?= views/l15_bank/l15_bank_SS.lib
 TOP_BANK_GDS  ?= build/l15_bank/final.gds
 # Detailed-route rounds and antenna repair rounds; with the thread count they are part of the route stage's key.
 TOP_DRT_ITERS      ?= 64
