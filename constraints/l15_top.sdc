@@ -138,10 +138,15 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Generator reset
-# cg_rst_n goes to u_clkgen/rst_n, which the generator samples on ref_clk. The port is asynchronous,
-# so only its route is bounded.
+# cg_rst_n is asynchronous and enters the generator's reset synchronizer, whose two flops it clears at
+# once and which releases u_clkgen/rst_n on the second ref_clk edge after cg_rst_n rises. That release
+# runs from the second stage on ref_clk and is timed against the generator's setup and hold on ref_clk
+# like any other path of that clock. From the port only the route is bounded: its rise ends the clear
+# at any phase of ref_clk, which the two stages are there to take (the second stage takes the first's
+# 0 in that cycle), and its fall resets the generator at once, which the generator takes at that
+# ref_clk edge or the next while cg_rst_n stays low for its four reference cycles.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports cg_rst_n]
-# Hold of the asynchronous cg_rst_n, as above.
+# Removal and hold of the asynchronous cg_rst_n, as above.
 set_false_path -hold -from [get_ports cg_rst_n]
 
 # Droop warning

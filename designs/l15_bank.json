@@ -45,6 +45,7 @@
       "rtl/top/l15_l2_interface.v",
       "rtl/top/l15_miss_buffer.v",
       "rtl/top/l15_relay_register.v",
+      "rtl/top/l15_reset_sync2.v",
       "rtl/top/l15_request_column.v",
       "rtl/top/l15_request_crossbar.v",
       "rtl/top/l15_return_arbiter.v",

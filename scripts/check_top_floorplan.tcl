@@ -262,14 +262,23 @@ proc follow {net} {
     return $found
 }
 
+# The generator's reset synchronizer runs on ref_clk, which shift does not use, and clears its two
+# flops at once. ASAP7 has no scan flop with a clear, so those two stay off the chains.
 set scan_flops 0
 set plain_flops 0
+set reset_sync_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { incr scan_flops }
-    if {[string match DFF* $master]} { incr plain_flops }
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+    } elseif {[string match DFFASRHQN* $master] && [string match u_generator_reset_sync.* [$inst getName]]} {
+        incr reset_sync_flops
+    } elseif {[string match DFF* $master] || [string match ASYNC_DFF* $master]} {
+        incr plain_flops
+    }
 }
-verdict [expr {$plain_flops == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain_flops without scan"
+verdict [expr {$plain_flops == 0 && $scan_flops > 0 && $reset_sync_flops == 2}] scan_flops \
+    "$scan_flops scan flops, $plain_flops without scan, $reset_sync_flops in the generator's reset synchronizer"
 
 set through_faults {}
 for {set chain 0} {$chain < 32} {incr chain} {

@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 top_build = "build/l15_top"
-bank_abstract = "build/l15_bank/abstract"
+bank_abstract = "views/l15_bank"
 bank_gds = "build/l15_bank/final.gds"
 bank_report = "build/signoff/l15_bank/report.json"
 handoff = "build/handoff"
@@ -84,9 +84,9 @@ to = ["u_clkgen/cfg"]
 reason = "the settings are written on the core clock and held for two reference cycles before the generator leaves reset and captures them"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["cg_rst_n"]
-reason = "the generator's reset goes straight to its rst_n, which the generator itself samples on ref_clk"
+reason = "the generator's reset is taken at once and released on ref_clk through the two-stage reset synchronizer before u_clkgen/rst_n, which the generator samples on ref_clk"
 
 [[crossing]]
 scheme = "other"

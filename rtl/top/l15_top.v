@@ -161,9 +161,19 @@ module l15_top (
     wire        settings_write;
     wire [15:0] settings_data;
 
+    // The generator samples its rst_n on ref_clk (setup 250 ps, hold 80 ps), so the asynchronous
+    // cg_rst_n is taken at once and released on ref_clk.
+    wire        generator_reset_n;
+
+    l15_reset_sync2 u_generator_reset_sync (
+        .clk(ref_clk),
+        .rst_n(cg_rst_n),
+        .rst_sync_n(generator_reset_n)
+    );
+
     clkgen u_clkgen (
         .ref_clk(ref_clk),
-        .rst_n(cg_rst_n),
+        .rst_n(generator_reset_n),
         .cfg(generator_settings),
         .clk_out(generator_clk),
         .lock(generator_lock),
