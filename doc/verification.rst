@@ -132,6 +132,16 @@ interleave. A run can hold the fill of one line, or only one beat of it, until i
 it, and can hold ``l2_req_ready`` low. Commands are sent one at
 a time, each after the previous one's acknowledge.
 
+The clock generator model (``macros/clkgen/clkgen_model.v``) checks its inputs against ``ref_clk``
+with the setup of 250 ps and hold of 80 ps of its own Liberty view. It checks ``cfg`` at the edge that
+captures it and the release of ``rst_n`` at every rise, and it also checks that the droop warning
+changes within 150 ps of the ``clk_out`` edge. A violation is reported with ``$error``, which fails the
+run. The assertion of ``rst_n`` is not checked. The model clears at once when ``rst_n`` falls, so an
+assertion near a ``ref_clk`` edge only decides which edge first sees it, and the minimum low time of
+four reference cycles allows for either. A release in the same time step as a ``ref_clk`` edge, after
+the edge, counts as launched by it, as from a flop without delay, so its hold at the pin is left to
+timing analysis.
+
 Runs
 ====
 
@@ -189,7 +199,12 @@ protocol model checks, section Counterexamples.
        core cycle of a reference period after a settings write, and ``rst_n`` in each core cycle of a
        reference period. That release comes less than two reference cycles after the write, so the
        settings that the clock generator model captured must be either the new or the previous value.
-       Lines fetched after the resets are invalidated one by one.
+       ``cg_rst_n`` is then released at 200 phases of a reference period, 25 ps after the ``ref_clk``
+       edge and every 50 ps after that, each time after 40 ns low. Seven of them (25 and 75 ps after
+       the edge, and 25 to 225 ps before it) would break the generator's setup or hold if
+       ``cg_rst_n`` reached its ``rst_n`` directly, and the generator model checks every release at
+       that pin. After each release every unit's request must be taken at the first ready edge and
+       answered. Lines fetched after the resets are invalidated one by one.
      - R7, S5
      - pass
    * - ``+test=races``

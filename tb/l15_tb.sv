@@ -951,6 +951,19 @@ module l15_tb;
       wait_quiet("core reset sweep");
     end
 
+    // Generator release at every phase of a reference period
+    // Releases are 50 ps apart, each after the minimum low time. They start 25 ps after the edge,
+    // because a release on the edge itself is a race in a simulation without delays.
+    for (int step = 0; step < 200; step++) begin
+      align_ref(0.025 + 0.05 * real'(step));
+      cg_rst_n = 0;
+      #(40.0);
+      queue_first_access(0);
+      cg_rst_n = 1;
+      check_first_access($sformatf("cg_rst_n released %0d ps after a ref_clk edge", 25 + 50 * step), 0);
+      wait_quiet("release phase sweep");
+    end
+
     // Units drop their lines at rst_n, so sharers recorded later must cover every line held
     for (int u = 0; u < 8; u++)
       for (int k = 0; k < 4; k++)

@@ -22,6 +22,8 @@ module clkgen (
     localparam integer LOW_PS = 555;
     localparam time CFG_SETUP_PS = 250;
     localparam time CFG_HOLD_PS = 80;
+    localparam time RESET_SETUP_PS = 250;
+    localparam time RESET_HOLD_PS = 80;
     localparam time DROOP_WINDOW_PS = 150;
 
     // reset, settings and lock on the reference clock
@@ -46,6 +48,38 @@ module clkgen (
         if (running && (lock_count == 5'd0) && ($time - settings_taken_at < CFG_HOLD_PS)) begin
             $error("clkgen: cfg changed %0d ps after capture, hold is %0d ps",
                    $time - settings_taken_at, CFG_HOLD_PS);
+        end
+    end
+
+    // reset release against ref_clk
+    // Only the rise of rst_n is checked. Its fall clears the generator at once, so an assertion near
+    // a ref_clk edge only decides which edge first sees it, and the minimum low time of four reference
+    // cycles allows for either. A release in the same time step as an edge, after it, counts as
+    // launched by that edge from a flop without delay, and its hold is left to timing analysis.
+    time reference_rose_at;
+    time reset_released_at;
+    bit  reference_seen;
+
+    initial begin
+        reference_rose_at = 0;
+        reset_released_at = 0;
+        reference_seen = 1'b0;
+    end
+
+    always @(posedge ref_clk) begin
+        reference_rose_at = $time;
+        reference_seen = 1'b1;
+        if (rst_n === 1'b1 && $time - reset_released_at < RESET_SETUP_PS) begin
+            $error("clkgen: rst_n released %0d ps before a ref_clk edge, setup is %0d ps",
+                   $time - reset_released_at, RESET_SETUP_PS);
+        end
+    end
+
+    always @(posedge rst_n) begin
+        reset_released_at = $time;
+        if (reference_seen && $time != reference_rose_at && $time - reference_rose_at < RESET_HOLD_PS) begin
+            $error("clkgen: rst_n released %0d ps after a ref_clk edge, hold is %0d ps",
+                   $time - reference_rose_at, RESET_HOLD_PS);
         end
     end
 
