@@ -543,8 +543,9 @@ sends to them. This is a listed limitation. Units that hold the lost line are in
 invalidate of its set, not by a flush, which cannot name the line. An install into a way that was
 retired while its fill was open writes a fresh code word and clears the flag. Retirement therefore
 needs no hold in the invalidate table: the allocation that opened that entry already cleared the way's
-sharers, so the install brings back no unit's old line. A set in which every enabled way is retired
-blocks its misses at the head of the request queue until the next reset.
+sharers, so the install brings back no unit's old line. A miss to a set in which every enabled way is
+retired is blocked at the head of the request queue, so it stops every request of that bank until the
+next reset, or until a way-disable command enables a way of that set that is not retired.
 
 Droop, reset and test
 =====================

@@ -51,10 +51,11 @@ The top is not signed off. Its best routed layout is top_route_45 (``build/l15_t
 bank_route_8's views): routed with no marker, and its sign-off run top_full_7 passes LVS, IR drop and
 routing and leaves slack, clocks and the electrical checks open, which stand in ``signoff/pending``;
 its DRC was not run to its end. Every figure below is from that layout after the ECO's Vt mode and
-will move with the next one; the hand-off views in ``build/handoff_try`` are still top_final_3's. The
-figures were measured by ``make clock-interface-report`` (``scripts/clock_interface_report.tcl``),
-which reads the final database with a SPEF, the bank's Liberty and the functional SDC in one
-openroad session a corner, and prints each item as one ``ITEM`` line. This run read the flow's own
+will move with the next one; the hand-off views in ``build/handoff_try`` are still top_final_3's.
+top_route_45 does not contain the generator's reset synchronizer, whose figures are not yet measured.
+The figures were measured by ``make clock-interface-report`` (``scripts/clock_interface_report.tcl``),
+which reads the final database with a SPEF, the bank's Liberty and the functional SDC in one openroad
+session a corner, and prints each item as one ``ITEM`` line. This run read the flow's own
 extraction of the final layout (``final.spef``), and its logs are in ``build/checks_top45``:
 
 .. code-block:: text
@@ -118,10 +119,12 @@ reset           minimum low time     rule for the chip
                                      that it holds when ``rst_n`` is asserted, because the block forgets
                                      its sharer records (review case S5). No port takes a transfer
                                      until the banks have cleared their tags, 64 cycles after release.
-``cg_rst_n``    40 ns                asynchronous, active low, four reference cycles so that the
-                                     generator sees two edges in reset. The generator settings must be
-                                     written with a command packet, and the write acknowledged, at
-                                     least two reference cycles before release.
+``cg_rst_n``    40 ns                asynchronous, active low, four reference cycles. The block
+                                     synchronizes its release to ``ref_clk``, so the generator leaves
+                                     reset just after the second rising ``ref_clk`` edge after
+                                     ``cg_rst_n`` rises, and its lock time counts from there. The
+                                     generator settings must be written with a command packet, and the
+                                     write acknowledged, at least two reference cycles before release.
 ==============  ===================  ==================================================================
 
 Port timing against link_clk
@@ -209,13 +212,18 @@ SRAM. They rest instead on the generator's views, which are the project's own.
 Obligations of the partners
 ===========================
 
-* A texture unit acknowledges every invalidate that it accepts, in order, whether or not it holds the
-  line, and it keeps acknowledging while its return FIFO is full.
-* A texture unit sends return credits only after it first sees ``tuN_req_ready`` high after reset, and
-  never holds more than 31 outstanding.
+* A texture unit takes every invalidate and acknowledges it, in order and whether or not it holds the
+  line, within a bounded time that never waits for one of its own requests to be answered or for a
+  return word, because a refetch waits for the L2's acknowledge and the invalidate bus is shared by all
+  units.
+* A unit's return FIFO has at least four slots.
+* A texture unit sends return credits from the cycle in which ``tuN_req_ready`` is first high after
+  ``rst_n``, since earlier pulses are ignored, and never holds more than 31 outstanding.
 * A texture unit invalidates every line that it holds when ``rst_n`` is asserted.
 * The L2 changes a line only after the block has acknowledged an invalidate of it, and answers every
-  miss request with two beats against fill credits.
+  miss request with two beats against fill credits. The acknowledge of a flush-all or of a bank hash
+  change counts as that of an invalidate of every line, except a line lost to a double tag error
+  (Kuchipudi-L15 interface, section Miss requests and fills).
 * Both partners clock their port logic from ``link_clk`` and count its phase into their share of the
   port budgets.
 
@@ -282,10 +290,11 @@ Settings
 core cycle from the register's clock pin (``set_max_delay 1111 -ignore_clock_latency``), which also
 takes the view's 250 ps setup, and cuts its hold (``set_false_path -hold``). Setup and hold against
 ``ref_clk`` are met by the reset sequence and not by timing. The settings are written, and the write
-acknowledged, at least two reference cycles (20 ns) before ``cg_rst_n`` is released, and the
-generator takes them at the first ``ref_clk`` edge after the release. The settings register changes
-only on a settings command or on ``rst_n``, which clears it to 0, so the hold is static as long as
-neither comes between the write and the rise of ``lock``.
+acknowledged, at least two reference cycles (20 ns) before ``cg_rst_n`` is released, and the generator
+takes them at the first ``ref_clk`` edge at which ``u_clkgen/rst_n`` is high, at the earliest the third
+rising edge after the release. The settings register changes only on a settings command or on ``rst_n``,
+which clears it to 0, so the hold is static as long as neither comes between the write and the rise of
+``lock``.
 
 ==================================================  ==========  ==========  ==========
 top_route_45 (``build/checks_top45``)               SS          TT          FF
@@ -298,33 +307,39 @@ hold against ``ref_clk``                            static      static      stat
 ==================================================  ==========  ==========  ==========
 
 The setup margin is the 20 ns less the latest change and the 250 ps setup, so setup is met at every
-corner. The worst path crosses 728 um of wire, because its settings register is placed 700 um from
-``cfg[6]``.
+corner. It does not count the more than 20 ns from the release to the capture. The worst path crosses
+728 um of wire, because its settings register is placed 700 um from ``cfg[6]``.
 
 Lock and resets
 ---------------
 
-``lock`` enters the two-stage synchronizer ``u_clock.u_lock_sync``. ``rst_n`` enters the reset
-synchronizer ``u_clock.u_reset_sync``, and ``cg_rst_n`` goes through one input buffer straight to
-``u_clkgen/rst_n``. Every first stage is an ``SDFHx1_ASAP7_75t_R``. The SDC bounds each route to one
-core cycle and cuts its hold.
+``lock`` enters the two-stage synchronizer ``u_clock.u_lock_sync`` and ``rst_n`` the reset
+synchronizer ``u_clock.u_reset_sync``. The first stage of each is an ``SDFHx1_ASAP7_75t_R``. The SDC
+bounds each route to one core cycle and cuts its hold.
 
 =====================  ====================  ========  ========  =======  ================  ===============
 route, top_route_45    first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
 =====================  ====================  ========  ========  =======  ================  ===============
 ``u_clkgen/lock``      ``sync_first``        6.6 um    6.3 um    0        0.1, 0.1 ps       1076.9 ps
 ``rst_n`` port         ``sync_first``        90.6 um   90.2 um   1        61.9, 35.4 ps     996.8 ps
-``cg_rst_n`` port      ``u_clkgen/rst_n``    23.5 um   23.0 um   1        30.6, 15.4 ps     830.4 ps
 =====================  ====================  ========  ========  =======  ================  ===============
 
 Distances run from pin to pin in a straight Manhattan line (``build/checks_top45``). The lock
 synchronizer sits beside the generator's pin, since the placement stage moves whatever the droop and
 lock pins drive just north of the keep-out (on top_final_3 it stood 292 um away). Its first stage
-needs only the bound, because ``lock`` is asynchronous. The view gives ``rst_n`` a setup
-of 250 ps and a hold of 80 ps against ``ref_clk``, while ``cg_rst_n`` is asynchronous at the block's
-port and the block adds no synchronizer. The clocking team must confirm that the generator
-synchronizes the release of ``rst_n`` inside. Otherwise the chip must release ``cg_rst_n`` in step
-with ``ref_clk``, with the 15.4 to 30.6 ps from the port to the pin counted in.
+needs only the bound, because ``lock`` is asynchronous.
+
+``cg_rst_n`` enters the generator's reset synchronizer ``u_generator_reset_sync``, two flops on
+``ref_clk`` (``sync_first`` and ``sync_second``) that ``cg_rst_n`` clears at once, and ``sync_second``
+drives ``u_clkgen/rst_n``. The SDC bounds the route from the port to the two flops to one core cycle
+and cuts its hold. The view gives ``rst_n`` a setup of 250 ps and a hold of 80 ps against ``ref_clk``,
+and the release of ``u_clkgen/rst_n``, just after the second rising ``ref_clk`` edge after ``cg_rst_n``
+rises, is a path on ``ref_clk`` from ``sync_second`` that is timed against both. The chip may therefore
+assert and release ``cg_rst_n`` at any phase of ``ref_clk``. Its fall reaches ``u_clkgen/rst_n`` without
+a ``ref_clk`` edge and is not timed, and the design takes it that the generator enters reset at the
+first or second ``ref_clk`` edge after that fall. top_route_45 does not contain the synchronizer, so
+the route from the port, the route from ``sync_second`` to the pin and the slack of the release against
+the view's setup and hold are not yet measured on a routed layout.
 
 Supply and keep-out
 -------------------

@@ -93,8 +93,11 @@ The four words of one line are never interleaved with another line's words on on
 unit can come back in any order, so tags are the unit's to choose and may repeat.
 
 ``tuN_req_ready`` is low during reset and the tag clear that follows it, while the clock generator is
-unlocked, during a bank hash change, and while the unit's request buffer is full. It can fall at any edge,
-so a unit keeps ``tuN_req_valid`` and the request fields steady until the transfer.
+unlocked, during a bank hash change, and while the unit's request buffer is full, and high otherwise. It
+can fall at any edge, so a unit keeps ``tuN_req_valid`` and the request fields steady until the transfer.
+For a bank hash change it falls at the second edge after the edge that accepts the command. Requests
+transferred up to that edge are served under the old hash. It rises again in the cycle after the
+``l2_cmd_ack`` cycle.
 
 The bank is chosen by the configured hash of the line address (``a`` is ``tuN_req_addr``):
 
@@ -114,8 +117,10 @@ Return
 ------
 
 The block sends a return word only against a credit. It counts the pulses on ``tuN_ret_credit`` and
-spends one for each word. A unit starts to send its credits when it first sees ``tuN_req_ready`` high
-after ``rst_n``; earlier pulses are ignored. A unit may have at most 31 credits outstanding.
+spends one for each word. A pulse in the cycle in which ``tuN_req_ready`` is first high after ``rst_n`` is
+counted, and earlier pulses are ignored. A unit may have at most 31 credits outstanding. A unit's return
+FIFO has at least four slots, because a line is granted its four-word slot only while the unit holds
+four credits, so a unit with fewer slots is never served.
 
 Hit latency is counted from the edge at which the request is transferred to the edge at which the
 unit takes the first word. A hit is served in 10 cycles when its bank and return port are idle, the
@@ -127,8 +132,14 @@ Invalidate
 The block sends ``tuN_inv_valid`` with a line address when unit ``N`` may hold that line or has a
 request for it in flight. The unit must then drop the line if it holds it, and pulse ``tuN_inv_ack``
 once the line can no longer be used. Acknowledges are given once for each accepted invalidate, in
-acceptance order, after any delay. An invalidate can name a line that the unit does not hold, since the
-sharer bits are conservative, and it is acknowledged all the same.
+acceptance order. An invalidate can name a line that the unit does not hold, since the sharer bits are
+conservative, and it is acknowledged all the same.
+
+A unit takes every invalidate and acknowledges it within a bounded time that never waits for one of its
+own requests to be answered or for a return word, because a refetch waits for the L2's acknowledge and
+the invalidate bus is shared by all units. For example, a unit that holds back the acknowledge of line X
+until its own request for X is answered never gets that answer, since the request waits for a refetch of
+X and the refetch waits for the acknowledge.
 
 A unit holds a line once it has received its four words. It may drop a line at any time without telling
 the block. ``rst_n`` resets the units' port logic together with the block, and it also invalidates every
@@ -155,7 +166,9 @@ beat only against a credit from ``l2_fill_credit``. The block gives its first cr
 after ``rst_n`` is finished, so no beat is taken while the logic behind the port is in reset.
 
 The L2 must answer a request with the line's value at the time that it sends each beat, and it must
-change a line only after the block has acknowledged an invalidate of that line. The block in turn
+change a line only after the block has acknowledged an invalidate of that line. The acknowledge of a
+flush-all or of a bank hash change counts as that of an invalidate of every line, except a line lost in
+a way that a double tag error has retired (Bank partition, section SECDED). The block in turn
 presents no new miss request for a line from the edge that accepts an invalidate of that line, or a
 flush-all, to the edge of its ``l2_cmd_ack``. A request that was already presented on ``l2_req_valid``
 when the command was accepted stays valid until ``l2_req_ready``. Its fill is either discarded, if the
@@ -168,7 +181,8 @@ Commands
 
 The command channel carries one 64-bit packet per transfer. At most one command is open: ``l2_cmd_ready``
 is low from the accepting edge until the command's acknowledge, which is a one-cycle pulse on
-``l2_cmd_ack``. The opcode is ``l2_cmd_data[63:60]``.
+``l2_cmd_ack``. The opcode is ``l2_cmd_data[63:60]`` and the argument is given for each opcode below.
+Every other bit of the packet is ignored.
 
 =======  ================  =============  ================================================================
 opcode   command           argument       acknowledged when
@@ -182,17 +196,20 @@ opcode   command           argument       acknowledged when
                                           until every fill-buffer entry closed, and the hash has changed
 4        way disable       ``[3:0]``      the ways whose bits are set take no allocation, the entries
                            way mask       aimed at them have closed, and their lines are invalidated
-5        generator         ``[15:0]``     the settings are in the core registers that drive
-         settings          settings       ``u_clkgen/cfg``
-other    none                             at once, with no effect
+5        generator         ``[15:0]``     at the second edge after the accepting edge, with the settings
+         settings          settings       in the core registers that drive ``u_clkgen/cfg``
+other    none                             at the second edge after the accepting edge, with no effect
 =======  ================  =============  ================================================================
 
-A way-disable mask with all four bits set is acknowledged without effect, so one way is always enabled.
+A way-disable mask with all four bits set is acknowledged at the second edge after the accepting edge,
+without effect, so one way is always enabled.
 A way whose bit is cleared takes allocations again at once. After ``rst_n`` the hash is 0, every way is
 enabled and the generator settings are 0.
 
-The generator takes its settings only as it leaves reset on ``cg_rst_n``. They must be written, and the
-write acknowledged, at least two reference clock cycles before ``cg_rst_n`` is released.
+The block passes the 16 settings bits to ``u_clkgen/cfg`` unchanged, and their meaning is the clock
+generator's. The generator model locks at 1.111 ns for every value. The generator takes its settings
+only as it leaves reset on ``cg_rst_n``. They must be written, and the write acknowledged, at least two
+reference clock cycles before ``cg_rst_n`` is released.
 
 Requests that meet
 ==================
@@ -207,7 +224,13 @@ request meets an L2 invalidate of its      lookup order in the bank decides: a r
 line                                       returns the old data and is followed on ``tuN_inv`` by the
                                            invalidate; one looked up later misses and is answered with data
                                            that the L2 sent after the acknowledge
-request for a line with a miss open        joins the open fill-buffer entry and is answered from its fill
+request for a line with a miss open        joins the open fill-buffer entry, up to four requests an entry,
+                                           and is answered from its fill
+miss that finds every fill-buffer entry    it waits at the head of its bank's request queue, and every later
+of its bank open (four), no replaceable    request of that bank, hits included, waits behind it until a
+way in its set or no free invalidate       fill entry of the bank closes, an invalidate that the bank sent
+entry for its victim's sharers, or a       is acknowledged by every unit named, or the way-disable mask
+fifth request for one open entry           changes
 L2 invalidate of a line with a fill in     the entry is marked stale, drops its beats and requests the line
 flight                                     again after the invalidate is acknowledged
 miss to a line with an L2 invalidate       the miss request waits for the acknowledge
@@ -229,26 +252,36 @@ Resets
 ======
 
 ==============  ================================================================  ===================
-reset           what a reset of this domain alone does                           minimum low time
+reset           what a reset of this domain alone does                            minimum low time
 ==============  ================================================================  ===================
 ``rst_n``       clears all core state, then every bank clears its 64 tag sets      100 ns
                 and sharer bits (64 cycles). No port takes a transfer until
                 the clear is done: ``tuN_req_ready`` and ``l2_cmd_ready`` stay
                 low, and the first fill credits and the ``tuN_ret_credit``
                 count start after it. The generator keeps running.
-``cg_rst_n``    resets the generator alone. ``link_clk`` falls back to the         40 ns
-                100 MHz reference within two reference cycles, and ``lock``
-                falls. Every ``tuN_req_ready`` falls within three core cycles
-                and stays low until lock returns. Transfers already accepted
-                complete on the reference clock, and the L2 link and
-                invalidates keep working.
+``cg_rst_n``    resets the generator alone, which enters reset at once and         40 ns
+                leaves it two reference edges after the release. ``link_clk``
+                falls back to the 100 MHz reference within two reference
+                cycles, and ``lock`` falls. Every ``tuN_req_ready`` falls
+                within three core cycles and stays low until lock returns.
+                Transfers already accepted complete on the reference clock,
+                and the L2 link and invalidates keep working.
 ==============  ================================================================  ===================
 
 The ``rst_n`` minimum is ten cycles of the slowest core clock (the 10 ns reference while the generator is
 in reset or unlocked). It covers the two-stage synchronizer, the two-stage reset relay to the banks and
-the one edge that clears each register. ``cg_rst_n`` must stay low for four reference cycles, so that the
-generator sees two edges in reset before it captures its settings. ``rst_n`` also resets the units' port
-logic and the L2's link end, and it invalidates the units' lines.
+the one edge that clears each register. ``rst_n`` also resets the units' port logic and the L2's link end,
+and it invalidates the units' lines.
+
+``cg_rst_n`` enters a two-stage synchronizer on ``ref_clk``. Its fall clears both stages at once, so
+``u_clkgen/rst_n`` falls with it, and the generator takes the reset at the first or second ``ref_clk``
+edge after it. After ``cg_rst_n`` rises, ``u_clkgen/rst_n`` rises just after the second rising ``ref_clk``
+edge, 10 to 20 ns later, or one reference cycle later still if the rise falls in the first stage's
+recovery window. The generator captures its settings at the next ``ref_clk`` edge, and its lock time
+counts from that edge. ``link_clk`` switches to 1.111 ns at lock. ``cg_rst_n`` must stay low for four
+reference cycles. The synchronizer keeps the generator in reset for two more edges after the
+release, so the generator sees at least five edges in reset, more than the two that it needs before it
+captures its settings.
 
 Clock generator droop
 =====================
@@ -268,53 +301,53 @@ at each end. Flow control across the boundary is by credit, because a ready that
 ends arrives a cycle late. The request, return and invalidate pins are on the bank's south edge, the
 fill, miss and command pins on its north edge, and ``clk`` at the middle of the south edge.
 
-==================  =====  =====  ===================================================================
-port                dir    width  meaning
-==================  =====  =====  ===================================================================
-``clk``             in     1      ``core_clk`` in func, ``test_clk`` in shift
-``rst_n``           in     1      synchronous reset from the top's reset relay, active low
-``test_mode``       in     1      test mode
-``scan_en``         in     1      scan shift enable, also the clock gates' test enable
-``scan_in``         in     4      scan chain inputs
-``scan_out``        out    4      scan chain outputs
-``req_valid``       in     1      request from the request crossbar
-``req_addr``        in     42     line address
-``req_word``        in     2      first word
-``req_tag``         in     6      tag
-``req_unit``        in     3      requesting unit
-``req_credit``      out    1      one request queue entry freed (8 entries, all given after the
-                                  tag clear)
-``ret_slot``        out    8      bit ``u``: a hit for unit ``u`` waits for a return slot
-``ret_grant``       in     8      bit ``u``: unit ``u``'s return arbiter grants this bank one slot
-``ret_valid``       out    1      return word
-``ret_unit``        out    3      unit that the word goes to
-``ret_tag``         out    6      request tag
-``ret_data``        out    128    word
-``inv_valid``       out    1      invalidate to the units in ``inv_units``
-``inv_addr``        out    42     line address
-``inv_units``       out    8      units to invalidate, one bit each
-``inv_credit``      in     1      the top's invalidate buffer for this bank is free again
-                                  (one entry, credit held by the bank after reset)
-``inv_ack``         in     8      bit ``u``: unit ``u`` acknowledged the oldest invalidate that this
-                                  bank sent it
-``miss_valid``      out    1      miss request
-``miss_addr``       out    42     line address
-``miss_entry``      out    3      fill-buffer entry, the low part of the fill id
-``miss_credit``     in     1      the top's miss buffer for this bank freed an entry (two entries,
-                                  credits held by the bank after reset)
-``fill_valid``      in     1      fill beat for this bank
-``fill_entry``      in     3      fill-buffer entry
-``fill_beat``       in     1      beat number
-``fill_data``       in     256    beat data
-``cmd_valid``       in     1      bank command
-``cmd_op``          in     2      0 invalidate, 1 flush, 2 drain and flush, 3 way sweep
-``cmd_addr``        in     42     line address of an invalidate
-``cmd_done``        out    1      the command has taken effect in this bank
-``cmd_release``     in     1      the top has acknowledged the open L2 command, so misses and
-                                  refetches held for it may go
-``cfg_way_disable`` in     4      disabled ways, steady while no way sweep is open
-``droop_warn``      in     1      droop warning from the top's droop register
-==================  =====  =====  ===================================================================
+====================  =====  =====  ===================================================================
+port                  dir    width  meaning
+====================  =====  =====  ===================================================================
+``clk``               in     1      ``core_clk`` in func, ``test_clk`` in shift
+``rst_n``             in     1      synchronous reset from the top's reset relay, active low
+``test_mode``         in     1      test mode
+``scan_en``           in     1      scan shift enable, also the clock gates' test enable
+``scan_in``           in     4      scan chain inputs
+``scan_out``          out    4      scan chain outputs
+``req_valid``         in     1      request from the request crossbar
+``req_addr``          in     42     line address
+``req_word``          in     2      first word
+``req_tag``           in     6      tag
+``req_unit``          in     3      requesting unit
+``req_credit``        out    1      one request queue entry freed (8 entries, all given after the
+                                    tag clear)
+``ret_slot``          out    8      bit ``u``: a hit for unit ``u`` waits for a return slot
+``ret_grant``         in     8      bit ``u``: unit ``u``'s return arbiter grants this bank one slot
+``ret_valid``         out    1      return word
+``ret_unit``          out    3      unit that the word goes to
+``ret_tag``           out    6      request tag
+``ret_data``          out    128    word
+``inv_valid``         out    1      invalidate to the units in ``inv_units``
+``inv_addr``          out    42     line address
+``inv_units``         out    8      units to invalidate, one bit each
+``inv_credit``        in     1      the top's invalidate buffer for this bank is free again
+                                    (one entry, credit held by the bank after reset)
+``inv_ack``           in     8      bit ``u``: unit ``u`` acknowledged the oldest invalidate that this
+                                    bank sent it
+``miss_valid``        out    1      miss request
+``miss_addr``         out    42     line address
+``miss_entry``        out    3      fill-buffer entry, the low part of the fill id
+``miss_credit``       in     1      the top's miss buffer for this bank freed an entry (two entries,
+                                    credits held by the bank after reset)
+``fill_valid``        in     1      fill beat for this bank
+``fill_entry``        in     3      fill-buffer entry
+``fill_beat``         in     1      beat number
+``fill_data``         in     256    beat data
+``cmd_valid``         in     1      bank command
+``cmd_op``            in     2      0 invalidate, 1 flush, 2 drain and flush, 3 way sweep
+``cmd_addr``          in     42     line address of an invalidate
+``cmd_done``          out    1      the command has taken effect in this bank
+``cmd_release``       in     1      the top has acknowledged the open L2 command, so misses and
+                                    refetches held for it may go
+``cfg_way_disable``   in     4      disabled ways, steady while no way sweep is open
+``droop_warn``        in     1      droop warning from the top's droop register
+====================  =====  =====  ===================================================================
 
 Return slots
 ------------
@@ -363,5 +396,8 @@ Bank commands
 The top sends an L2 invalidate to the bank that the current hash selects, and a flush, drain-and-flush or
 way sweep to all eight banks. ``cmd_done`` is a one-cycle pulse. The top acknowledges the L2 once every
 bank addressed has answered, and pulses ``cmd_release`` to all banks in the same cycle as ``l2_cmd_ack``.
-A bank keeps miss requests and refetches for lines that an open invalidate covers (one line, or all lines
-for a flush) until ``cmd_release``.
+A bank holds miss requests and refetches for the lines that an open command covers: the line of an
+invalidate, and every line for a flush. It presents no ``miss_valid`` for such a line from the second
+edge after the edge that samples ``cmd_valid``, and presents a held miss again at the earliest at the
+second edge after the edge that samples ``cmd_release``. A drain and flush holds every line from the
+end of its drain, when the bank has no fill entry open, and a way sweep holds nothing.

@@ -29,7 +29,9 @@ On a miss the bank allocates a fill-buffer entry and a victim way and sends a mi
 The L2 answers with two 256-bit beats. When both are in and the victim's sharers have acknowledged
 their back-invalidates, the line is written into the data SRAM, its tag is written valid and the
 waiting requests are answered. Later requests to the same line join the open entry, and hits to other
-lines go ahead (hit under miss).
+lines go ahead while a fill entry is free (hit under miss). A miss that finds all four entries of its
+bank open waits at the head of the bank's request queue, and every later request of that bank waits
+behind it until an entry closes.
 
 An L2 invalidate comes over the command channel. The top sends it to the bank that holds the address,
 which looks it up, invalidates the way, and sends an invalidate to every unit whose sharer or
@@ -150,8 +152,9 @@ are balanced to the banks' mean sink arrival. Port registers stay within 55 ps o
 so the texture units and the L2 link run on ``core_clk`` with the phase that their port budgets assume.
 
 The crossings are the generator settings into ``u_clkgen/cfg`` (static while the generator leaves
-reset), ``lock`` into a two-stage synchronizer, and the two reset inputs. Everything else runs on
-``core_clk``.
+reset), ``lock`` into a two-stage synchronizer, and the two reset inputs. ``rst_n`` enters a two-stage
+synchronizer on ``core_clk`` and ``cg_rst_n`` a two-stage reset synchronizer on ``ref_clk``. Everything
+else runs on ``core_clk``.
 
 Droop warning
 -------------
@@ -173,17 +176,22 @@ Core registers are reset synchronously, because ASAP7's scan flops have no async
 ``rst_n`` is synchronized in the top by two stages and relayed by one register near each bank, whose
 boundary registers it again. A bank then clears its tag and sharer rows in 64 cycles before it gives
 its first request credits, and the top holds every port closed until all eight banks have done so.
-``cg_rst_n`` resets the generator alone. The minimum lengths and the behaviour of each reset at the
-ports are in the Kuchipudi-L15 interface, section Resets.
+``cg_rst_n`` resets the generator alone. The generator samples its ``rst_n`` on ``ref_clk`` with a
+setup of 250 ps and a hold of 80 ps, so ``cg_rst_n`` clears a two-stage synchronizer on ``ref_clk`` at
+once, and the generator's ``rst_n`` rises just after the second rising ``ref_clk`` edge after
+``cg_rst_n`` rises. The generator therefore enters reset at once and leaves it on a timed ``ref_clk``
+path. The minimum lengths and the behaviour of each reset at the ports are in the Kuchipudi-L15
+interface, section Resets.
 
 Test
 ====
 
-Every flop is a scan flop. Each bank has four chains of about 1,000 flops and the top has eight
-chains of its own, 40 chains in all, each from a top port to a top port. No chain ends on a
-synchronizer's first stage. Shift runs at 100 MHz on ``test_clk`` with ``test_mode`` and ``scan_en``
-high. Clock gates are instantiated in the RTL through one wrapper that maps to ``ICGx1_ASAP7_75t_R``,
-with its test enable on ``scan_en``.
+Every flop is a scan flop except the two of the generator's reset synchronizer, which need an
+asynchronous clear that no scan flop of the kit has. Each bank has four chains of about 1,000 flops and
+the top has eight chains of its own, 40 chains in all, each from a top port to a top port. No chain ends
+on a synchronizer's first stage. Shift runs at 100 MHz on ``test_clk`` with ``test_mode`` and
+``scan_en`` high. Clock gates are instantiated in the RTL through one wrapper that maps to
+``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``.
 
 Power
 =====

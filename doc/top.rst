@@ -6,7 +6,8 @@ Top level
 the north edge. It holds the texture-port registers, the request and return crossbars, the invalidate
 fan-out, the L2 interface, the command decoder and the clock generator ``u_clkgen`` with its
 interface. Every register in the top runs on ``core_clk``, the generator output after the test clock
-mux, and is reset synchronously by the top's own copy of the synchronized ``rst_n``.
+mux, and is reset synchronously by the top's own copy of the synchronized ``rst_n``. The two flops of
+the generator's reset synchronizer are the exception (see Clock generator interface).
 
 Wires across the top are long (about 950 um from bank 7 to unit 0's column), so every path that
 crosses the die starts at a register and passes only a select or a shallow arbiter before the next
@@ -58,9 +59,9 @@ request arbiters straight from registers. ``tuN_req_ready`` is high only while t
 bank has given its first request credit, the synchronized lock is high and no hash change holds
 intake.
 
-Return credit pulses are registered at the port and counted from the cycle after
-``tuN_req_ready`` is first high after reset, so earlier pulses are dropped. The count itself is
-kept in the unit's return arbiter.
+Return credit pulses are registered at the port. A pulse in the cycle in which ``tuN_req_ready`` is
+first high after ``rst_n`` is counted, and earlier pulses are ignored. The count itself is kept in the
+unit's return arbiter.
 
 The invalidate side has one valid register per unit and the shared address bus from the fan-out.
 Each accepted invalidate pushes its bank number into a 16-entry FIFO, and each ``tuN_inv_ack`` pops
@@ -227,17 +228,22 @@ opcode         sequence in the top                                              
 =============  =================================================================  ============
 1 invalidate   ``cmd_op`` 0 to the bank of the line under the current hash        yes
 2 flush-all    ``cmd_op`` 1 to all banks                                          yes
-3 bank hash    stop intake, wait for the ports and crossbar registers to empty,   yes
-               ``cmd_op`` 2 to all banks, then change the hash and reopen intake
-               in the acknowledge cycle
+3 bank hash    stop intake at the edge after the accepting edge, wait for the     yes
+               ports and crossbar registers to empty, ``cmd_op`` 2 to all banks,
+               then change the hash and end the intake stop with the acknowledge
 4 way disable  write ``cfg_way_disable``, then ``cmd_op`` 3 to all banks a cycle  yes, none
-               later. A mask of all ones is acknowledged at once, without effect  for all ones
-5 settings     write the settings register, acknowledge in the same edge          no
-other          acknowledge at once                                                no
+               later. A mask of all ones is acknowledged as opcode 5, without     for all ones
+               effect
+5 settings     write the settings register at the edge after the accepting edge,  no
+               which also registers ``l2_cmd_ack``, so the L2 takes the
+               acknowledge at the second edge after the accepting edge
+other          acknowledge as opcode 5                                            no
 =============  =================================================================  ============
 
-The idle test for a hash change also requires every ``tuN_req_ready`` to be low, so a request taken
-at the edge after intake stops is still drained under the old hash.
+``tuN_req_ready`` is a register loaded from the intake stop, so for a hash change it falls at the
+second edge after the accepting edge and rises in the cycle after the ``l2_cmd_ack`` cycle. The idle
+test for a hash change also requires every ``tuN_req_ready`` to be low, so a request taken at the edge
+after intake stops is still drained under the old hash.
 
 Clock generator interface
 =========================
@@ -253,12 +259,21 @@ lock            ``u_clock/u_lock_sync``, two plain flops
 droop           ``u_clock/droop_sample`` on the balanced tree, driving the eight banks'
                 ``droop_warn`` directly
 settings        16-bit clock-gated register driving ``u_clkgen/cfg``
+``cg_rst_n``    ``u_generator_reset_sync``, two flops on ``ref_clk`` with an asynchronous
+                clear, driving ``u_clkgen/rst_n``
 ==============  ==========================================================================
 
 The kit has no mux cell, and ``test_mode`` is static in each mode, so the test clock mux needs no
 glitch-free switch. Fixed kit cells keep it out of synthesis and leave case analysis one arc to
-select. ``cg_rst_n`` goes straight to ``u_clkgen/rst_n``. A low synchronized lock clears every
-``tuN_req_ready`` at the third edge at most.
+select. A low synchronized lock clears every ``tuN_req_ready`` at the third edge at most.
+
+The generator samples its ``rst_n`` on ``ref_clk`` with a setup of 250 ps and a hold of 80 ps, so
+``cg_rst_n`` passes through its own reset synchronizer. Its fall clears both flops (``sync_first``
+and ``sync_second``) at once and puts the generator in reset without waiting for a ``ref_clk`` edge.
+After it rises, ``u_clkgen/rst_n`` rises just after the second rising ``ref_clk`` edge, from
+``sync_second``, so the release is an ordinary path on ``ref_clk`` and is timed against the view's
+setup and hold. The two flops stay off the scan chains, because the kit has no scan flop with an
+asynchronous clear.
 
 The first stage of each synchronizer is named ``sync_first``, for the constraints and so that no
 scan chain ends on it. The reset relays (``u_clock/relay[b].u_reset_relay``) are built from a kit
@@ -297,12 +312,12 @@ register. They replace the hold multiplexers of about 2,000 flops.
 Resets
 ======
 
-After ``rst_n`` every port is closed. ``tuN_req_ready`` and ``l2_cmd_ready`` stay low until every
-bank has given its first request credit, return credits are counted only from the first ready, and
-fill credits start at the same point. The relay adds one edge before the bank's own boundary
-register, which the interface's minimum reset length allows for. After ``cg_rst_n`` the top keeps
-running on the bypass clock, every port except ``tuN_req_ready`` stays open, and transfers already
-accepted complete.
+After ``rst_n`` every port is closed. ``tuN_req_ready`` and ``l2_cmd_ready`` stay low until every bank
+has given its first request credit, and return credits are counted from the cycle in which
+``tuN_req_ready`` is first high. The first of the eight fill credits is pulsed in the cycle after
+``l2_cmd_ready`` first rises. The relay adds one edge before the bank's own boundary register, which the
+interface's minimum reset length allows for. After ``cg_rst_n`` the top keeps running on the bypass
+clock, every port except ``tuN_req_ready`` stays open, and transfers already accepted complete.
 
 Size
 ====
