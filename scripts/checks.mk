@@ -53,7 +53,8 @@ check-keepout: $(CHECK_TOP_ODB)
 check-ir: $(CHECK_TOP_ODB) signoff/l15_top_bumps.toml signoff/l15_top.limits.toml
 	$(check_start) $(call check_session,ir,CHECK_BUILD=$(CHECK_BUILD) CHECK_TOP_ODB=$(CHECK_TOP_ODB) $(CHECK_OPENROAD) scripts/check_ir_generator.tcl) exit $$failed
 
-# Flat sessions, one corner each: insertion and skew at SS and FF, setup at SS and hold at FF in both modes
+# Flat sessions, one corner each: insertion and skew at SS and FF, and setup and hold at SS and FF in
+# both modes
 check-clock: $(CHECK_FLAT_INPUTS)
 	$(check_start) $(foreach corner,SS FF,$(call check_session,clock_$(corner),$(CHECK_FLAT) CHECK_CORNER=$(corner) \
 	  CHECK_TOP_SPEF=$(subst %,$(corner),$(CHECK_TOP_SPEF)) CHECK_BANK_SPEF=$(subst %,$(corner),$(CHECK_BANK_SPEF)) \

@@ -102,6 +102,16 @@ low_priority step top_bench signoff_partial "$out/top_bench.signoff" signoff/l15
   --only lock,design,bench,mutants --out "$out/signoff_top_bench" -j 6 < /dev/null &
 start_job top_bench
 
+# Coverage at both levels, one after the other on two cores
+coverage_chain() {
+  step top_coverage signoff_partial "$out/top_coverage.signoff" signoff/l15_top.toml \
+    --only coverage --out "$out/signoff_top_coverage" -j 2
+  step bank_coverage signoff_partial "$out/bank_coverage.signoff" signoff/l15_bank.toml \
+    --only coverage --out "$out/signoff_bank_coverage" -j 2
+}
+low_priority coverage_chain < /dev/null &
+start_job coverage
+
 # Four-state reset check
 step xcheck tests/xcheck/run.sh < /dev/null &
 start_job xcheck
@@ -109,7 +119,7 @@ start_job xcheck
 bank_chain < /dev/null &
 start_job bank_chain
 
-echo "ci: bench, xcheck and the bank chain run side by side, logs in $out"
+echo "ci: bench, coverage, xcheck and the bank chain run side by side, logs in $out"
 passed=0
 failed=0
 failures=""
@@ -118,7 +128,7 @@ for job in $jobs_started; do
 done
 
 # Reports in a fixed order
-for name in bank_bench top_bench xcheck bank_flow bank_early bank_place bank_abstract top_synth top_early; do
+for name in bank_bench top_bench top_coverage bank_coverage xcheck bank_flow bank_early bank_place bank_abstract top_synth top_early; do
   result=$out/$name.result
   [ -f "$result" ] || continue
   tail -n +2 "$result"

@@ -258,19 +258,88 @@ measure lock {
         bound_end=[name [dict get $bound end]]
 }
 
-# Resets: each port's route to its first cell, and the bound that the SDC puts on it
-foreach port {rst_n cg_rst_n} {
-    measure $port {
-        set pin [sta::get_port_pin [get_ports $port]]
-        lassign [trace $pin] nets cells first data
-        set bound [worst max -from [get_ports $port]]
-        if {![dict size $bound]} { error "no bounded path from $port" }
-        item $port first=[name $data] cell=[get_property $first ref_name] \
-            second=[expr {[dict exists $::registers [name $first]] ? [next_stage $first] : "none"}] \
-            distance_um=[figure [distance $pin $data]] wire_um=[figure [wire_of $nets]] buffers=[llength $cells] \
-            delay_ps=[figure [dict get $bound arrival]] bound_slack_ps=[figure [dict get $bound slack]] \
-            bound_end=[name [dict get $bound end]]
+# Core reset: the port's route to its first cell, and the bound that the SDC puts on it
+measure rst_n {
+    set pin [sta::get_port_pin [get_ports rst_n]]
+    lassign [trace $pin] nets cells first data
+    set bound [worst max -from [get_ports rst_n]]
+    if {![dict size $bound]} { error "no bounded path from rst_n" }
+    item rst_n first=[name $data] cell=[get_property $first ref_name] \
+        second=[expr {[dict exists $::registers [name $first]] ? [next_stage $first] : "none"}] \
+        distance_um=[figure [distance $pin $data]] wire_um=[figure [wire_of $nets]] buffers=[llength $cells] \
+        delay_ps=[figure [dict get $bound arrival]] bound_slack_ps=[figure [dict get $bound slack]] \
+        bound_end=[name [dict get $bound end]]
+}
+
+# Generator reset into its synchronizer
+# cg_rst_n clears both stages of u_generator_reset_sync, so its route branches. It is followed through
+# every buffer and inverter, and must end on exactly one pin of each stage.
+measure cg_rst_n {
+    set port [get_ports cg_rst_n]
+    set pin [sta::get_port_pin $port]
+    set stages {}
+    foreach stage {sync_first sync_second} {
+        set cell [get_cells -quiet u_generator_reset_sync.$stage*]
+        if {[llength $cell] != 1} { error "[llength $cell] cells u_generator_reset_sync.$stage*, not one" }
+        dict set stages [name $cell] $stage
     }
+
+    set nets {}
+    set buffers 0
+    set ends {}
+    set drivers [list $pin]
+    while {[llength $drivers]} {
+        set drivers [lassign $drivers driver]
+        set net [net_of $driver]
+        lappend nets $net
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                incr buffers
+                lappend drivers [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+            } else {
+                dict lappend ends [name $cell] $load
+            }
+        }
+    }
+    set reached [lmap load [join [dict values $ends]] { name $load }]
+    if {[lsort [dict keys $ends]] ne [lsort [dict keys $stages]] || [llength $reached] != 2} {
+        error "cg_rst_n reaches [llength $reached] pins ([join $reached {, }]), not one pin of each stage"
+    }
+
+    set figures {}
+    dict for {cell stage} $stages {
+        set end [dict get $ends $cell]
+        set bound [worst max -from $port -to $end]
+        if {![dict size $bound]} { error "no bounded path from cg_rst_n to [name $end]" }
+        lappend figures $stage=[name $end] ${stage}_cell=[cell_of $end] ${stage}_distance_um=[figure [distance $pin $end]] \
+            ${stage}_delay_ps=[figure [dict get $bound arrival]] ${stage}_bound_slack_ps=[figure [dict get $bound slack]]
+    }
+    item cg_rst_n wire_um=[figure [wire_of $nets]] buffers=$buffers {*}$figures
+}
+
+# Generator reset release
+# The second stage releases u_clkgen/rst_n on ref_clk, timed against the setup and hold of the
+# generator's view at this corner.
+measure generator_reset_release {
+    set second [get_cells -quiet u_generator_reset_sync.sync_second*]
+    set reset [get_pins u_clkgen/rst_n]
+    if {[llength $second] != 1} { error "[llength $second] cells u_generator_reset_sync.sync_second*, not one" }
+    set setup [worst max -from $second -to $reset]
+    set hold [worst min -from $second -to $reset]
+    if {![dict size $setup] || ![dict size $hold]} { error "no setup and hold path from [name $second] to u_clkgen/rst_n" }
+    set clock [clock_pin $second]
+    set reference [get_pins u_clkgen/ref_clk]
+    item generator_reset_release from=[name $second] cell=[get_property $second ref_name] \
+        setup_ps=[figure [dict get $setup slack]] view_setup_ps=[figure [dict get $setup margin]] \
+        hold_ps=[figure [dict get $hold slack]] view_hold_ps=[figure [dict get $hold margin]] \
+        arrival_late_ps=[figure [dict get $setup arrival]] arrival_early_ps=[figure [dict get $hold arrival]] \
+        clock_late_ps=[figure [get_property $clock arrival_max_rise]] \
+        clock_early_ps=[figure [get_property $clock arrival_min_rise]] \
+        generator_clock_late_ps=[figure [get_property $reference arrival_max_rise]] \
+        generator_clock_early_ps=[figure [get_property $reference arrival_min_rise]] \
+        wire_um=[figure [dict get $setup wire]] buffers=[llength [dict get $setup cells]] \
+        distance_um=[figure [distance [dict get $setup start] $reset]]
 }
 
 # Port registers and link_clk
