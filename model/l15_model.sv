@@ -86,6 +86,7 @@ module l15_model (
   bit cg_low = 0;
   int cg_edges = 0;
   realtime cg_fall_time = 0.0;
+  bit cg_fall_noted = 1;
   realtime last_edge = 0.0;
 
   function automatic void clear_all();
@@ -283,10 +284,17 @@ module l15_model (
     cmd_open = 0;
   endfunction
 
-  always @(negedge cg_rst_n) begin
+  function automatic void note_cg_fall();
     cg_fall_time = $realtime;
     cg_edges = 0;
-  end
+    cg_fall_noted = 1;
+  endfunction
+
+  always @(negedge cg_rst_n)
+    note_cg_fall();
+
+  always @(posedge cg_rst_n)
+    cg_fall_noted = 0;
 
   always @(posedge clk) begin
     bit quiet;
@@ -296,6 +304,10 @@ module l15_model (
     now = $realtime;
 
     // Generator reset: the core clock falls back to the reference
+    // A low cg_rst_n with no fall noted since its last rise fell in this time step, before the
+    // negedge block ran. Note the fall here, so this edge is skipped in either order.
+    if (!cg_rst_n && !cg_fall_noted)
+      note_cg_fall();
     if (!cg_rst_n && now > cg_fall_time) begin
       cg_low = 1;
       cg_edges++;
