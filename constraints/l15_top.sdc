@@ -164,6 +164,19 @@ if {$mode eq "func"} {
     set_false_path -hold -through [get_pins u_clkgen/droop]
 }
 
+# Bank command address
+# cmd_addr is the command decoder's argument register, loaded only at an accepting edge. At that edge
+# the decoder is idle, so no bank's cmd_valid is high in the next cycle, and l2_cmd_ready is low, so
+# the register cannot load again at the next edge. cmd_valid rises at the next edge at the earliest,
+# and a bank takes cmd_addr with it one edge later still: the address has two cycles. The bank's
+# boundary register also takes cmd_addr at the edge in between, but the bank reads that copy only
+# with cmd_valid, which is low there. Hold stays at the launching edge.
+if {$mode eq "func"} {
+    set_multicycle_path 2 -setup -to [get_pins {u_bank*/cmd_addr[*]}]
+    # Hold of the two-cycle bank command address, as above.
+    set_multicycle_path 1 -hold -to [get_pins {u_bank*/cmd_addr[*]}]
+}
+
 # Partition pins
 # With FILL_ENTRIES at 4 a bank drives miss_entry[2] from a tie cell, so its abstract has no arc from
 # clk to that pin and the top's miss buffers would see an unclocked input. The pin is held at its

@@ -118,8 +118,8 @@ data bit goes to all eight banks, so the data's place along the span matters lit
 Scan chains and bank pins
 =========================
 
-The top's 5,208 flops become scan flops at the floorplan stage, and after global placement they are
-cut into eight bands of equal count from south to north. Chain 32 takes the southmost band and chain
+The top's flops become scan flops at the floorplan stage (5,223 of 5,225, all but the two of the
+generator's reset synchronizer), and after global placement they are cut into eight bands of equal count from south to north. Chain 32 takes the southmost band and chain
 39 the northmost, and each runs west to east along its band, from its ``scan_in`` pin on the west edge
 to its ``scan_out`` pin on the east edge, so every link but the first and last is short. Chains 0 to
 31 pass through the top on wires and buffers alone. In the functional mode ``scan_in`` is cut from

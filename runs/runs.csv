@@ -140,3 +140,5 @@ top_route_54,l15_top,global route,-0.0755,-0.502,0.0177,0,,,,"as top_route_53 wi
 top_route_55,l15_top,global route,-0.0206,-0.151,0.0196,0,,,,"rebuild_2's top at 9cd3226 from an empty folder on bank_route_9: tree passes 65 buffers, widest tree 81.5 ps; 1,035 slew buffers, 4,584 hold pads; worst the command's arguments into banks 3 and 2 and the L2 request path; 53 clock pins over 60 ps on the estimate (26 of them the trunk's); detailed route started under make signoff"
 top_route_56,l15_top,global route,,,,,,,,"as top_route_55 on top_route_53's tree with repair_design -buffer_gain 4: 8,009 buffers in 32,136 nets and -149.8 ps after the first repair; stopped"
 top_route_57,l15_top,global route,-0.0624,-0.287,0.0184,0,,,,"as top_route_55's flow on top_route_51's placement with each group's first delay buffer midway to its driver: the north feeds' delay buffers at 50 um, the gate roots still 147 and 164 um from their feeds; 22 clock pins off the trunk over 60 ps on the estimate; not kept"
+top_route_58,l15_top,global route,-0.0449,-0.519,0.0063,1,,,,"the top with the generator's reset synchronizer (6f2a2e8) from an empty folder on the bank's committed views: release path into u_clkgen/rst_n +39.0 ps of hold at FF after seven hold buffers; worst the command's argument into bank 3's cmd_addr (capture 180 ps before launch) and the L2 request path; one tile over capacity"
+top_route_59,l15_top,global route,-0.0378,-0.519,-0.0003,2,,,,"as top_route_58 with two cycles for setup into the banks' cmd_addr (SDC section Bank command address): the command paths leave the list, worst the miss buffers' read pointers into the L2 request registers; two tiles over capacity by one track; detailed route started under make top-eco"
