@@ -142,3 +142,4 @@ top_route_56,l15_top,global route,,,,,,,,"as top_route_55 on top_route_53's tree
 top_route_57,l15_top,global route,-0.0624,-0.287,0.0184,0,,,,"as top_route_55's flow on top_route_51's placement with each group's first delay buffer midway to its driver: the north feeds' delay buffers at 50 um, the gate roots still 147 and 164 um from their feeds; 22 clock pins off the trunk over 60 ps on the estimate; not kept"
 top_route_58,l15_top,global route,-0.0449,-0.519,0.0063,1,,,,"the top with the generator's reset synchronizer (6f2a2e8) from an empty folder on the bank's committed views: release path into u_clkgen/rst_n +39.0 ps of hold at FF after seven hold buffers; worst the command's argument into bank 3's cmd_addr (capture 180 ps before launch) and the L2 request path; one tile over capacity"
 top_route_59,l15_top,global route,-0.0378,-0.519,-0.0003,2,,,,"as top_route_58 with two cycles for setup into the banks' cmd_addr (SDC section Bank command address): the command paths leave the list, worst the miss buffers' read pointers into the L2 request registers; two tiles over capacity by one track; detailed route started under make top-eco"
+bank_route_10,l15_bank,final,0.0059,,0.0061,,,,,"the bank from an empty folder on a new machine at two threads (rebuild_3), bank_route_9's flow: sign-off so_bank_2 passes 29 groups, rebuilt fails: LEF equal to the committed, Liberty views 468 to 649 entries beyond 1% of bank_route_9's (arcs up to 6.6 ps, pin capacitance up to 3.5%), budget file not yet built"
