@@ -48,3 +48,16 @@ if {$banks != 8} {
 # CHECK_IDEAL_CLOCKS=1 keeps them ideal.
 set ::clock_tree_built [expr {!([info exists ::env(CHECK_IDEAL_CLOCKS)] && $::env(CHECK_IDEAL_CLOCKS))}]
 read_sdc constraints/l15_top.sdc
+
+# Bank command address
+# The SDC gives the paths into u_bank*/cmd_addr two cycles with the pins as endpoints, which they are
+# only while the bank is a macro. Flat, they are hierarchical pins, so the same two cycles go through them.
+if {$mode eq "func"} {
+    set command_pins [get_pins -quiet {u_bank*/cmd_addr[*]}]
+    if {[llength $command_pins] != 8 * 42} {
+        verdict 0 flat_design_$corner "[llength $command_pins] bank cmd_addr pins, not 336"
+        exit 1
+    }
+    set_multicycle_path 2 -setup -through $command_pins
+    set_multicycle_path 1 -hold -through $command_pins
+}
