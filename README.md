@@ -45,7 +45,7 @@ capacity by one track (top_route_59, runs/top_route_58.rst), worst the L2 reques
 Routed from top_route_59 to no violation in nine iterations at eight threads, then extracted and
 given the ECO's Vt mode (96 cells), the layout top_route_60 (runs/top_route_60.png) reads setup
 -90.8 ps before the ECO and -16.7 ps after it on one L2 endpoint, with hold +11.0 ps (the ECO's
-report). A sign-off run without drc and the long function groups (top_p1, commit 6e0bba5's flow)
+report). A sign-off run without drc and the long function groups (top_p1, on the flow of commit 8ca86aa)
 passes 17 groups (crossings with the reset scheme, lvs, ir and routing among them) and leaves slack,
 clocks and electrical open and goals failing; its items are not yet read into `signoff/pending`, which
 still gives top_route_45's figures. Our checks on it: flat insertion 547.8 ps and skew 90.5 ps at SS
