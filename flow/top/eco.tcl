@@ -102,16 +102,10 @@ if {$eco_mode ne "repair"} {
     exit
 }
 
-# Cells before the repair
-# A cell is kept by its master without the Vt suffix and its location. The flavours share one layout, so a cell
-# that only changed its Vt keeps its wires.
-proc footprint {inst} {
-    return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [footprint $inst]
-}
+# Cells and nets before the repair
+source flow/top/eco_route.tcl
+set before_footprints [eco_footprints $block]
+set before_pins [eco_net_pins $block]
 
 # Repair
 # scan_en is freed so that shift paths get hold repair, as in the tree and route stages. Slews over the limit
@@ -126,68 +120,9 @@ repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
 
-# Legalization
-# Cells that the repair left alone are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [footprint $inst]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets to route again
-# Every net on a cell that is new, resized or moved loses its wires, so the router connects its pins afresh.
-proc clear_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend changed $net }
-    }
-}
-# By name, since handles sort by address, which changes with the environment.
-set changed [lmap name [lsort -unique [lmap net $changed { $net getName }]] { $block findNet $name }]
-puts "ECO: [llength $changed] nets to route again"
-clear_wires $changed
-global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
-
-# Detailed route
-# The router repairs the changed nets and the markers that the route stage left. It can stop with DRT-1231 (a
-# pin without an access point) on a net that the repair did not touch: that net loses its wires too, and the
-# route runs again. Markers that remain after the last iteration are reported, not repaired.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $results/eco_drc.rpt -droute_end_iter $route_iterations \
-        -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set stuck {}
-    foreach {match inst pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log] {
-        set iterm [[$block findInst $inst] findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} { lappend stuck [$iterm getNet] }
-    }
-    if {![llength $stuck] || $attempt == 4} { error "detailed_route: $message" }
-    puts "ECO: route stopped on [join [lmap net $stuck { $net getName }] {, }], routing again without their wires"
-    clear_wires $stuck
-}
-set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-puts "ECO: [expr {[llength $counts] ? [lindex $counts end] : "no count of"}] router violations left"
-check_antennas -report_file $results/eco_antennas.rpt
-global_connect
+# Legalization of new and resized cells, and the route of every net that changed
+eco_legalize $block $before_footprints
+eco_route $block [eco_changed_nets $block $before_pins] $results eco $route_iterations
 
 utl::redirectFileBegin $results/eco_area.rpt
 report_design_area

@@ -43,9 +43,11 @@ TOP_INPUTS_route     = $(TOP_BUILD)/global_route.odb flow/top/route.tcl flow/top
 TOP_SETTINGS_route   = threads=$(TOP_ROUTE_THREADS) drt_iters=$(TOP_DRT_ITERS) antenna_rounds=$(TOP_ANTENNA_ROUNDS)
 TOP_INPUTS_extract   = $(TOP_BUILD)/route.odb flow/top/extract.tcl flow/top/corners.tcl $(TOP_VIEWS)
 TOP_SETTINGS_extract = threads=$(TOP_THREADS)
-TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco     = threads=$(TOP_ROUTE_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
-TOP_INPUTS_final     = $(TOP_BUILD)/eco.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
+TOP_INPUTS_eco_electrical   = $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.spef flow/top/eco_electrical.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_SETTINGS_eco_electrical = threads=$(TOP_ROUTE_THREADS) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
+TOP_INPUTS_final     = $(TOP_BUILD)/eco_electrical.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-extract top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
 
@@ -56,7 +58,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-extract: $(TOP_BUILD)/route.spef
-top-eco: $(TOP_BUILD)/eco.odb
+top-eco: $(TOP_BUILD)/eco_electrical.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.odb
 
@@ -75,7 +77,8 @@ $(TOP_KEYS)/global_route.key: $(TOP_BUILD)/cts.odb
 $(TOP_KEYS)/route.key: $(TOP_BUILD)/global_route.odb
 $(TOP_KEYS)/extract.key: $(TOP_BUILD)/route.odb
 $(TOP_KEYS)/eco.key: $(TOP_BUILD)/route.spef
-$(TOP_KEYS)/final.key: $(TOP_BUILD)/eco.odb
+$(TOP_KEYS)/eco_electrical.key: $(TOP_BUILD)/eco.odb
+$(TOP_KEYS)/final.key: $(TOP_BUILD)/eco_electrical.odb
 
 # Synthesis
 $(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
@@ -113,6 +116,10 @@ $(TOP_BUILD)/route.spef: $(TOP_KEYS)/extract.key
 
 $(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
 	TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO=$(TOP_ECO) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+
+# Electrical ECO on the Vt ECO's database: the synchronizer's clock buffer, slew, and what setup and hold are left
+$(TOP_BUILD)/eco_electrical.odb: $(TOP_KEYS)/eco_electrical.key
+	TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/eco_electrical.tcl > $(TOP_BUILD)/eco_electrical.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_electrical.log; exit 1; }
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key

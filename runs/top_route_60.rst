@@ -1,0 +1,79 @@
+=========================================================
+top_route_60: the routed top with the reset synchronizer
+=========================================================
+
+The detailed route of top_route_59's global route (``make top-eco`` at commit 8ca86aa, eight threads),
+its extraction, the ECO's Vt mode and the final stage, then a sign-off run without drc and the long
+function groups (top_p1) and our own checks (``build/checks_top60``).
+
+Detailed route
+==============
+
+The router's iterations left 21,623, 2,629, 1,814, 90, 9, 8, 6, 6 and 0 violations; the route took
+2 h 24 min (16 h 13 min of processor time, 28.1 GB at its peak). The antenna check found no net and
+no pin over the rule.
+
+Extraction and the Vt ECO
+=========================
+
+==============================  =====================  =====================
+extracted, SS                   before the ECO         after the Vt ECO
+==============================  =====================  =====================
+setup, worst and total          -90.8 ps, -2.59 ns     -16.7 ps
+hold, worst                     \                      +11.0 ps
+cells changed                   \                      96, every wire kept
+==============================  =====================  =====================
+
+The one endpoint left is ``u_l2.buffer[1].u_buffer.entry[1].match_q`` from ``u_bank1/miss_valid``.
+
+Sign-off run top_p1
+===================
+
+``signoff run signoff/l15_top.toml --only`` with every group but drc, bench, coverage, mutants,
+gatesim, equiv, rtl, frozen, rebuilt, levels, faults and record, at ``-j 6`` (flow of commit 8ca86aa).
+Seventeen groups pass: lock, size, structure, crossings (the reset scheme of the generator's
+synchronizer among them), placement, design, grid, parasitics, corners, macros, power, lvs,
+constrained, exceptions, sdc, ir and routing. Its failing items:
+
+=========================  ============================================================================
+item                       figure
+=========================  ============================================================================
+slack setup/func/SS        -16.7 ps, ``u_bank1/miss_valid`` into ``u_l2.buffer[1].u_buffer.entry[1].match_q``,
+                           2 of 13,584 endpoints, -16.9 ps in all
+clocks tree/func, /shift   ``ref_clk`` drives the synchronizer's 2 registers with no tree between
+electrical ``slew/*/SS``   65 pins over 320 ps in each mode, worst ``pin_buffer_779/A`` 477.0 ps
+electrical ``slew/*/TT``   9 pins over, worst the same pin at 429.5 ps
+electrical ``slew/*/FF``   3 pins over, worst the same pin at 405.1 ps
+electrical port_buffers    the ``ref_clk`` port meets the synchronizer's registers with no buffer between
+goals                      the bench's three figures: the bench did not run in this partial run
+=========================  ============================================================================
+
+The two clock items and ``port_buffers`` come from the synchronizer: synthesis hung its two flops
+straight on the ``ref_clk`` port, beside the generator's pin, and no stage puts a tree on that clock.
+The slew misses lie on long signal nets whose first load is a hold pad (``pin_buffer_*``) or a
+crossing buffer; the Vt ECO does not buffer.
+
+Our checks
+==========
+
+On ``build/l15_top/final.odb`` with its SPEF (``build/checks_top60``):
+
+- flat clock: insertion 547.8 ps at SS and 394.2 ps at FF (at most 595), skew 90.5 ps and 63.2 ps (at
+  most 100), 44,295 sinks;
+- SLVT 4.9% of the top's cells and 9.2% of the bank's; the generator's keep-out holds only its own
+  nets; the generator's supplies drop 0.144% (VDDCG) and 0.055% (VSSCG);
+- flat timing: seven of eight checks pass (hold at SS +13.7 ps and at FF +7.1 ps in func, setup at FF
+  +99.5 ps); setup in func at SS fails by 471.0 ps into ``u_bank3/u_boundary.cmd_addr_q``, because the
+  SDC's two cycles into the banks' ``cmd_addr`` name pins that are hierarchical in the flat netlist,
+  so the flat session timed the path in one cycle. ``scripts/flat_design.tcl`` now applies them
+  through those pins, and run again on the same layout (``build/checks_top60b``) the check fails by
+  20.2 ps on 37 endpoints, every one a ``fill_data`` boundary register of bank 0 or 3, from the L2's
+  fill registers over the north strip and four hold buffers inside the bank; the other seven checks
+  give the same figures as before, but setup at FF now reads +187.5 ps. The bank's timing view reads
+  the same pins better: +2.2 ps at ``u_bank3/fill_data[30]``, where flat timing reads -20.2 ps;
+- clock-interface report at SS: the ``cg_rst_n`` wire into the synchronizer 7.1 um with one buffer,
+  the first stage's output 6.8 um (25.6 ps); the release into ``u_clkgen/rst_n`` has +166.6 ps of hold
+  and 9,421.2 ps of setup against the view; the link clock's phase 39.4 ps, the port spread 34.6 ps,
+  the droop sample's setup at 150 MHz 236.4 ps, the settings' bound 160.8 ps of slack.
+
+The electrical ECO of top_final_4 (``flow/top/eco_electrical.tcl``) answers the clock and slew items.
