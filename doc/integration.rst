@@ -2,9 +2,9 @@
 Kuchipudi-L15 integration notes
 =================================
 
-Kuchipudi-L15 is placed on the chip as one hard block, ``l15_top``, of 781.44 x 355.32 um as handed
-over from top_final_3; the present floorplan is 790.08 x 359.37 um (Top floorplan, Outline). It holds
-the eight bank partitions, the top's own logic and the clock generator ``u_clkgen`` in its south-west
+Kuchipudi-L15 is placed on the chip as one hard block, ``l15_top``, of 790.08 x 359.37 um (Top
+floorplan, Outline), the die of top_route_60 and of the views in ``build/handoff``. It holds the
+eight bank partitions, the top's own logic and the clock generator ``u_clkgen`` in its south-west
 corner. The block makes its own ``core_clk`` from the 100 MHz ``ref_clk`` and forwards it on
 ``link_clk``, so the texture units on the south edge and the L2 link end on the north edge run on
 the block's clock. The ports and their protocols are specified in the Kuchipudi-L15 interface. These
@@ -17,8 +17,10 @@ Views handed over
 ``make handoff`` (``flow/handoff.mk``) writes every view into ``build/handoff`` from the final
 databases of both levels. It reads the databases as they are and never rebuilds them, and each view
 that a tool session makes is made again only when its inputs change. The folder's README lists every
-file with its source and checksum. ``build/handoff_try`` holds such a folder, made from bank_route_8
-and top_final_3.
+file with its source and checksum. ``build/handoff`` holds such a folder. Its README gives the bank's
+database in ``build/l15_bank`` and the top's in ``build/l15_top`` as the sources, which then held
+bank_route_10 and top_route_60 before the electrical ECO, so the folder will be made again from the
+ECO's result.
 
 ================================================  ==========================================================
 file in ``build/handoff``                         contents
@@ -47,22 +49,45 @@ registers, so a chip-level timing run needs that file too.
 Figures in these notes
 ======================
 
-The top is not signed off. Its best routed layout is top_route_45 (``build/l15_top_r45``, on
-bank_route_8's views): routed with no marker, and its sign-off run top_full_7 passes LVS, IR drop and
-routing and leaves slack, clocks and the electrical checks open, which stand in ``signoff/pending``;
-its DRC was not run to its end. Every figure below is from that layout after the ECO's Vt mode and
-will move with the next one; the hand-off views in ``build/handoff_try`` are still top_final_3's.
-top_route_45 does not contain the generator's reset synchronizer, whose figures are not yet measured.
+The top is not signed off. Its latest routed layout is top_route_60 (``build/l15_top``, built and
+timed on the bank's committed views), the first routed one with the generator's reset synchronizer.
+It was routed with no violation and then given the ECO's Vt mode. Its partial sign-off run top_p1
+(on the flow of commit 8ca86aa, without DRC, the bench and the other long function groups) passes
+17 groups, LVS, IR drop and routing among them. The items that it leaves open stand in
+``signoff/pending``:
+
+* setup in func at SS, short by 16.7 ps on 2 endpoints
+* the clock tree in both modes, because ``ref_clk`` drives the synchronizer's 2 registers with no tree
+  between
+* slew, with 65 pins over the limit at SS (worst 477.0 ps at ``pin_buffer_779/A``), 9 at TT and 3 at FF
+* port buffers, because the ``ref_clk`` port meets logic with no buffer
+
+Our flat timing of the whole block on the banks' own netlist and extraction was run again on the same
+layout once the flat script applied the SDC's two cycles into the banks' ``cmd_addr`` through their
+hierarchical pins (``make check-flat-timing CHECK_BUILD=build/checks_top60b``). It passes seven of
+its eight checks and fails setup in func at SS by 20.2 ps on 37 ``fill_data`` boundary registers of
+banks 0 and 3.
+
+Every figure below is top_route_60's, measured before the electrical ECO
+(``flow/top/eco_electrical.tcl``) that is now being run on it. That ECO puts a clock buffer
+(``ref_clk_sync_buffer``, ``BUFx4_ASAP7_75t_SL``) between the ``ref_clk`` port and the synchronizer's
+two flops, repairs slew, and repairs setup with a margin on the paths into the banks' ``fill_data``.
+Its figures are not yet measured, and the checks below will be run again on its result.
+
 The figures were measured by ``make clock-interface-report`` (``scripts/clock_interface_report.tcl``),
 which reads the final database with a SPEF, the bank's Liberty and the functional SDC in one openroad
 session a corner, and prints each item as one ``ITEM`` line. This run read the flow's own
-extraction of the final layout (``final.spef``), and its logs are in ``build/checks_top45``:
+extraction of the final layout (``final.spef``). Its logs are in ``build/checks_top60``, beside
+those of the other check targets that ran on the same database:
 
 .. code-block:: text
 
-   make clock-interface-report CHECK_BUILD=build/checks_top45 \
-     CHECK_TOP_ODB=build/l15_top_r45/final.odb CHECK_TOP_SPEF=build/l15_top_r45/final.spef \
-     CHECK_BANK_LIB=build/bank_view_r8/l15_bank_%.lib CHECK_THREADS=2
+   make check-ir check-keepout check-slvt check-utilization check-clock check-flat-timing \
+     clock-interface-report CHECK_BUILD=build/checks_top60 \
+     CHECK_TOP_ODB=build/l15_top/final.odb CHECK_TOP_SPEF=build/l15_top/final.spef
+
+The logs do not name the bank's Liberty views that the report read. With ``CHECK_BANK_LIB`` unset,
+the target takes the committed views in ``views/l15_bank``.
 
 The script fails with a ``FAIL`` line on a missing input or an item that it cannot find. It was seen
 to do so once with a SPEF that did not exist and once with an IR log that held no IR lines. Timing
@@ -75,7 +100,7 @@ Clocks and resets
 ==============  =====================================  ==========  =============================================
 clock           source                                 period      seen by the partners
 ==============  =====================================  ==========  =============================================
-``ref_clk``     port, from the package                 10 ns       asynchronous to the core, generator only
+``ref_clk``     port, from the package                 10 ns       the generator and its reset synchronizer only
 ``core_clk``    ``u_clkgen/clk_out``, after the mux    1.111 ns    as ``link_clk``
 ``link_clk``    a leaf of the balanced tree            1.111 ns    the clock of every functional port
 ``test_clk``    port, selected by ``test_mode``        10 ns       scan shift only
@@ -87,27 +112,27 @@ delay counts from it. While the generator is in reset or unlocked, ``link_clk`` 
 frequency, and every port transfer still takes one cycle of it.
 
 The phase of ``link_clk`` against the port registers (cases S3 and C7 of the Kuchipudi-L15 design
-review) is measured on top_route_45. The port registers are taken as the sign-off tool counts them: every top
+review) is measured on top_route_60. The port registers are taken as the sign-off tool counts them: every top
 register at the far end of a path from a ``tu*`` or ``l2_*`` input, and every one at the start of a
 path to such an output. That gives 2,452 registers, the sign-off run's own count. The budgets' own
 reference is the register that the SDC's ``at_mean_arrival`` picks, the one nearest the mean arrival
 of all the top's registers.
 
 ==========================================  ============  ============  ============
-top_route_45 (``build/checks_top45``)       SS            TT            FF
+top_route_60 (``build/checks_top60``)       SS            TT            FF
 ==========================================  ============  ============  ============
-``link_clk`` at its port                    519.5 ps      420.1 ps      367.9 ps
-port registers, mean                        491.2 ps      400.6 ps      353.7 ps
-phase, ``link_clk`` less the mean           +28.3 ps      +19.5 ps      +14.2 ps
-budget reference register                   491.6 ps      401.1 ps      354.1 ps
-port registers, widest from the mean        29.3 ps       23.8 ps       30.0 ps
+``link_clk`` at its port                    540.9 ps      433.9 ps      377.1 ps
+port registers, mean                        501.5 ps      405.3 ps      355.2 ps
+phase, ``link_clk`` less the mean           +39.4 ps      +28.6 ps      +21.9 ps
+budget reference register                   503.9 ps      407.5 ps      357.0 ps
+port registers, widest from the mean        34.6 ps       28.0 ps       29.7 ps
 ==========================================  ============  ============  ============
 
 The phase stays inside the 55 ps that port registers may lie from their mean, but the partners must
-count it. An edge at the port that comes 28.3 ps late at SS leaves a unit 28.3 ps less of its setup
-share on every input to the block. On an output of the block the same phase takes 14.2 ps at FF from
-the partner's hold. The port registers themselves lie within 30.0 ps of their mean, inside the
-55 ps; on top_final_3 they spread to 87.7 ps.
+count it. An edge at the port that comes 39.4 ps late at SS leaves a unit 39.4 ps less of its setup
+share on every input to the block. On an output of the block the same phase takes 21.9 ps at FF from
+the partner's hold. The port registers themselves lie within 34.6 ps of their mean, inside the
+55 ps.
 
 The resets and their minimum low times are those of the Kuchipudi-L15 interface, section Resets:
 
@@ -143,30 +168,31 @@ texture request and return (other ``tu*``)     1504   450 ps        450 ps
 L2 link (``l2_*``)                             382    600 ps        600 ps
 =============================================  =====  ============  =============
 
-Worst slack of each check on top_route_45 (``build/checks_top45``):
+Worst slack of each check on top_route_60 (``build/checks_top60``):
 
 ============================  ==========  ==========  ==========
 interface and check           SS          TT          FF
 ============================  ==========  ==========  ==========
-invalidate, input setup       94.3 ps     230.6 ps    289.6 ps
-invalidate, input hold        34.6 ps     22.2 ps     10.6 ps
-invalidate, output setup      2.8 ps      116.0 ps    191.8 ps
-invalidate, output hold       154.0 ps    104.4 ps    75.7 ps
-texture, input setup          8.7 ps      162.3 ps    248.6 ps
-texture, input hold           -12.2 ps    -4.3 ps     -4.2 ps
-texture, output setup         74.6 ps     201.7 ps    282.9 ps
-texture, output hold          89.7 ps     60.7 ps     41.0 ps
-L2, input setup               -14.1 ps    104.5 ps    161.5 ps
-L2, input hold                86.7 ps     50.1 ps     22.6 ps
-L2, output setup              186.3 ps    266.2 ps    309.0 ps
-L2, output hold               130.2 ps    104.5 ps    78.2 ps
+invalidate, input setup       92.5 ps     214.4 ps    282.5 ps
+invalidate, input hold        55.1 ps     41.0 ps     28.7 ps
+invalidate, output setup      4.0 ps      116.6 ps    187.5 ps
+invalidate, output hold       170.6 ps    111.5 ps    75.7 ps
+texture, input setup          24.8 ps     161.8 ps    240.9 ps
+texture, input hold           36.6 ps     20.0 ps     11.2 ps
+texture, output setup         85.9 ps     196.6 ps    267.1 ps
+texture, output hold          95.9 ps     60.9 ps     39.2 ps
+L2, input setup               -0.2 ps     141.5 ps    194.6 ps
+L2, input hold                85.1 ps     49.8 ps     23.7 ps
+L2, output setup              224.0 ps    302.0 ps    342.2 ps
+L2, output hold               85.2 ps     56.9 ps     39.5 ps
 ============================  ==========  ==========  ==========
 
-The budgets stand, and the misses are the block's to close in its next layout: at SS
-``l2_cmd_data[61]`` into a miss buffer's count (setup), and at every corner ``tu2_req_addr[3]`` into
-port 2's skid register (hold). The sign-off run on the same layout gives the same hold at SS
-(-12.2 ps), -4.3 ps at TT and -4.2 ps at FF (top_full_7). top_final_3's worst were -112.5 ps on the
-invalidate outputs and -29.8 ps of L2 input hold at FF.
+The budgets stand, and the one miss is the block's to close: at SS ``l2_cmd_data[60]`` reaches
+the count of miss buffer 2 (``u_l2.buffer[2].u_buffer.count[1]``) 0.2 ps too late for setup. Every
+hold check is met. The sign-off run top_p1 on the same layout gives the same worst hold at each
+corner, from ``tu1_ret_credit`` into port 1's credit sample register, and the same setup of the L2
+inputs at TT and FF. Its two failing setup endpoints at SS, which add up to -16.9 ps, are the
+-16.7 ps path inside the block and this one.
 
 Pins, bumps and supplies
 ========================
@@ -178,8 +204,7 @@ holds the placed pins to them:
 ports                                  edge, layer   placement
 =====================================  ============  =================================================
 ``tu0_*`` to ``tu7_*``                 south, M5     one span per unit, west to east in unit order
-``link_clk``                           south, M5     between the spans of units 3 and 4 (x = 410.46 um
-                                                     in top_final_3)
+``link_clk``                           south, M5     between the spans of units 3 and 4
 ``l2_*``                               north, M5     middle half of the edge: fill data 0 to 127, the
                                                      fill's control, the request, the command, the
                                                      fill credit, fill data 128 to 255
@@ -206,8 +231,9 @@ The kit's SRAM views (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeregfile_64
 corner only. At SS and FF the SDC gives them twice the derate instead, 10% early and late. Every
 figure that rests on a path through an SRAM is therefore an estimate. These are the bank's Liberty
 views at SS and FF, its port budgets, and the block's internal worst paths. The figures in these
-notes are on the top's own registers, ports and generator pins, and no path among them passes an
-SRAM. They rest instead on the generator's views, which are the project's own.
+notes are on the top's own registers, ports and generator pins and on the flat paths into the banks'
+``fill_data`` registers, and no path among them passes an SRAM. They rest instead on the generator's
+views, which are the project's own.
 
 Obligations of the partners
 ===========================
@@ -237,7 +263,8 @@ Note to the clocking team
 =========================
 
 This note gives the generator's pins as the top's layout presents them. It is measured on
-top_route_45 (``build/checks_top45``) and will be measured again on the closed layout.
+top_route_60 (``build/checks_top60``) before the electrical ECO, and will be measured again on the
+ECO's result and on the closed layout.
 
 Output clock
 ------------
@@ -247,15 +274,15 @@ Output clock
 (``BUFx12f_ASAP7_75t_SL``) alone, 3.4 um away. The view allows 46.08 fF on ``clk_out``.
 
 ==================================================  ==========  ==========  ==========
-top_route_45 (``build/checks_top45``)               SS          TT          FF
+top_route_60 (``build/checks_top60``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
 load on ``clk_out``, pin                            0.52 fF     0.56 fF     0.64 fF
-load on ``clk_out``, wire                           0.61 fF     0.61 fF     0.61 fF
+load on ``clk_out``, wire                           0.59 fF     0.59 fF     0.59 fF
 slew at ``clk_out`` and at the mux pin              24.5 ps     17.9 ps     14.6 ps
 mux delay, ``A1`` to ``Y``                          26.6 ps     19.8 ps     16.0 ps
 first trunk buffer, input pin                       2.34 fF     2.53 fF     2.83 fF
-mux output, wire                                    0.30 fF     0.30 fF     0.30 fF
-slew at the first trunk buffer                      22.5 ps     15.8 ps     12.9 ps
+mux output, wire                                    0.31 fF     0.31 fF     0.31 fF
+slew at the first trunk buffer                      22.2 ps     15.6 ps     12.8 ps
 ==================================================  ==========  ==========  ==========
 
 Droop warning
@@ -269,14 +296,14 @@ hold against the next one. The view's arc gives the warning at 146.0 ps after th
 150 ps instead of the arc. The hold at 0 ps lets the warning change right at the next edge.
 
 ==================================================  ==========  ==========  ==========
-top_route_45 (``build/checks_top45``)               SS          TT          FF
+top_route_60 (``build/checks_top60``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-register clock, late arrival                        514.7 ps    418.6 ps    368.3 ps
-register clock, early arrival                       450.6 ps    367.4 ps    323.6 ps
-setup slack with the view's arc                     234.8 ps    229.1 ps    232.2 ps
-setup margin with the warning at 150 ps             230.8 ps    163.9 ps    124.7 ps
-hold slack with the view's arc                      719.8 ps    760.8 ps    772.9 ps
-hold slack with a change at 0 ps                    587.9 ps    684.1 ps    734.5 ps
+register clock, late arrival                        520.5 ps    420.5 ps    367.7 ps
+register clock, early arrival                       455.8 ps    369.0 ps    323.0 ps
+setup slack with the view's arc                     240.4 ps    230.9 ps    231.8 ps
+setup margin with the warning at 150 ps             236.4 ps    165.7 ps    124.3 ps
+hold slack with the view's arc                      713.8 ps    758.7 ps    773.2 ps
+hold slack with a change at 0 ps                    581.8 ps    682.0 ps    734.8 ps
 ==================================================  ==========  ==========  ==========
 
 The hold check is met at every corner even with a change at 0 ps, so the design assumes no minimum
@@ -297,18 +324,18 @@ which clears it to 0, so the hold is static as long as neither comes between the
 ``lock``.
 
 ==================================================  ==========  ==========  ==========
-top_route_45 (``build/checks_top45``)               SS          TT          FF
+top_route_60 (``build/checks_top60``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-slack of the one-cycle bound, at ``cfg[6]``         135.5 ps    294.7 ps    390.6 ps
-register to pin, worst path                         725.5 ps    566.3 ps    470.4 ps
-latest ``cfg`` change after the writing edge        1243.1 ps   992.9 ps    849.4 ps
-setup margin against ``ref_clk``                    18.51 ns    18.76 ns    18.90 ns
+slack of the one-cycle bound, at ``cfg[0]``         160.8 ps    323.1 ps    419.4 ps
+register to pin, worst path                         700.2 ps    537.9 ps    441.6 ps
+latest ``cfg`` change after the writing edge        1252.1 ps   989.6 ps    840.9 ps
+setup margin against ``ref_clk``                    18.50 ns    18.76 ns    18.91 ns
 hold against ``ref_clk``                            static      static      static
 ==================================================  ==========  ==========  ==========
 
 The setup margin is the 20 ns less the latest change and the 250 ps setup, so setup is met at every
 corner. It does not count the more than 20 ns from the release to the capture. The worst path crosses
-728 um of wire, because its settings register is placed 700 um from ``cfg[6]``.
+691.4 um of wire, because its settings register is placed 616.8 um from ``cfg[0]``.
 
 Lock and resets
 ---------------
@@ -318,16 +345,16 @@ synchronizer ``u_clock.u_reset_sync``. The first stage of each is an ``SDFHx1_AS
 bounds each route to one core cycle and cuts its hold.
 
 =====================  ====================  ========  ========  =======  ================  ===============
-route, top_route_45    first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
+route, top_route_60    first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
 =====================  ====================  ========  ========  =======  ================  ===============
-``u_clkgen/lock``      ``sync_first``        6.6 um    6.3 um    0        0.1, 0.1 ps       1076.9 ps
-``rst_n`` port         ``sync_first``        90.6 um   90.2 um   1        61.9, 35.4 ps     996.8 ps
+``u_clkgen/lock``      ``sync_first``        6.6 um    6.3 um    0        0.1, 0.1 ps       1076.8 ps
+``rst_n`` port         ``sync_first``        90.5 um   90.0 um   1        54.6, 31.2 ps     1006.8 ps
 =====================  ====================  ========  ========  =======  ================  ===============
 
-Distances run from pin to pin in a straight Manhattan line (``build/checks_top45``). The lock
+Distances run from pin to pin in a straight Manhattan line (``build/checks_top60``). The lock
 synchronizer sits beside the generator's pin, since the placement stage moves whatever the droop and
-lock pins drive just north of the keep-out (on top_final_3 it stood 292 um away). Its first stage
-needs only the bound, because ``lock`` is asynchronous.
+lock pins drive just north of the keep-out. Its first stage needs only the bound, because ``lock`` is
+asynchronous.
 
 ``cg_rst_n`` enters the generator's reset synchronizer ``u_generator_reset_sync``, two flops on
 ``ref_clk`` (``sync_first`` and ``sync_second``) that ``cg_rst_n`` clears at once, and ``sync_second``
@@ -337,9 +364,29 @@ and the release of ``u_clkgen/rst_n``, just after the second rising ``ref_clk`` 
 rises, is a path on ``ref_clk`` from ``sync_second`` that is timed against both. The chip may therefore
 assert and release ``cg_rst_n`` at any phase of ``ref_clk``. Its fall reaches ``u_clkgen/rst_n`` without
 a ``ref_clk`` edge and is not timed, and the design takes it that the generator enters reset at the
-first or second ``ref_clk`` edge after that fall. top_route_45 does not contain the synchronizer, so
-the route from the port, the route from ``sync_second`` to the pin and the slack of the release against
-the view's setup and hold are not yet measured on a routed layout.
+first or second ``ref_clk`` edge after that fall.
+
+On top_route_60 both flops are ``DFFASRHQNx1_ASAP7_75t_R``. ``cg_rst_n`` reaches their clear pins over
+7.1 um of wire through one buffer, and the port lies 6.8 um from ``sync_first`` and 7.5 um from
+``sync_second``. The release runs from ``sync_second`` to ``u_clkgen/rst_n``, 15.4 um away, over
+14.1 um of wire through 8 buffers. Its slacks below already count the view's setup and hold.
+
+==================================================  ==========  ==========  ==========
+top_route_60 (``build/checks_top60``)               SS          TT          FF
+==================================================  ==========  ==========  ==========
+``cg_rst_n`` to either flop, delay                  25.6 ps     18.1 ps     13.8 ps
+slack of the one-cycle bound, worse flop            1114.7 ps   1110.2 ps   1109.4 ps
+release at ``u_clkgen/rst_n``, late arrival         305.8 ps    200.8 ps    142.0 ps
+release at ``u_clkgen/rst_n``, early arrival        262.9 ps    174.5 ps    124.7 ps
+setup slack against the view's 250 ps               9421.2 ps   9524.0 ps   9581.7 ps
+hold slack against the view's 80 ps                 166.6 ps    80.9 ps     32.4 ps
+==================================================  ==========  ==========  ==========
+
+The release meets the view's setup and hold at every corner, with the least margin in hold at FF.
+On this layout ``ref_clk`` clocks the two flops straight from the port, which top_p1 fails in its
+clock tree and port buffer checks. The electrical ECO puts ``ref_clk_sync_buffer`` between the port
+and the flops, which moves their clock and so the release, and these figures will be measured again
+on its result.
 
 Supply and keep-out
 -------------------
@@ -355,8 +402,8 @@ net                 pins on the net              bump, centre                   
                                                  34.064 um
 ==================  ===========================  ==============================  ===========================
 
-The nets and bumps are read from top_route_45 and the bump file by the report. The IR drop is that
-of our own generator IR check on top_route_45 (``build/checks_top45``), which loads the generator
+The nets and bumps are read from top_route_60 and the bump file by the report. The IR drop is that
+of our own generator IR check on top_route_60 (``build/checks_top60``), which loads the generator
 with 3 mA at 0.7 V, and the report reads it from that check's log. The same check run found no cell
-in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 56,476 routed signal nets, only
-the nets of the generator's pins have shapes there on M1 to M7 (31 shapes).
+in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 61,591 routed signal nets, only
+the nets of the generator's pins have shapes there on M1 to M7 (27 shapes).
