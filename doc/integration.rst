@@ -19,8 +19,7 @@ databases of both levels. It reads the databases as they are and never rebuilds 
 that a tool session makes is made again only when its inputs change. The folder's README lists every
 file with its source and checksum. ``build/handoff`` holds such a folder. Its README gives the bank's
 database in ``build/l15_bank`` and the top's in ``build/l15_top`` as the sources, which then held
-bank_route_10 and top_route_60 before the electrical ECO, so the folder will be made again from the
-ECO's result.
+bank_route_10 and top_route_60.
 
 ================================================  ==========================================================
 file in ``build/handoff``                         contents
@@ -68,11 +67,11 @@ hierarchical pins (``make check-flat-timing CHECK_BUILD=build/checks_top60b``). 
 its eight checks and fails setup in func at SS by 20.2 ps on 37 ``fill_data`` boundary registers of
 banks 0 and 3.
 
-Every figure below is top_route_60's, measured before the electrical ECO
-(``flow/top/eco_electrical.tcl``) that is now being run on it. That ECO puts a clock buffer
-(``ref_clk_sync_buffer``, ``BUFx4_ASAP7_75t_SL``) between the ``ref_clk`` port and the synchronizer's
-two flops, repairs slew, and repairs setup with a margin on the paths into the banks' ``fill_data``.
-Its figures are not yet measured, and the checks below will be run again on its result.
+Every figure below is top_route_60's. An electrical ECO (``flow/top/eco_electrical.tcl``) was
+tried on it, which puts a clock buffer (``ref_clk_sync_buffer``, ``BUFx4_ASAP7_75t_SL``) between the
+``ref_clk`` port and the synchronizer's two flops, repairs slew, and repairs setup with a margin on
+the paths into the banks' ``fill_data``. Its route did not converge (top_route_61), so no layout has
+those changes yet, and the figures will move when one does.
 
 The figures were measured by ``make clock-interface-report`` (``scripts/clock_interface_report.tcl``),
 which reads the final database with a SPEF, the bank's Liberty and the functional SDC in one openroad
@@ -263,8 +262,7 @@ Note to the clocking team
 =========================
 
 This note gives the generator's pins as the top's layout presents them. It is measured on
-top_route_60 (``build/checks_top60``) before the electrical ECO, and will be measured again on the
-ECO's result and on the closed layout.
+top_route_60 (``build/checks_top60``), and will be measured again on the closed layout.
 
 Output clock
 ------------
@@ -385,8 +383,8 @@ hold slack against the view's 80 ps                 166.6 ps    80.9 ps     32.4
 The release meets the view's setup and hold at every corner, with the least margin in hold at FF.
 On this layout ``ref_clk`` clocks the two flops straight from the port, which top_p1 fails in its
 clock tree and port buffer checks. The electrical ECO puts ``ref_clk_sync_buffer`` between the port
-and the flops, which moves their clock and so the release, and these figures will be measured again
-on its result.
+and the flops, which moves their clock and so the release, so these figures will be measured again
+once a layout carries it.
 
 Supply and keep-out
 -------------------

@@ -76,4 +76,37 @@ On ``build/l15_top/final.odb`` with its SPEF (``build/checks_top60``):
   and 9,421.2 ps of setup against the view; the link clock's phase 39.4 ps, the port spread 34.6 ps,
   the droop sample's setup at 150 MHz 236.4 ps, the settings' bound 160.8 ps of slack.
 
-The electrical ECO of top_final_4 (``flow/top/eco_electrical.tcl``) answers the clock and slew items.
+Electrical ECO: top_route_61, not kept
+======================================
+
+A new stage after the Vt ECO (``flow/top/eco_electrical.tcl``, ``make top-eco`` at commit ccd1cf3,
+eight threads) read the Vt ECO's database with the route's extraction. It put a clock buffer
+(``ref_clk_sync_buffer``, BUFx4 SLVT) between the ``ref_clk`` port and the synchronizer's two flops,
+and ``repair_design`` inserted 197 buffers on 193 nets over the slew limit. For the setup repair the
+top's 4,712 cells on the paths into the banks' 2,048 ``fill_data`` pins took a late derate of 1.10 in
+place of the SDC's 1.05, since flat timing reads those pins about 22 ps worse than the bank's view.
+That showed -34.2 ps, and the repair (46 Vt changes, 3 cells sized up) ended at +2.2 ps with the
+derate. Hold repair added 3 buffers (+5.7 ps).
+
+=================================  =====================  =====================
+estimate on the route's SPEF, SS   before                 after the repair
+=================================  =====================  =====================
+setup, worst                       -16.7 ps               +2.2 ps
+hold, worst                        +11.0 ps               +5.7 ps
+nets to route again                \                      403
+=================================  =====================  =====================
+
+The route of the 403 nets did not converge. The first attempt reached 8,184 violations after its
+first iteration and 450 after the second, then stopped in the third on a pin without an access
+point (DRT-1231 at ``u_clock.settings_q[8]/SE``). The stage cleared that net's wires and started
+again. The second attempt went from 8,583 to 839, 761 and 407 violations and then stayed between
+400 and 414 from the fifth iteration to the twentieth, where the kernel's memory killer ended the
+router at 28.7 GB, while the sign-off run top_full_8 was running beside it. Its marker report was
+never written, so where the 400 markers lie is not known. The iterations that read 400 took about
+two minutes each, which points to a fixed set of markers that no rip-up and reroute can clear, not
+to a region that is still converging.
+
+The stage stays in the flow, and its route needs a fix before it is run again. The first
+iteration's 8,000 markers on a die that had none show that the router's first pass reopened far
+more than the 403 nets. top_route_60 remains the layout that is signed off below, and its clock
+tree, port buffer and slew items stay open.

@@ -1,7 +1,7 @@
 # l15_top final layout: decap and fill, the database, netlist, SPEF and GDS
 
 source flow/top/corners.tcl
-read_db $::env(TOP_RESULTS)/eco_electrical.odb
+read_db $::env(TOP_FINAL_DB)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set results $::env(TOP_RESULTS)

@@ -22,6 +22,10 @@ TOP_ANTENNA_ROUNDS ?= 3
 # against the 2,451 it started from.
 TOP_ECO            ?= vt
 TOP_ECO_ROUTE_ITERS ?= 24
+# The electrical ECO is left out of the chain unless TOP_ECO_ELECTRICAL = 1: on top_route_60 its route stayed at
+# 400 markers from the fifth iteration on (top_route_61).
+TOP_ECO_ELECTRICAL ?= 0
+TOP_FINAL_DB   = $(if $(filter 1,$(TOP_ECO_ELECTRICAL)),$(TOP_BUILD)/eco_electrical.odb,$(TOP_BUILD)/eco.odb)
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
                  TOP_BANK_GDS=$(TOP_BANK_GDS)
 TOP_OPENROAD   = $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_THREADS)
@@ -47,9 +51,9 @@ TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/e
 TOP_SETTINGS_eco     = threads=$(TOP_ROUTE_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_eco_electrical   = $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.spef flow/top/eco_electrical.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco_electrical = threads=$(TOP_ROUTE_THREADS) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
-TOP_INPUTS_final     = $(TOP_BUILD)/eco_electrical.odb flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
+TOP_INPUTS_final     = $(TOP_FINAL_DB) flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-extract top-eco top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-extract top-eco top-eco-electrical top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -58,7 +62,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-extract: $(TOP_BUILD)/route.spef
-top-eco: $(TOP_BUILD)/eco_electrical.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-eco-electrical: $(TOP_BUILD)/eco_electrical.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.odb
 
@@ -78,7 +83,7 @@ $(TOP_KEYS)/route.key: $(TOP_BUILD)/global_route.odb
 $(TOP_KEYS)/extract.key: $(TOP_BUILD)/route.odb
 $(TOP_KEYS)/eco.key: $(TOP_BUILD)/route.spef
 $(TOP_KEYS)/eco_electrical.key: $(TOP_BUILD)/eco.odb
-$(TOP_KEYS)/final.key: $(TOP_BUILD)/eco_electrical.odb
+$(TOP_KEYS)/final.key: $(TOP_FINAL_DB)
 
 # Synthesis
 $(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
@@ -123,7 +128,7 @@ $(TOP_BUILD)/eco_electrical.odb: $(TOP_KEYS)/eco_electrical.key
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key
-	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+	TOP_FINAL_DB=$(TOP_FINAL_DB) $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
 
 $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
 

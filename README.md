@@ -158,7 +158,7 @@ KLayout, and rumur for `make model`. Only `SIGNOFF PASS` from `signoff` counts a
 | `make ci` | the test command, about 15 minutes on this machine, its independent steps side by side: bench and mutants at both levels, coverage at both levels, the four-state check, the bank flow through global placement with its constraint, macro and supply checks, the floorplan and scan check of the placed bank, an abstract of the placed bank, top synthesis and the early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make bank-gds`, `make top-gds` | a level to its final database, netlist, SPEF and GDS; each stage is keyed on the content of its inputs |
-| `make top-global-route`, `make top-route`, `make top-extract`, `make top-eco` | the top's global route, detailed route, extraction and ECO one stage at a time; the ECO repairs setup by Vt changes that keep every wire (with `TOP_ECO=repair` it also repairs slew and hold and routes the changed nets), and the electrical ECO after it buffers the generator reset synchronizer's clock, repairs slew and what setup and hold are left, with a margin on the paths into the banks' `fill_data`, and routes the changed nets; the detailed route and the ECO run at `TOP_ROUTE_THREADS` (8), the other stages at `TOP_THREADS` (4) |
+| `make top-global-route`, `make top-route`, `make top-extract`, `make top-eco` | the top's global route, detailed route, extraction and ECO one stage at a time; the ECO repairs setup by Vt changes that keep every wire (with `TOP_ECO=repair` it also repairs slew and hold and routes the changed nets), and `make top-eco-electrical` (with `TOP_ECO_ELECTRICAL=1` for the final stage to take it) buffers the generator reset synchronizer's clock, repairs slew and what setup and hold are left, with a margin on the paths into the banks' `fill_data`, and routes the changed nets, which has not yet converged; the detailed route and the ECO run at `TOP_ROUTE_THREADS` (8), the other stages at `TOP_THREADS` (4) |
 | `make bank-layout-image`, `make top-layout-image`, `make top-congestion-image` | pictures of a final GDS and of the top's congestion map after global routing |
 | `make signoff` | both levels to GDS, the bump file's check against the grid, the hand-off views, the full sign-off of each, then our own checks (hours, outside CI) |
 | `make handoff` | the hand-off views from both levels' final databases into `build/handoff`: merged top GDS, netlists, SPEF at SS, TT and FF, SDC by mode, the bank's LEF, Liberty and port budgets, the generator's views; `make handoff-commit-views` copies the committed ones into place |
