@@ -110,3 +110,45 @@ The stage stays in the flow, and its route needs a fix before it is run again. T
 iteration's 8,000 markers on a die that had none show that the router's first pass reopened far
 more than the 403 nets. top_route_60 remains the layout that is signed off below, and its clock
 tree, port buffer and slew items stay open.
+
+Sign-off run top_full_8
+=======================
+
+``signoff run signoff/l15_top.toml -j 6`` at commit e5ae948, whose ``signoff/pending`` keys the top's
+rows by item with top_p1's figures. It ran beside the electrical ECO's route and was stopped during
+drc (55 of 576 windows drawn in 17 minutes at four klayout sessions) to give drc more threads. The 27
+groups that had ended:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, crossings, placement, equiv, rtl, bench, grid,
+         parasitics, corners, macros, coverage, power, gatesim, lvs, exceptions, constrained, sdc, ir
+   N/A   frozen, antenna
+   OPEN  electrical   6 of 13 items passed   (slew in both modes at SS, TT and FF; port_buffers)
+   OPEN  slack        35 of 36 items passed  (setup/func/SS -16.7 ps, 2 endpoints)
+   OPEN  clocks       8 of 10 items passed   (tree/func and tree/shift: ref_clk)
+
+Every failing item matched its row and carried the same figure as in top_p1. Every hold item passes,
+as do port skew and clock-pin slew. DRC, routing, mutants and the goals then ran on their own at
+commit 71e1a21: ``--only drc -j 11`` (so_top_drc8) and ``--only bench,routing,mutants,goals -j 3``
+(so_top_rest8).
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 352 s
+   PASS  routing      6 of 6 items passed, 1268 s
+   PASS  mutants      2 of 2 items passed, 1774 s
+   ERROR goals        3 of 4 items passed (die_area_um2 is measured only with the size group)
+   FAIL  drc          3 of 6 items passed, 2772 s
+           fail rule/M6.W.2: 724 of 'Max. vertical width of M6 : 640nm' at (296.82, 340.24) ...
+           fail rule/V7.M7.EN.1: 231 of 'Min. enclosure of V7 by M7 on at least two opposite
+             sides : 11nm' at (340.02, 39.46) ...
+           fail pending/deck: nothing fails under the pending row l15_top:drc:deck: remove the row
+           note: the deck ran on 576 of the die's 2880 windows; --seed draws others
+
+The drc row had been keyed ``deck``, but the check names its items by rule, so it now stands as two
+rows, one for each rule with its count. The M6 markers lie in the north strip and the V7 markers in
+the south strip, the two strips where the top's wires are densest. top_final_3 broke the same two
+rules among its 19. What draws the wide M6 shapes and the short V7 enclosures was not traced in this
+run, and the 374,849 markers in the 17 rules that stock blocks also break are not judged.
+

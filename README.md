@@ -7,14 +7,14 @@ partition (`l15_bank`, placed eight times, six SRAMs each); the top level (`l15_
 crossbars, the invalidate fan-out, the L2 interface, the command decoder and the clock generator
 `clkgen`.
 
-![top layout](runs/top_route_45.png)
+![top layout](runs/top_route_60.png)
 
-The top's layout on the frozen RTL, from run top_route_45 (routed without a marker, not signed off):
-the eight bank partitions in grey, the top's own cells in blue and its wires on M3 (green), M4
-(orange) and M6 (purple), with the rails, straps and the M7 to M9 mesh left out or pale. The texture
-units' crossbars fill the south strip, the L2 interface the north strip, and the clock generator
-sits in the south-west corner. The congestion map of its global route, without overflow, is in
-runs/top_route_40_congestion.png.
+The top's layout with the generator's reset synchronizer, from run top_route_60 (routed without a
+marker, not signed off): the eight bank partitions in grey, the top's own cells in blue and its wires
+on M3 (green), M4 (orange) and M6 (purple), with the rails, straps and the M7 to M9 mesh left out or
+pale. The texture units' crossbars fill the south strip, the L2 interface the north strip, and the
+clock generator sits in the south-west corner. The congestion map of an earlier global route, without
+overflow, is in runs/top_route_40_congestion.png.
 
 ## Status
 
@@ -29,41 +29,57 @@ at both levels.
 
 The bank is signed off on bank_route_8: `signoff run signoff/l15_bank.toml --record` gives SIGNOFF
 PASS with 27 groups (bank_full_8r, commit 0449927), and runs/signoff.csv holds that run's figures.
-The committed hand-off views are bank_route_9's (runs/rebuild_2.rst). Built again from an empty
-folder on this machine (bank_route_10, runs/rebuild_3.rst), the same flow gives a close but not
-equal bank: its sign-off (so_bank_2, commit 8ca86aa) passes 29 groups with setup +5.9 ps and hold
-+6.1 ps, and rebuilt fails because its Liberty views differ from the committed ones by more than
-1% in 468 to 649 entries (arcs by up to 6.6 ps), while its LEF is equal. The budget file waits for
-the top's final database.
+The committed Liberty and LEF views are bank_route_9's (runs/rebuild_2.rst). Built again from an
+empty folder on this machine (bank_route_10, runs/rebuild_3.rst), the same flow gives a close but
+not equal bank. Its sign-off (so_bank_2, commit 8ca86aa) passes 29 groups with setup +5.9 ps and
+hold +6.1 ps, and rebuilt stays open because its Liberty views differ from the committed ones by
+more than 1% in 468 to 649 entries (arcs by up to 6.6 ps), while its LEF is equal. These three
+items stand in `signoff/pending`, since the stage at which the two builds part was not found. The
+committed port budgets are now those closed in top_route_60, so the budget item passes (bank
+sign-off `--only rebuilt`, so_bank_rebuilt2, commit 71e1a21 before it was committed).
 
-The top is not signed off. It is now built and timed on the bank's committed views, so it no longer
-waits for the bank's build before its final stage. With the synchronizer, its global route ended at
--44.9 ps of setup on the estimate (top_route_58), worst the command decoder's argument into the
-banks' `cmd_addr`; the SDC now gives that path two cycles, with the written argument in its section
-Bank command address, and the stage ends at -37.8 ps (TNS -0.52 ns), hold -0.3 ps and two tiles over
-capacity by one track (top_route_59, runs/top_route_58.rst), worst the L2 request path.
-Routed from top_route_59 to no violation in nine iterations at eight threads, then extracted and
-given the ECO's Vt mode (96 cells), the layout top_route_60 (runs/top_route_60.png) reads setup
--90.8 ps before the ECO and -16.7 ps after it on one L2 endpoint, with hold +11.0 ps (the ECO's
-report). A sign-off run without drc and the long function groups (top_p1, on the flow of commit 8ca86aa)
-passes 17 groups (crossings with the reset scheme, lvs, ir and routing among them) and leaves slack,
-clocks and electrical open and goals failing; its items are not yet read into `signoff/pending`, which
-still gives top_route_45's figures. Our checks on it: flat insertion 547.8 ps and skew 90.5 ps at SS
-(met), SLVT 4.9%, keep-out and generator IR met; flat timing passes seven of its eight checks and fails
-setup at SS by 471.0 ps into bank 3's cmd_addr register, because the SDC's two cycles name the bank
-pins as endpoints, which they are not in the flat netlist; the flat script now gives the two cycles
-through those pins, not yet run again. The generator's reset release meets the view at SS with
-+166.6 ps of hold and 9,421 ps of setup (clock-interface report).
+The top is not signed off. Its layout is top_route_60 (runs/top_route_60.rst), the first routed
+layout with the generator's reset synchronizer, built by make from an empty folder on the bank's
+committed views with the flow of commit 8ca86aa. It is routed with no violation, and after the
+ECO's Vt mode (96 cells) setup reads -16.7 ps and hold +11.0 ps on the flow's own extraction.
 
-Our flat timing check now times setup and hold at both SS and FF in each mode (four checks a mode);
-on top_route_45 only setup at SS and hold at FF had been run. The last routed layout with a sign-off
-run, top_route_45 (runs/top_route_45.rst), has no synchronizer and so no longer describes the
-design; its figures stay in the table below with its name.
+A sign-off run of every group on it (top_full_8, commit e5ae948) was stopped during drc to give
+drc more threads. Its 27 groups that had ended pass, except slack, clocks and electrical, which are
+open with every failing item keyed in `signoff/pending` with its figure:
 
-`make handoff` builds every hand-off view from the final databases. The integration notes
-(doc/integration.rst) carry top_route_45's figures where they still stand, and say where the
-synchronizer's figures are not yet measured. CI runs its independent steps side by side: 909 s and
-11 steps passed on a clean clone at commit 8ca86aa. The figures below come from the commits and runs
+- slack: setup in func at SS, -16.7 ps on 2 of 13,584 endpoints (`u_bank1/miss_valid` into an L2
+  miss-buffer match register). Every hold item passes.
+- clocks: the tree in both modes, because `ref_clk` drives the synchronizer's two flops straight
+  from the port. Port skew and clock-pin slew pass.
+- electrical: slew in both modes, 65 pins over 320 ps at SS (worst 477.0 ps), 9 at TT and 3 at FF,
+  and port buffers, for the same `ref_clk` port.
+
+Equivalence, bench, coverage, gatesim, lvs, ir, crossings (with the synchronizer's reset scheme)
+and the SDC groups pass. DRC, routing, mutants and the goals then ran in two runs of their own
+(so_top_drc8 and so_top_rest8, commit 71e1a21). Routing, bench and mutants pass there, and the goals
+pass their three bench figures (the die area is measured only with the size group, which passed in
+top_full_8). DRC fails in two rules that stock blocks do not break, 724 markers of the M6 maximum
+vertical width and 231 of the V7 enclosure by M7, over 576 of the die's 2,880 windows. Both stand in
+`signoff/pending`.
+
+An electrical ECO for the three open checks (`flow/top/eco_electrical.tcl`: a clock buffer for the
+synchronizer's flops, slew repair, and setup repair with a margin on the paths into the banks'
+`fill_data`) repaired all three on the route's extraction, but its route stayed at about 400
+markers from its fifth iteration (top_route_61). It is left out of the default chain until that is
+mended.
+
+Our flat timing check times setup and hold at SS and FF in each mode. On top_route_60, once the
+flat script gives the SDC's two cycles into the banks' `cmd_addr` through their hierarchical pins
+(build/checks_top60b), seven of its eight checks pass and setup in func at SS fails by 20.2 ps on 37
+`fill_data` boundary registers of banks 0 and 3. The bank's view reads those pins about 22 ps better
+than flat timing (+2.2 ps against -20.2 ps at `u_bank3/fill_data[30]`), a miss that stands in
+`signoff/pending` as our own row. The generator's reset release meets the view's setup and hold at
+every corner, with 32.4 ps of hold to spare at FF (clock-interface report).
+
+`make handoff` builds every hand-off view from the final databases, and `build/handoff` now holds
+top_route_60 with bank_route_10. The integration notes (doc/integration.rst) carry top_route_60's
+figures, the synchronizer's among them. CI runs its independent steps side by side: 654 s and 11
+steps passed on a clean clone at commit ccd1cf3. The figures below come from the commits and runs
 that each row names, up to this commit.
 
 | target | limit | measured | run |
@@ -92,21 +108,21 @@ that each row names, up to this commit.
 | top hold at SS and FF, global-route estimate | 0 | -0.3 ps (top_route_59); +6.3 ps (top_route_58); +19.6 ps on the build abstract (top_route_55) | top_route_59; top_route_58; top_route_55 |
 | top register leaf means, global-route estimate | within the port skew | 629.3 to 685.0 ps without derates (56 ps) | top_route_30, top_route_40 |
 | top global-route overflow | none | two tiles over capacity by one track on the south strip (top_route_59, open); none on top_route_40 | top_route_59; top_route_40 |
-| top router violations | none | none after six iterations, no antenna repair (closed on this layout) | top_route_45 |
-| top DRC | no class beyond a stock block's | 1,324 markers in 19 rules, in 569 windows (open); top_route_45's not run to its end | top_final_3 (top_full_6) |
-| top LVS | no short or open | passes (the sign-off's trace of metal and vias to the cells' pins) | top_route_45 (top_full_7) |
-| top WNS at SS and hold at FF, routed and extracted | 0 | -97.7 ps before the ECO, -17.3 ps after its Vt mode (134 cells); hold -15.2 ps (open) | top_route_45 (the ECO's report) |
-| top slew at SS | 320 ps | 86 pins over, worst 401.0 ps (open) | top_route_45 (top_full_7) |
-| top port skew at SS | 55.5 ps | passes; clock-pin slew 157.0 ps at TT against 60 on 44 of 5,223 pins (open); on the global route's estimate 189 clock pins over 60 ps at SS on top_route_40's tree and 82 with the tree stage's slew passes (top_route_48) | top_route_45 (top_full_7); top_route_48 |
-| top sign-off | SIGNOFF PASS | no verdict on top_route_45, whose run was stopped before drc reported: lvs, ir and routing pass; slack, electrical and clocks open. Before: SIGNOFF OPEN with 22 groups passing on top_final_3 | top_route_45 (top_full_7, commit 6563879's pending rows); top_final_3 (top_full_6, commit 2b61daf) |
+| top router violations | none | none after nine iterations at eight threads | top_route_60 |
+| top DRC | no class beyond a stock block's | two rules that stock blocks do not break: M6 maximum vertical width (724 markers) and V7 enclosure by M7 (231), in 576 of 2,880 windows (open) | top_route_60 (so_top_drc8, commit 71e1a21) |
+| top LVS | no short or open | passes (the sign-off's trace of metal and vias to the cells' pins) | top_route_60 (top_full_8) |
+| top WNS at SS and hold, routed and extracted | 0 | -90.8 ps before the ECO, -16.7 ps after its Vt mode (96 cells) on 2 endpoints (open); every hold item passes (+11.0 ps on the ECO's report) | top_route_60 (the ECO's report, top_full_8) |
+| top slew | 320 ps | 65 pins over at SS, worst 477.0 ps, 9 at TT and 3 at FF (open) | top_route_60 (top_full_8) |
+| top port skew and clock-pin slew | 55.5 ps; 60 ps at TT | both pass in both modes; the clock tree item fails for the synchronizer's two flops on the bare `ref_clk` port (open) | top_route_60 (top_full_8) |
+| top sign-off | SIGNOFF PASS | no verdict: top_full_8 was stopped in drc with 27 groups ended, slack, clocks and electrical open and every other ended group passing; then, in runs of their own, routing, bench and mutants pass, drc fails in two rules (open), and goals passes its three bench figures | top_route_60 (top_full_8, commit e5ae948; so_top_drc8 and so_top_rest8, commit 71e1a21) |
 | trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
-| insertion from the generator pin, flat | at most 595 ps | 522.9 ps at SS, 395.6 ps at FF (met) | own clock check on top_route_45 (`build/checks_top45`) |
-| skew, flat | at most 100 ps | 92.4 ps at SS, 78.4 ps at FF (met) | own clock check on top_route_45 |
-| flat timing across both levels | no negative slack in both modes at SS and FF | top_route_45, setup at SS and hold at FF only: setup -23.3 ps at SS (func, 10 endpoints), hold -4.1 ps at FF (func, 2 endpoints), shift setup +830.4 ps and hold +4.6 ps; hold at SS and setup at FF not run there; the top's sign-off on the same layout failed hold at SS by 12.2 ps (func) and 15.2 ps (shift) (open) | own flat timing on top_route_45 after the ECO's Vt mode; top_full_7 |
-| SLVT share of cells | at most 35% | 4.4% top, 9.2% bank | own SLVT check on top_route_45 and bank_route_8 |
+| insertion from the generator pin, flat | at most 595 ps | 547.8 ps at SS, 394.2 ps at FF (met) | own clock check on top_route_60 (`build/checks_top60`) |
+| skew, flat | at most 100 ps | 90.5 ps at SS, 63.2 ps at FF (met) | own clock check on top_route_60 |
+| flat timing across both levels | no negative slack in both modes at SS and FF | setup in func at SS -20.2 ps on 37 `fill_data` registers of banks 0 and 3 (open, own pending row); setup in func at FF +187.5 ps; hold in func +13.7 ps at SS and +7.1 ps at FF; shift setup +925.7 ps at SS and +1,049.8 ps at FF, hold +22.9 ps at SS and +7.3 ps at FF | own flat timing on top_route_60 after the ECO's Vt mode (`build/checks_top60b`) |
+| SLVT share of cells | at most 35% | 4.9% top, 9.2% bank | own SLVT check on top_route_60 and bank_route_10 |
 | scan chains shifted | 40 | 40 of 40 on the final netlists, 44,239 flops | own scan check on top_final_3 and bank_route_8 |
-| top static IR drop | 1.5% | passes | top_route_45 (top_full_7) |
-| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_route_45 |
+| top static IR drop | 1.5% | passes | top_route_60 (top_full_8) |
+| generator rail IR drop | 1.5% | 0.144% and 0.055% | own IR check on top_route_60 |
 | Murphi models | no error | none at their sizes, with the cleared-way rule | `make model`, doc/model_check.rst |
 
 Closed: the specification and interface (with the partners' obligations on invalidates and return
@@ -118,17 +134,22 @@ and our own checks for what the sign-off does not measure (scan shift, utilizati
 keep-out, generator IR drop, flat insertion and skew, flat timing at both corners), each seen to
 fail on a bad input.
 
-Open, with each sign-off miss in `signoff/pending`: the top is not signed off, and no routed layout
-with the synchronizer has a sign-off run yet (see above). The bank's rebuild on this machine does not
-reproduce bank_route_9's Liberty views, so the bank's rebuilt group fails until the cause is found or
-the views are committed anew with a top built on them. The two-cycle path into `cmd_addr` rests on its
-written argument: a testbench assertion of it ran and failed on a bad decoder, but the sign-off's
-design check does not allow a bench to read inside the design. The abstract's setup arcs read about
-20 ps better than flat timing on bank inputs that the bank pads for hold (top_route_45), which no flow
-margin covers yet. Found by reading the RTL and not simulated: a bank hash change never ends while a
-miss to a set whose every enabled way is retired holds a bank's queue, since the drain waits for the
-queue to empty. The reference model's generator-reset check still depends on the order of events when
-`cg_rst_n` rises exactly on a core clock edge, which the resets run does not do. Release 1.0 is not made.
+Open, with each sign-off miss keyed by item in `signoff/pending`: the top is not signed off. On
+top_route_60, setup in func at SS (-16.7 ps), the clock tree and port buffer of the synchronizer's
+`ref_clk` flops, and slew (65 pins at SS) are open, as are two DRC rules (M6 maximum vertical width
+and V7 enclosure, whose shapes are not yet traced), and the electrical ECO that repairs the first
+three does not yet route. Flat timing misses 20.2 ps on 37 `fill_data` registers.
+The bank's rebuild on this machine does not reproduce bank_route_9's Liberty views, so the bank's
+rebuilt group stays open until the cause is found or the views are committed anew with a top built
+on them, and the top is timed on bank_route_9's views while its GDS holds bank_route_10. The two-cycle
+path into `cmd_addr` rests on its written argument: a testbench assertion of it ran and failed on a
+bad decoder, but the sign-off's design check does not allow a bench to read inside the design. The
+bank's view reads its `fill_data` inputs about 22 ps better than flat timing (top_route_60), which
+only the electrical ECO's derate covers. Found by reading the RTL and not simulated: a bank hash
+change never ends while a miss to a set whose every enabled way is retired holds a bank's queue,
+since the drain waits for the queue to empty. The reference model's generator-reset check still
+depends on the order of events when `cg_rst_n` rises exactly on a core clock edge, which the resets
+run does not do. Release 1.0 is not made.
 
 ## Layout of the repository
 
