@@ -145,4 +145,4 @@ top_route_59,l15_top,global route,-0.0378,-0.519,-0.0003,2,,,,"as top_route_58 w
 bank_route_10,l15_bank,final,0.0059,,0.0061,,,,,"the bank from an empty folder on a new machine at two threads (rebuild_3), bank_route_9's flow: sign-off so_bank_2 passes 29 groups, rebuilt fails: LEF equal to the committed, Liberty views 468 to 649 entries beyond 1% of bank_route_9's (arcs up to 6.6 ps, pin capacitance up to 3.5%), budget file not yet built"
 top_route_60,l15_top,final,-0.0167,-0.017,0.0110,,0,,,"top_route_59 routed at 8 threads: 21,623, 2,629, 1,814, 90, 9, 8, 6, 6 and 0 violations (2 h 24 min, 28.1 GB); extracted -90.8 ps (TNS -2.59 ns), after the Vt ECO (96 cells) -16.7 ps on two L2 endpoints and hold +11.0 ps; partial sign-off top_p1 (8ca86aa, no drc): 17 groups pass, slack, clocks (ref_clk drives the synchronizer with no tree), electrical (65 slew pins at SS, ref_clk port unbuffered) open; flat setup func SS -471.0 ps (two cycles not seen), -20.2 ps on 37 fill_data endpoints of banks 0 and 3 once applied through the hierarchical pins (checks_top60b); runs/top_route_60.rst"
 top_route_61,l15_top,eco,0.0022,0.000,0.0057,,412,,,"the electrical ECO (flow/top/eco_electrical.tcl, ccd1cf3) on top_route_60: ref_clk_sync_buffer, 197 slew buffers, setup repaired to +2.2 ps with a late derate of 1.10 on the 4,712 cells into the banks' fill_data, 3 hold buffers, 403 nets to route again (figures on the route's SPEF before the route); the route stopped once on DRT-1231 and restarted, then stayed at 400 to 414 markers from its fifth to its twentieth iteration, where the memory killer ended it at 28.7 GB beside a sign-off run; not kept, the stage left out of the default chain"
-top_full_8,l15_top,signoff,-0.0167,-0.017,,,,283931,,"sign-off of top_route_60 at e5ae948 (pending keyed by item), stopped during drc: 27 groups ended, slack (setup/func/SS), clocks (tree in both modes) and electrical (slew, port_buffers) open, the rest pass; then at 71e1a21 so_top_rest8 (bench, routing, mutants pass; goals 3 of 4, die area only with size) and so_top_drc8 (M6.W.2 724 and V7.M7.EN.1 231 markers in 576 of 2,880 windows, the deck row renamed by rule)"
+top_full_8,l15_top,signoff,-0.0167,-0.017,,,,,,"sign-off of top_route_60 at e5ae948 (pending keyed by item), stopped during drc: 27 groups ended, slack (setup/func/SS), clocks (tree in both modes) and electrical (slew, port_buffers) open, the rest pass; then at 71e1a21 so_top_rest8 (bench, routing, mutants pass; goals 3 of 4, die area only with size) and so_top_drc8 (M6.W.2 724 and V7.M7.EN.1 231 markers in 576 of 2,880 windows, the deck row renamed by rule)"
