@@ -147,8 +147,12 @@ commit 71e1a21: ``--only drc -j 11`` (so_top_drc8) and ``--only bench,routing,mu
            note: the deck ran on 576 of the die's 2880 windows; --seed draws others
 
 The drc row had been keyed ``deck``, but the check names its items by rule, so it now stands as two
-rows, one for each rule with its count. The M6 markers lie in the north strip and the V7 markers in
-the south strip, the two strips where the top's wires are densest. top_final_3 broke the same two
-rules among its 19. What draws the wide M6 shapes and the short V7 enclosures was not traced in this
-run, and the 374,849 markers in the 17 rules that stock blocks also break are not judged.
+rows, one for each rule with its count. The markers point to the power grid, not to the signal
+wires. Every M6 marker is an edge 1.536 um tall, and they repeat every 5 um in y (39.47, 44.47 and
+49.47 um at x = 512.8 um, for example), which is where the M8 straps of both nets lie (1.6 um wide,
+10 um pitch a net). The V7 markers sit at y = 9.44 + 10k um, under one net's straps. Both fit the
+pads and cuts of the grid's M5-to-M8 via stacks, which leave M6 pads taller than the 640 nm that M6
+allows. This was read from the markers' coordinates and the grid script, not confirmed on the
+layout, and the grid is not yet changed. top_final_3 broke the same two rules among its 19. The
+374,849 markers in the 17 rules that stock blocks also break are not judged.
 

@@ -137,7 +137,7 @@ fail on a bad input.
 Open, with each sign-off miss keyed by item in `signoff/pending`: the top is not signed off. On
 top_route_60, setup in func at SS (-16.7 ps), the clock tree and port buffer of the synchronizer's
 `ref_clk` flops, and slew (65 pins at SS) are open, as are two DRC rules (M6 maximum vertical width
-and V7 enclosure, whose shapes are not yet traced), and the electrical ECO that repairs the first
+and V7 enclosure, whose markers sit at the power grid's M5-to-M8 via stacks under the M8 straps), and the electrical ECO that repairs the first
 three does not yet route. Flat timing misses 20.2 ps on 37 `fill_data` registers.
 The bank's rebuild on this machine does not reproduce bank_route_9's Liberty views, so the bank's
 rebuilt group stays open until the cause is found or the views are committed anew with a top built
