@@ -36,7 +36,7 @@ hold +6.1 ps, and rebuilt stays open because its Liberty views differ from the c
 more than 1% in 468 to 649 entries (arcs by up to 6.6 ps), while its LEF is equal. These three
 items stand in `signoff/pending`, since the stage at which the two builds part was not found. The
 committed port budgets are now those closed in top_route_60, so the budget item passes (bank
-sign-off `--only rebuilt`, so_bank_rebuilt2, commit 71e1a21 before it was committed).
+sign-off `--only rebuilt`, so_bank_rebuilt2, on the tree committed as 71e1a21).
 
 The top is not signed off. Its layout is top_route_60 (runs/top_route_60.rst), the first routed
 layout with the generator's reset synchronizer, built by make from an empty folder on the bank's
@@ -44,8 +44,9 @@ committed views with the flow of commit 8ca86aa. It is routed with no violation,
 ECO's Vt mode (96 cells) setup reads -16.7 ps and hold +11.0 ps on the flow's own extraction.
 
 A sign-off run of every group on it (top_full_8, commit e5ae948) was stopped during drc to give
-drc more threads. Its 27 groups that had ended pass, except slack, clocks and electrical, which are
-open with every failing item keyed in `signoff/pending` with its figure:
+drc more threads. Of the 27 groups that had ended, two do not apply and all others pass except slack,
+clocks and electrical, which are open with every failing item keyed in `signoff/pending` with its
+figure:
 
 - slack: setup in func at SS, -16.7 ps on 2 of 13,584 endpoints (`u_bank1/miss_valid` into an L2
   miss-buffer match register). Every hold item passes.
@@ -56,9 +57,9 @@ open with every failing item keyed in `signoff/pending` with its figure:
 
 Equivalence, bench, coverage, gatesim, lvs, ir, crossings (with the synchronizer's reset scheme)
 and the SDC groups pass. DRC, routing, mutants and the goals then ran in two runs of their own
-(so_top_drc8 and so_top_rest8, commit 71e1a21). Routing, bench and mutants pass there, and the goals
-pass their three bench figures (the die area is measured only with the size group, which passed in
-top_full_8). DRC fails in two rules that stock blocks do not break, 724 markers of the M6 maximum
+(so_top_drc8 and so_top_rest8, commit 71e1a21). Routing, bench and mutants pass there. Goals passes its three bench
+figures and gives an error for the die area, which is measured only with the size group (size passed
+in top_full_8). DRC fails in two rules that stock blocks do not break, 724 markers of the M6 maximum
 vertical width and 231 of the V7 enclosure by M7, over 576 of the die's 2,880 windows. Both stand in
 `signoff/pending`.
 
@@ -78,8 +79,9 @@ every corner, with 32.4 ps of hold to spare at FF (clock-interface report).
 
 `make handoff` builds every hand-off view from the final databases, and `build/handoff` now holds
 top_route_60 with bank_route_10. The integration notes (doc/integration.rst) carry top_route_60's
-figures, the synchronizer's among them. CI runs its independent steps side by side: 654 s and 11
-steps passed on a clean clone at commit ccd1cf3. The figures below come from the commits and runs
+figures, the synchronizer's among them. CI runs its independent steps side by side: 11 steps passed on
+a clean clone at commit 71e1a21 in 1,787 s beside a sign-off run, and in 654 s alone at commit
+ccd1cf3. The figures below come from the commits and runs
 that each row names, up to this commit.
 
 | target | limit | measured | run |
