@@ -1,5 +1,6 @@
 # l15_top electrical ECO on the routed database after the Vt ECO: a clock buffer for the generator reset
-# synchronizer, slew and capacitance repair, setup and hold repair on what is left, and a route of what changed
+# synchronizer, slew and capacitance repair, setup and hold repair on what is left, the grid's M5-to-M8 via
+# stacks cut down to the deck's M6 width, and a route of what changed
 #
 # The Vt ECO keeps every wire, so the extraction of the routed database still holds for every net here.
 
@@ -69,8 +70,9 @@ puts "ECO electrical: ref_clk_sync_buffer drives [join [lmap iterm $flops { [$it
 
 # Slew and capacitance
 # Slews over the limit show only on extracted wires, so the repair keeps a margin for the routes of its own
-# buffers.
-repair_design -slew_margin 10 -cap_margin 5
+# buffers. A margin of 10% gave 197 buffers on top_route_60, most of them on nets that met the limit, and their
+# route stayed at about 400 markers; 5% keeps the margin on the nets that need it.
+repair_design -slew_margin 5 -cap_margin 5
 
 # Setup and hold
 # scan_en is freed so that shift paths get hold repair, as in the tree and route stages.
@@ -113,6 +115,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $results/eco_electrical_after.rpt
+
+# Power grid
+source flow/top/eco_grid.tcl
+eco_grid_stacks $block
 
 eco_legalize $block $before_footprints
 eco_route $block [eco_changed_nets $block $before_pins] $results eco_electrical $route_iterations

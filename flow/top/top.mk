@@ -49,7 +49,7 @@ TOP_INPUTS_extract   = $(TOP_BUILD)/route.odb flow/top/extract.tcl flow/top/corn
 TOP_SETTINGS_extract = threads=$(TOP_THREADS)
 TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco     = threads=$(TOP_ROUTE_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
-TOP_INPUTS_eco_electrical   = $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.spef flow/top/eco_electrical.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
+TOP_INPUTS_eco_electrical   = $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.spef flow/top/eco_electrical.tcl flow/top/eco_grid.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco_electrical = threads=$(TOP_ROUTE_THREADS) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_final     = $(TOP_FINAL_DB) flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
