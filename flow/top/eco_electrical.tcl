@@ -1,8 +1,9 @@
 # l15_top electrical ECO on the routed database after the Vt ECO: a clock buffer for the generator reset
 # synchronizer, slew and capacitance repair, setup and hold repair on what is left, the grid's M5-to-M8 via
-# stacks cut down to the deck's M6 width, and a route of what changed
+# stacks cut down to the deck's M6 width, and a new detailed route of every signal net on the stored guides
 #
-# The Vt ECO keeps every wire, so the extraction of the routed database still holds for every net here.
+# The Vt ECO keeps every wire, so the extraction of the routed database still holds for every net here, up to
+# the new route.
 
 source flow/top/corners.tcl
 set results $::env(TOP_RESULTS)
@@ -121,7 +122,19 @@ source flow/top/eco_grid.tcl
 eco_grid_stacks $block
 
 eco_legalize $block $before_footprints
-eco_route $block [eco_changed_nets $block $before_pins] $results eco_electrical $route_iterations
+
+# Route
+# The changed nets get a global route of their own; every signal net then loses its wires and takes a new
+# detailed route on the stored guides, as in the route stage. A detailed route of the changed nets alone starts
+# from the old wires, which the router rips up and routes again all the same, and it stayed at 340 markers,
+# most of them M1 and M2 spacing at clock pins, from its fifth round on (top_route_62).
+set changed [eco_changed_nets $block $before_pins]
+puts "ECO electrical: [llength $changed] nets changed"
+set signal_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { lappend signal_nets $net }
+}
+eco_route $block $signal_nets $results eco_electrical $route_iterations
 
 utl::redirectFileBegin $results/eco_electrical_area.rpt
 report_design_area

@@ -7,6 +7,8 @@ TOP_BUILD     ?= build/l15_top
 TOP_THREADS   ?= 4
 # The detailed router's stages run at their own pinned count, since its first iteration took 1 h 35 min at 8 threads.
 TOP_ROUTE_THREADS ?= 8
+# The electrical ECO routes every signal net again, alone on the machine, at 12 threads.
+TOP_ECO_ELECTRICAL_THREADS ?= 12
 # The top is built on the bank's committed hand-off views, whose Liberty is written one corner a session
 # on that corner's extraction; the bank's sign-off holds them equal to the views of its own build. Only
 # the final stage waits for the bank's layout.
@@ -22,9 +24,8 @@ TOP_ANTENNA_ROUNDS ?= 3
 # against the 2,451 it started from.
 TOP_ECO            ?= vt
 TOP_ECO_ROUTE_ITERS ?= 24
-# The electrical ECO is left out of the chain unless TOP_ECO_ELECTRICAL = 1: on top_route_60 its route stayed at
-# 400 markers from the fifth iteration on (top_route_61).
-TOP_ECO_ELECTRICAL ?= 0
+# The electrical ECO follows the Vt ECO; with TOP_ECO_ELECTRICAL = 0 the final stage takes the Vt ECO's database.
+TOP_ECO_ELECTRICAL ?= 1
 TOP_FINAL_DB   = $(if $(filter 1,$(TOP_ECO_ELECTRICAL)),$(TOP_BUILD)/eco_electrical.odb,$(TOP_BUILD)/eco.odb)
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
                  TOP_BANK_GDS=$(TOP_BANK_GDS)
@@ -50,7 +51,7 @@ TOP_SETTINGS_extract = threads=$(TOP_THREADS)
 TOP_INPUTS_eco       = $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
 TOP_SETTINGS_eco     = threads=$(TOP_ROUTE_THREADS) eco=$(TOP_ECO) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_eco_electrical   = $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.spef flow/top/eco_electrical.tcl flow/top/eco_grid.tcl flow/top/eco_route.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
-TOP_SETTINGS_eco_electrical = threads=$(TOP_ROUTE_THREADS) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
+TOP_SETTINGS_eco_electrical = threads=$(TOP_ECO_ELECTRICAL_THREADS) eco_route_iters=$(TOP_ECO_ROUTE_ITERS)
 TOP_INPUTS_final     = $(TOP_FINAL_DB) flow/top/final.tcl flow/top/corners.tcl $(TOP_VIEWS) $(TOP_BANK_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-extract top-eco top-eco-electrical top-final top-gds top-check top-image top-congestion-image top-layout-image top-bumps top-bumps-check TOP_FORCE
@@ -124,7 +125,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_KEYS)/eco.key
 
 # Electrical ECO on the Vt ECO's database: the synchronizer's clock buffer, slew, and what setup and hold are left
 $(TOP_BUILD)/eco_electrical.odb: $(TOP_KEYS)/eco_electrical.key
-	TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/eco_electrical.tcl > $(TOP_BUILD)/eco_electrical.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_electrical.log; exit 1; }
+	TOP_THREADS=$(TOP_ECO_ELECTRICAL_THREADS) TOP_ECO_ROUTE_ITERS=$(TOP_ECO_ROUTE_ITERS) $(TOP_ENV) openroad -no_splash -exit -threads $(TOP_ECO_ELECTRICAL_THREADS) flow/top/eco_electrical.tcl > $(TOP_BUILD)/eco_electrical.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_electrical.log; exit 1; }
 
 # final.v, final.spef, final.def and final.gds come with the database.
 $(TOP_BUILD)/final.odb: $(TOP_KEYS)/final.key
