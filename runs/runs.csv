@@ -146,3 +146,5 @@ bank_route_10,l15_bank,final,0.0059,,0.0061,,,,,"the bank from an empty folder o
 top_route_60,l15_top,final,-0.0167,-0.017,0.0110,,0,,,"top_route_59 routed at 8 threads: 21,623, 2,629, 1,814, 90, 9, 8, 6, 6 and 0 violations (2 h 24 min, 28.1 GB); extracted -90.8 ps (TNS -2.59 ns), after the Vt ECO (96 cells) -16.7 ps on two L2 endpoints and hold +11.0 ps; partial sign-off top_p1 (8ca86aa, no drc): 17 groups pass, slack, clocks (ref_clk drives the synchronizer with no tree), electrical (65 slew pins at SS, ref_clk port unbuffered) open; flat setup func SS -471.0 ps (two cycles not seen), -20.2 ps on 37 fill_data endpoints of banks 0 and 3 once applied through the hierarchical pins (checks_top60b); runs/top_route_60.rst"
 top_route_61,l15_top,eco,0.0022,0.000,0.0057,,412,,,"the electrical ECO (flow/top/eco_electrical.tcl, ccd1cf3) on top_route_60: ref_clk_sync_buffer, 197 slew buffers, setup repaired to +2.2 ps with a late derate of 1.10 on the 4,712 cells into the banks' fill_data, 3 hold buffers, 403 nets to route again (figures on the route's SPEF before the route); the route stopped once on DRT-1231 and restarted, then stayed at 400 to 414 markers from its fifth to its twentieth iteration, where the memory killer ended it at 28.7 GB beside a sign-off run; not kept, the stage left out of the default chain"
 top_full_8,l15_top,signoff,-0.0167,-0.017,,,,,,"sign-off of top_route_60 at e5ae948 (pending keyed by item), stopped during drc: 27 groups ended, slack (setup/func/SS), clocks (tree in both modes) and electrical (slew, port_buffers) open, the rest pass; then at 71e1a21 so_top_rest8 (bench, routing, mutants pass; goals 3 of 4, die area only with size) and so_top_drc8 (M6.W.2 724 and V7.M7.EN.1 231 markers in 576 of 2,880 windows, the deck row renamed by rule)"
+top_route_62,l15_top,eco,0.0022,0.000,0.0057,,350,,,"the electrical ECO at 6c8b66d's flow on top_route_60 after the Vt ECO, with the grid edit (1,789 M5-to-M8 stacks to 8 rows, their M6 fill cut to 600 nm; a probe of the edit alone: M6.W.2 419 -> 0 and V7.M7.EN.1 139 -> 0 in 150 DRC windows, IR 1.27% as before): 97 slew buffers, setup +2.2 ps with the fill_data derate, 3 hold buffers (figures on the route's SPEF before the route); the route of 215 nets stopped once on DRT-1231, then stayed at 340 to 351 markers from its fifth to its 24th iteration, 278 of the 350 left M1/M2 spacing at clock pins; not used; runs/top_route_62.rst"
+top_route_63,l15_top,final,-0.2698,-6.507,0.0079,,0,,,"top_route_62's ECO with every signal net routed again on the stored guides (501198a, 12 threads): 20,951 to 0 violations in seven iterations, 1 h 7 min; so_top_q63: clock tree and port buffer items pass, slew 138 pins at SS up to 1.18 ns and setup -269.8 ps on 69 endpoints, from slew buffers whose nets had no parasitics in the ECO (read from the extraction alone); not used; runs/top_route_63.rst"

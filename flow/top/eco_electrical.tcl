@@ -11,24 +11,11 @@ set threads $::env(TOP_THREADS)
 set route_iterations [expr {[info exists ::env(TOP_ECO_ROUTE_ITERS)] ? $::env(TOP_ECO_ROUTE_ITERS) : 24}]
 
 read_db $results/eco.odb
-foreach corner {SS FF} {
-    read_spef -corner $corner $results/route.spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/l15_top.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_thread_count $threads
-
-puts "ECO electrical: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators > $results/eco_electrical_before.rpt
 
 source flow/top/eco_route.tcl
 set before_footprints [eco_footprints $block]
@@ -69,11 +56,48 @@ foreach iterm $flops {
 }
 puts "ECO electrical: ref_clk_sync_buffer drives [join [lmap iterm $flops { [$iterm getInst] getName }] {, }]"
 
+# Parasitics
+# Every net first gets the placement estimate, then the route's extraction in its place. The repair estimates
+# each net it adds or changes from its placement, and every other net keeps its extraction. With the extraction
+# alone, the nets that the repair added had no wire at all: on top_route_63 its buffers sat beside their drivers
+# and drove the whole wire, and the route's extraction read 138 pins over the slew limit at SS, up to 1.18 ns.
+# The clock buffer above is made first, since the estimate must see every net that the database holds when
+# the repair starts (EST-0104 otherwise). The extraction's ref_clk still reaches the two flops.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $results/route.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/l15_top.sdc
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}]
+
+puts "ECO electrical: before the repair, with the clock buffer"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $results/eco_electrical_before.rpt
+
 # Slew and capacitance
-# Slews over the limit show only on extracted wires, so the repair keeps a margin for the routes of its own
-# buffers. A margin of 10% gave 197 buffers on top_route_60, most of them on nets that met the limit, and their
-# route stayed at about 400 markers; 5% keeps the margin on the nets that need it.
-repair_design -slew_margin 5 -cap_margin 5
+# The nets that the repair adds are timed on their placement estimate, which leaves out the detours of their
+# route, so the repair keeps a margin of 15% on slew. The output net of each buffer it adds must carry a wire.
+repair_design -slew_margin 15 -cap_margin 5
+set added 0
+set bare {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before_footprints [$inst getName]] || [$inst getName] eq "ref_clk_sync_buffer"} continue
+    incr added
+    set net [get_nets [[[$inst findITerm Y] getNet] getName]]
+    if {[$net wire_capacitance [sta::find_scene SS] max] <= 0} { lappend bare [$inst getName] }
+}
+puts "ECO electrical: $added cells added by the slew repair"
+if {[llength $bare]} { error "ECO electrical: [llength $bare] added cells drive a net without a wire, [lindex $bare 0] first" }
+# The slew repair's cells are legalized and their nets routed by the global router before the setup repair
+# starts: with them still open in its session, the setup repair stopped on GRT-0703 (a pin without a segment
+# of its route), and with the cells not yet legal the router's session did not end within 20 minutes.
+eco_legalize $block $before_footprints
+global_route -end_incremental
+global_route -start_incremental
 
 # Setup and hold
 # scan_en is freed so that shift paths get hold repair, as in the tree and route stages.
@@ -104,7 +128,10 @@ set_timing_derate -late -net_delay 1.10 $fill_nets
 if {![llength $fill_cells]} { error "ECO electrical: no cell found on the paths into the fill_data pins" }
 puts "ECO electrical: [llength $fill_cells] cells and [llength $fill_nets] nets into [llength $fill_pins] fill_data pins derated"
 report_worst_slack -max
-repair_timing -setup -setup_margin 2 -repair_tns 100
+# Setup is repaired by changes of Vt alone, which keep every pin in its place: with sizing, cloning and pin
+# swaps allowed, the repair stopped on GRT-0703 at its first move.
+repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_last_gasp \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 0.2
 puts "ECO electrical: after the repair, with the derate"
 report_worst_slack -max
