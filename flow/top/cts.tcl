@@ -808,6 +808,25 @@ foreach net [$block getNets] {
 $link_buffer connect $best
 puts [format "link_clk from leaf net %s, %.1f um from its pin" [$best getName] $best_distance]
 
+# Clock buffer of the generator reset synchronizer
+# The ref_clk port drives the generator's ref_clk pin and the synchronizer's two flops. The flops get a clock
+# buffer of their own beside them, so that the port meets a buffer, not a register, and the flops hang on a
+# buffered clock net. Its delay, about 20 ps, comes on the launch of the release into u_clkgen/rst_n, which
+# has over 9 ns of setup and 166 ps of hold on top_route_60 without it.
+set ref_net [[$block findBTerm ref_clk] getNet]
+set sync_flops {}
+foreach iterm [$ref_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK"} continue
+    if {![$master isSequential]} { error "ref_clk drives [[$iterm getInst] getName], not a register" }
+    lappend sync_flops $iterm
+}
+if {[llength $sync_flops] != 2} { error "ref_clk drives [llength $sync_flops] registers, not the synchronizer's 2" }
+set sync_points [lmap iterm $sync_flops { center $iterm }]
+buffer_loads ref_clk_sync_buffer BUFx4_ASAP7_75t_SL [mean [lmap p $sync_points { lindex $p 0 }]] \
+    [mean [lmap p $sync_points { lindex $p 1 }]] $ref_net $sync_flops
+puts "ref_clk_sync_buffer drives [join [lmap iterm $sync_flops { [$iterm getInst] getName }] {, }]"
+
 legalize_off_banks
 write_db $::env(TOP_RESULTS)/cts_tree.odb
 

@@ -1,6 +1,6 @@
 # l15_top power grid ECO: the M5-to-M8 via stacks under the 1.6 um M8 straps, cut down to 8 rows
 #
-# Sourced by the electrical ECO. The grid's M5-to-M8 connection (pdn.tcl) stacks three single-column via arrays
+# Sourced by the power grid stage after pdngen. The grid's M5-to-M8 connection (pdn.tcl) stacks three single-column via arrays
 # at each crossing of an M5 strap and an M8 strap. Under the full width of a 1.6 um M8 strap pdngen gives them 20
 # or 21 rows, so that the M6 between the V5 and V6 cuts is 1.536 um tall on a horizontal layer, against the
 # deck's M6 maximum vertical width of 640 nm (M6.W.2), and the end cuts of V7 get no M7 enclosure beyond the

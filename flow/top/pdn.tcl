@@ -59,6 +59,11 @@ define_pdn_grid -name clkgen_pins -macro -instances u_clkgen -voltage_domains CL
 add_pdn_connect -grid clkgen_pins -layers {M7 M8}
 
 pdngen
+
+# The M5-to-M8 via stacks under the M8 straps, cut to the deck's M6 width (eco_grid.tcl gives the reason)
+source flow/top/eco_grid.tcl
+eco_grid_stacks $block
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_power_grid -net VDDCG

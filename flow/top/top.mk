@@ -5,8 +5,9 @@
 
 TOP_BUILD     ?= build/l15_top
 TOP_THREADS   ?= 4
-# The detailed router's stages run at their own pinned count, since its first iteration took 1 h 35 min at 8 threads.
-TOP_ROUTE_THREADS ?= 8
+# The detailed router's stages run at their own pinned count, since its first iteration took 1 h 35 min at 8 threads
+# and the whole route of top_route_60 2 h 24 min.
+TOP_ROUTE_THREADS ?= 12
 # The electrical ECO routes every signal net again, alone on the machine, at 12 threads.
 TOP_ECO_ELECTRICAL_THREADS ?= 12
 # The top is built on the bank's committed hand-off views, whose Liberty is written one corner a session
@@ -24,8 +25,10 @@ TOP_ANTENNA_ROUNDS ?= 3
 # against the 2,451 it started from.
 TOP_ECO            ?= vt
 TOP_ECO_ROUTE_ITERS ?= 24
-# The electrical ECO follows the Vt ECO; with TOP_ECO_ELECTRICAL = 0 the final stage takes the Vt ECO's database.
-TOP_ECO_ELECTRICAL ?= 1
+# The electrical ECO (TOP_ECO_ELECTRICAL = 1) follows the Vt ECO; by default the final stage takes the Vt ECO's
+# database. The tree stage now makes the synchronizer's clock buffer and the grid stage cuts the via stacks, so the
+# ECO is kept outside the default chain; it runs on a database of the flow at commit 533d2a8.
+TOP_ECO_ELECTRICAL ?= 0
 TOP_FINAL_DB   = $(if $(filter 1,$(TOP_ECO_ELECTRICAL)),$(TOP_BUILD)/eco_electrical.odb,$(TOP_BUILD)/eco.odb)
 TOP_ENV        = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
                  TOP_BANK_GDS=$(TOP_BANK_GDS)
@@ -39,7 +42,7 @@ TOP_VIEWS      = $(TOP_MACROS) $(subst _SS.lib,_FF.lib,$(TOP_BANK_LIB)) macros/c
 
 TOP_INPUTS_synth     = $(TOP_RTL) flow/top/config.mk constraints/l15_top.sdc $(TOP_MACROS)
 TOP_INPUTS_floorplan = $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/views.tcl constraints/l15_top.sdc $(TOP_MACROS)
-TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/views.tcl
+TOP_INPUTS_pdn       = $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/eco_grid.tcl flow/top/views.tcl
 TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb flow/top/global_place.tcl flow/top/regions.tcl flow/top/views.tcl flow/top/clock_estimate.tcl constraints/l15_top.sdc
 TOP_INPUTS_place     = $(TOP_BUILD)/global_place.odb flow/top/place.tcl flow/top/legalize.tcl flow/top/views.tcl flow/top/clock_estimate.tcl flow/top/congestion.tcl constraints/l15_top.sdc
 TOP_INPUTS_cts       = $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/legalize.tcl flow/top/corners.tcl constraints/l15_top.sdc $(TOP_VIEWS)
