@@ -3,9 +3,9 @@
 # at M6 and M7's resistance. On the global route the leaf and gate nets lie on M4 to M7, and every
 # tree came 114 to 217 ps later than on that estimate, unevenly, so that the trees' means spread by
 # about 175 ps (top_route_20). This stage therefore balances the leaves once more on the route's own
-# estimate, before the repair: every net that drives register clock pins is a leaf, and a leaf whose
+# estimate, before the repair: every net that drives core_clk's register clock pins is a leaf, and a leaf whose
 # registers' mean arrival lies more than route_balance_tolerance before the target gets delay
-# buffers ahead of its driver. The target is the mean arrival of every register clock pin on the
+# buffers ahead of its driver. The target is the mean arrival of every such clock pin on the
 # first round's route, since the port budgets count from the register nearest that mean. Arrivals
 # are read without the SDC's derates, as insertion and skew are judged; the caller reads the SDC
 # again afterwards. A leaf gets at most route_balance_limit buffers. A leaf whose driver hangs on a
@@ -62,6 +62,10 @@ proc rb_leaves {} {
             if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} { lappend pins $iterm }
         }
         if {[llength $pins] == 0} continue
+        # Only core_clk's leaves are balanced. The generator reset synchronizer's leaf on ref_clk drew six
+        # delay buffers (38.6 to 165.1 ps) toward core_clk's mean when it was counted.
+        set clocks [lmap clock [get_property [get_pins [rb_pin_name [lindex $pins 0]]] clocks] { get_name $clock }]
+        if {"core_clk" ni $clocks} continue
         set entry [$driver_inst findITerm [expr {[string match ICG* [$driver_master getName]] ? "CLK" : "A"}]]
         if {$entry eq "NULL" || [$entry getNet] eq "NULL"} continue
         lappend leaves [list [$driver_inst getName] $entry $pins]
