@@ -57,8 +57,10 @@ if {$eco_mode eq "vt"} {
         dict set masters [$inst getName] [$inst getMaster]
         dict set wiring [$inst getName] [connections $inst]
     }
+    # The passes keep a margin of 5 ps: with none, top_route_65's ECO ended at +0.03 ps on the flow's extraction
+    # and sign-off's read an output port 0.6 ps short.
     for {set pass 1} {$pass <= 4} {incr pass} {
-        repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_last_gasp \
+        repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_last_gasp \
             -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
         set reverted 0
         foreach inst [$block getInsts] {
