@@ -148,3 +148,4 @@ top_route_61,l15_top,eco,0.0022,0.000,0.0057,,412,,,"the electrical ECO (flow/to
 top_full_8,l15_top,signoff,-0.0167,-0.017,,,,,,"sign-off of top_route_60 at e5ae948 (pending keyed by item), stopped during drc: 27 groups ended, slack (setup/func/SS), clocks (tree in both modes) and electrical (slew, port_buffers) open, the rest pass; then at 71e1a21 so_top_rest8 (bench, routing, mutants pass; goals 3 of 4, die area only with size) and so_top_drc8 (M6.W.2 724 and V7.M7.EN.1 231 markers in 576 of 2,880 windows, the deck row renamed by rule)"
 top_route_62,l15_top,eco,0.0022,0.000,0.0057,,350,,,"the electrical ECO at 6c8b66d's flow on top_route_60 after the Vt ECO, with the grid edit (1,789 M5-to-M8 stacks to 8 rows, their M6 fill cut to 600 nm; a probe of the edit alone: M6.W.2 419 -> 0 and V7.M7.EN.1 139 -> 0 in 150 DRC windows, IR 1.27% as before): 97 slew buffers, setup +2.2 ps with the fill_data derate, 3 hold buffers (figures on the route's SPEF before the route); the route of 215 nets stopped once on DRT-1231, then stayed at 340 to 351 markers from its fifth to its 24th iteration, 278 of the 350 left M1/M2 spacing at clock pins; not used; runs/top_route_62.rst"
 top_route_63,l15_top,final,-0.2698,-6.507,0.0079,,0,,,"top_route_62's ECO with every signal net routed again on the stored guides (501198a, 12 threads): 20,951 to 0 violations in seven iterations, 1 h 7 min; so_top_q63: clock tree and port buffer items pass, slew 138 pins at SS up to 1.18 ns and setup -269.8 ps on 69 endpoints, from slew buffers whose nets had no parasitics in the ECO (read from the extraction alone); not used; runs/top_route_63.rst"
+top_route_64,l15_top,eco,-0.0167,,0.0071,,,,,"the electrical ECO at 533d2a8 on top_route_60 after the Vt ECO: placement estimate under the extraction, 391 slew buffers on 332 nets (margin 15%), setup by Vt alone (111 cells) left u_bank1/miss_valid into match_q at -16.7 ps, 9 hold buffers, the grid edit, every signal net routed again (figures of the ECO's log before the route); the session ended during the route and the build folder was lost with the machine; runs/top_route_64.rst"
