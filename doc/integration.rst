@@ -3,7 +3,7 @@ Kuchipudi-L15 integration notes
 =================================
 
 Kuchipudi-L15 is placed on the chip as one hard block, ``l15_top``, of 790.08 x 359.37 um (Top
-floorplan, Outline), the die of top_route_60 and of the views in ``build/handoff``. It holds the
+floorplan, Outline), the die of top_route_65 and of the views in ``build/handoff``. It holds the
 eight bank partitions, the top's own logic and the clock generator ``u_clkgen`` in its south-west
 corner. The block makes its own ``core_clk`` from the 100 MHz ``ref_clk`` and forwards it on
 ``link_clk``, so the texture units on the south edge and the L2 link end on the north edge run on
@@ -19,7 +19,7 @@ databases of both levels. It reads the databases as they are and never rebuilds 
 that a tool session makes is made again only when its inputs change. The folder's README lists every
 file with its source and checksum. ``build/handoff`` holds such a folder. Its README gives the bank's
 database in ``build/l15_bank`` and the top's in ``build/l15_top`` as the sources, which then held
-bank_route_10 and top_route_60.
+bank_route_11 and top_route_65.
 
 ================================================  ==========================================================
 file in ``build/handoff``                         contents
@@ -48,42 +48,38 @@ registers, so a chip-level timing run needs that file too.
 Figures in these notes
 ======================
 
-The top is not signed off. Its latest routed layout is top_route_60 (``build/l15_top``, built and
-timed on the bank's committed views), the first routed one with the generator's reset synchronizer.
-It was routed with no violation and then given the ECO's Vt mode. Its partial sign-off run top_p1
-(on the flow of commit 8ca86aa, without DRC, the bench and the other long function groups) passes
-17 groups, LVS, IR drop and routing among them. The items that it leaves open stand in
-``signoff/pending``:
+The top's layout is top_route_65 (``build/l15_top``), built by make from an empty folder and timed
+on the bank's committed views (bank_route_9's), with the flow of commit aac6599. The tree stage
+gives the generator reset synchronizer's two flops a clock buffer of their own
+(``ref_clk_sync_buffer``, ``BUFx4_ASAP7_75t_SL``); the layout was routed with no violation and then
+given the ECO's Vt mode. Its final stage merges bank_route_11's GDS, built by the same flow on this
+machine.
 
-* setup in func at SS, short by 16.7 ps on 2 endpoints
-* the clock tree in both modes, because ``ref_clk`` drives the synchronizer's 2 registers with no tree
-  between
-* slew, with 65 pins over the limit at SS (worst 477.0 ps at ``pin_buffer_779/A``), 9 at TT and 3 at FF
-* port buffers, because the ``ref_clk`` port meets logic with no buffer
+The top is not signed off. Its full sign-off run top_full_9 (commit f5fa055) passes 28 groups,
+DRC, LVS, IR drop, routing, slack, clocks and crossings among them, so setup and hold are met at
+every corner (setup +5.4 ps and hold +7.9 ps at their worst), and the clock tree and port buffer
+items pass with the synchronizer's clock buffer. The items left open stand in ``signoff/pending``:
 
-Our flat timing of the whole block on the banks' own netlist and extraction was run again on the same
-layout once the flat script applied the SDC's two cycles into the banks' ``cmd_addr`` through their
-hierarchical pins (``make check-flat-timing CHECK_BUILD=build/checks_top60b``). It passes seven of
-its eight checks and fails setup in func at SS by 20.2 ps on 37 ``fill_data`` boundary registers of
-banks 0 and 3.
+* slew, with 53 pins over the limit at SS (worst 389.1 ps at ``pin_buffer_1358/A``), 5 at TT and 1 at
+  FF
+* levels, because the bank's own run is open for its rebuilt Liberty views
 
-Every figure below is top_route_60's. An electrical ECO (``flow/top/eco_electrical.tcl``) was
-tried on it, which puts a clock buffer (``ref_clk_sync_buffer``, ``BUFx4_ASAP7_75t_SL``) between the
-``ref_clk`` port and the synchronizer's two flops, repairs slew, and repairs setup with a margin on
-the paths into the banks' ``fill_data``. Its route did not converge (top_route_61), so no layout has
-those changes yet, and the figures will move when one does.
+Our flat timing of the whole block on the banks' own netlist and extraction
+(``make check-flat-timing CHECK_BUILD=build/checks_top65``) passes seven of its eight checks and fails
+setup in func at SS by 19.4 ps on 25 ``fill_data`` boundary registers, those listed in banks 0 and 3.
+
+Every figure below is top_route_65's.
 
 The figures were measured by ``make clock-interface-report`` (``scripts/clock_interface_report.tcl``),
 which reads the final database with a SPEF, the bank's Liberty and the functional SDC in one openroad
 session a corner, and prints each item as one ``ITEM`` line. This run read the flow's own
-extraction of the final layout (``final.spef``). Its logs are in ``build/checks_top60``, beside
+extraction of the final layout (``final.spef``). Its logs are in ``build/checks_top65``, beside
 those of the other check targets that ran on the same database:
 
 .. code-block:: text
 
-   make check-ir check-keepout check-slvt check-utilization check-clock check-flat-timing \
-     clock-interface-report CHECK_BUILD=build/checks_top60 \
-     CHECK_TOP_ODB=build/l15_top/final.odb CHECK_TOP_SPEF=build/l15_top/final.spef
+   for t in check-clock check-flat-timing check-slvt check-keepout check-ir clock-interface-report \
+       check-utilization; do make $t CHECK_BUILD=build/checks_top65; done
 
 The logs do not name the bank's Liberty views that the report read. With ``CHECK_BANK_LIB`` unset,
 the target takes the committed views in ``views/l15_bank``.
@@ -111,26 +107,26 @@ delay counts from it. While the generator is in reset or unlocked, ``link_clk`` 
 frequency, and every port transfer still takes one cycle of it.
 
 The phase of ``link_clk`` against the port registers (cases S3 and C7 of the Kuchipudi-L15 design
-review) is measured on top_route_60. The port registers are taken as the sign-off tool counts them: every top
+review) is measured on top_route_65. The port registers are taken as the sign-off tool counts them: every top
 register at the far end of a path from a ``tu*`` or ``l2_*`` input, and every one at the start of a
 path to such an output. That gives 2,452 registers, the sign-off run's own count. The budgets' own
 reference is the register that the SDC's ``at_mean_arrival`` picks, the one nearest the mean arrival
 of all the top's registers.
 
 ==========================================  ============  ============  ============
-top_route_60 (``build/checks_top60``)       SS            TT            FF
+top_route_65 (``build/checks_top65``)       SS            TT            FF
 ==========================================  ============  ============  ============
-``link_clk`` at its port                    540.9 ps      433.9 ps      377.1 ps
-port registers, mean                        501.5 ps      405.3 ps      355.2 ps
-phase, ``link_clk`` less the mean           +39.4 ps      +28.6 ps      +21.9 ps
-budget reference register                   503.9 ps      407.5 ps      357.0 ps
-port registers, widest from the mean        34.6 ps       28.0 ps       29.7 ps
+``link_clk`` at its port                    535.5 ps      428.3 ps      371.6 ps
+port registers, mean                        500.2 ps      404.1 ps      354.0 ps
+phase, ``link_clk`` less the mean           +35.3 ps      +24.2 ps      +17.6 ps
+budget reference register                   503.4 ps      406.8 ps      356.3 ps
+port registers, widest from the mean        29.6 ps       33.1 ps       35.4 ps
 ==========================================  ============  ============  ============
 
 The phase stays inside the 55 ps that port registers may lie from their mean, but the partners must
-count it. An edge at the port that comes 39.4 ps late at SS leaves a unit 39.4 ps less of its setup
-share on every input to the block. On an output of the block the same phase takes 21.9 ps at FF from
-the partner's hold. The port registers themselves lie within 34.6 ps of their mean, inside the
+count it. An edge at the port that comes 35.3 ps late at SS leaves a unit 35.3 ps less of its setup
+share on every input to the block. On an output of the block the same phase takes 17.6 ps at FF from
+the partner's hold. The port registers themselves lie within 35.4 ps of their mean, inside the
 55 ps.
 
 The resets and their minimum low times are those of the Kuchipudi-L15 interface, section Resets:
@@ -167,31 +163,29 @@ texture request and return (other ``tu*``)     1504   450 ps        450 ps
 L2 link (``l2_*``)                             382    600 ps        600 ps
 =============================================  =====  ============  =============
 
-Worst slack of each check on top_route_60 (``build/checks_top60``):
+Worst slack of each check on top_route_65 (``build/checks_top65``):
 
 ============================  ==========  ==========  ==========
 interface and check           SS          TT          FF
 ============================  ==========  ==========  ==========
-invalidate, input setup       92.5 ps     214.4 ps    282.5 ps
-invalidate, input hold        55.1 ps     41.0 ps     28.7 ps
-invalidate, output setup      4.0 ps      116.6 ps    187.5 ps
-invalidate, output hold       170.6 ps    111.5 ps    75.7 ps
-texture, input setup          24.8 ps     161.8 ps    240.9 ps
-texture, input hold           36.6 ps     20.0 ps     11.2 ps
-texture, output setup         85.9 ps     196.6 ps    267.1 ps
-texture, output hold          95.9 ps     60.9 ps     39.2 ps
-L2, input setup               -0.2 ps     141.5 ps    194.6 ps
-L2, input hold                85.1 ps     49.8 ps     23.7 ps
-L2, output setup              224.0 ps    302.0 ps    342.2 ps
-L2, output hold               85.2 ps     56.9 ps     39.5 ps
+invalidate, input setup       65.4 ps     200.4 ps    276.5 ps
+invalidate, input hold        56.8 ps     35.7 ps     22.7 ps
+invalidate, output setup      8.0 ps      117.1 ps    181.7 ps
+invalidate, output hold       167.8 ps    110.3 ps    74.2 ps
+texture, input setup          7.0 ps      151.9 ps    236.4 ps
+texture, input hold           35.0 ps     24.3 ps     17.4 ps
+texture, output setup         61.7 ps     210.5 ps    287.5 ps
+texture, output hold          87.6 ps     55.6 ps     34.6 ps
+L2, input setup               12.2 ps     148.7 ps    213.1 ps
+L2, input hold                91.0 ps     40.2 ps     10.9 ps
+L2, output setup              169.7 ps    266.4 ps    317.2 ps
+L2, output hold               101.0 ps    69.0 ps     48.0 ps
 ============================  ==========  ==========  ==========
 
-The budgets stand, and the one miss is the block's to close: at SS ``l2_cmd_data[60]`` reaches
-the count of miss buffer 2 (``u_l2.buffer[2].u_buffer.count[1]``) 0.2 ps too late for setup. Every
-hold check is met. The sign-off run top_p1 on the same layout gives the same worst hold at each
-corner, from ``tu1_ret_credit`` into port 1's credit sample register, and the same setup of the L2
-inputs at TT and FF. Its two failing setup endpoints at SS, which add up to -16.9 ps, are the
--16.7 ps path inside the block and this one.
+The budgets stand, and every port check is met at every corner. The least margins are at SS: the
+texture request into port 0's bank register (``tu0_req_addr[18]``, 7.0 ps of setup) and the
+invalidate address out of the block (``tu7_inv_addr[31]``, 8.0 ps of setup). The sign-off's slack
+group on the same layout passes every input and output item at every corner (so_top_q65b).
 
 Pins, bumps and supplies
 ========================
@@ -262,7 +256,7 @@ Note to the clocking team
 =========================
 
 This note gives the generator's pins as the top's layout presents them. It is measured on
-top_route_60 (``build/checks_top60``), and will be measured again on the closed layout.
+top_route_65 (``build/checks_top65``).
 
 Output clock
 ------------
@@ -272,10 +266,10 @@ Output clock
 (``BUFx12f_ASAP7_75t_SL``) alone, 3.4 um away. The view allows 46.08 fF on ``clk_out``.
 
 ==================================================  ==========  ==========  ==========
-top_route_60 (``build/checks_top60``)               SS          TT          FF
+top_route_65 (``build/checks_top65``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
 load on ``clk_out``, pin                            0.52 fF     0.56 fF     0.64 fF
-load on ``clk_out``, wire                           0.59 fF     0.59 fF     0.59 fF
+load on ``clk_out``, wire                           0.61 fF     0.61 fF     0.61 fF
 slew at ``clk_out`` and at the mux pin              24.5 ps     17.9 ps     14.6 ps
 mux delay, ``A1`` to ``Y``                          26.6 ps     19.8 ps     16.0 ps
 first trunk buffer, input pin                       2.34 fF     2.53 fF     2.83 fF
@@ -294,14 +288,14 @@ hold against the next one. The view's arc gives the warning at 146.0 ps after th
 150 ps instead of the arc. The hold at 0 ps lets the warning change right at the next edge.
 
 ==================================================  ==========  ==========  ==========
-top_route_60 (``build/checks_top60``)               SS          TT          FF
+top_route_65 (``build/checks_top65``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-register clock, late arrival                        520.5 ps    420.5 ps    367.7 ps
-register clock, early arrival                       455.8 ps    369.0 ps    323.0 ps
-setup slack with the view's arc                     240.4 ps    230.9 ps    231.8 ps
-setup margin with the warning at 150 ps             236.4 ps    165.7 ps    124.3 ps
-hold slack with the view's arc                      713.8 ps    758.7 ps    773.2 ps
-hold slack with a change at 0 ps                    581.8 ps    682.0 ps    734.8 ps
+register clock, late arrival                        524.2 ps    423.5 ps    370.3 ps
+register clock, early arrival                       459.2 ps    371.6 ps    325.4 ps
+setup slack with the view's arc                     244.1 ps    233.7 ps    234.3 ps
+setup margin with the warning at 150 ps             240.1 ps    168.5 ps    126.8 ps
+hold slack with the view's arc                      709.9 ps    755.6 ps    770.5 ps
+hold slack with a change at 0 ps                    577.8 ps    678.9 ps    732.1 ps
 ==================================================  ==========  ==========  ==========
 
 The hold check is met at every corner even with a change at 0 ps, so the design assumes no minimum
@@ -322,18 +316,18 @@ which clears it to 0, so the hold is static as long as neither comes between the
 ``lock``.
 
 ==================================================  ==========  ==========  ==========
-top_route_60 (``build/checks_top60``)               SS          TT          FF
+top_route_65 (``build/checks_top65``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
-slack of the one-cycle bound, at ``cfg[0]``         160.8 ps    323.1 ps    419.4 ps
-register to pin, worst path                         700.2 ps    537.9 ps    441.6 ps
-latest ``cfg`` change after the writing edge        1252.1 ps   989.6 ps    840.9 ps
-setup margin against ``ref_clk``                    18.50 ns    18.76 ns    18.91 ns
+slack of the one-cycle bound, at ``cfg[0]``         236.5 ps    383.7 ps    470.2 ps
+register to pin, worst path                         624.5 ps    477.3 ps    390.8 ps
+latest ``cfg`` change after the writing edge        1177.2 ps   927.2 ps    787.3 ps
+setup margin against ``ref_clk``                    18.57 ns    18.82 ns    18.96 ns
 hold against ``ref_clk``                            static      static      static
 ==================================================  ==========  ==========  ==========
 
 The setup margin is the 20 ns less the latest change and the 250 ps setup, so setup is met at every
 corner. It does not count the more than 20 ns from the release to the capture. The worst path crosses
-691.4 um of wire, because its settings register is placed 616.8 um from ``cfg[0]``.
+646.8 um of wire, because its settings register is placed 589.8 um from ``cfg[0]``.
 
 Lock and resets
 ---------------
@@ -343,13 +337,13 @@ synchronizer ``u_clock.u_reset_sync``. The first stage of each is an ``SDFHx1_AS
 bounds each route to one core cycle and cuts its hold.
 
 =====================  ====================  ========  ========  =======  ================  ===============
-route, top_route_60    first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
+route, top_route_65    first stage           distance  wire      buffers  delay, SS and FF  bound slack, SS
 =====================  ====================  ========  ========  =======  ================  ===============
 ``u_clkgen/lock``      ``sync_first``        6.6 um    6.3 um    0        0.1, 0.1 ps       1076.8 ps
-``rst_n`` port         ``sync_first``        90.5 um   90.0 um   1        54.6, 31.2 ps     1006.8 ps
+``rst_n`` port         ``sync_first``        90.9 um   90.3 um   1        53.0, 30.3 ps     1009.2 ps
 =====================  ====================  ========  ========  =======  ================  ===============
 
-Distances run from pin to pin in a straight Manhattan line (``build/checks_top60``). The lock
+Distances run from pin to pin in a straight Manhattan line (``build/checks_top65``). The lock
 synchronizer sits beside the generator's pin, since the placement stage moves whatever the droop and
 lock pins drive just north of the keep-out. Its first stage needs only the bound, because ``lock`` is
 asynchronous.
@@ -364,27 +358,27 @@ assert and release ``cg_rst_n`` at any phase of ``ref_clk``. Its fall reaches ``
 a ``ref_clk`` edge and is not timed, and the design takes it that the generator enters reset at the
 first or second ``ref_clk`` edge after that fall.
 
-On top_route_60 both flops are ``DFFASRHQNx1_ASAP7_75t_R``. ``cg_rst_n`` reaches their clear pins over
-7.1 um of wire through one buffer, and the port lies 6.8 um from ``sync_first`` and 7.5 um from
-``sync_second``. The release runs from ``sync_second`` to ``u_clkgen/rst_n``, 15.4 um away, over
-14.1 um of wire through 8 buffers. Its slacks below already count the view's setup and hold.
+On top_route_65 both flops are ``DFFASRHQNx1_ASAP7_75t_R``, clocked through ``ref_clk_sync_buffer``
+(``BUFx4_ASAP7_75t_SL``), which the tree stage places beside them; the ``ref_clk`` edge reaches their
+clock pins 32.2 ps after the port at SS, 23.1 ps at TT and 18.3 ps at FF (late arrivals).
+``cg_rst_n`` reaches their clear pins over 7.0 um of wire through one buffer, and the port lies
+6.8 um from ``sync_first`` and 7.4 um from ``sync_second``. The release runs from ``sync_second`` to
+``u_clkgen/rst_n``, 15.5 um away, over 14.5 um of wire through 7 buffers. Its slacks below already
+count the view's setup and hold.
 
 ==================================================  ==========  ==========  ==========
-top_route_60 (``build/checks_top60``)               SS          TT          FF
+top_route_65 (``build/checks_top65``)               SS          TT          FF
 ==================================================  ==========  ==========  ==========
 ``cg_rst_n`` to either flop, delay                  25.6 ps     18.1 ps     13.8 ps
-slack of the one-cycle bound, worse flop            1114.7 ps   1110.2 ps   1109.4 ps
-release at ``u_clkgen/rst_n``, late arrival         305.8 ps    200.8 ps    142.0 ps
-release at ``u_clkgen/rst_n``, early arrival        262.9 ps    174.5 ps    124.7 ps
-setup slack against the view's 250 ps               9421.2 ps   9524.0 ps   9581.7 ps
-hold slack against the view's 80 ps                 166.6 ps    80.9 ps     32.4 ps
+slack of the one-cycle bound, worse flop            1107.5 ps   1107.9 ps   1108.2 ps
+release at ``u_clkgen/rst_n``, late arrival         302.4 ps    200.4 ps    143.6 ps
+release at ``u_clkgen/rst_n``, early arrival        257.1 ps    173.2 ps    125.9 ps
+setup slack against the view's 250 ps               9424.2 ps   9524.0 ps   9579.7 ps
+hold slack against the view's 80 ps                 161.6 ps    80.2 ps     34.1 ps
 ==================================================  ==========  ==========  ==========
 
 The release meets the view's setup and hold at every corner, with the least margin in hold at FF.
-On this layout ``ref_clk`` clocks the two flops straight from the port, which top_p1 fails in its
-clock tree and port buffer checks. The electrical ECO puts ``ref_clk_sync_buffer`` between the port
-and the flops, which moves their clock and so the release, so these figures will be measured again
-once a layout carries it.
+The sign-off's clock tree and port buffer items pass on this layout.
 
 Supply and keep-out
 -------------------
@@ -400,8 +394,8 @@ net                 pins on the net              bump, centre                   
                                                  34.064 um
 ==================  ===========================  ==============================  ===========================
 
-The nets and bumps are read from top_route_60 and the bump file by the report. The IR drop is that
-of our own generator IR check on top_route_60 (``build/checks_top60``), which loads the generator
+The nets and bumps are read from top_route_65 and the bump file by the report. The IR drop is that
+of our own generator IR check on top_route_65 (``build/checks_top65``), which loads the generator
 with 3 mA at 0.7 V, and the report reads it from that check's log. The same check run found no cell
-in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 61,591 routed signal nets, only
+in the 5 um keep-out, from (3.064, 3.064) to (41.064, 35.064) um. Of 61,216 routed signal nets, only
 the nets of the generator's pins have shapes there on M1 to M7 (27 shapes).

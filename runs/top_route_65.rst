@@ -1,6 +1,6 @@
-================================================================
+=================================================================
 top_route_65: the top from an empty folder, with the clock buffer
-================================================================
+=================================================================
 
 The machine's cache folder was empty at the start of this session, so both levels were built again
 by make from the committed files, with ``build/`` linked to a new folder under ``/var/cache``.
@@ -53,3 +53,58 @@ setup, worst and total          -81.6 ps, -1.65 ns     +0.03 ps
 hold, worst                     +7.9 ps                +7.9 ps
 cells changed                   \                      90, every wire kept
 ==============================  =====================  =====================
+
+Sign-off runs before the full one
+=================================
+
+``signoff run signoff/l15_top.toml --only slack,clocks,electrical -j 6 --out build/so_top_q65`` on the
+final database of the Vt ECO without a margin (commit 280fb46):
+
+- clocks: every item passes; the rows of ``tree/func`` and ``tree/shift`` failed only because nothing
+  failed under them.
+- electrical: ``port_buffers`` passes; slew fails on 53 pins at SS (worst ``pin_buffer_1358/A``,
+  389.1 ps), 5 at TT (340.0 ps) and 1 at FF (``wire40386/A``, 325.3 ps) in each mode, against 65,
+  9 and 3 pins up to 477.0 ps on top_route_60.
+- slack: ``setup/func/SS`` passes; ``output_setup/func/SS`` fails by 0.6 ps, from
+  ``u_invalidate.bus_address_q[29]`` to ``tu7_inv_addr[29]``, 1 of 1,484 endpoints. The flow's own
+  extraction had read +0.03 ps after the Vt ECO.
+
+Commit aac6599 gives the Vt passes a setup margin of 5 ps: 123 cells changed, +5.4 ps on the flow's
+extraction. ``--only slack -j 4 --out build/so_top_q65b`` then passes every slack item (setup
++5.355 ps, hold +7.872 ps).
+
+The bank
+========
+
+bank_route_11 (38 hold buffers in its ECO round). A first sign-off run (``-j 3 --out
+build/so_bank_3``), before the hand-off existed, passed 29 groups; rebuilt gave an error for the
+missing budget file. After ``make handoff`` on top_route_65 and bank_route_11, the budgets were
+committed anew (commit f5fa055) and ``signoff run signoff/l15_bank.toml -j 12`` gives SIGNOFF OPEN:
+29 groups pass, setup +6.0 ps and hold +4.2 ps, and rebuilt is open for the three Liberty views only
+(929, 838 and 731 entries beyond 1% of bank_route_9's at SS, TT and FF; the LEF and the budgets are
+equal).
+
+Our checks
+==========
+
+On ``build/l15_top/final.odb`` with its SPEF and ``build/l15_bank`` (``build/checks_top65``), each
+target in turn:
+
+=============================  ===============================================================
+check                          result
+=============================  ===============================================================
+clock insertion and skew       547.4 ps and 84.4 ps at SS, 404.0 ps and 75.5 ps at FF, pass
+flat timing                    seven of eight pass; setup in func at SS -19.4 ps on 25
+                               ``fill_data`` boundary registers (worst
+                               ``u_bank3/u_boundary.fill_data_q[46]``), fails
+SLVT share                     3.8% top, 9.2% bank, pass
+keep-out                       no cell; 27 shapes of the generator's pin nets, pass
+generator IR                   0.144% ``VDDCG``, 0.055% ``VSSCG``, pass
+bank utilization               53.5%, pass
+scan shift                     all 40 chains shift, pass; coverage 44,239 of 44,241 top
+                               flops, fails: the generator reset synchronizer's two flops are
+                               on no chain
+clock-interface report         release into ``u_clkgen/rst_n``: setup 9,424.2, 9,524.0 and
+                               9,579.7 ps, hold +161.6, +80.2 and +34.1 ps beyond the view's
+                               250 and 80 ps at SS, TT and FF
+=============================  ===============================================================

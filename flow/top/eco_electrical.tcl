@@ -2,6 +2,10 @@
 # synchronizer, slew and capacitance repair, setup and hold repair on what is left, the grid's M5-to-M8 via
 # stacks cut down to the deck's M6 width, and a new detailed route of every signal net on the stored guides
 #
+# Outside the default chain (TOP_ECO_ELECTRICAL = 1): it runs on a database of the flow at commit 533d2a8. The tree
+# stage now makes the clock buffer and the grid stage the via-stack cut, so on a later database it stops at the
+# buffer's check.
+#
 # The Vt ECO keeps every wire, so the extraction of the routed database still holds for every net here, up to
 # the new route.
 
