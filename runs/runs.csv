@@ -151,3 +151,4 @@ top_route_63,l15_top,final,-0.2698,-6.507,0.0079,,0,,,"top_route_62's ECO with e
 top_route_64,l15_top,eco,-0.0167,,0.0071,,,,,"the electrical ECO at 533d2a8 on top_route_60 after the Vt ECO: placement estimate under the extraction, 391 slew buffers on 332 nets (margin 15%), setup by Vt alone (111 cells) left u_bank1/miss_valid into match_q at -16.7 ps, 9 hold buffers, the grid edit, every signal net routed again (figures of the ECO's log before the route); the session ended during the route and the build folder was lost with the machine; runs/top_route_64.rst"
 bank_route_11,l15_bank,final,0.0060,,0.0042,,,,,"both levels from an empty folder on a new machine (make bank-gds bank-abstract at two threads, 14:57 to 16:38): 38 hold buffers in its ECO round; its sign-off after make handoff: SIGNOFF OPEN, 29 groups pass, rebuilt open for the three Liberty views (929, 838 and 731 entries beyond 1% of bank_route_9's), LEF and budgets equal; runs/top_route_65.rst"
 top_route_65,l15_top,final,0.0054,0.000,0.0079,0,0,,,"from an empty folder with the flow of aac6599 (clock buffer of the synchronizer in the tree stage, via-stack cut in the grid stage, core_clk-only route balance, route at 12 threads, Vt ECO with a 5 ps margin, 123 cells): global route -41.7 ps / +18.5 ps, no overflow; route 20,518 to 0 violations in five iterations, 1 h 18 min; before the ECO -81.6 ps; top_full_9: 28 groups pass (drc, lvs, ir 1.269%/1.258%, slack, clocks among them), slew open (53 pins at SS up to 389.1 ps), levels open (bank OPEN), record failed on top_final_3's recorded figures; runs/top_route_65.rst"
+top_full_10,l15_top,signoff,0.0054,,0.0079,,0,,,"full sign-off of top_route_65 with --record at a49e786 (-j 14, 42 min): SIGNOFF OPEN, 28 groups pass; electrical (slew, 53 pins at SS up to 389.1 ps) and levels (the bank's OPEN run) open; record wrote runs/signoff.csv (die 283,931 um2, setup +5.355 ps, hold +7.872 ps)"

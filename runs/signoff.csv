@@ -19,17 +19,17 @@ l15_top,bench_droop_stall_cycles,3
 l15_top,bench_hit_latency_cycles,10
 l15_top,bench_random_words_per_cycle,4.673
 l15_top,bench_words_per_cycle,8
-l15_top,cell_area_um2,7239.47
-l15_top,core_area_um2,270486
-l15_top,die_area_um2,277661
-l15_top,excepted_endpoints,159
-l15_top,exceptions,18
-l15_top,hold_slack_ns,-0.032678
+l15_top,cell_area_um2,8850.02
+l15_top,core_area_um2,276675
+l15_top,die_area_um2,283931
+l15_top,excepted_endpoints,835
+l15_top,exceptions,20
+l15_top,hold_slack_ns,0.007872
 l15_top,max_delays_ns,1.111
-l15_top,multicycles,0
+l15_top,multicycles,3
 l15_top,period_ns,10
-l15_top,power_mw,253.755
-l15_top,setup_slack_ns,-0.112494
-l15_top,synth_cells,27946
-l15_top,timed_endpoints,30178
-l15_top,wire_length_um,1.78528e+06
+l15_top,power_mw,253.454
+l15_top,setup_slack_ns,0.005355
+l15_top,synth_cells,28197
+l15_top,timed_endpoints,30212
+l15_top,wire_length_um,1.7988e+06

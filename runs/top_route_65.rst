@@ -108,3 +108,32 @@ clock-interface report         release into ``u_clkgen/rst_n``: setup 9,424.2, 9
                                9,579.7 ps, hold +161.6, +80.2 and +34.1 ps beyond the view's
                                250 and 80 ps at SS, TT and FF
 =============================  ===============================================================
+
+Full sign-off
+=============
+
+``signoff run signoff/l15_top.toml -j 14`` (top_full_9, commit f5fa055) after the bank's run:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 53 pins over; worst pin_buffer_1358/A 0.3891 ns (at most 0.32) [open: ...]
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+           note: 352103 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           4 of 4 items passed   (VDD 1.2691%, VSS 1.2581%, VDDCG 0.759%, VSSCG 0.938%)
+   OPEN  levels       0 of 1 items passed
+           fail l15_bank: build/signoff/l15_bank/report.json says OPEN
+   FAIL  record       14 of 20 items passed
+           fail die_area_um2: 2.8393e+05, recorded as 2.7766e+05 (within 5.55e+03), ...
+   SIGNOFF FAIL l15_top (not signed off): 28 passed; failed: record; open: electrical, levels
+
+The recorded figures were those of top_final_3. The same run with ``--record`` (top_full_10, commit
+a49e786, 42 minutes at 14 cores) wrote this layout's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN l15_top (not signed off): 28 passed; open: electrical, levels; not applicable: frozen, antenna, faults, record

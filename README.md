@@ -60,8 +60,9 @@ left:
   at FF in each mode, against 65, 9 and 3 pins up to 477.0 ps on top_route_60; open in
   `signoff/pending`. The flow repairs slew at global route only.
 - levels: open, because the bank's own run is OPEN (its rebuilt views above).
-- record: failed in top_full_9 because runs/signoff.csv held the figures of top_final_3. The run
-<<RECORD>>
+- record: failed in top_full_9 because runs/signoff.csv held the figures of top_final_3. The same
+  full run with `--record` (top_full_10, commit a49e786) wrote top_route_65's figures there and gives
+  SIGNOFF OPEN: 28 groups pass, electrical (slew) and levels are open, and record is not compared.
 
 Top IR drop is 1.269% on VDD and 1.258% on VSS (limit 1.5%), and 0.759% and 0.938% on the
 generator's rails.
@@ -119,7 +120,7 @@ this commit.
 | top WNS at SS and hold, routed and extracted | 0 | -81.6 ps before the ECO; after its Vt mode (123 cells, margin 5 ps) setup +5.4 ps and hold +7.9 ps, and every slack item passes at sign-off (setup +5.355 ps, hold +7.872 ps) | top_route_65 (the ECO's report; so_top_q65b and top_full_9) |
 | top slew | 320 ps | 53 pins over at SS, worst 389.1 ps, 5 at TT and 1 at FF (open; top_route_60: 65 pins, 477.0 ps) | top_route_65 (top_full_9) |
 | top port skew and clock-pin slew | 55.5 ps; 60 ps at TT | both pass in both modes (port skew 28.4 ps at SS, 33.1 ps at FF; clock-pin slew 43.5 ps at TT), and the clock tree passes in both modes with the synchronizer's clock buffer | top_route_65 (top_full_9) |
-| top sign-off | SIGNOFF PASS | no verdict: top_full_8 was stopped in drc with 27 groups ended, slack, clocks and electrical open and every other ended group passing; then, in runs of their own, routing, bench and mutants pass, drc fails in two rules (open), and goals passes its three bench figures | top_route_60 (top_full_8, commit e5ae948; so_top_drc8 and so_top_rest8, commit 71e1a21) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass; electrical (slew) and levels (the bank's OPEN run) are open in `signoff/pending`; record wrote this layout's figures to runs/signoff.csv | top_route_65 (top_full_10 with `--record`, commit a49e786; top_full_9, commit f5fa055, the same but for record) |
 | trunk to the bank clock pins | 350 ps (re-derived) | 343.8 to 347.6 ps on the trunk's own global route without derates, not yet routed in detail (open); 442.7 to 455.7 ps on the route of every net; 499.2 ps to bank 0 on top_route_5's route estimate | top_route_30's database; top_route_5 |
 | insertion from the generator pin, flat | at most 595 ps | 547.4 ps at SS, 404.0 ps at FF (met) | own clock check on top_route_65 (`build/checks_top65`) |
 | skew, flat | at most 100 ps | 84.4 ps at SS, 75.5 ps at FF (met) | own clock check on top_route_65 |
