@@ -85,7 +85,7 @@ view's 250 and 80 ps at SS, TT and FF (clock-interface report, build/checks_top6
 `make handoff` builds every hand-off view from the final databases, and `build/handoff` now holds
 top_route_65 with bank_route_11. The integration notes (doc/integration.rst) carry top_route_65's
 figures. CI runs its independent steps side by side: 11 steps passed on a clean clone in 508 s at
-commit a5e99c3. The figures below come from the commits and runs that each row names, up to
+commit a5e99c3 and in 474 s at commit 7340dd7 (later commits change only the README). The figures below come from the commits and runs that each row names, up to
 this commit.
 
 | target | limit | measured | run |
